@@ -1,0 +1,43 @@
+// SIR estimator and slot walk
+
+module sir_estimator (
+    input  logic          clk,
+    input  logic          rst_n,
+    input  logic          test_mode,
+    input  logic          run,
+    input  logic          sweep_start,
+    output logic          sweep_done,
+    input  logic [15:0]   cfg_guard,
+    input  logic          slot_strobe,
+    input  logic          frame_strobe,
+    input  logic          report_seen,
+    input  logic          report_parity,
+    input  logic          fold_valid,
+    input  logic [6:0]    fold_user,
+    input  logic          fold_bank,
+    input  logic [27:0]   fold_signal,
+    input  logic [27:0]   fold_interference,
+    input  logic [4:0]    fold_terms,
+    output logic          acc_men,
+    output logic          acc_wen,
+    output logic          acc_ren,
+    output logic [7:0]    acc_addr,
+    output logic [63:0]   acc_din,
+    output logic [63:0]   acc_bm,
+    input  logic [63:0]   acc_dout,
+    output logic          target_req,
+    output logic [6:0]    target_user,
+    input  logic          target_ack,
+    input  logic [23:0]   target_value,
+    output logic          tpc_valid,
+    output logic [6:0]    tpc_user,
+    output logic          tpc_up,
+    input  logic          dbg_valid,
+    input  logic [9:0]    dbg_addr,
+    output logic          dbg_done,
+    output logic [63:0]   dbg_rdata,
+    output logic          late_fold,
+    output logic          frame_seen
+);
+
+endmodule
