@@ -43,4 +43,19 @@ module sram_256x64 (
         .A_BIST_BM  (bist_bm)
     );
 
+    // The datasheet forbids any access from one cycle before to one cycle
+    // after a change of the test enable.
+    property no_access_at_test_enable_change;
+        @(posedge clk) disable iff ($isunknown({bist_en, $past(bist_en), men, bist_men, $past(men), $past(bist_men)}))
+        (bist_en != $past(bist_en)) |-> (!men && !bist_men && !$past(men) && !$past(bist_men));
+    endproperty
+
+    property no_access_after_test_enable_change;
+        @(posedge clk) disable iff ($isunknown({$past(bist_en), $past(bist_en, 2), men, bist_men}))
+        ($past(bist_en) != $past(bist_en, 2)) |-> (!men && !bist_men);
+    endproperty
+
+    assert property (no_access_at_test_enable_change);
+    assert property (no_access_after_test_enable_change);
+
 endmodule
