@@ -396,13 +396,14 @@ The slot-accumulator memory has two banks of 128 words, at address
      - reserved
      - zero
 
-At each slot strobe the block chooses the closed bank. It is the parity of
-the last report accepted before the strobe, whether kept or dropped, or bank 0
-if no report has been accepted since the core reset ended. ``GUARD`` cycles
-after the strobe the walk starts. From then on the closed bank takes no fold:
-a fold for it is dropped and counted in ``LATE_FOLDS``. The bank opens again
-at the next slot strobe. Folds that arrive before the walk starts, within the
-guard time, are still added.
+The block keeps the current slot parity. Every accepted report, kept or
+dropped, sets it to the report's parity. At each slot strobe the current
+parity names the closed bank, and the current parity then toggles, so that a
+slot in which no report arrives still moves it on. After a core reset it
+starts at 0. ``GUARD`` cycles after the strobe the walk starts. From then on
+the closed bank takes no fold: a fold for it is dropped and counted in
+``LATE_FOLDS``. The bank opens again at the next slot strobe. Folds that
+arrive before the walk starts, within the guard time, are still added.
 
 The walk visits users 0 to 127. For each it reads the word and the user's SIR
 target, emits the TPC command and clears the word. The estimate is formed in
