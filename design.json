@@ -8,6 +8,7 @@
     "rtl/clock_gate.sv",
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/apb_registers.sv",
     "rtl/config_crossing.sv",
     "rtl/memory_test.sv",
     "rtl/finger_tracker.sv",

@@ -169,6 +169,593 @@ The 256-word macros take 5.2 to 5.4 ns. SRAM address and data inputs have
 about 5 ns to spare, so the SRAM clocks may arrive up to 0.5 ns before the
 registers' clocks.
 
+Peak picker and path manager
+----------------------------
+
+The peak picker takes one searcher bin every cycle and never stalls.
+``srch_ready`` is a register that follows ``run``, so it depends on nothing
+else. A taken beat spends one cycle in the pin registers and is placed into
+the list in the next. The picker holds the list after the previous bin and
+the list before it, because a bin that beats a held neighbour goes into the
+older list. Both inserts are formed in parallel and one is selected, which
+costs eight 16-bit compares and three levels of multiplexers in one cycle.
+Bin 0 empties both lists. ``peaks_valid`` is high in the second cycle after
+the edge that takes bin 255, and the list registers themselves carry the
+list in that cycle. Entries at or above ``peaks_count`` hold stale values.
+The path manager must copy the list in the ``peaks_valid`` cycle, because a
+bin 0 that follows directly changes the list one edge later.
+
+Profile schedule
+~~~~~~~~~~~~~~~~
+
+The path manager copies the list and starts two streams of work that run
+side by side. The candidate filter works on its own memory port, and the
+finger decisions work on finger words read through the tracker. Cycles are
+counted from the cycle in which ``peaks_valid`` is high, and ``C`` stands
+for ``CANDIDATES``.
+
+.. list-table:: Candidate filter
+   :header-rows: 1
+
+   * - cycles
+     - step
+   * - 1 to C
+     - read addresses ``user * 8 + c`` issued
+   * - 4 to C+3
+     - read data shifted into the candidate registers
+   * - C+4 to C+11
+     - match, one peak a cycle against every candidate at once
+   * - C+12 to 3C+11
+     - filter or decay, two cycles a candidate through one shared datapath
+       while the registers rotate
+   * - 3C+12 to 3C+27
+     - enter, two cycles a peak (find the slot, then write it)
+   * - 3C+28 to 4C+27
+     - write-back, one word a cycle
+
+The filter therefore ends in cycle 60 with eight candidates and in cycle 52
+with six. The match is the only step whose logic grows with ``C``. Words at
+``c >= CANDIDATES`` are never accessed after the sweep.
+
+The eight finger reads are raised from cycle 1 and are served in phase 2 of
+the finger-state port, so the last word arrives near cycle 29. The decisions
+then run one step a cycle: eight kill steps, 28 merge steps (one pair each),
+and the birth steps. Births wait until the filter has written back, and take
+two cycles for each eligible candidate (select the strongest left, then
+place it) and one more to end. A decision that needs an operation holds its
+step until the tracker takes it. The operation costs one cycle for the room
+check and then waits for ``pm_op_ready``, about 2 to 4 cycles when no report
+on that finger is in flight. A profile makes at most nine operations, since
+every finger is killed or born at most once, except that the single
+replacement can fall on a finger born earlier in the same profile.
+
+.. list-table:: Cycle budget of one profile, eight candidates
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - finger reads
+     - about 29
+   * - kill and merge steps
+     - 36
+   * - birth steps
+     - at most 18
+   * - operations
+     - at most 9 times (1 + wait)
+   * - typical end, without waits
+     - about 85
+   * - typical end, nine operations
+     - about 130
+   * - available
+     - 256
+
+Deadline and deferral
+~~~~~~~~~~~~~~~~~~~~~
+
+Operations are issued only up to 160 cycles after the copy. From then on, a
+decision that needs an operation is deferred and counted at once, in the
+same cycle, and the remaining steps run one a cycle, at most 54 of them. An
+operation that was issued before the deadline is held until the tracker
+takes it. The profile therefore ends inside 256 cycles as long as the
+tracker takes every operation within 40 cycles of ``pm_op_valid``. A peak
+list that arrives while the previous profile is still busy is dropped, and
+an assertion flags it.
+
+Other users of the candidate port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port serves, in this order of priority, the initialization sweep, the
+profile's reads and write-back, and indirect reads. An indirect read is
+answered in the third cycle after it is issued and waits at most ``C``
+cycles behind the profile. After ``dbg_done`` the path manager takes no new
+request until ``dbg_valid`` has been low for a cycle. ``sweep_done`` rises
+in the cycle after the last sweep write reaches the memory. When ``run``
+falls, the profile is abandoned, ``pm_rd_valid`` and ``pm_op_valid`` fall
+even if their transfer has not been made, and an indirect read in progress
+is issued again once ``run`` is back.
+
+APB, crossings and memory test
+------------------------------
+
+``config_crossing`` contains the APB slave and register bank
+(``apb_registers``, on ``pclk``), two four-phase handshakes between the
+clocks, and the event counters on the core side. ``memory_test`` sequences
+the initialization sweep and owns the SRAM test ports.
+
+APB slave
+~~~~~~~~~
+
+A transfer starts at the first ``pclk`` edge that sees ``psel`` high while no
+transfer is in progress, which is normally the end of the setup phase. At that
+edge the slave decodes ``paddr``, ``pwrite`` and ``pwdata`` straight from the
+pins and loads ``prdata``, ``pready`` and ``pslverr``, so configuration
+registers, errors and invalid commands complete with no wait state. This is
+the only place in the block where logic sits between a pin and its first
+register. The APB input delay of 9 ns leaves 11 ns of the 20 ns period for the
+decode. A write to a register is made at the end of the access phase. Every
+register has its own ``clock_gate``, enabled by its write select.
+
+If the setup phase falls in the two ``pclk`` cycles after ``presetn`` rises,
+the reset synchronizer still holds the slave in reset. The transfer then
+starts in its access phase and completes with one wait state.
+
+Configuration handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration is 160 bits. The APB side copies the register fields into a
+held register and raises ``config_request`` in the same ``pclk`` cycle. The
+core side sees the request through a ``synchronizer``, loads its own copy of
+the configuration (the ``cfg_*`` outputs), and raises both its acknowledge and
+``cfg_loaded``. The APB side drops the request when it sees the acknowledge,
+and the core drops the acknowledge when it sees the request low. The held
+register has no reset and loads only while the request and the synchronized
+acknowledge are both low.
+
+The APB side starts a transfer whenever the handshake is idle and either a
+send is pending or the synchronized ``cfg_loaded`` is low. A send is pending
+after ``presetn`` and after each write to a configuration register. A write
+during a transfer leaves the send pending, so the new value follows in the
+next transfer. ``cfg_loaded`` is cleared by ``rst_n`` and stays low until the
+core has loaded the configuration, so the APB side cannot miss a core reset,
+however short it is.
+
+The core's copy of the configuration resets to the register reset values,
+but ``memory_test`` waits for ``cfg_loaded`` before the sweep, so no traffic
+runs on them.
+
+Access handshake
+~~~~~~~~~~~~~~~~
+
+Status reads and ``MEM_CMD`` use a second handshake with a held request of 79
+bits: the kind (0 status read, 1 memory read, 2 memory write), the register
+or memory number, the word address and the write data. The core side captures
+the request into its own registers in the cycle that it sees the request
+high, and then serves it:
+
+- A status read is answered once ``run`` or ``test_active`` is high. It
+  therefore waits while the core is in reset or initializing, and it is
+  answered during memory test.
+- A memory access is issued once ``run`` is high. The core drives the
+  memory's ``dbg_valid`` bit with ``dbg_write``, ``dbg_addr`` and
+  ``dbg_wdata`` until ``dbg_done``, and takes the read data in the cycle of
+  ``dbg_done``.
+
+The answer (64 bits, zero-extended) is loaded into a held register without
+reset in the cycle that raises the acknowledge. It does not change until the
+core has captured another request, which cannot happen before the APB side
+has dropped its request. The APB side loads ``prdata`` or ``MEM_RDATA`` from
+it one ``pclk`` cycle after it sees the acknowledge, and completes the
+transfer in the next cycle.
+
+If the core sees the request fall while it is serving, the access was
+withdrawn by ``presetn``. A memory access that the core has already issued
+to a unit runs to ``dbg_done``, and one that it has not issued is dropped.
+In both cases the core sends no answer and returns to idle, where it takes
+the next request.
+
+Resets alone
+~~~~~~~~~~~~
+
+Both clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - configuration handshake
+     - access handshake
+   * - ``rst_n`` alone
+     - The core's acknowledge and ``cfg_loaded`` fall. If a request is high,
+       the core loads the same held configuration again after release.
+       Otherwise the APB side sees ``cfg_loaded`` low and sends the whole
+       configuration again.
+     - An access in flight is lost on the core side. The APB request stays
+       high, so the core captures the same held request after release and
+       serves it after the sweep. A write is then made again on the swept
+       memory, and a status read returns the value after the reset.
+   * - ``presetn`` alone
+     - The request falls, the core drops its acknowledge, and after release
+       the APB side sends the reset values. The core keeps its copy until
+       they arrive.
+     - The request falls and the waiting transfer ends. The core treats the
+       access as withdrawn, as described above, and sends no answer.
+
+A repeated configuration transfer loads the same held values, so it is
+idempotent. A repeated indirect write writes the same word with the same data
+after the sweep. Both held registers are loaded only while the request and
+the acknowledge are both low, and a reset on either side changes neither of
+them, so a reset can never give the other side a mixture of old and new
+fields.
+
+``presetn`` must be low for at least 4 ``pclk`` cycles. The APB side's
+acknowledge synchronizers restart at zero, so before the APB side leaves
+reset the core must have seen the request low and dropped its acknowledges.
+That takes at most 4 ``clk`` cycles (39 ns), against at least 100 ns from the
+assertion of ``presetn`` to the release of the APB side (4 cycles at the pin
+and at least one more in the reset synchronizer). It also makes sure that the core sees a withdrawn
+request low. ``rst_n`` must be low for at least 8 ``clk`` cycles, as the
+interface document states. The crossings need no more, because ``cfg_loaded``
+stays low until the next load.
+
+Memory test sequence
+~~~~~~~~~~~~~~~~~~~~
+
+``memory_test`` registers every ``mbist_*`` input at its pin. Let edge 0 be
+the ``clk`` edge at which the registered ``mbist_en`` first reads high.
+Entry takes the same path from initialization and from normal running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 1
+     - ``run`` falls and ``test_active`` rises. The units stop taking traffic.
+   * - 1 to 16
+     - Pipelines in flight finish their SRAM accesses with ``func_enable``
+       still high.
+   * - 17
+     - ``func_enable`` falls. The last functional access can be made at this
+       edge.
+   * - 19
+     - ``bist_en`` rises. The macros first sample it at edge 20.
+   * - 22
+     - Test accesses open. A ``mbist_write`` or ``mbist_read`` sampled at
+       edge 22 or later, with ``mbist_en`` sampled high at the same edge,
+       reaches the macros at the next edge.
+
+No enable of either port is high at edges 18 to 22, which are two edges
+before and two after the edge at which the macros first see the new test
+enable. A read sampled at edge ``t`` reaches the macro at ``t + 1``, its data
+is registered at ``t + 2`` with no logic in front, and ``mbist_rdata``
+changes at ``t + 3``. ``mbist_rdata`` holds the word until the next read. A
+cycle with both strobes writes the word and reads the written value. Memory
+numbers 6 and 7 access nothing and read as zero.
+
+Let edge ``x`` be the edge at which the registered ``mbist_en`` first reads
+low. Accesses sampled at edge ``x`` or later are ignored. ``bist_en`` falls
+after edge ``x + 3``, and the macros first sample it at ``x + 4``.
+``func_enable`` rises and ``test_active`` falls after edge ``x + 6``.
+``sweep_start`` follows after edge ``x + 7``, and ``run`` rises when the units
+report the sweep done.
+
+``bist_en`` is the registered test enable gated with ``test_mode``, and
+``func_enable`` is the registered enable gated with ``scan_en``. Both gates
+are combinational because these pins are static in test. A change of
+``test_mode`` while the test enable is high, or an assertion of ``rst_n``
+during memory test, changes ``bist_en`` without the window. The memories
+are swept afterwards in both cases.
+
+After a core reset, or when a memory test ends, ``memory_test`` waits for
+``cfg_loaded`` and pulses ``sweep_start``. It first looks at ``sweep_done``
+8 cycles after the pulse, so each unit must drop its ``sweep_done`` within 6
+cycles of the edge at which it samples ``sweep_start``. ``run`` rises in the
+cycle after all five are high.
+
+Gated registers with a reset have their clock gate enabled while the reset
+is asserted. A simulator that starts with the reset already low sees no
+falling edge, and these registers would otherwise keep their initial values.
+
+Finger tracker and pilot statistics
+-----------------------------------
+
+The finger-state port follows ``phase`` exactly. A report is read in phase 0,
+written back in phase 1, and every other access takes phase 2.
+``rake_rep_ready`` is raised only in phase 2, so an accepted report is read in
+the very next cycle. Cycle 1 below is that read cycle, and acceptance is at
+the edge that ends cycle 0.
+
+.. list-table:: Tracker pipeline
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 1
+     - finger-state read, interlock check, the twelve squares
+   * - 2
+     - early, prompt and late power sums
+   * - 3
+     - state word registered from the SRAM, keep or drop, ``E - L`` and
+       ``E + L``, quotient bit 9, ``Pn``, ``pilot_valid`` registered
+   * - 4 to 8
+     - restoring division, two quotient bits a cycle (bit 0 alone in cycle 8),
+       energy step in cycle 4 and lock detector in cycle 5
+   * - 9
+     - products with ``KI`` and ``KP``
+   * - 10
+     - integrator with saturation
+   * - 11
+     - delay correction ``u``
+   * - 12
+     - delay clamp and the update command, ``cmd_push`` registered
+   * - 13
+     - command queued, word held for the write slot
+   * - 14
+     - write-back in phase 1, command in the output register
+
+The command is first offered in cycle 14, so the latency is 14 cycles. The
+command is queued one cycle before the write-back because no operation can
+write in a phase 0 cycle, so queue order is still finger-state write order.
+Quotient bit 9 needs no subtraction. It is set exactly when one of ``E`` and
+``L`` is zero, and the remainder then starts at zero. Each trial subtraction
+is written with a parallel-prefix borrow.
+
+Pilot statistics run their own copy of the schedule on both pilot memories.
+``pilot_valid`` arrives in a phase 0 cycle (cycle 4), and the two words are
+read three cycles later and written back in cycle 11, three cycles before the
+finger-state write-back of the same report.
+
+.. list-table:: Pilot statistics pipeline
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 4
+     - request registered
+   * - 5, 6
+     - prompt squares, then their sum for each antenna
+   * - 7
+     - read of both words in phase 0
+   * - 8
+     - words registered from the SRAMs
+   * - 9
+     - new sums, energy and pilot count
+   * - 10
+     - write-back word (zero on the last pilot), squares of the sums,
+       pilots times energy
+   * - 11
+     - write-back of both words in phase 1, ``Sig_a``
+   * - 12, 13
+     - ``Int_a`` and the two sums
+   * - 14
+     - ``fold_valid``
+
+Interlock
+~~~~~~~~~
+
+A report is in flight from its read to its write-back. A report reads only if
+no report in flight has the same address and no birth, kill or finger-state
+APB write is waiting on that address. Otherwise it goes to the hold register
+and is tried again in each later phase 0, while ``rake_rep_ready`` stays low.
+The hold register and the port register are the two entries of the skid
+buffer. A report on the same finger as an earlier report in flight also waits,
+so that every report sees the write-back of the one before it.
+
+A write-only operation is chosen at the end of a phase 0 cycle and writes in
+the following phase 2. It is chosen only if no report that will still be in
+flight at its write has its address, and the report read in that same phase 0
+counts unless it has gone to the hold register. Birth and kill take priority
+over an APB write. Phase 2 cycles that carry no write serve a path-manager read
+first and then an APB read. ``pm_op_ready`` is high in the phase 1 cycle
+between the choice and the write. ``dbg_done`` follows an APB write by one
+cycle and an APB read by two.
+
+A birth or kill sends its pilot clear with the finger-state write, and pilot
+statistics apply it at the next phase 2. The finger has no report in flight
+then, and its next report reads the pilot words at least four cycles later.
+
+Command reservations and queue depth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every report and every path-manager operation holds one queue entry from the
+moment it can arrive until its command is pushed or the report is dropped. A
+report's entry is taken when ``rake_rep_ready`` is raised and returned if no
+report comes. An operation's entry is taken in the first cycle of
+``pm_op_valid``. ``rake_rep_ready`` is raised only while at least three free
+entries remain beyond every reservation, and ``pm_op_room`` only while two
+remain. The second spare entry covers a path manager that raises
+``pm_op_valid`` one cycle after it saw ``pm_op_room``.
+
+A report holds its entry for 14 cycles, so at the full rate four earlier
+reports hold entries at each decision, with up to two operations beside them.
+``command_arbiter`` therefore has ten queue entries and the output register,
+and ``cmd_free`` counts all 11. With ``rake_cmd_ready`` high the output
+register drains one command a cycle, so the queue never builds up.
+
+The output register advances on ``rake_cmd_ready`` taken straight from its
+pin. Only that register, the read pointer and the free count depend on the
+pin. A registered ready would halve the command rate, because the register
+cannot learn of a transfer before the edge that makes it.
+
+Initialization
+~~~~~~~~~~~~~~
+
+On ``sweep_start`` the tracker writes zero to every finger-state word and
+``pilot_stats`` writes zero to both pilot memories, one word a cycle for
+1,024 cycles. Each then holds ``sweep_done`` high. No other access is made
+while a sweep runs, and while ``run`` is low the tracker takes no report, no
+operation and no read.
+
+SIR estimator and outer loop
+----------------------------
+
+Slot accumulators
+~~~~~~~~~~~~~~~~~
+
+Folds, the walk, indirect reads and the sweep share the one port of the
+slot-accumulator memory. A fold is registered at the unit input and reads its
+word in the next cycle (cycle ``c``). The word is registered from the SRAM in
+cycle ``c + 1``, and in cycle ``c + 2`` the saturating sums go straight to the
+SRAM data pins and are written. The next fold comes at least three cycles
+later, so it reads after that write, and two folds for one word never
+overlap. No merge register is needed. The adder path starts at the read
+register, so the SRAM output still goes straight into a register, and it ends
+at data pins whose setup time is negative in the slow-corner Liberty.
+
+.. list-table:: Accumulator port, highest priority first
+   :header-rows: 1
+
+   * - access
+     - when
+   * - sweep write
+     - every cycle of the sweep
+   * - fold write
+     - cycle ``c + 2`` of a fold
+   * - fold read
+     - the cycle after ``fold_valid``
+   * - walk read
+     - when the user's target has arrived
+   * - indirect read
+     - any free cycle while ``run`` is high
+
+A fold and a fold write never meet, because folds are at least three cycles
+apart. The walk does not read a word in the cycle after a fold has read it,
+which is the one cycle in which the SRAM still holds the old word. This
+interlock can only act on a fold accepted just before the walk starts, since
+folds for the closed bank are dropped after that.
+
+The walk does not write the word back. Each of the 256 words has a walked
+flag, which is set one cycle after the walk reads the word and cleared when a
+fold writes it or the sweep starts. A word with its flag set reads as zero to
+folds, to the walk and to indirect reads. The flag is looked up from the
+registered read address, one cycle after the read, to keep the 256-way select
+off the port arbitration. The walk therefore needs one port cycle a user.
+With folds at one in three cycles, folds take two port cycles in three and
+leave the third to the walk. Writing zeros back would take twice that, and
+the walk would last about 770 cycles at the full fold rate.
+
+Walk schedule
+~~~~~~~~~~~~~
+
+Cycle ``s`` below is the cycle in which ``slot_strobe`` is high at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - ``s + 1``
+     - strobe register, closed bank chosen, guard count loaded from ``GUARD``
+   * - ``s + GUARD + 2``
+     - walk starts, and the closed bank takes no more folds
+   * - ``s + GUARD + 11``
+     - first ``tpc_valid``, without CRC traffic
+   * - ``s + GUARD + 392``
+     - last ``tpc_valid``, without CRC traffic, at any fold rate
+
+The closed bank takes the parity of the last ``report_seen`` pulse up to and
+including cycle ``s + 1``. The tracker raises ``report_seen`` two cycles
+after the edge that accepts a report, so exactly the reports accepted at
+edges before the one that samples the strobe count. A report accepted at that
+same edge counts for the next slot. A fold presented on ``fold_valid`` in
+cycle ``s + GUARD + 1`` or earlier is added, and a fold for the closed bank
+that comes later is dropped and pulses ``late_fold``. With ``fold_valid`` 14
+cycles after acceptance, a last-pilot report accepted at the edge that ends
+cycle ``s + GUARD - 13`` or earlier is still added, unless the report waited
+in the tracker's skid buffer. Note that ``GUARD`` must therefore be at least
+12 if you want every fold of a report accepted before the strobe to count in
+that slot.
+
+The walk fetches the targets ahead of its accumulator reads. The request for
+user ``u + 1`` is raised in the cycle after the acknowledge for user ``u``,
+and ``outer_loop`` answers two cycles after it reads the word, so a target
+arrives every three cycles. Only ``target >>> 12`` is kept, in a four-entry
+buffer indexed by the two low user bits, so the fetch can run four users
+ahead of the TPC output. A user's accumulator read waits until its target has
+arrived. The read is followed by the read register, the three logarithms,
+the compare and the output register, so ``tpc_valid`` comes four cycles after
+the read. Both the target fetch and the accumulator port give one user every
+three cycles, and the last command leaves 381 cycles after the first. CRC
+updates take the outer-loop port first and delay the target reads, by about
+two cycles for each result that arrives during the walk.
+
+A slot strobe that comes while a walk runs is ignored, apart from
+``frame_seen``. When ``run`` falls the walk ends, and the users that it has
+not reached get no command in that slot.
+
+Outer-loop port
+~~~~~~~~~~~~~~~
+
+The outer-loop port runs a fixed round of three cycles. An update starts only
+in phase 0, so the reads and the write of one update never meet those of the
+next.
+
+.. list-table:: CRC update, started in cycle ``x``
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - ``x`` (phase 0)
+     - result taken from the FIFO, word 1 read
+   * - ``x + 1`` (phase 1)
+     - word 0 read, word 1 registered from the SRAM
+   * - ``x + 2``
+     - word 0 registered from the SRAM
+   * - ``x + 3``
+     - target plus step up or minus step down
+   * - ``x + 4``
+     - clamp to minimum and maximum
+   * - ``x + 5`` (phase 2)
+     - word 0 written
+
+The next update can start in cycle ``x + 3`` and read word 0 in cycle
+``x + 4``, one cycle before this write. If it has the same user, it takes the
+clamped target from the write register in its cycle ``x + 6`` instead of the
+word that it read. An update that starts in cycle ``x + 6`` or later reads the
+written word. This is how two results for one user in consecutive cycles both
+count.
+
+The port serves, in this order of priority, the sweep, the three accesses of
+each update, an indirect write, the walk's target reads and indirect reads.
+Phase 0 and phase 1 cycles without an update and phase 2 cycles without a
+write are free for the last three.
+
+An indirect write is ordered by a count. When ``dbg_valid`` first reaches the
+unit with ``dbg_write``, the count is loaded with the number of results that
+the FIFO holds after that cycle, and every update that starts counts it down.
+At zero no further update starts. The write is made once the updates in
+flight have written, and updates then go on. The write therefore lands behind
+every result that was at the pins before the cycle in which ``dbg_valid``
+reached the unit, and ahead of every later one. An indirect read is answered
+in any free cycle, so it may see a target before or after an update in
+flight.
+
+CRC FIFO depth
+~~~~~~~~~~~~~~
+
+The decoder sends at most 16 results in any 48 cycles, and the outer loop
+starts one update every three cycles, 16 in 48 cycles. A result spends one
+cycle in the pin register and waits at most two more for phase 0. The worst
+case is 16 results back to back into an empty FIFO. In their 16 cycles the
+loop starts at least four updates, so 12 entries are held. Over any longer
+interval the decoder adds at most 16 results for each further 48 cycles and
+the loop removes 16, so the depth does not grow past 12. An indirect write
+holds the updates for two rounds while the pipeline drains and the write is
+made, which costs two more entries, so at most 14 are held. A steady stream
+of one result a cycle, which is outside the bound, finds the FIFO full from
+the 24th result on, and every result that finds it full pulses
+``crc_overflow``.
+
+Initialization
+~~~~~~~~~~~~~~
+
+On ``sweep_start`` the slot-accumulator sweep writes zero to all 256 words
+and clears every walked flag. The outer-loop sweep writes, for every user,
+word 0 as ``DEFAULT_TARGET`` sign-extended and shifted left by 8 (24 bits,
+upper bits zero) and word 1 as the default steps and clamps. Both sweeps take
+256 cycles and also empty the pipelines and the CRC FIFO. While ``run`` is
+low neither unit takes a fold, strobe, CRC result or indirect access.
+
 Clocks and resets
 -----------------
 

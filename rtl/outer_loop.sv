@@ -35,4 +35,374 @@ module outer_loop (
     output logic          crc_overflow
 );
 
+    localparam int DEPTH = 16;
+
+    // CRC pin registers
+    logic       crc_valid_q;
+    logic [6:0] crc_user_q;
+    logic       crc_ok_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            crc_valid_q <= 1'b0;
+            crc_user_q  <= 7'd0;
+            crc_ok_q    <= 1'b0;
+        end else begin
+            crc_valid_q <= crc_valid;
+            crc_user_q  <= crc_user;
+            crc_ok_q    <= crc_ok;
+        end
+    end
+
+    // result FIFO
+    logic [7:0] fifo_entry [DEPTH];
+    logic [3:0] fifo_write_pointer;
+    logic [3:0] fifo_read_pointer;
+    logic [4:0] fifo_count;
+    logic [4:0] fifo_count_next;
+    logic       fifo_full;
+    logic       push;
+    logic       pop;
+    logic       fifo_clk;
+
+    assign fifo_full       = fifo_count == 5'(DEPTH);
+    assign push            = crc_valid_q && run && !fifo_full;
+    assign fifo_count_next = fifo_count + {4'd0, push} - {4'd0, pop};
+
+    clock_gate u_fifo_gate (
+        .clk        (clk),
+        .enable     (push),
+        .test_enable(test_mode),
+        .gated_clk  (fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk) begin
+        fifo_entry[fifo_write_pointer] <= {crc_ok_q, crc_user_q};
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_write_pointer <= 4'd0;
+            fifo_read_pointer  <= 4'd0;
+            fifo_count         <= 5'd0;
+        end else if (sweep_start) begin
+            fifo_write_pointer <= 4'd0;
+            fifo_read_pointer  <= 4'd0;
+            fifo_count         <= 5'd0;
+        end else begin
+            if (push) begin
+                fifo_write_pointer <= fifo_write_pointer + 4'd1;
+            end
+            if (pop) begin
+                fifo_read_pointer <= fifo_read_pointer + 4'd1;
+            end
+            fifo_count <= fifo_count_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            crc_overflow <= 1'b0;
+        end else begin
+            crc_overflow <= crc_valid_q && run && fifo_full;
+        end
+    end
+
+    // port phase
+    // An update reads word 1 in phase 0 and word 0 in phase 1, and writes
+    // word 0 in phase 2 of the next round, so one update starts every three
+    // cycles without a port conflict.
+    logic [1:0] phase;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase <= 2'd0;
+        end else if (phase == 2'd2) begin
+            phase <= 2'd0;
+        end else begin
+            phase <= phase + 2'd1;
+        end
+    end
+
+    // update stages
+    logic [5:1] stage_valid;
+    logic [6:0] stage_user [5:1];
+    logic       stage_ok [5:1];
+    logic       stage_forward [5:1];
+    logic [6:0] head_user;
+    logic       head_ok;
+    logic       write_pending;
+    logic [4:0] write_ahead;
+    logic       write_hold;
+    logic       pipeline_empty;
+
+    assign head_user      = fifo_entry[fifo_read_pointer][6:0];
+    assign head_ok        = fifo_entry[fifo_read_pointer][7];
+    assign write_hold     = write_pending && write_ahead == 5'd0;
+    assign pipeline_empty = stage_valid == 5'd0;
+    assign pop            = phase == 2'd0 && run && !sweep_start && fifo_count != 5'd0 && !write_hold;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_valid <= 5'd0;
+        end else if (sweep_start) begin
+            stage_valid <= 5'd0;
+        end else begin
+            stage_valid <= {stage_valid[4:1], pop};
+        end
+    end
+
+    // A result that starts while the update three cycles ahead has the same
+    // user reads word 0 before that update writes it, so it takes the
+    // forwarded target instead.
+    always_ff @(posedge clk) begin
+        stage_user[1]    <= head_user;
+        stage_ok[1]      <= head_ok;
+        stage_forward[1] <= stage_valid[3] && stage_user[3] == head_user;
+        for (int stage = 2; stage <= 5; stage++) begin
+            stage_user[stage]    <= stage_user[stage - 1];
+            stage_ok[stage]      <= stage_ok[stage - 1];
+            stage_forward[stage] <= stage_forward[stage - 1];
+        end
+    end
+
+    // software accesses
+    logic debug_busy;
+    logic debug_capture;
+    logic write_issue;
+    logic target_busy;
+    logic target_read;
+    logic debug_read;
+    logic sweep_active;
+    logic [7:0] sweep_address;
+    logic read_word_stage1;
+    logic read_step_stage1;
+    logic target_stage1;
+    logic debug_stage1;
+    logic debug_stage2;
+    logic write_stage1;
+
+    assign debug_capture = dbg_valid && !debug_busy && run;
+
+    // port priority
+    assign write_issue = !sweep_active && write_hold && pipeline_empty && run;
+    assign target_read = !sweep_active && !stage_valid[5] && !pop && !stage_valid[1] && !write_issue
+                         && target_req && !target_busy && run;
+    assign debug_read  = !sweep_active && !stage_valid[5] && !pop && !stage_valid[1] && !write_issue
+                         && !(target_req && !target_busy && run) && debug_capture && !dbg_write;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pending <= 1'b0;
+            write_ahead   <= 5'd0;
+        end else if (debug_capture && dbg_write) begin
+            write_pending <= 1'b1;
+            write_ahead   <= fifo_count_next;
+        end else if (write_issue) begin
+            write_pending <= 1'b0;
+        end else if (sweep_start) begin
+            write_ahead <= 5'd0;
+        end else if (pop && write_ahead != 5'd0) begin
+            write_ahead <= write_ahead - 5'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            debug_busy <= 1'b0;
+        end else if (debug_capture && (dbg_write || debug_read)) begin
+            debug_busy <= 1'b1;
+        end else if (!dbg_valid) begin
+            debug_busy <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            target_busy <= 1'b0;
+        end else if (target_read) begin
+            target_busy <= 1'b1;
+        end else if (target_ack) begin
+            target_busy <= 1'b0;
+        end
+    end
+
+    // clamp stages
+    logic [47:0]        step_word;
+    logic [47:0]        read_word;
+    logic [23:0]        write_target;
+    logic signed [24:0] target_in;
+    logic signed [24:0] target_sum;
+    logic signed [24:0] lower_limit;
+    logic signed [24:0] upper_limit;
+    logic               limits_crossed;
+    logic               sum_clk;
+    logic               clamp_clk;
+    logic signed [24:0] clamped;
+
+    assign target_in = stage_forward[3] ? 25'(signed'(write_target)) : 25'(signed'(read_word[23:0]));
+
+    clock_gate u_sum_gate (
+        .clk        (clk),
+        .enable     (stage_valid[3]),
+        .test_enable(test_mode),
+        .gated_clk  (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+        if (stage_ok[3]) begin
+            target_sum <= target_in - $signed({9'd0, step_word[31:16]});
+        end else begin
+            target_sum <= target_in + $signed({9'd0, step_word[15:0]});
+        end
+        lower_limit    <= 25'(signed'({step_word[39:32], 12'd0}));
+        upper_limit    <= 25'(signed'({step_word[47:40], 12'd0}));
+        limits_crossed <= $signed(step_word[39:32]) > $signed(step_word[47:40]);
+    end
+
+    // With minimum above maximum the formula gives the maximum.
+    always_comb begin
+        if (limits_crossed || target_sum > upper_limit) begin
+            clamped = upper_limit;
+        end else if (target_sum < lower_limit) begin
+            clamped = lower_limit;
+        end else begin
+            clamped = target_sum;
+        end
+    end
+
+    clock_gate u_clamp_gate (
+        .clk        (clk),
+        .enable     (stage_valid[4]),
+        .test_enable(test_mode),
+        .gated_clk  (clamp_clk)
+    );
+
+    always_ff @(posedge clamp_clk) begin
+        write_target <= clamped[23:0];
+    end
+
+    // initialization words
+    logic [47:0] default_word0;
+    logic [47:0] default_word1;
+
+    assign default_word0 = {24'd0, cfg_default_target, 8'd0};
+    assign default_word1 = {cfg_default_maximum, cfg_default_minimum, cfg_default_step_down, cfg_default_step_up};
+
+    // outer-loop port
+    assign ol_bm  = {48{1'b1}};
+    assign ol_men = sweep_active || stage_valid[5] || pop || stage_valid[1] || write_issue || target_read || debug_read;
+    assign ol_wen = sweep_active || stage_valid[5] || write_issue;
+    assign ol_ren = pop || stage_valid[1] || target_read || debug_read;
+
+    always_comb begin
+        if (sweep_active) begin
+            ol_addr = sweep_address;
+            ol_din  = sweep_address[0] ? default_word1 : default_word0;
+        end else if (stage_valid[5]) begin
+            ol_addr = {stage_user[5], 1'b0};
+            ol_din  = {24'd0, write_target};
+        end else if (pop) begin
+            ol_addr = {head_user, 1'b1};
+            ol_din  = dbg_wdata[47:0];
+        end else if (stage_valid[1]) begin
+            ol_addr = {stage_user[1], 1'b0};
+            ol_din  = dbg_wdata[47:0];
+        end else if (write_issue || !target_read) begin
+            ol_addr = dbg_addr[7:0];
+            ol_din  = dbg_wdata[47:0];
+        end else begin
+            ol_addr = {target_user, 1'b0};
+            ol_din  = dbg_wdata[47:0];
+        end
+    end
+
+    // read tags
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_step_stage1 <= 1'b0;
+            read_word_stage1 <= 1'b0;
+            target_stage1    <= 1'b0;
+            debug_stage1     <= 1'b0;
+            debug_stage2     <= 1'b0;
+            write_stage1     <= 1'b0;
+        end else begin
+            read_step_stage1 <= pop;
+            read_word_stage1 <= stage_valid[1] || target_read || debug_read;
+            target_stage1    <= target_read;
+            debug_stage1     <= debug_read;
+            debug_stage2     <= debug_stage1;
+            write_stage1     <= write_issue;
+        end
+    end
+
+    // read data registers
+    logic step_clk;
+    logic word_clk;
+
+    clock_gate u_step_gate (
+        .clk        (clk),
+        .enable     (read_step_stage1),
+        .test_enable(test_mode),
+        .gated_clk  (step_clk)
+    );
+
+    clock_gate u_word_gate (
+        .clk        (clk),
+        .enable     (read_word_stage1),
+        .test_enable(test_mode),
+        .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+        step_word <= ol_dout;
+    end
+
+    always_ff @(posedge word_clk) begin
+        read_word <= ol_dout;
+    end
+
+    // target answer
+    assign target_value = read_word[23:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            target_ack <= 1'b0;
+        end else begin
+            target_ack <= target_stage1;
+        end
+    end
+
+    // indirect access answer
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dbg_done  <= 1'b0;
+            dbg_rdata <= 64'd0;
+        end else begin
+            dbg_done <= debug_stage2 || write_stage1;
+            if (debug_stage2) begin
+                dbg_rdata <= {16'd0, read_word};
+            end
+        end
+    end
+
+    // initialization sweep
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_active  <= 1'b0;
+            sweep_address <= 8'd0;
+            sweep_done    <= 1'b0;
+        end else if (sweep_start) begin
+            sweep_active  <= 1'b1;
+            sweep_address <= 8'd0;
+            sweep_done    <= 1'b0;
+        end else if (sweep_active) begin
+            sweep_address <= sweep_address + 8'd1;
+            if (sweep_address == 8'd255) begin
+                sweep_active <= 1'b0;
+                sweep_done   <= 1'b1;
+            end
+        end
+    end
+
 endmodule

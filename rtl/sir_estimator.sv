@@ -40,4 +40,468 @@ module sir_estimator (
     output logic          frame_seen
 );
 
+    // Lg(x) = 16 * e + m, with e the leading one and m the four bits below it
+    function automatic logic [8:0] log_value(input logic [27:0] value);
+        logic [4:0]  exponent;
+        logic [27:0] normalized;
+        exponent = 5'd0;
+        for (int bit_index = 1; bit_index < 28; bit_index++) begin
+            if (value[bit_index]) begin
+                exponent = 5'(bit_index);
+            end
+        end
+        normalized = value << (5'd27 - exponent);
+        return {exponent, normalized[26:23]};
+    endfunction
+
+    // strobe pin registers
+    logic slot_strobe_q;
+    logic frame_strobe_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_strobe_q  <= 1'b0;
+            frame_strobe_q <= 1'b0;
+        end else begin
+            slot_strobe_q  <= slot_strobe;
+            frame_strobe_q <= frame_strobe;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_seen <= 1'b0;
+        end else begin
+            frame_seen <= frame_strobe_q && run;
+        end
+    end
+
+    // parity of the last accepted report
+    logic report_any;
+    logic report_last_parity;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            report_any         <= 1'b0;
+            report_last_parity <= 1'b0;
+        end else if (report_seen) begin
+            report_any         <= 1'b1;
+            report_last_parity <= report_parity;
+        end
+    end
+
+    // slot schedule
+    logic        walk_busy;
+    logic        guard_active;
+    logic [15:0] guard_left;
+    logic        bank_closed;
+    logic        closed_bank;
+    logic        strobe_taken;
+    logic        walk_start;
+    logic        walk_finish;
+
+    // A report pulse in the strobe register cycle still chooses the bank,
+    // because the tracker flags a report two cycles after the pin transfer.
+    // A strobe during a walk is ignored, so the walk never changes bank halfway.
+    assign strobe_taken = slot_strobe_q && run && !walk_busy;
+    assign walk_start   = guard_active && guard_left == 16'd0 && !strobe_taken;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            guard_active <= 1'b0;
+            guard_left   <= 16'd0;
+            closed_bank  <= 1'b0;
+            bank_closed  <= 1'b0;
+            walk_busy    <= 1'b0;
+        end else if (sweep_start || !run) begin
+            guard_active <= 1'b0;
+            bank_closed  <= bank_closed && !sweep_start;
+            walk_busy    <= 1'b0;
+        end else if (strobe_taken) begin
+            guard_active <= 1'b1;
+            guard_left   <= cfg_guard;
+            closed_bank  <= report_seen ? report_parity : report_any && report_last_parity;
+            bank_closed  <= 1'b0;
+        end else if (walk_start) begin
+            guard_active <= 1'b0;
+            bank_closed  <= 1'b1;
+            walk_busy    <= 1'b1;
+        end else begin
+            if (guard_active) begin
+                guard_left <= guard_left - 16'd1;
+            end
+            if (walk_finish) begin
+                walk_busy <= 1'b0;
+            end
+        end
+    end
+
+    // fold input register
+    logic        fold_pending;
+    logic        fold_clk;
+    logic [6:0]  fold_user_q;
+    logic        fold_bank_q;
+    logic [27:0] fold_signal_q;
+    logic [27:0] fold_interference_q;
+    logic [4:0]  fold_terms_q;
+    logic        fold_late;
+    logic        fold_take;
+
+    clock_gate u_fold_gate (
+        .clk        (clk),
+        .enable     (fold_valid),
+        .test_enable(test_mode),
+        .gated_clk  (fold_clk)
+    );
+
+    always_ff @(posedge fold_clk) begin
+        fold_user_q         <= fold_user;
+        fold_bank_q         <= fold_bank;
+        fold_signal_q       <= fold_signal;
+        fold_interference_q <= fold_interference;
+        fold_terms_q        <= fold_terms;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fold_pending <= 1'b0;
+        end else begin
+            fold_pending <= fold_valid;
+        end
+    end
+
+    assign fold_late = fold_pending && run && bank_closed && fold_bank_q == closed_bank;
+    assign fold_take = fold_pending && run && !fold_late;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_fold <= 1'b0;
+        end else begin
+            late_fold <= fold_late;
+        end
+    end
+
+    // walk counters and target requests
+    logic [7:0]  fetch_count;
+    logic [7:0]  read_count;
+    logic [7:0]  done_count;
+    logic        target_taken;
+    logic [7:0]  fetch_next;
+    logic [11:0] threshold [4];
+
+    assign target_taken = target_req && target_ack;
+    assign fetch_next   = fetch_count + {7'd0, target_taken};
+    assign target_user  = fetch_count[6:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_count <= 8'd0;
+            target_req  <= 1'b0;
+        end else if (walk_start) begin
+            fetch_count <= 8'd0;
+            target_req  <= 1'b0;
+        end else begin
+            fetch_count <= fetch_next;
+            target_req  <= walk_busy && run && !fetch_next[7] && (fetch_next - done_count) < 8'd4;
+        end
+    end
+
+    // Keep only target >>> 12, indexed by the low user bits.
+    always_ff @(posedge clk) begin
+        if (target_taken) begin
+            threshold[fetch_count[1:0]] <= target_value[23:12];
+        end
+    end
+
+    // shared read pipeline
+    logic        sweep_active;
+    logic [7:0]  sweep_address;
+    logic        fold_stage1;
+    logic        fold_stage2;
+    logic        walk_stage1;
+    logic        walk_stage2;
+    logic        walk_stage3;
+    logic        debug_stage1;
+    logic        debug_stage2;
+    logic [7:0]  address_stage1;
+    logic [7:0]  address_stage2;
+    logic        zero_stage2;
+    logic        debug_busy;
+    logic [7:0]  fold_address;
+    logic [7:0]  walk_address;
+    logic        walk_ready;
+    logic        debug_ready;
+    logic        sweep_write;
+    logic        fold_write;
+    logic        fold_read;
+    logic        walk_read;
+    logic        debug_read;
+    logic [255:0] walked;
+
+    assign fold_address = {fold_bank_q, fold_user_q};
+    assign walk_address = {closed_bank, read_count[6:0]};
+
+    // The walk must not read a word whose fold has read but not yet written it.
+    assign walk_ready  = walk_busy && run && read_count < fetch_count
+                         && !(fold_stage1 && address_stage1 == walk_address);
+    assign debug_ready = dbg_valid && !debug_busy && run;
+
+    // port priority
+    assign sweep_write = sweep_active;
+    assign fold_write  = !sweep_active && fold_stage2;
+    assign fold_read   = !sweep_active && !fold_stage2 && fold_take;
+    assign walk_read   = !sweep_active && !fold_stage2 && !fold_take && walk_ready;
+    assign debug_read  = !sweep_active && !fold_stage2 && !fold_take && !walk_ready && debug_ready;
+
+    // fold sum, saturating
+    logic [63:0] read_data;
+    logic [63:0] read_word;
+    logic [28:0] signal_total;
+    logic [28:0] interference_total;
+    logic [5:0]  terms_total;
+    logic [27:0] signal_sum;
+    logic [27:0] interference_sum;
+    logic [4:0]  terms_sum;
+
+    assign read_word          = zero_stage2 ? 64'd0 : read_data;
+    assign signal_total       = {1'b0, read_data[27:0]} + {1'b0, fold_signal_q};
+    assign interference_total = {1'b0, read_data[55:28]} + {1'b0, fold_interference_q};
+    assign terms_total        = {1'b0, read_data[60:56]} + {1'b0, fold_terms_q};
+
+    // Select a walked word after the adders, off their carry paths.
+    always_comb begin
+        if (zero_stage2) begin
+            signal_sum       = fold_signal_q;
+            interference_sum = fold_interference_q;
+            terms_sum        = fold_terms_q;
+        end else begin
+            signal_sum       = signal_total[28] ? {28{1'b1}} : signal_total[27:0];
+            interference_sum = interference_total[28] ? {28{1'b1}} : interference_total[27:0];
+            terms_sum        = terms_total[5] ? 5'd31 : terms_total[4:0];
+        end
+    end
+
+    // accumulator port
+    assign acc_men = sweep_write || fold_write || fold_read || walk_read || debug_read;
+    assign acc_wen = sweep_write || fold_write;
+    assign acc_ren = fold_read || walk_read || debug_read;
+    assign acc_bm  = {64{1'b1}};
+    assign acc_din = sweep_active ? 64'd0 : {3'd0, terms_sum, interference_sum, signal_sum};
+
+    always_comb begin
+        if (sweep_active) begin
+            acc_addr = sweep_address;
+        end else if (fold_write) begin
+            acc_addr = address_stage2;
+        end else if (fold_take) begin
+            acc_addr = fold_address;
+        end else if (walk_ready) begin
+            acc_addr = walk_address;
+        end else begin
+            acc_addr = dbg_addr[7:0];
+        end
+    end
+
+    // walked words
+    // A walked word is not written back. Its flag makes it read as zero
+    // until the next fold or the sweep writes it, so the walk needs one
+    // port cycle a user.
+    // The flag is set and looked up one cycle after the read, from the
+    // stage 1 address, to keep the 256-way decode off the port arbitration.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            walked <= '0;
+        end else if (sweep_start) begin
+            walked <= '0;
+        end else begin
+            if (walk_stage1) begin
+                walked[address_stage1] <= 1'b1;
+            end
+            if (fold_stage2) begin
+                walked[address_stage2] <= 1'b0;
+            end
+        end
+    end
+
+    // read stages
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fold_stage1  <= 1'b0;
+            fold_stage2  <= 1'b0;
+            walk_stage1  <= 1'b0;
+            walk_stage2  <= 1'b0;
+            debug_stage1 <= 1'b0;
+            debug_stage2 <= 1'b0;
+        end else if (sweep_start) begin
+            fold_stage1  <= 1'b0;
+            fold_stage2  <= 1'b0;
+            walk_stage1  <= 1'b0;
+            walk_stage2  <= 1'b0;
+            debug_stage1 <= 1'b0;
+            debug_stage2 <= 1'b0;
+        end else begin
+            fold_stage1  <= fold_read;
+            fold_stage2  <= fold_stage1;
+            walk_stage1  <= walk_read;
+            walk_stage2  <= walk_stage1;
+            debug_stage1 <= debug_read;
+            debug_stage2 <= debug_stage1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        address_stage1 <= acc_addr;
+        address_stage2 <= address_stage1;
+        zero_stage2    <= walked[address_stage1];
+    end
+
+    // read data register
+    logic read_clk;
+    logic read_enable;
+
+    assign read_enable = fold_stage1 || walk_stage1 || debug_stage1;
+
+    clock_gate u_read_gate (
+        .clk        (clk),
+        .enable     (read_enable),
+        .test_enable(test_mode),
+        .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        read_data <= acc_dout;
+    end
+
+    // walk counters
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_count <= 8'd0;
+            done_count <= 8'd0;
+        end else if (walk_start) begin
+            read_count <= 8'd0;
+            done_count <= 8'd0;
+        end else begin
+            if (walk_read) begin
+                read_count <= read_count + 8'd1;
+            end
+            if (walk_stage3) begin
+                done_count <= done_count + 8'd1;
+            end
+        end
+    end
+
+    assign walk_finish = walk_stage3 && done_count == 8'd127;
+
+    // logarithms of the walked word
+    logic       log_clk;
+    logic [8:0] signal_log;
+    logic [8:0] interference_log;
+    logic [6:0] terms_log;
+    logic       force_up;
+    logic       force_down;
+    logic [6:0] walk_user3;
+    logic [8:0] terms_log_full;
+
+    assign terms_log_full = log_value({23'd0, read_data[60:56]});
+
+    clock_gate u_log_gate (
+        .clk        (clk),
+        .enable     (walk_stage2),
+        .test_enable(test_mode),
+        .gated_clk  (log_clk)
+    );
+
+    always_ff @(posedge log_clk) begin
+        signal_log       <= log_value(read_data[27:0]);
+        interference_log <= log_value(read_data[55:28]);
+        terms_log        <= terms_log_full[6:0];
+        force_up         <= zero_stage2 || read_data[60:56] == 5'd0 || read_data[27:0] == 28'd0;
+        force_down       <= read_data[55:28] == 28'd0;
+        walk_user3       <= address_stage2[6:0];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            walk_stage3 <= 1'b0;
+        end else if (sweep_start) begin
+            walk_stage3 <= 1'b0;
+        end else begin
+            walk_stage3 <= walk_stage2;
+        end
+    end
+
+    // compare with the target
+    logic signed [11:0] estimate;
+    logic               below_target;
+
+    assign estimate     = $signed({3'd0, signal_log}) - $signed({3'd0, interference_log})
+                          + $signed({5'd0, terms_log});
+    assign below_target = estimate < $signed(threshold[walk_user3[1:0]]);
+
+    // TPC output registers
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tpc_valid <= 1'b0;
+            tpc_user  <= 7'd0;
+            tpc_up    <= 1'b0;
+        end else begin
+            tpc_valid <= walk_stage3;
+            if (walk_stage3) begin
+                tpc_user <= walk_user3;
+                tpc_up   <= force_up || (!force_down && below_target);
+            end
+        end
+    end
+
+    // indirect reads
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            debug_busy <= 1'b0;
+        end else if (debug_read) begin
+            debug_busy <= 1'b1;
+        end else if (!dbg_valid) begin
+            debug_busy <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dbg_done  <= 1'b0;
+            dbg_rdata <= 64'd0;
+        end else begin
+            dbg_done <= debug_stage2;
+            if (debug_stage2) begin
+                dbg_rdata <= read_word;
+            end
+        end
+    end
+
+    // initialization sweep
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sweep_active  <= 1'b0;
+            sweep_address <= 8'd0;
+            sweep_done    <= 1'b0;
+        end else if (sweep_start) begin
+            sweep_active  <= 1'b1;
+            sweep_address <= 8'd0;
+            sweep_done    <= 1'b0;
+        end else if (sweep_active) begin
+            sweep_address <= sweep_address + 8'd1;
+            if (sweep_address == 8'd255) begin
+                sweep_active <= 1'b0;
+                sweep_done   <= 1'b1;
+            end
+        end
+    end
+
+    // Folds come at most once in three cycles, so a fold's write never
+    // meets the next fold's read.
+    property fold_spacing;
+        @(posedge clk) disable iff (!rst_n || $isunknown({fold_valid, $past(fold_valid), $past(fold_valid, 2)}))
+        fold_valid |-> !$past(fold_valid) && !$past(fold_valid, 2);
+    endproperty
+
+    assert property (fold_spacing);
+
 endmodule
