@@ -174,15 +174,21 @@ entries of the input skid buffer are used only when a report must wait.
 
 The command latency of a report is the number of ``clk`` cycles from the edge
 that accepts it to the edge at which its command is first offered with
-``rake_cmd_valid`` high. It is at most 15 cycles whenever ``rake_cmd_ready``
-has been high and no interlock has held the report, also at the full report
-rate.
+``rake_cmd_valid`` high. It is 14 cycles whenever ``rake_cmd_ready`` has been
+high and no interlock has held the report, also at the full report rate,
+against the bound of 15.
 
 A report is accepted only while the command queue has room for the commands
 of every report and operation in flight, so back-pressure on
 ``rake_cmd_ready`` stalls the rake and never drops a command. A report on a
 finger that has a birth, kill or APB write in flight waits in the skid buffer
 until that write has been made, and ``rake_rep_ready`` stays low meanwhile.
+A report on a finger whose earlier report has not yet been written back also
+waits there, so every report sees the update of the report before it.
+
+``rake_cmd_ready`` is the one input that is not taken into a register first.
+It drives the enable of the command output register and the queue's read
+pointer directly, because a registered ready would halve the command rate.
 
 Delay commands
 --------------
@@ -216,7 +222,8 @@ Delay commands
      - zero
 
 The block sends exactly one update for every report that it keeps, and no
-command for a report that it drops. Commands leave in the order in which the
+command for a report that it drops. An indirect write to finger state stores
+the 64 bits as written and sends no command. Commands leave in the order in which the
 finger-state memory was written, so for one finger the rake receives its
 commands in the order of the reports and operations that caused them.
 
@@ -370,6 +377,9 @@ antenna ``a``, with the sums after this report:
    fold terms        = 2
 
 Both terms carry the factor pilots squared, which cancels in their ratio.
+The fold is skipped when either antenna's word has ``skip`` set. Sum I and
+sum Q wrap modulo 2^15 and energy modulo 2^26, which holds eight full-scale
+pilots.
 
 Slot accumulators and the SIR estimate
 --------------------------------------

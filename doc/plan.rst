@@ -108,7 +108,7 @@ reserves the entry. It then holds ``pm_op_kind`` (1 birth, 2 kill),
 the tracker writes only ``alive``. The tracker builds the command from the
 operation and queues it when the write is made, and it clears the finger's
 pilot words through ``pilot_clear_*``, with ``pilot_clear_skip`` set for a
-birth.
+birth. The path manager drops ``pm_op_valid`` at the transfer edge.
 
 Pilot statistics and folds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,17 +149,15 @@ Indirect access
 ``dbg_valid`` has one bit for each memory, numbered as ``MEM_ADDR.memory``.
 The core side of ``config_crossing`` holds one bit high with ``dbg_write``,
 ``dbg_addr`` and ``dbg_wdata`` until the matching ``dbg_done`` pulse, which
-comes with the read data. Only the finger-state and outer-loop units take
-writes.
+comes with the read data, and drops it at the edge after it samples
+``dbg_done``. Each unit ignores ``dbg_valid`` in its ``dbg_done`` cycle. Only the
+finger-state and outer-loop units take writes.
 
 Pipelines and budgets
 ---------------------
 
-The tracker pipeline runs 12 cycles from acceptance to ``rake_cmd_valid``
-against the bound of 15: SRAM read in cycles 1 and 2, power terms in cycles 1
-to 3, discriminator sums in cycles 3 and 4, the division in cycles 5 to 7, the
-loop filter in cycles 8 and 9, the lock detector and command in cycle 10,
-write-back and queueing in cycle 11 and the output register in cycle 12.
+The tracker pipeline runs 14 cycles from acceptance to ``rake_cmd_valid``
+against the bound of 15. Its stages are given below under the finger tracker.
 
 A 1,024-word SRAM gives its data 7.3 to 7.6 ns after its clock at the slow
 corner, 7.8 to 8.0 ns with the 5% derate. Of the 9.645 ns period, 0.29 ns of
@@ -265,10 +263,10 @@ Other users of the candidate port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port serves, in this order of priority, the initialization sweep, the
-profile's reads and write-back, and indirect reads. An indirect read is
-answered in the third cycle after it is issued and waits at most ``C``
-cycles behind the profile. After ``dbg_done`` the path manager takes no new
-request until ``dbg_valid`` has been low for a cycle. ``sweep_done`` rises
+profile's reads and write-back, and indirect reads. An indirect read waits
+at most ``C`` cycles behind the profile, and ``dbg_done`` pulses four cycles
+after the read is issued. After ``dbg_done`` the path manager takes no new
+request until it has seen ``dbg_valid`` low. ``sweep_done`` rises
 in the cycle after the last sweep write reaches the memory. When ``run``
 falls, the profile is abandoned, ``pm_rd_valid`` and ``pm_op_valid`` fall
 even if their transfer has not been made, and an indirect read in progress
@@ -654,13 +652,13 @@ Cycle ``s`` below is the cycle in which ``slot_strobe`` is high at the pin.
      - last ``tpc_valid``, without CRC traffic, at any fold rate
 
 The closed bank takes the parity of the last ``report_seen`` pulse up to and
-including cycle ``s + 1``. The tracker raises ``report_seen`` two cycles
-after the edge that accepts a report, so exactly the reports accepted at
-edges before the one that samples the strobe count. A report accepted at that
+including cycle ``s + 1``. ``report_seen`` is high in the second cycle after
+the edge that accepts a report, so exactly the reports accepted at edges
+before the one that samples the strobe count. A report accepted at that
 same edge counts for the next slot. A fold presented on ``fold_valid`` in
 cycle ``s + GUARD + 1`` or earlier is added, and a fold for the closed bank
-that comes later is dropped and pulses ``late_fold``. With ``fold_valid`` 14
-cycles after acceptance, a last-pilot report accepted at the edge that ends
+that comes later is dropped and pulses ``late_fold``. With ``fold_valid`` high
+in the 14th cycle after the accepting edge, a last-pilot report accepted at the edge that ends
 cycle ``s + GUARD - 13`` or earlier is still added, unless the report waited
 in the tracker's skid buffer. Note that ``GUARD`` must therefore be at least
 12 if you want every fold of a report accepted before the strobe to count in
@@ -742,8 +740,8 @@ interval the decoder adds at most 16 results for each further 48 cycles and
 the loop removes 16, so the depth does not grow past 12. An indirect write
 holds the updates for two rounds while the pipeline drains and the write is
 made, which costs two more entries, so at most 14 are held. A steady stream
-of one result a cycle, which is outside the bound, finds the FIFO full from
-the 24th result on, and every result that finds it full pulses
+of one result a cycle, which is outside the bound, first finds the FIFO full
+at its 24th result. Every result that finds it full is dropped and pulses
 ``crc_overflow``.
 
 Initialization

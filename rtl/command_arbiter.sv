@@ -29,7 +29,7 @@ module command_arbiter (
     logic [3:0]  count_next;
     logic        out_valid_next;
 
-    // output stage control
+    // control the output stage
     // The output register advances on rake_cmd_ready at the pin. A registered
     // ready would halve the command rate, because the register could not learn
     // of a transfer before the edge that makes it.
@@ -40,7 +40,7 @@ module command_arbiter (
     assign out_valid_next = out_load ? (queue_read || bypass) : 1'b1;
     assign count_next = count + {3'd0, queue_write} - {3'd0, queue_read};
 
-    // queue storage
+    // store the queue
     logic [QUEUE_DEPTH-1:0] entry_clock;
 
     for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
@@ -60,7 +60,7 @@ module command_arbiter (
         assign queue[entry] = entry_word;
     end
 
-    // pointers and occupancy
+    // track pointers and occupancy
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pointer  <= '0;
@@ -81,7 +81,7 @@ module command_arbiter (
         end
     end
 
-    // output register
+    // load the output register
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_data <= '0;
@@ -95,7 +95,7 @@ module command_arbiter (
     assign rake_cmd_valid = out_valid;
     assign rake_cmd_data = {8'd0, out_data};
 
-    // queue never overflows when the tracker keeps its reservations
+    // check for overflow
     assert property (@(posedge clk) disable iff (!rst_n) cmd_push |-> (count != 4'(QUEUE_DEPTH)) || bypass || queue_read);
 
 endmodule

@@ -61,7 +61,7 @@ module finger_tracker (
     localparam logic [1:0] OP_KILL = 2'd2;
     localparam int ALIVE_BIT = 62;
 
-    // port slot schedule
+    // count the port phases
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= 2'd0;
@@ -72,7 +72,7 @@ module finger_tracker (
         end
     end
 
-    // report port register
+    // capture the report pins
     logic [159:0] port_data;
     logic         port_valid;
     logic         offered;
@@ -94,7 +94,7 @@ module finger_tracker (
 
     assign accepted = port_valid && offered;
 
-    // read candidate, from the hold register first
+    // pick the report to read, held one first
     logic         hold_valid;
     logic [159:0] hold_data;
     logic [22:0]  hold_square [12];
@@ -109,7 +109,7 @@ module finger_tracker (
     assign candidate = hold_valid ? hold_data : port_data;
     assign candidate_addr = candidate[9:0];
 
-    // interlock
+    // check the interlock
     logic        r4_valid;
     logic        r7_valid;
     logic        r10_valid;
@@ -159,7 +159,7 @@ module finger_tracker (
         hold_square <= square;
     end
 
-    // write-only operation selection, in the cycle before phase 1
+    // choose a write-only operation in phase 0
     logic        op_blocked_pm;
     logic        op_blocked_dbg;
     logic        op_select;
@@ -209,7 +209,7 @@ module finger_tracker (
         op_word <= op_select_pm ? pm_op_word : dbg_wdata;
     end
 
-    // operation command and write data
+    // build the operation word and command
     logic        op_birth;
     logic [63:0] op_din;
     logic [63:0] op_bm;
@@ -226,7 +226,7 @@ module finger_tracker (
                          op_addr[2:0],
                          op_addr[9:3]};
 
-    // handshakes with the path manager and the register crossing
+    // answer the path manager and the crossing
     logic       read_valid;
     logic       read_for_pm;
     logic [9:0] read_addr;
@@ -266,7 +266,7 @@ module finger_tracker (
             read_returning_pm <= read_for_pm;
             pm_rd_resp_valid  <= read_returning && read_returning_pm;
 
-            // writes finish in phase 2, reads two cycles after their phase 2
+            // signal writes after phase 2, reads two cycles later
             dbg_done <= (read_returning && !read_returning_pm)
                      || (op_valid && !op_pm && (phase == 2'd2));
 
@@ -278,7 +278,7 @@ module finger_tracker (
         end
     end
 
-    // read data capture
+    // register the read data
     logic [63:0] read_data;
 
     always_ff @(posedge clk) begin
@@ -288,7 +288,7 @@ module finger_tracker (
     assign pm_rd_resp_data = read_data;
     assign dbg_rdata = read_data;
 
-    // initialization sweep
+    // sweep the memory
     logic [9:0] sweep_addr;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -309,7 +309,7 @@ module finger_tracker (
         end
     end
 
-    // stage 1: power terms
+    // square the samples
     // Squares are taken from the port register alone, and a held report keeps
     // its own squares, so that the hold select is not in front of the multipliers.
     logic signed [11:0] sample [12];
@@ -338,7 +338,7 @@ module finger_tracker (
         .gated_clk  (r2_clock)
     );
 
-    // squares in report order: early, prompt, late of antenna 0, then antenna 1
+    // keep squares in report order
     always_ff @(posedge r2_clock) begin
         r2_addr       <= candidate_addr;
         r2_parity     <= candidate[10];
@@ -348,7 +348,7 @@ module finger_tracker (
         r2_square     <= hold_valid ? hold_square : square;
     end
 
-    // stage 2: power sums
+    // sum the powers
     logic [24:0] early_sum;
     logic [24:0] prompt_sum;
     logic [24:0] late_sum;
@@ -386,7 +386,7 @@ module finger_tracker (
         r3_late         <= late_sum;
     end
 
-    // stage 3: keep or drop, discriminator operands
+    // keep or drop, form the operands
     typedef struct packed {
         logic [9:0]  addr;
         logic [23:0] delay;
@@ -456,7 +456,7 @@ module finger_tracker (
 
     assign r4_addr = r4_finger.addr;
 
-    // drop events and pilot hand-off
+    // flag drops, pass prompts on
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             report_seen   <= 1'b0;
@@ -482,7 +482,7 @@ module finger_tracker (
         pilot_prompt <= r3_prompt;
     end
 
-    // trial subtraction with a parallel-prefix borrow
+    // subtract with a prefix borrow
     // The prefix form is written out so that the division steps do not depend
     // on the adder architecture chosen by synthesis, which maps to ripple carry.
     function automatic logic [27:0] trial_subtract(input logic [26:0] minuend, input logic [26:0] subtrahend);
@@ -507,7 +507,7 @@ module finger_tracker (
         return {group_generate[26], propagate_bits ^ carry};
     endfunction
 
-    // stages 4 to 8: restoring division, two quotient bits a stage
+    // divide, two quotient bits a stage
     logic [25:0] division_remainder [4:8];
     logic [25:0] division_total [4:8];
     logic [9:0]  division_quotient [4:8];
@@ -588,7 +588,7 @@ module finger_tracker (
         end
     end
 
-    // energy step in stage 4, lock detector in stage 5
+    // filter the energy, detect lock
     logic signed [16:0] energy_step;
     logic signed [16:0] r5_energy_step;
     logic               r5_clock;
@@ -623,7 +623,7 @@ module finger_tracker (
         locked_finger.locked = energy_high || ((count_next < cfg_lock_loss) && stage_finger[5].locked);
     end
 
-    // stage 8: last quotient bit, then zero when both powers are zero
+    // take the last bit, zero for no power
     logic [9:0] quotient_final;
     logic       r9_negative;
     logic [9:0] r9_quotient;
@@ -644,7 +644,7 @@ module finger_tracker (
         finger_9 <= stage_finger[8];
     end
 
-    // stage 9: loop gains
+    // apply the loop gains
     logic        r10_negative;
     logic [17:0] r10_integral;
     logic [17:0] r10_proportional;
@@ -664,7 +664,7 @@ module finger_tracker (
         finger_10 <= stage_finger[9];
     end
 
-    // stage 10: integrator
+    // update the integrator
     logic signed [18:0] integral_term;
     logic signed [18:0] proportional_term;
     logic signed [16:0] integrator_sum;
@@ -705,7 +705,7 @@ module finger_tracker (
                               generation: stage_finger[10].generation};
     end
 
-    // stage 11: delay correction
+    // add the correction terms
     logic signed [17:0] r12_correction;
     logic               r12_clock;
 
@@ -721,7 +721,7 @@ module finger_tracker (
         finger_12 <= stage_finger[11];
     end
 
-    // stage 12: delay update and command
+    // clamp the new delay
     logic signed [25:0] delay_sum;
     logic [23:0]        delay_next;
     logic               r13_clock;
@@ -741,7 +741,7 @@ module finger_tracker (
         finger_13.delay <= delay_next;
     end
 
-    // stage 13: hold for the write-back slot
+    // wait for the write slot
     logic r14_clock;
 
     clock_gate u_r14_gate (
@@ -766,7 +766,7 @@ module finger_tracker (
                               stage_finger[14].integrator,
                               stage_finger[14].delay};
 
-    // pipeline valids
+    // advance the valids
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             r2_valid          <= 1'b0;
@@ -788,7 +788,7 @@ module finger_tracker (
     assign r10_addr = stage_finger[10].addr;
     assign r13_addr = stage_finger[13].addr;
 
-    // command and pilot clear registers
+    // register commands and clears
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cmd_push          <= 1'b0;
@@ -815,7 +815,7 @@ module finger_tracker (
         end
     end
 
-    // command reservations
+    // reserve queue entries
     // Every accepted report and every path-manager operation holds one queue
     // entry from the cycle it may arrive until it pushes or is dropped. Two
     // entries stay spare for the path manager, so that an operation raised
@@ -855,7 +855,7 @@ module finger_tracker (
         end
     end
 
-    // finger-state port
+    // drive the finger-state port
     always_comb begin
         fs_men = 1'b0;
         fs_wen = 1'b0;
@@ -888,7 +888,7 @@ module finger_tracker (
         end
     end
 
-    // schedule checks
+    // check the schedule
     assert property (@(posedge clk) disable iff (!rst_n) stage_valid[14] |-> phase == 2'd1);
     assert property (@(posedge clk) disable iff (!rst_n) rake_rep_ready |-> phase == 2'd2);
     assert property (@(posedge clk) disable iff (!rst_n) owed >= 6'sd0);

@@ -43,7 +43,7 @@ module pilot_stats (
 
     localparam int SKIP_BIT = 60;
 
-    // stage valids, one per cycle after arrival
+    // advance the valids
     logic [7:1] stage_valid;
     logic [1:0] fold_pending;
     logic       sweep_active;
@@ -57,7 +57,7 @@ module pilot_stats (
         end
     end
 
-    // request register, held until the next phase 0
+    // hold the request until phase 0
     logic [9:0]  request_addr;
     logic        request_parity;
     logic        request_last;
@@ -78,7 +78,7 @@ module pilot_stats (
         request_prompt <= pilot_prompt;
     end
 
-    // prompt power, two cycles before the read
+    // square and sum the prompts
     logic signed [11:0] prompt_value [4];
     logic [22:0]        prompt_square [4];
     logic [22:0]        square_reg [4];
@@ -117,7 +117,7 @@ module pilot_stats (
         power_reg[1] <= {1'b0, square_reg[2]} + {1'b0, square_reg[3]};
     end
 
-    // read stage
+    // carry the request past the read
     logic [9:0]  read_addr;
     logic        read_parity;
     logic        read_last;
@@ -140,7 +140,7 @@ module pilot_stats (
         read_power  <= power_reg;
     end
 
-    // read data capture
+    // register the read data
     logic [63:0] word_in [2];
 
     always_ff @(posedge clk) begin
@@ -148,7 +148,7 @@ module pilot_stats (
         word_in[1] <= ps1_dout;
     end
 
-    // accumulate
+    // add the report
     logic [14:0] sum_i_next [2];
     logic [14:0] sum_q_next [2];
     logic [25:0] energy_next [2];
@@ -196,7 +196,7 @@ module pilot_stats (
         sum_pilots <= pilots_next;
     end
 
-    // write-back word and fold products
+    // form the word and fold products
     logic [28:0] square_i [2];
     logic [28:0] square_q [2];
     logic [29:0] pilot_energy [2];
@@ -228,7 +228,7 @@ module pilot_stats (
         .gated_clk  (write_clock)
     );
 
-    // the last pilot of the slot clears both words in its own write-back
+    // clear both words on the last pilot
     always_ff @(posedge write_clock) begin
         write_addr         <= sum_addr;
         write_parity       <= sum_parity;
@@ -246,7 +246,7 @@ module pilot_stats (
         end
     end
 
-    // fold terms
+    // form the fold terms
     logic [9:0]  signal_addr;
     logic        signal_parity;
     logic [29:0] signal_power [2];
@@ -295,7 +295,7 @@ module pilot_stats (
         end
     end
 
-    // fold output register
+    // register the fold
     logic [30:0] interference_sum;
 
     assign interference_sum = {1'b0, noise_interference[0]} + {1'b0, noise_interference[1]};
@@ -322,7 +322,7 @@ module pilot_stats (
 
     assign fold_terms = 5'd2;
 
-    // clears from births and kills, taken at the next phase 2
+    // take clears at the next phase 2
     logic       clear_valid;
     logic [9:0] clear_addr;
     logic       clear_skip;
@@ -341,7 +341,7 @@ module pilot_stats (
         end
     end
 
-    // indirect reads
+    // serve indirect reads
     logic       dbg_busy;
     logic       dbg_take;
     logic       dbg_antenna;
@@ -376,7 +376,7 @@ module pilot_stats (
         end
     end
 
-    // initialization sweep of both memories
+    // sweep both memories
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -396,7 +396,7 @@ module pilot_stats (
         end
     end
 
-    // memory ports
+    // drive the memory ports
     always_comb begin
         ps0_men = 1'b0;
         ps0_wen = 1'b0;
@@ -450,7 +450,7 @@ module pilot_stats (
         end
     end
 
-    // schedule checks
+    // check the schedule
     assert property (@(posedge clk) disable iff (!rst_n) pilot_valid |-> phase == 2'd0);
     assert property (@(posedge clk) disable iff (!rst_n) pilot_clear_valid |-> phase == 2'd2);
 

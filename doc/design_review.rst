@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and who had only the requirements and the plan. They worked concrete cases
+through it and reported the faults that they could show. A second reading of
+the plan against the requirements added the cases S1 to S6. Each row gives the
+failing case, the fix that the plan or the specification now carries, and the
+bench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The south macro row as first drawn (both pilot macros and the
+       outer-loop macro) is 2,165 um wide in a die of 2.02 to 2.10 mm.
+     - high
+     - North row: finger state, candidates and outer-loop state (1,877 um with
+       two channels). South row: both pilot macros (1,609 um). Slot
+       accumulators at the east end of the band.
+     - floorplan script, ``make check-floorplan``
+   * - R2
+     - With reports back to back, phases 0 and 1 of the finger-state port are
+       always busy, and an operation issued in phase 2 writes back on top of
+       a report's read.
+     - high
+     - Path-manager reads in phase 2. Births, kills and APB writes are
+       write-only operations that enter one cycle after a report's read, so
+       that their writes land in phase 2.
+     - bench run ``workload``
+   * - R3
+     - A finger killed and reborn on another path mid-slot folds the old
+       path's pilot sums with the new one's, and reports despread at the old
+       delay feed the new loop.
+     - high
+     - Births and kills clear both pilot words. A newborn finger skips the
+       partial slot's fold. Reports carry the finger generation, and stale
+       reports are dropped.
+     - bench run ``rebirth``
+   * - R4
+     - Two CRC failures for one user in consecutive cycles lose one step-up,
+       and a burst at one result a cycle overruns the port.
+     - high
+     - 16-entry CRC FIFO sized from the decoder's stated burst, overflow
+       counted, same-user forwarding of the clamped target, CRC ahead of the
+       walk, APB writes in CRC order.
+     - bench run ``outer``
+   * - R5
+     - ``rake_cmd_ready`` low for 400 cycles blocks births, and the next
+       profile stalls ``srch_ready``.
+     - high
+     - Births and kills are issued only with a reserved queue entry, else
+       deferred to the user's next profile and counted.
+     - bench run ``backpressure``
+   * - R6
+     - A functional access lands on the change of the SRAM test enable, which
+       the datasheet forbids, and the arrays hold test data afterwards.
+     - medium
+     - ``memory_test`` holds both enables low over the window, keeps the test
+       enable low in test mode, holds the ports not-ready, and reruns the
+       initialization sweep.
+     - assertions in the SRAM wrappers, control bench run ``memtest``
+   * - R7
+     - Late folds land in slot n+2, a fold's write undoes the walk's clear,
+       and a parity counter cleared by a core reset walks the wrong bank.
+     - high
+     - One read-modify-write pipeline with a same-word interlock for folds
+       and walk, late folds dropped and counted, the walked bank taken from
+       the reports' parity.
+     - bench run ``slots``
+   * - R8
+     - An APB write to finger state between a report's read and its
+       write-back is lost, and likewise a target written during a CRC update.
+     - medium
+     - APB writes to finger state are tracker operations under the
+       interlock, and APB writes to outer-loop state go through the CRC
+       order.
+     - bench runs ``rebirth`` and ``outer``
+   * - R9
+     - The strip outline cannot keep 1.6:1 at the same width.
+     - medium
+     - The base die is 1.6:1. The strip die is the base less its north
+       twelfth, 1.75:1.
+     - pin comparison of the two revisions, utilization of both
+   * - S1
+     - Summing signal and interference over fingers makes the SIR estimate
+       fall when a user gains a finger (100/10, then 140/20).
+     - high
+     - The accumulator also counts interference terms, and the walk adds
+       their log2, so a second finger raises the estimate (140/10).
+     - bench run ``slots``, model self-test
+   * - S2
+     - A slot without folds makes the walk close the bank of two slots
+       before and drop the next slot's folds.
+     - high
+     - The closed bank comes from a slot parity that every report sets and
+       every strobe toggles, and a walked bank opens again at the next
+       strobe.
+     - bench run ``slots``
+   * - S3
+     - At the full report rate a report waits in the skid buffer for a read
+       slot, so its command leaves about 17 cycles after acceptance.
+     - high
+     - ``rake_rep_ready`` rises only in the cycle whose report goes straight
+       into the next read phase, and the skid entries serve only stalls.
+     - bench run ``workload``, figure ``command_latency_cycles``
+   * - S4
+     - Peak picker: bins 6, 7 and 8 at powers 80, 85 and 90 keep only bin 8,
+       while the reversed powers keep bins 6 and 8.
+     - medium
+     - A bin that beats a held neighbour is inserted into the list as it
+       stood before that neighbour.
+     - bench run ``peaks``, model self-test
+   * - S5
+     - After a core-only reset the core runs on default configuration while
+       APB reads back the programmed values.
+     - medium
+     - After either reset the APB side sends the whole configuration again,
+       and the core stays not-ready until it has loaded.
+     - control bench run ``resets``
+   * - S6
+     - An APB-only reset while the core captures an indirect write changes
+       the held data under the capture and corrupts another user's word.
+     - medium
+     - The held bits of the crossings have no reset and load only while
+       request and acknowledge are both low.
+     - control bench run ``resets``
+
+Checked and found to close: the SRAM read path (1.1 to 1.4 ns left after a
+derated 1,024-word read), SRAM input setup and hold, pin counts on every
+edge, the 15-cycle command bound, static IR drop on the planned grid, and clock
+insertion (about 2.0 to 2.3 ns estimated with strong trunk buffers).
