@@ -259,9 +259,14 @@ TPC commands
 
 After every slot strobe the block emits 128 TPC commands, one for each user in
 ascending order, each as a one-cycle pulse of ``tpc_valid``. ``tpc_up`` is 1
-to ask the user for more power. The first command leaves at least ``GUARD``
-cycles after the strobe, and the last one within 400 cycles after the first
-while folds arrive at the sustained rate.
+to ask the user for more power. Counting from the cycle in which
+``slot_strobe`` is high at the pin, the first command leaves ``GUARD`` + 11
+cycles later, and the last one at most 381 cycles after the first while no
+CRC result arrives during the walk. Each CRC result during the walk can delay
+the rest by about two cycles. A slot strobe during a walk is ignored, except
+that ``FRAME_COUNT`` still counts a frame strobe. A memory test that starts
+during a walk ends it, and the remaining users get no TPC command in that
+slot.
 
 Finger tracking
 ---------------
@@ -410,10 +415,16 @@ The block keeps the current slot parity. Every accepted report, kept or
 dropped, sets it to the report's parity. At each slot strobe the current
 parity names the closed bank, and the current parity then toggles, so that a
 slot in which no report arrives still moves it on. After a core reset it
-starts at 0. ``GUARD`` cycles after the strobe the walk starts. From then on
+starts at 0. A report counts for the closed bank if the edge that accepts it
+comes before the edge that samples ``slot_strobe``. The walk starts ``GUARD`` + 2
+cycles after the strobe cycle. From then on
 the closed bank takes no fold: a fold for it is dropped and counted in
 ``LATE_FOLDS``. The bank opens again at the next slot strobe. Folds that
-arrive before the walk starts, within the guard time, are still added.
+arrive before the walk starts, within the guard time, are still added. A
+fold is added if its last-pilot report is accepted at the edge that ends cycle
+``GUARD`` - 13 after the strobe cycle or earlier and did not wait in the skid
+buffer, so ``GUARD`` must be at least 12 for every report accepted before the
+strobe to count in that slot.
 
 The walk visits users 0 to 127. For each it reads the word and the user's SIR
 target, emits the TPC command and clears the word. The estimate is formed in
@@ -474,7 +485,9 @@ A CRC result for user ``u`` applies:
    target' = max(target', minimum << 12)
    target' = min(target', maximum << 12)
 
-Results apply in arrival order. Two results for one user in consecutive
+A CRC update writes bits 47:24 of word 0 as zero. When the minimum is above
+the maximum, the target becomes ``maximum << 12``. Results apply in arrival
+order. Two results for one user in consecutive
 cycles both count. The slot walk reads the target as it stands when the walk
 reaches the user. Results take the memory ahead of the walk.
 
@@ -710,7 +723,7 @@ state can be written, and a write command to another memory, a command
 value other than 1 or 2, or a memory number above 5 completes with
 ``pslverr`` and does nothing. A write takes ``MEM_WDATA_HI`` and
 ``MEM_WDATA_LO`` as the 64-bit word, of which the outer-loop memory keeps bits
-47:0.
+47:0. Memories 4 and 5 use word-address bits 7:0.
 
 Where a software access meets traffic on one word, the outcome is:
 
@@ -742,7 +755,8 @@ Where a software access meets traffic on one word, the outcome is:
    * - outer-loop state
      - CRC result, APB write
      - Applied in the order in which they reach the CRC FIFO. An APB write
-       enters behind every result that arrived before it reached the core.
+       lands after every result whose ``crc_valid`` came before the cycle in
+       which the core takes the write, and before every later result.
    * - outer-loop state
      - APB read, walk read, CRC result
      - The order is free.

@@ -37,7 +37,7 @@ module outer_loop (
 
     localparam int DEPTH = 16;
 
-    // CRC pin registers
+    // register the CRC pins
     logic       crc_valid_q;
     logic [6:0] crc_user_q;
     logic       crc_ok_q;
@@ -54,7 +54,7 @@ module outer_loop (
         end
     end
 
-    // result FIFO
+    // queue the results
     logic [7:0] fifo_entry [DEPTH];
     logic [3:0] fifo_write_pointer;
     logic [3:0] fifo_read_pointer;
@@ -108,10 +108,8 @@ module outer_loop (
         end
     end
 
-    // port phase
-    // An update reads word 1 in phase 0 and word 0 in phase 1, and writes
-    // word 0 in phase 2 of the next round, so one update starts every three
-    // cycles without a port conflict.
+    // Count the port phase. An update reads in phases 0 and 1 and writes in
+    // phase 2 of the next round, so updates three cycles apart never collide.
     logic [1:0] phase;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -124,7 +122,7 @@ module outer_loop (
         end
     end
 
-    // update stages
+    // advance the update stages
     logic [5:1] stage_valid;
     logic [6:0] stage_user [5:1];
     logic       stage_ok [5:1];
@@ -152,9 +150,8 @@ module outer_loop (
         end
     end
 
-    // A result that starts while the update three cycles ahead has the same
-    // user reads word 0 before that update writes it, so it takes the
-    // forwarded target instead.
+    // Forward the clamped target to an update of the same user that starts
+    // one round later, because it reads word 0 before that write.
     always_ff @(posedge clk) begin
         stage_user[1]    <= head_user;
         stage_ok[1]      <= head_ok;
@@ -166,7 +163,7 @@ module outer_loop (
         end
     end
 
-    // software accesses
+    // track software accesses
     logic debug_busy;
     logic debug_capture;
     logic write_issue;
@@ -184,7 +181,7 @@ module outer_loop (
 
     assign debug_capture = dbg_valid && !debug_busy && run;
 
-    // port priority
+    // arbitrate the port
     assign write_issue = !sweep_active && write_hold && pipeline_empty && run;
     assign target_read = !sweep_active && !stage_valid[5] && !pop && !stage_valid[1] && !write_issue
                          && target_req && !target_busy && run;
@@ -227,7 +224,7 @@ module outer_loop (
         end
     end
 
-    // clamp stages
+    // step and clamp the target
     logic [47:0]        step_word;
     logic [47:0]        read_word;
     logic [23:0]        write_target;
@@ -260,7 +257,7 @@ module outer_loop (
         limits_crossed <= $signed(step_word[39:32]) > $signed(step_word[47:40]);
     end
 
-    // With minimum above maximum the formula gives the maximum.
+    // Give the maximum when the minimum lies above it, as the formula does.
     always_comb begin
         if (limits_crossed || target_sum > upper_limit) begin
             clamped = upper_limit;
@@ -282,14 +279,14 @@ module outer_loop (
         write_target <= clamped[23:0];
     end
 
-    // initialization words
+    // build the default words
     logic [47:0] default_word0;
     logic [47:0] default_word1;
 
     assign default_word0 = {24'd0, cfg_default_target, 8'd0};
     assign default_word1 = {cfg_default_maximum, cfg_default_minimum, cfg_default_step_down, cfg_default_step_up};
 
-    // outer-loop port
+    // drive the outer-loop port
     assign ol_bm  = {48{1'b1}};
     assign ol_men = sweep_active || stage_valid[5] || pop || stage_valid[1] || write_issue || target_read || debug_read;
     assign ol_wen = sweep_active || stage_valid[5] || write_issue;
@@ -317,7 +314,7 @@ module outer_loop (
         end
     end
 
-    // read tags
+    // tag the reads
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_step_stage1 <= 1'b0;
@@ -336,7 +333,7 @@ module outer_loop (
         end
     end
 
-    // read data registers
+    // register the read data
     logic step_clk;
     logic word_clk;
 
@@ -362,7 +359,7 @@ module outer_loop (
         read_word <= ol_dout;
     end
 
-    // target answer
+    // answer the walk
     assign target_value = read_word[23:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -373,7 +370,7 @@ module outer_loop (
         end
     end
 
-    // indirect access answer
+    // answer indirect accesses
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dbg_done  <= 1'b0;
@@ -386,7 +383,7 @@ module outer_loop (
         end
     end
 
-    // initialization sweep
+    // sweep the memory
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_active  <= 1'b0;

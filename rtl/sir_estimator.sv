@@ -40,7 +40,7 @@ module sir_estimator (
     output logic          frame_seen
 );
 
-    // Lg(x) = 16 * e + m, with e the leading one and m the four bits below it
+    // form Lg(x) = 16 * e + m from the leading one
     function automatic logic [8:0] log_value(input logic [27:0] value);
         logic [4:0]  exponent;
         logic [27:0] normalized;
@@ -54,7 +54,7 @@ module sir_estimator (
         return {exponent, normalized[26:23]};
     endfunction
 
-    // strobe pin registers
+    // register the strobe pins
     logic slot_strobe_q;
     logic frame_strobe_q;
 
@@ -76,21 +76,7 @@ module sir_estimator (
         end
     end
 
-    // parity of the last accepted report
-    logic report_any;
-    logic report_last_parity;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            report_any         <= 1'b0;
-            report_last_parity <= 1'b0;
-        end else if (report_seen) begin
-            report_any         <= 1'b1;
-            report_last_parity <= report_parity;
-        end
-    end
-
-    // slot schedule
+    // schedule the slot
     logic        walk_busy;
     logic        guard_active;
     logic [15:0] guard_left;
@@ -100,11 +86,26 @@ module sir_estimator (
     logic        walk_start;
     logic        walk_finish;
 
-    // A report pulse in the strobe register cycle still chooses the bank,
-    // because the tracker flags a report two cycles after the pin transfer.
-    // A strobe during a walk is ignored, so the walk never changes bank halfway.
+    // Count a report pulse in the strobe register cycle, because the tracker
+    // flags a report two cycles after its transfer. Ignore a strobe during a
+    // walk, so that the walk never changes bank halfway.
     assign strobe_taken = slot_strobe_q && run && !walk_busy;
     assign walk_start   = guard_active && guard_left == 16'd0 && !strobe_taken;
+
+    // track the slot parity
+    // Every report sets it, and every strobe taken toggles it, so that a slot
+    // without reports still moves it on to the next bank.
+    logic current_parity;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current_parity <= 1'b0;
+        end else if (strobe_taken) begin
+            current_parity <= !(report_seen ? report_parity : current_parity);
+        end else if (report_seen) begin
+            current_parity <= report_parity;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -120,7 +121,7 @@ module sir_estimator (
         end else if (strobe_taken) begin
             guard_active <= 1'b1;
             guard_left   <= cfg_guard;
-            closed_bank  <= report_seen ? report_parity : report_any && report_last_parity;
+            closed_bank  <= report_seen ? report_parity : current_parity;
             bank_closed  <= 1'b0;
         end else if (walk_start) begin
             guard_active <= 1'b0;
@@ -136,7 +137,7 @@ module sir_estimator (
         end
     end
 
-    // fold input register
+    // register the fold input
     logic        fold_pending;
     logic        fold_clk;
     logic [6:0]  fold_user_q;
@@ -181,7 +182,7 @@ module sir_estimator (
         end
     end
 
-    // walk counters and target requests
+    // request targets ahead of the walk
     logic [7:0]  fetch_count;
     logic [7:0]  read_count;
     logic [7:0]  done_count;
@@ -213,7 +214,7 @@ module sir_estimator (
         end
     end
 
-    // shared read pipeline
+    // share the read pipeline
     logic        sweep_active;
     logic [7:0]  sweep_address;
     logic        fold_stage1;
@@ -241,19 +242,19 @@ module sir_estimator (
     assign fold_address = {fold_bank_q, fold_user_q};
     assign walk_address = {closed_bank, read_count[6:0]};
 
-    // The walk must not read a word whose fold has read but not yet written it.
+    // Hold the walk off a word that a fold has read and not yet written.
     assign walk_ready  = walk_busy && run && read_count < fetch_count
                          && !(fold_stage1 && address_stage1 == walk_address);
     assign debug_ready = dbg_valid && !debug_busy && run;
 
-    // port priority
+    // arbitrate the port
     assign sweep_write = sweep_active;
     assign fold_write  = !sweep_active && fold_stage2;
     assign fold_read   = !sweep_active && !fold_stage2 && fold_take;
     assign walk_read   = !sweep_active && !fold_stage2 && !fold_take && walk_ready;
     assign debug_read  = !sweep_active && !fold_stage2 && !fold_take && !walk_ready && debug_ready;
 
-    // fold sum, saturating
+    // add the fold with saturation
     logic [63:0] read_data;
     logic [63:0] read_word;
     logic [28:0] signal_total;
@@ -281,7 +282,7 @@ module sir_estimator (
         end
     end
 
-    // accumulator port
+    // drive the accumulator port
     assign acc_men = sweep_write || fold_write || fold_read || walk_read || debug_read;
     assign acc_wen = sweep_write || fold_write;
     assign acc_ren = fold_read || walk_read || debug_read;
@@ -302,12 +303,9 @@ module sir_estimator (
         end
     end
 
-    // walked words
-    // A walked word is not written back. Its flag makes it read as zero
-    // until the next fold or the sweep writes it, so the walk needs one
-    // port cycle a user.
-    // The flag is set and looked up one cycle after the read, from the
-    // stage 1 address, to keep the 256-way decode off the port arbitration.
+    // Mark walked words instead of writing them back, so the walk takes one
+    // port cycle a user. Set and look up a flag from the stage 1 address,
+    // which keeps the 256-way decode off the port arbitration.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             walked <= '0;
@@ -323,7 +321,7 @@ module sir_estimator (
         end
     end
 
-    // read stages
+    // advance the read stages
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fold_stage1  <= 1'b0;
@@ -355,7 +353,7 @@ module sir_estimator (
         zero_stage2    <= walked[address_stage1];
     end
 
-    // read data register
+    // register the read data
     logic read_clk;
     logic read_enable;
 
@@ -372,7 +370,7 @@ module sir_estimator (
         read_data <= acc_dout;
     end
 
-    // walk counters
+    // count the walk
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_count <= 8'd0;
@@ -392,7 +390,7 @@ module sir_estimator (
 
     assign walk_finish = walk_stage3 && done_count == 8'd127;
 
-    // logarithms of the walked word
+    // take the logarithms
     logic       log_clk;
     logic [8:0] signal_log;
     logic [8:0] interference_log;
@@ -438,7 +436,7 @@ module sir_estimator (
                           + $signed({5'd0, terms_log});
     assign below_target = estimate < $signed(threshold[walk_user3[1:0]]);
 
-    // TPC output registers
+    // register the TPC outputs
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tpc_valid <= 1'b0;
@@ -453,7 +451,7 @@ module sir_estimator (
         end
     end
 
-    // indirect reads
+    // answer indirect reads
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             debug_busy <= 1'b0;
@@ -476,7 +474,7 @@ module sir_estimator (
         end
     end
 
-    // initialization sweep
+    // sweep the memory
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_active  <= 1'b0;
@@ -495,8 +493,8 @@ module sir_estimator (
         end
     end
 
-    // Folds come at most once in three cycles, so a fold's write never
-    // meets the next fold's read.
+    // Check the fold spacing, because a fold write would otherwise meet the
+    // next fold read.
     property fold_spacing;
         @(posedge clk) disable iff (!rst_n || $isunknown({fold_valid, $past(fold_valid), $past(fold_valid, 2)}))
         fold_valid |-> !$past(fold_valid) && !$past(fold_valid, 2);
