@@ -33,7 +33,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=generation", "+test=outer_loop", "+test=backpressure", "+test=sir_peaks"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ul_track_pc_model.py",

@@ -184,7 +184,10 @@ of every report and operation in flight, so back-pressure on
 finger that has a birth, kill or APB write in flight waits in the skid buffer
 until that write has been made, and ``rake_rep_ready`` stays low meanwhile.
 A report on a finger whose earlier report has not yet been written back also
-waits there, so every report sees the update of the report before it.
+waits there, so every report sees the update of the report before it. The
+report rate and the latency above therefore hold while the reports of any one
+finger are at least 15 cycles apart. The rake's schedule gives far more, one
+report a pilot symbol (256 chips, 6,912 cycles).
 
 ``rake_cmd_ready`` is the one input that is not taken into a register first.
 It drives the enable of the command output register and the queue's read
@@ -579,7 +582,14 @@ state that the earlier decisions of this profile left:
    none is free, it replaces the alive finger of lowest energy (highest index
    on a tie) if that finger is not locked, at most once in a profile.
 
-Fingers killed in this profile are not free until the next profile. A kill
+Fingers killed in this profile are not free until the next profile, and
+fingers born in this profile are never replaced in it. A replacement sends the
+birth command alone. A deferred decision leaves the finger as it was, so a
+deferred kill leaves the finger alive for the merge step, and a deferred
+replacement does not use up the one replacement of the profile. From 160
+cycles after the peak list is taken, every further kill or birth of that
+profile is deferred and counted, so that a profile always ends within its 256
+cycles. An operation already offered is held until it is taken. A kill
 clears ``alive`` alone and leaves the other fields. A birth writes the whole
 word: delay ``(4 * bin) << 14``, integrator, energy and count zero, not
 locked, alive, and the generation inverted. A kill command carries the

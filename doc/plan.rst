@@ -131,10 +131,11 @@ push.
 Peak list
 ~~~~~~~~~
 
-``peaks_valid`` pulses in the cycle after bin 255 is taken, with the user,
-the number of entries and the eight (bin, power) entries in list order, entry
-``k`` at ``peaks_bin[8k+7:8k]`` and ``peaks_power[16k+15:16k]``. The path manager
-copies them and has 256 cycles before the next list.
+``peaks_valid`` pulses in the second cycle after the edge that takes bin 255,
+with the user, the number of entries and the eight (bin, power) entries in
+list order, entry ``k`` at ``peaks_bin[8k+7:8k]`` and
+``peaks_power[16k+15:16k]``. The path manager copies them and has 256 cycles
+before the next list.
 
 Targets
 ~~~~~~~

@@ -107,7 +107,7 @@ module finger_tracker (
 
     assign candidate_valid = (phase == 2'd0) && (hold_valid || accepted);
     assign candidate = hold_valid ? hold_data : port_data;
-    assign candidate_addr = candidate[9:0];
+    assign candidate_addr = {candidate[6:0], candidate[9:7]};
 
     // check the interlock
     logic        r4_valid;

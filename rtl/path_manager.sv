@@ -176,9 +176,11 @@ module path_manager #(
     logic [15:0] peak_power [PEAKS];
     logic        peak_clk;
 
+    // Every gate is also open during reset, so that a simulation that starts
+    // with rst_n already low still resets the gated registers.
     clock_gate u_peak_gate (
         .clk        (clk),
-        .enable     (profile_start),
+        .enable     (profile_start | ~rst_n),
         .test_enable(test_mode),
         .gated_clk  (peak_clk)
     );
@@ -578,7 +580,7 @@ module path_manager #(
 
         clock_gate u_word_gate (
             .clk        (clk),
-            .enable     (word_enable),
+            .enable     (word_enable | ~rst_n),
             .test_enable(test_mode),
             .gated_clk  (word_clk)
         );
@@ -602,6 +604,7 @@ module path_manager #(
 
     logic [63:0]        finger_word [FINGERS];
     logic [FINGERS-1:0] killed;
+    logic [FINGERS-1:0] born;
     logic [FINGERS-1:0] alive_now;
     logic [FINGERS-1:0] free;
     logic [9:0]         finger_delay [FINGERS];
@@ -686,6 +689,7 @@ module path_manager #(
     logic [7:0][15:0]      pending_power;
     logic [2:0]            strongest;
     logic                  strongest_found;
+    logic [2:0]            selected;
     logic [7:0]            selected_bin;
 
     always_comb begin
@@ -711,8 +715,8 @@ module path_manager #(
             weakest_finger <= '0;
             weakest_found  <= 1'b0;
         end else begin
-            weakest_finger <= select_index(alive_now, finger_energy, 1'b1, 1'b1);
-            weakest_found  <= |alive_now;
+            weakest_finger <= select_index(alive_now & ~born, finger_energy, 1'b1, 1'b1);
+            weakest_found  <= |(alive_now & ~born);
         end
     end
 
@@ -728,6 +732,7 @@ module path_manager #(
     logic [2:0]         birth_finger;
     logic [63:0]        birth_word;
 
+    assign selected_bin = cand_bin[selected];
     assign target_delay = {selected_bin, 2'b00};
 
     always_comb begin
@@ -795,7 +800,7 @@ module path_manager #(
 
     clock_gate u_op_gate (
         .clk        (clk),
-        .enable     (arm),
+        .enable     (arm | ~rst_n),
         .test_enable(test_mode),
         .gated_clk  (op_clk)
     );
@@ -843,13 +848,18 @@ module path_manager #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             killed   <= '0;
+            born     <= '0;
             replaced <= 1'b0;
         end else if (profile_start) begin
             killed   <= '0;
+            born     <= '0;
             replaced <= 1'b0;
         end else if (op_apply) begin
             if (pm_op_kind == OP_KILL) begin
                 killed[op_finger] <= 1'b1;
+            end
+            if (pm_op_kind == OP_BIRTH) begin
+                born[op_finger] <= 1'b1;
             end
             if (op_replace) begin
                 replaced <= 1'b1;
@@ -867,7 +877,7 @@ module path_manager #(
 
         clock_gate u_word_gate (
             .clk        (clk),
-            .enable     (response_here | birth_here),
+            .enable     (response_here | birth_here | ~rst_n),
             .test_enable(test_mode),
             .gated_clk  (word_clk)
         );
@@ -896,7 +906,7 @@ module path_manager #(
             merge_low      <= '0;
             merge_high     <= '0;
             birth_pending  <= '0;
-            selected_bin   <= '0;
+            selected       <= '0;
         end else if (!active) begin
             decide_state   <= DECIDE_IDLE;
             response_count <= '0;
@@ -949,8 +959,8 @@ module path_manager #(
                     if (!op_armed) begin
                         if (strongest_found) begin
                             birth_pending[strongest] <= 1'b0;
-                            selected_bin             <= cand_bin[strongest];
-                            decide_state                  <= DECIDE_BIRTH_PLACE;
+                            selected                 <= strongest;
+                            decide_state             <= DECIDE_BIRTH_PLACE;
                         end else begin
                             decide_state <= DECIDE_IDLE;
                         end

@@ -139,9 +139,11 @@ module peak_picker (
     // step the lists once per beat
     logic list_clk;
 
+    // Every gate is also open during reset, so that a simulation that starts
+    // with rst_n already low still resets the gated registers.
     clock_gate u_list_gate (
         .clk        (clk),
-        .enable     (beat_valid),
+        .enable     (beat_valid | ~rst_n),
         .test_enable(test_mode),
         .gated_clk  (list_clk)
     );
