@@ -621,7 +621,13 @@ Configuration registers are held on the APB side and respond with no wait
 state. Status registers and indirect memory accesses are answered by the core
 and hold ``pready`` low until the answer arrives, also while the core is in
 reset or initializing. An access to an undefined address, or a write to a
-read-only register, completes with ``pslverr`` high and changes nothing.
+read-only register, completes with ``pslverr`` high, no wait state, and changes
+nothing. An address with ``paddr[1:0]`` not zero is undefined. A read of
+``MEM_CMD`` returns zero with no error and no wait state. A transfer whose
+setup phase falls in the two ``pclk`` cycles after ``presetn`` rises completes
+with one wait state. A configuration write takes effect in the core within
+100 ``pclk`` cycles, and one that completes before the core has loaded after a
+reset is used by the initialization sweep.
 
 .. list-table::
    :header-rows: 1
@@ -728,7 +734,8 @@ Indirect memory access
 ``MEM_ADDR.memory`` selects 0 finger state, 1 pilot statistics antenna 0,
 2 pilot statistics antenna 1, 3 candidates, 4 slot accumulators and 5
 outer-loop state. A write to ``MEM_CMD`` holds ``pready`` low until the core
-has done the access. Any memory can be read. Only finger state and outer-loop
+has done the access, which waits until ``STATUS.ready`` is 1. A status read is
+answered while ``STATUS.ready`` or ``STATUS`` bit 1 is high. Any memory can be read. Only finger state and outer-loop
 state can be written, and a write command to another memory, a command
 value other than 1 or 2, or a memory number above 5 completes with
 ``pslverr`` and does nothing. A write takes ``MEM_WDATA_HI`` and
@@ -791,16 +798,19 @@ own domain. In test mode the synchronizers are bypassed from the pins.
        ``tpc_valid`` fall, and commands and TPC commands in flight are lost.
        After release the APB side sends the whole configuration again, the
        sweep runs, and the ports come ready. An APB access to the core that
-       was waiting completes after the sweep.
+       was waiting completes after the sweep, so a waiting indirect write is
+       made on the swept memory.
    * - ``presetn``
      - 4 cycles of ``pclk``
      - Returns the APB registers to their reset values and ends any APB
        transfer. The core keeps running on the configuration that it holds
        until the APB side, after release, sends the reset values, which the
-       core then uses. Words in the memories are not touched, and an indirect
-       write that the core had already taken completes.
+       core then uses. Words in the memories are not touched. An indirect
+       access that the core has already issued to a memory completes, and one
+       not yet issued is dropped.
 
-Both resets together act as a power-on reset. The bits that a crossing holds
+Both clocks must run while either reset is asserted. Both resets together
+act as a power-on reset. The bits that a crossing holds
 stable while the other side captures them have no reset and load only while
 the request and the acknowledge are both low, so that a reset on one side
 cannot change them under the other side's capture.
@@ -812,12 +822,17 @@ While ``mbist_en`` is high the memory test owns the six SRAMs through their
 test ports. It is entered and left in this order:
 
 1. The functional ports go not-ready and the core stops issuing accesses.
-2. For two cycles before and two after the change of each SRAM's test enable,
-   no enable of either port is high.
+2. No enable of either port is high at the two edges before and the two
+   edges after the first edge at which the macros sample the new test enable.
 3. In test, a cycle with ``mbist_write`` high writes ``mbist_wdata`` at
    ``mbist_addr`` of memory ``mbist_sel`` (numbered as in ``MEM_ADDR``), and a
-   cycle with ``mbist_read`` high reads it. ``mbist_rdata`` shows the word
-   three cycles after the read cycle and holds it until the next read.
+   cycle with ``mbist_read`` high reads it. Strobes are served only if
+   ``mbist_en`` is sampled high at the same edge, from the 22nd edge after the
+   one that first samples ``mbist_en`` high. ``mbist_rdata`` changes at the
+   third rising edge of ``clk`` after the edge that samples ``mbist_read`` high
+   and holds the word until the next read. A cycle with both strobes writes
+   the word and returns it. Memory numbers 6 and 7 access nothing and read as
+   zero.
 4. After ``mbist_en`` falls, the test enable is released with the same
    window, and the initialization sweep runs.
 

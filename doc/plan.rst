@@ -314,9 +314,16 @@ The APB side starts a transfer whenever the handshake is idle and either a
 send is pending or the synchronized ``cfg_loaded`` is low. A send is pending
 after ``presetn`` and after each write to a configuration register. A write
 during a transfer leaves the send pending, so the new value follows in the
-next transfer. ``cfg_loaded`` is cleared by ``rst_n`` and stays low until the
-core has loaded the configuration, so the APB side cannot miss a core reset,
+next transfer. The core's loaded flag is cleared by ``rst_n`` and stays low until the core
+has loaded the configuration, so the APB side cannot miss a core reset,
 however short it is.
+
+The APB side also sends a settled flag to the core, high while the handshake
+is idle, nothing is pending and the core has loaded. ``cfg_loaded`` rises
+only when the core has loaded and then seen the settled flag low and high
+again, and it falls at each load. The sweep therefore starts on every
+configuration write that completed before the APB side settled, including
+writes made while the core was in reset.
 
 The core's copy of the configuration resets to the register reset values,
 but ``memory_test`` waits for ``cfg_loaded`` before the sweep, so no traffic

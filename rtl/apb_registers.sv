@@ -46,15 +46,31 @@ module apb_registers (
     localparam int SELECT_MEM_WDATA_HI   = 10;
     localparam int SELECTS               = 11;
 
-    localparam logic [31:0] RESET_VALUE [SELECTS] = '{
-        32'h0000_0420, 32'h0083_0400, 32'h0200_0032, 32'h0000_0040, 32'h0000_0100, 32'h0000_0200,
-        32'h006E_2A85, 32'h0000_60E0, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000
-    };
+    function automatic logic [31:0] reset_value(input int select);
+        case (select)
+            SELECT_LOOP_GAIN:      reset_value = 32'h0000_0420;
+            SELECT_LOCK:           reset_value = 32'h0083_0400;
+            SELECT_FILTER:         reset_value = 32'h0200_0032;
+            SELECT_DROP:           reset_value = 32'h0000_0040;
+            SELECT_GUARD:          reset_value = 32'h0000_0100;
+            SELECT_DEFAULT_TARGET: reset_value = 32'h0000_0200;
+            SELECT_DEFAULT_STEPS:  reset_value = 32'h006E_2A85;
+            SELECT_DEFAULT_CLAMPS: reset_value = 32'h0000_60E0;
+            default:               reset_value = 32'h0000_0000;
+        endcase
+    endfunction
 
-    localparam logic [31:0] FIELD_MASK [SELECTS] = '{
-        32'h0000_FFFF, 32'h00FF_FFFF, 32'hFFFF_00FF, 32'h0000_FFFF, 32'h0000_FFFF, 32'h0000_FFFF,
-        32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0003_FF07, 32'hFFFF_FFFF, 32'hFFFF_FFFF
-    };
+    function automatic logic [31:0] field_mask(input int select);
+        case (select)
+            SELECT_LOCK:           field_mask = 32'h00FF_FFFF;
+            SELECT_FILTER:         field_mask = 32'hFFFF_00FF;
+            SELECT_DEFAULT_STEPS:  field_mask = 32'hFFFF_FFFF;
+            SELECT_MEM_ADDR:       field_mask = 32'h0003_FF07;
+            SELECT_MEM_WDATA_LO:   field_mask = 32'hFFFF_FFFF;
+            SELECT_MEM_WDATA_HI:   field_mask = 32'hFFFF_FFFF;
+            default:               field_mask = 32'h0000_FFFF;
+        endcase
+    endfunction
 
     // register words, unused bits held at zero
     logic [31:0] register_word [SELECTS];
@@ -223,7 +239,11 @@ module apb_registers (
 
     // write each register through its own clock gate
     for (genvar index = 0; index < SELECTS; index++) begin : g_register
-        logic register_clk;
+        localparam logic [31:0] RESET = reset_value(index);
+        localparam logic [31:0] MASK  = field_mask(index);
+
+        logic        register_clk;
+        logic [31:0] word;
 
         // Run the gated clock during reset, so that a simulation that starts
         // with the reset already low still loads the reset value.
@@ -236,11 +256,13 @@ module apb_registers (
 
         always_ff @(posedge register_clk or negedge rst_n) begin
             if (!rst_n) begin
-                register_word[index] <= RESET_VALUE[index];
+                word <= RESET;
             end else begin
-                register_word[index] <= pwdata & FIELD_MASK[index];
+                word <= pwdata & MASK;
             end
         end
+
+        assign register_word[index] = word;
     end
 
     assign configuration_written = |write_select[SELECT_DEFAULT_CLAMPS:SELECT_LOOP_GAIN];

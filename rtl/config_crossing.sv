@@ -94,6 +94,9 @@ module config_crossing (
     logic config_request_core;
     logic config_ack_apb;
     logic config_loaded_apb;
+    logic config_loaded;
+    logic config_settled;
+    logic config_settled_core;
     logic access_handshake_request;
     logic access_ack;
     logic access_request_core;
@@ -113,13 +116,25 @@ module config_crossing (
         .q    (access_request_core)
     );
 
-    synchronizer #(
-        .WIDTH(2)
-    ) u_config_ack_sync (
+    synchronizer u_config_ack_sync (
         .clk  (pclk),
         .rst_n(apb_rst_n),
-        .d    ({cfg_loaded, config_ack}),
-        .q    ({config_loaded_apb, config_ack_apb})
+        .d    (config_ack),
+        .q    (config_ack_apb)
+    );
+
+    synchronizer u_config_loaded_sync (
+        .clk  (pclk),
+        .rst_n(apb_rst_n),
+        .d    (config_loaded),
+        .q    (config_loaded_apb)
+    );
+
+    synchronizer u_config_settled_sync (
+        .clk  (clk),
+        .rst_n(core_rst_n),
+        .d    (config_settled),
+        .q    (config_settled_core)
     );
 
     synchronizer u_access_ack_sync (
@@ -134,6 +149,15 @@ module config_crossing (
     logic config_load;
 
     assign config_load = ~config_request & ~config_ack_apb & (config_pending | ~config_loaded_apb);
+
+    // report when the core holds every write made so far
+    always_ff @(posedge pclk or negedge apb_rst_n) begin
+        if (!apb_rst_n) begin
+            config_settled <= 1'b0;
+        end else begin
+            config_settled <= ~config_load & ~config_request & ~config_ack_apb & ~config_pending & config_loaded_apb;
+        end
+    end
 
     always_ff @(posedge pclk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin
@@ -178,14 +202,36 @@ module config_crossing (
 
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            config_ack <= 1'b0;
-            cfg_loaded <= 1'b0;
+            config_ack    <= 1'b0;
+            config_loaded <= 1'b0;
         end else begin
             if (config_capture) begin
-                config_ack <= 1'b1;
-                cfg_loaded <= 1'b1;
+                config_ack    <= 1'b1;
+                config_loaded <= 1'b1;
             end else if (~config_request_core) begin
                 config_ack <= 1'b0;
+            end
+        end
+    end
+
+    // Raise cfg_loaded only when the APB side reports nothing left to send,
+    // so that the sweep uses every write made before it. The settled flag
+    // falls with the request but may be seen a cycle late, so it must be
+    // seen low after each capture before it counts.
+    logic settled_seen_low;
+
+    always_ff @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            settled_seen_low <= 1'b0;
+            cfg_loaded       <= 1'b0;
+        end else begin
+            if (config_capture) begin
+                settled_seen_low <= 1'b0;
+                cfg_loaded       <= 1'b0;
+            end else if (~config_settled_core) begin
+                settled_seen_low <= 1'b1;
+            end else if (settled_seen_low & config_loaded) begin
+                cfg_loaded <= 1'b1;
             end
         end
     end
