@@ -22,18 +22,46 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.645, "target_ns": 9.645},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 9.645,
+      "target_ns": 9.645
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ul_track_pc_tb",
-    "files": ["tb/ul_track_pc_tb.sv"],
+    "files": [
+      "tb/ul_track_pc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=generation", "+test=outer_loop", "+test=backpressure", "+test=sir_peaks"]
+    "plusargs": [
+      "+test=workload",
+      "+test=generation",
+      "+test=outer_loop",
+      "+test=backpressure",
+      "+test=sir_peaks"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ul_track_pc_model.py",
@@ -44,7 +72,20 @@
     "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "placed_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ul_track_pc.sdc",
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,87 @@
+# ul_track_pc build
+
+VARIANT ?= base
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+# layout flow
+FLOW_WORK = build/flow
+RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ul_track_pc/$(VARIANT)
+LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/ul_track_pc/$(VARIANT)
+STAMPS = build/stamps/$(VARIANT)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(VARIANT) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
+
+hash = $(shell cat $(1) | sha256sum | cut -c1-16)
+
+# Settings of flow/config.mk up to a stage's heading, so that a later stage's
+# setting never reruns an earlier stage
+settings_to = $(shell sed -n '1,/^\# $(1)/p' flow/config.mk | sha256sum | cut -c1-16)
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_INPUTS = design.json $(RTL_FILES)
+FLOORPLAN_INPUTS = constraints/ul_track_pc.sdc flow/die_size.py flow/layout_plan.tcl flow/pins.tcl \
+	flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl \
+	flow/fastroute.tcl $(if $(filter strip,$(VARIANT)),flow/north_pins.tsv)
+PLACE_INPUTS = flow/config.mk flow/scan_chains.tcl flow/repair.tcl flow/connect.tcl flow/check_place.tcl constraints/ul_track_pc.sdc
+
+SYNTH_HASH := $(shell echo $(call hash,$(SYNTH_INPUTS)) $(call settings_to,Floorplan) | sha256sum | cut -c1-16)
+FLOORPLAN_HASH := $(shell echo $(SYNTH_HASH) $(STDCELL_AREA_UM2) $(call hash,$(FLOORPLAN_INPUTS)) $(call settings_to,Placement) | sha256sum | cut -c1-16)
+PLACE_HASH := $(shell echo $(FLOORPLAN_HASH) $(call hash,$(PLACE_INPUTS)) | sha256sum | cut -c1-16)
+
+.PHONY: synth floorplan place check-floorplan early north-pins clean-flow
+
+synth: $(STAMPS)/synth.$(SYNTH_HASH)
+floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+place: $(STAMPS)/place.$(PLACE_HASH)
+
+# Each stamp names the hash of its inputs' contents, so that a stage reruns
+# when an input changes and never for a newer date alone.
+ifeq ($(VARIANT),base)
+$(STAMPS)/synth.$(SYNTH_HASH):
+	@echo "synth: inputs changed, running synthesis"
+	rm -f $(STAMPS)/synth.* $(RESULTS)/1_*
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(STAMPS) && touch $@
+else
+# The strip revision takes the base revision's netlist unchanged.
+$(STAMPS)/synth.$(SYNTH_HASH):
+	$(MAKE) --no-print-directory VARIANT=base synth
+	rm -f $(STAMPS)/synth.*
+	mkdir -p $(RESULTS)
+	cp build/flow/results/ihp-sg13g2/ul_track_pc/base/1_synth.odb $(RESULTS)/
+	cp build/flow/results/ihp-sg13g2/ul_track_pc/base/1_synth.sdc $(RESULTS)/
+	cp build/flow/results/ihp-sg13g2/ul_track_pc/base/1_2_yosys.v $(RESULTS)/
+	mkdir -p $(STAMPS) && touch $@
+endif
+
+$(STAMPS)/floorplan.$(FLOORPLAN_HASH): $(STAMPS)/synth.$(SYNTH_HASH)
+	@echo "floorplan: inputs changed, running floorplan, macros, rows and power grid"
+	rm -f $(STAMPS)/floorplan.*
+	cp constraints/ul_track_pc.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
+	@echo "place: inputs changed, running placement"
+	rm -f $(STAMPS)/place.*
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=flow/check_place.tcl 2>&1 | tee $(LOGS)/3_check.log
+	grep -q "^PLACE CHECK PASS" $(LOGS)/3_check.log
+	touch $@
+
+# Copy the base revision's north pin offsets for the strip revision
+north-pins:
+	cp build/flow/results/ihp-sg13g2/ul_track_pc/base/north_pins.tsv flow/north_pins.tsv
+
+# Both checks read the placed database as it stands, so run make place first
+check-floorplan:
+	python3 scripts/check_floorplan.py --variant $(VARIANT) --odb $(RESULTS)/3_place.odb --config flow/config.mk
+
+early:
+	signoff run signoff/ul_track_pc.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/ul_track_pc/$(VARIANT) $(STAMPS)

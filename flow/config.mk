@@ -1,0 +1,74 @@
+# ORFS configuration of ul_track_pc
+
+export DESIGN_NAME     = ul_track_pc
+export DESIGN_NICKNAME = ul_track_pc
+export PLATFORM        = ihp-sg13g2
+export VARIANT        ?= base
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist \
+        RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Sources and constraints
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE      = $(PROJECT_DIR)/constraints/ul_track_pc.sdc
+
+# Corners and macro views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Synthesis
+export ABC_AREA              = 1
+export REMOVE_ABC_BUFFERS    = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9645
+export SYNTH_HIERARCHICAL    = 0
+export SYNTH_HDL_FRONTEND    = slang
+
+# Floorplan
+export SCAN_CHAINS = 8
+export STDCELL_AREA_UM2 ?= 1080000
+export TARGET_UTILIZATION ?= 0.45
+FLOORPLAN := $(shell python3 $(FLOW_DIR)/die_size.py --cell-area $(STDCELL_AREA_UM2) --utilization $(TARGET_UTILIZATION) --variant $(VARIANT))
+export DIE_AREA        = $(word 1,$(FLOORPLAN)) $(word 2,$(FLOORPLAN)) $(word 3,$(FLOORPLAN)) $(word 4,$(FLOORPLAN))
+export CORE_AREA       = $(word 5,$(FLOORPLAN)) $(word 6,$(FLOORPLAN)) $(word 7,$(FLOORPLAN)) $(word 8,$(FLOORPLAN))
+export BASE_DIE_HEIGHT = $(word 9,$(FLOORPLAN))
+export MAKE_TRACKS     = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL   = $(FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL   = $(FLOW_DIR)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export NORTH_PIN_FILE  = $(FLOW_DIR)/north_pins.tsv
+
+# Macro placement
+export MACRO_HALO          = 20
+export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY       = 0.75
+export GPL_TIMING_DRIVEN   = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN   = 0.05
+export TNS_END_PERCENT     = 20
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_RESIZE_TCL     = $(FLOW_DIR)/repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Reports
+export SKIP_REPORT_METRICS = 0
