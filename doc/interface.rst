@@ -799,7 +799,10 @@ own domain. In test mode the synchronizers are bypassed from the pins.
        After release the APB side sends the whole configuration again, the
        sweep runs, and the ports come ready. An APB access to the core that
        was waiting completes after the sweep, so a waiting indirect write is
-       made on the swept memory.
+       made on the swept memory. A core reset never makes the APB side issue
+       an access twice. An access that the core finished before the reset
+       completes with that result if its acknowledge reached the APB side,
+       and is otherwise made again after the sweep.
    * - ``presetn``
      - 4 cycles of ``pclk``
      - Returns the APB registers to their reset values and ends any APB
@@ -847,3 +850,10 @@ the ``clk`` registers and chain 7 the ``pclk`` registers. With ``test_mode``
 high the clock gates pass the clock and the reset synchronizers follow their
 pins. With ``scan_en`` high every chain shifts one bit for each rising edge of
 its clock, from ``scan_in[n]`` to ``scan_out[n]``.
+
+``test_mode`` is a static pin for scan test. While it is high every clock gate
+passes the clock, so core registers are not held and functional operation is
+undefined. The APB registers keep their values. After ``test_mode`` falls,
+apply ``rst_n``, or complete a memory test so that the initialization sweep
+runs, before the block is used. The sweep then uses the configuration held in
+the APB registers.

@@ -254,10 +254,11 @@ module apb_registers (
             .gated_clk  (register_clk)
         );
 
+        // Hold the word unless selected, because test_mode opens the gate.
         always_ff @(posedge register_clk or negedge rst_n) begin
             if (!rst_n) begin
                 word <= RESET;
-            end else begin
+            end else if (write_select[index]) begin
                 word <= pwdata & MASK;
             end
         end
@@ -298,7 +299,7 @@ module apb_registers (
     always_ff @(posedge rdata_clk or negedge rst_n) begin
         if (!rst_n) begin
             mem_rdata <= '0;
-        end else begin
+        end else if (rdata_enable) begin
             mem_rdata <= access_rdata;
         end
     end

@@ -268,10 +268,12 @@ module config_crossing (
         end
     end
 
-    // start an access when the channel is idle
+    // Start an access when the channel is idle. The request of a finished
+    // access is still high in the cycle of access_done, and a core reset can
+    // drop the acknowledge that early, so that cycle must not start another.
     logic access_load;
 
-    assign access_load = access_request & ~access_handshake_request & ~access_ack_apb;
+    assign access_load = access_request & ~access_done & ~access_handshake_request & ~access_ack_apb;
 
     always_ff @(posedge pclk or negedge apb_rst_n) begin
         if (!apb_rst_n) begin

@@ -21,7 +21,9 @@ module reset_synchronizer (
         end
     end
 
-    // bypass in test mode so that scan controls the reset from its pin
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // Bypass in test mode so that scan controls the reset from its pin. An
+    // AND-OR instead of a mux, because stage2 is high only while the pin is,
+    // so the output cannot glitch low when test_mode changes with both high.
+    assign rst_n_out = stage2 | (test_mode & rst_n_in);
 
 endmodule
