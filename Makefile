@@ -85,3 +85,15 @@ early:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/ul_track_pc/$(VARIANT) $(STAMPS)
+
+# function: lock, design files and bench through the sign-off command
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function ci
+
+function:
+	signoff run signoff/ul_track_pc.toml --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# continuous integration: function, the flow through placement, the early
+# sign-off on the placed database and the floorplan check
+ci: function place check-floorplan early
