@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the layout flow. Slack is the worst setup slack at the
+slow corner after the stage's repair, hold the worst hold slack at the fast
+corner, both as the flow reports them with ideal clocks before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cells
+     - std-cell area (mm2)
+     - record
+   * - 001
+     - detailed placement
+     - -1.10
+     - -145.7
+     - -0.50 (not repaired)
+     - not routed
+     - not routed
+     - 69,066
+     - 1.076
+     - 001-first-placement.rst
+   * - 002
+     - detailed placement
+     - -0.49
+     - -54.0
+     - -0.46 (not repaired)
+     - not routed
+     - not routed
+     - 69,261
+     - 1.079
+     - 002-placement-on-measured-core.rst
