@@ -4,7 +4,7 @@ Placement on a core sized from the measured area
 The first placement (run 001) put 1.076 mm2 of standard cells on a core sized
 for 0.70 mm2, at 69.3% utilization and -1.10 ns worst setup slack. This run
 sized the core for the measured area (``STDCELL_AREA_UM2 = 1080000``, 45%)
-and otherwise ran the same RTL (commit 0b6f6a8 and its parents' units) with
+and otherwise ran the RTL of commit 8e74981 with
 ``make place``, base revision, 8 threads.
 
 .. code-block:: text
