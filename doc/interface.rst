@@ -579,8 +579,10 @@ state that the earlier decisions of this profile left:
    and power of at least ``BIRTH_THRESHOLD``, and are untracked: no alive
    finger that is not killed (fingers born in this step included) has a
    delay within 4 of ``4 * bin``. Each goes to the lowest free finger. When
-   none is free, it replaces the alive finger of lowest energy (highest index
-   on a tie) if that finger is not locked, at most once in a profile.
+   none is free, the replacement is chosen among the alive fingers that were
+   neither killed nor born in this profile, as the one of lowest energy
+   (highest index on a tie). If that finger is locked, no replacement is
+   made. At most one replacement is made in a profile.
 
 Fingers killed in this profile are not free until the next profile, and
 fingers born in this profile are never replaced in it. A replacement sends the

@@ -207,12 +207,13 @@ for ``CANDIDATES``.
    * - C+12 to 3C+11
      - filter or decay, two cycles a candidate through one shared datapath
        while the registers rotate
-   * - 3C+12 to 3C+27
-     - enter, two cycles a peak (find the slot, then write it)
-   * - 3C+28 to 4C+27
-     - write-back, one word a cycle
+   * - 3C+12 to 3C+35
+     - enter, three cycles a peak (pair winners, then the slot, then the
+       write)
+   * - 3C+36 to 4C+35
+     - write-back, one word a cycle, while the birth order is registered
 
-The filter therefore ends in cycle 60 with eight candidates and in cycle 52
+The filter therefore ends in cycle 68 with eight candidates and in cycle 60
 with six. The match is the only step whose logic grows with ``C``. Words at
 ``c >= CANDIDATES`` are never accessed after the sweep.
 
@@ -224,9 +225,9 @@ two cycles for each eligible candidate (select the strongest left, then
 place it) and one more to end. A decision that needs an operation holds its
 step until the tracker takes it. The operation costs one cycle for the room
 check and then waits for ``pm_op_ready``, about 2 to 4 cycles when no report
-on that finger is in flight. A profile makes at most nine operations, since
-every finger is killed or born at most once, except that the single
-replacement can fall on a finger born earlier in the same profile.
+on that finger is in flight. A profile makes at most eight operations,
+because every finger is killed or born at most once and a finger born in the
+profile is never chosen for the replacement.
 
 .. list-table:: Cycle budget of one profile, eight candidates
    :header-rows: 1
@@ -237,16 +238,53 @@ replacement can fall on a finger born earlier in the same profile.
      - about 29
    * - kill and merge steps
      - 36
+   * - candidate filter, which births wait for
+     - 68
    * - birth steps
      - at most 18
    * - operations
-     - at most 9 times (1 + wait)
+     - at most 8 times (1 + wait)
    * - typical end, without waits
-     - about 85
-   * - typical end, nine operations
-     - about 130
+     - about 90
+   * - typical end, eight operations
+     - about 125
    * - available
      - 256
+
+Selection logic
+~~~~~~~~~~~~~~~
+
+No step compares a whole set of candidates or fingers through a tree,
+because three levels of 16-bit compares and multiplexers take about 10 ns at
+the slow corner. An order is kept instead as one register bit for each pair,
+and a selection is then a single level of AND-OR logic over those bits. The
+steps are built as follows.
+
+- Birth order. During the write-back the words pass through the head
+  register in index order, so candidate ``d`` meets every later candidate
+  ``c`` at position ``c - d``. Seven comparators against the head set the
+  bit of each pair, with ``d`` ahead of ``c`` when its power is at least as
+  high. A select step takes the pending candidate that no other pending
+  candidate is ahead of, and registers its bin.
+- Finger energy order. In the cycle after a finger word arrives, its energy
+  is compared with the energies of the fingers read before it. The merge
+  victim and the weakest finger for a replacement are read from these bits.
+  The weakest finger is registered every cycle, over the fingers that are
+  alive, not killed and not born in this profile.
+- Merge pairs. A probe pair runs one step ahead of the pair being decided.
+  Its delay test and its victim are registered as the step advances, so the
+  step itself only checks that both fingers are still alive. The kill word
+  is selected by a register that holds the finger of the current kill or
+  merge step.
+- Enter. The first cycle of a peak registers the weaker of each pair of
+  candidates, the second takes the weakest of the four winners with six
+  compares, and the third writes the word if a slot is free or the peak is
+  stronger.
+- Match. The bin of the next peak and its two neighbours are registered a
+  cycle ahead, so the match needs only equality compares.
+- Filter. The first cycle of a candidate registers the gap to its peak and
+  the decayed power. The second makes the shift, the sum and the drop test
+  as the words rotate.
 
 Deadline and deferral
 ~~~~~~~~~~~~~~~~~~~~~

@@ -74,44 +74,6 @@ module path_manager #(
         DECIDE_BIRTH_PLACE
     } decide_state_t;
 
-    // Pick one entry of a masked set of eight by its key, as a tree of
-    // three compare levels.
-    function automatic logic [2:0] select_index(
-        input logic [7:0]       mask,
-        input logic [7:0][15:0] key,
-        input logic             want_min,
-        input logic             tie_high
-    );
-        logic        present [8];
-        logic [15:0] value   [8];
-        logic [2:0]  index   [8];
-        logic        take_high;
-        for (int k = 0; k < 8; k++) begin
-            present[k] = mask[k];
-            value[k]   = key[k];
-            index[k]   = 3'(k);
-        end
-        for (int level = 0; level < 3; level++) begin
-            for (int k = 0; k < (4 >> level); k++) begin
-                if (!present[2*k+1]) begin
-                    take_high = 1'b0;
-                end else if (!present[2*k]) begin
-                    take_high = 1'b1;
-                end else if (value[2*k+1] == value[2*k]) begin
-                    take_high = tie_high;
-                end else if (want_min) begin
-                    take_high = value[2*k+1] < value[2*k];
-                end else begin
-                    take_high = value[2*k+1] > value[2*k];
-                end
-                present[k] = present[2*k] | present[2*k+1];
-                value[k]   = take_high ? value[2*k+1] : value[2*k];
-                index[k]   = take_high ? index[2*k+1] : index[2*k];
-            end
-        end
-        return index[0];
-    endfunction
-
     // initialization sweep
 
     logic       sweeping;
@@ -326,23 +288,44 @@ module path_manager #(
         end
     end
 
+    // Hold the bin of the next peak to match and its two neighbours, so
+    // that the match itself needs only equality compares.
+    logic [2:0] match_peak;
+    logic [2:0] match_next;
+    logic [8:0] match_bin;
+    logic [8:0] match_above;
+    logic [8:0] match_below;
+
+    assign match_peak = filter_step[2:0];
+    assign match_next = (filter_state == FILTER_MATCH) ? match_peak + 3'd1 : 3'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            match_bin   <= '0;
+            match_above <= '0;
+            match_below <= '0;
+        end else begin
+            match_bin   <= {1'b0, peak_bin[match_next]};
+            match_above <= {1'b0, peak_bin[match_next]} + 9'd1;
+            match_below <= {1'b0, peak_bin[match_next]} - 9'd1;
+        end
+    end
+
     // match one peak per cycle against every candidate
-    logic [2:0]            match_peak;
     logic                  match_open;
     logic [CANDIDATES-1:0] near;
-    logic [8:0]            bin_gap [CANDIDATES];
     logic                  match_found;
     logic [2:0]            match_index;
 
-    assign match_peak = filter_step[2:0];
     assign match_open = {1'b0, match_peak} < peak_count;
 
     always_comb begin
         match_found = 1'b0;
         match_index = '0;
         for (int c = 0; c < CANDIDATES; c++) begin
-            bin_gap[c] = {1'b0, cand_bin[c]} - {1'b0, peak_bin[match_peak]};
-            near[c]    = cand_valid[c] & ~cand_matched[c] & ((bin_gap[c] == 9'd0) | (bin_gap[c] == 9'd1) | (bin_gap[c] == 9'h1FF));
+            near[c] = cand_valid[c] & ~cand_matched[c]
+                      & (({1'b0, cand_bin[c]} == match_bin) | ({1'b0, cand_bin[c]} == match_above)
+                         | ({1'b0, cand_bin[c]} == match_below));
         end
         for (int c = CANDIDATES - 1; c >= 0; c--) begin
             if (near[c]) begin
@@ -353,13 +336,13 @@ module path_manager #(
     end
 
     // Filter or decay the candidate at the head of the rotation in two
-    // cycles. The shifted steps are registered in the first, and the words
-    // rotate in the second, because one cycle cannot hold three carry chains.
+    // cycles. The gap to the peak and the decayed power are registered in
+    // the first, and the shift, the sum and the drop test are made as the
+    // words rotate in the second, so that each cycle holds one carry chain.
     logic [31:0]        head;
     logic [2:0]         head_peak;
     logic signed [16:0] power_gap;
     logic [15:0]        power_step;
-    logic [15:0]        decay_step;
     logic [15:0]        filtered;
     logic [15:0]        decayed;
     logic [3:0]         persistence_next;
@@ -367,20 +350,19 @@ module path_manager #(
 
     assign head      = cand_word[0];
     assign head_peak = cand_peak[0];
-    assign power_gap = $signed({1'b0, peak_power[head_peak]}) - $signed({1'b0, head[23:8]});
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            power_step <= '0;
-            decay_step <= '0;
+            power_gap <= '0;
+            decayed   <= '0;
         end else begin
-            power_step <= 16'(power_gap >>> cfg_filter_shift);
-            decay_step <= head[23:8] >> cfg_filter_shift;
+            power_gap <= $signed({1'b0, peak_power[head_peak]}) - $signed({1'b0, head[23:8]});
+            decayed   <= head[23:8] - (head[23:8] >> cfg_filter_shift);
         end
     end
 
+    assign power_step       = 16'(power_gap >>> cfg_filter_shift);
     assign filtered         = head[23:8] + power_step;
-    assign decayed          = head[23:8] - decay_step;
     assign persistence_next = (head[27:24] == 4'd15) ? 4'd15 : head[27:24] + 4'd1;
 
     always_comb begin
@@ -395,22 +377,13 @@ module path_manager #(
         end
     end
 
-    // find the slot for an unmatched peak
-    logic [7:0]       slot_mask;
-    logic [7:0][15:0] slot_power;
-    logic [2:0]       weakest_cand;
-    logic             free_slot_found;
-    logic [2:0]       free_slot;
+    // find the lowest free slot
+    logic       free_slot_found;
+    logic [2:0] free_slot;
 
     always_comb begin
-        slot_mask       = '0;
-        slot_power      = '0;
         free_slot_found = 1'b0;
         free_slot       = '0;
-        for (int c = 0; c < CANDIDATES; c++) begin
-            slot_mask[c]  = 1'b1;
-            slot_power[c] = cand_power[c];
-        end
         for (int c = CANDIDATES - 1; c >= 0; c--) begin
             if (!cand_valid[c]) begin
                 free_slot_found = 1'b1;
@@ -419,29 +392,98 @@ module path_manager #(
         end
     end
 
-    assign weakest_cand = select_index(slot_mask, slot_power, 1'b1, 1'b0);
+    // Each peak takes three cycles to enter. The weakest candidate is found
+    // in two of them, pairs first and then the four pair winners, because a
+    // full compare tree does not fit in one cycle.
+    logic [2:0]  enter_peak;
+    logic [1:0]  enter_phase;
+    logic        pair_present [4];
+    logic [15:0] pair_power   [4];
+    logic [2:0]  pair_index   [4];
+    logic [15:0] slot_power   [8];
+    logic        pair_clk;
 
-    // enter a peak in the second cycle of its step
+    always_comb begin
+        for (int c = 0; c < 8; c++) begin
+            slot_power[c] = '0;
+        end
+        for (int c = 0; c < CANDIDATES; c++) begin
+            slot_power[c] = cand_power[c];
+        end
+        for (int k = 0; k < 4; k++) begin
+            pair_present[k] = 2 * k < CANDIDATES;
+        end
+    end
+
+    clock_gate u_pair_gate (
+        .clk        (clk),
+        .enable     ((filter_state == FILTER_ENTER) & (enter_phase == 2'd0)),
+        .test_enable(test_mode),
+        .gated_clk  (pair_clk)
+    );
+
+    // keep the weaker of each pair, lower index on a tie
+    always_ff @(posedge pair_clk) begin
+        for (int k = 0; k < 4; k++) begin
+            if (2 * k + 1 < CANDIDATES && slot_power[2*k+1] < slot_power[2*k]) begin
+                pair_power[k] <= slot_power[2*k+1];
+                pair_index[k] <= 3'(2 * k + 1);
+            end else begin
+                pair_power[k] <= slot_power[2*k];
+                pair_index[k] <= 3'(2 * k);
+            end
+        end
+    end
+
+    // pick the weakest pair winner, lower index on a tie
+    logic [3:0]  pair_beaten;
+    logic [2:0]  weakest_cand;
+    logic [15:0] weakest_power;
+
+    always_comb begin
+        pair_beaten   = '0;
+        weakest_cand  = '0;
+        weakest_power = '0;
+        for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 4; j++) begin
+                if (j < i && pair_present[j] && pair_power[j] <= pair_power[i]) begin
+                    pair_beaten[i] = 1'b1;
+                end
+                if (j > i && pair_present[j] && pair_power[j] < pair_power[i]) begin
+                    pair_beaten[i] = 1'b1;
+                end
+            end
+        end
+        for (int i = 0; i < 4; i++) begin
+            if (pair_present[i] && !pair_beaten[i]) begin
+                weakest_cand  = weakest_cand | pair_index[i];
+                weakest_power = weakest_power | pair_power[i];
+            end
+        end
+    end
+
+    // enter a peak in the third cycle of its step
     logic [2:0]  enter_target;
     logic        enter_free;
-    logic [2:0]  enter_peak;
+    logic [15:0] enter_floor;
     logic        enter_open;
     logic        enter_write;
     logic [31:0] enter_word;
 
-    assign enter_peak  = filter_step[3:1];
     assign enter_open  = ({1'b0, enter_peak} < peak_count) & ~peak_matched[enter_peak];
-    assign enter_write = (filter_state == FILTER_ENTER) & filter_step[0] & enter_open
-                         & (enter_free | (peak_power[enter_peak] > cand_power[enter_target]));
+    assign enter_write = (filter_state == FILTER_ENTER) & (enter_phase == 2'd2) & enter_open
+                         & (enter_free | (peak_power[enter_peak] > enter_floor));
     assign enter_word  = {3'd0, 1'b1, 4'd1, peak_power[enter_peak], peak_bin[enter_peak]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enter_target <= '0;
             enter_free   <= 1'b0;
-        end else if (filter_state == FILTER_ENTER && !filter_step[0]) begin
+            enter_floor  <= '0;
+        end else if (filter_state == FILTER_ENTER && enter_phase == 2'd1) begin
             enter_target <= free_slot_found ? free_slot : weakest_cand;
             enter_free   <= free_slot_found;
+            enter_floor  <= weakest_power;
         end
     end
 
@@ -452,11 +494,15 @@ module path_manager #(
         if (!rst_n) begin
             filter_state     <= FILTER_IDLE;
             filter_step      <= '0;
+            enter_peak       <= '0;
+            enter_phase      <= '0;
             read_count       <= '0;
             candidates_ready <= 1'b0;
         end else if (!active) begin
             filter_state     <= FILTER_IDLE;
             filter_step      <= '0;
+            enter_peak       <= '0;
+            enter_phase      <= '0;
             read_count       <= '0;
             candidates_ready <= 1'b0;
         end else begin
@@ -494,16 +540,21 @@ module path_manager #(
                     if (filter_step == 4'(2 * CANDIDATES - 1)) begin
                         filter_state <= FILTER_ENTER;
                         filter_step  <= '0;
+                        enter_peak   <= '0;
+                        enter_phase  <= '0;
                     end else begin
                         filter_step <= filter_step + 4'd1;
                     end
                 end
                 FILTER_ENTER: begin
-                    if (filter_step == 4'(2 * PEAKS - 1)) begin
+                    if (enter_phase != 2'd2) begin
+                        enter_phase <= enter_phase + 2'd1;
+                    end else if (enter_peak == 3'(PEAKS - 1)) begin
                         filter_state <= FILTER_WRITE;
-                        filter_step  <= '0;
+                        enter_phase  <= '0;
                     end else begin
-                        filter_step <= filter_step + 4'd1;
+                        enter_peak  <= enter_peak + 3'd1;
+                        enter_phase <= '0;
                     end
                 end
                 FILTER_WRITE: begin
@@ -660,63 +711,200 @@ module path_manager #(
 
     // kill step
     logic [2:0] decide_step;
+    logic [2:0] kill_finger;
     logic       step_locked;
     logic [3:0] step_count;
     logic       kill_due;
 
-    assign step_locked = finger_word[decide_step][60];
-    assign step_count  = finger_word[decide_step][59:56];
-    assign kill_due    = alive_now[decide_step] & ~step_locked & (step_count != 4'd0)
+    assign step_locked = finger_word[kill_finger][60];
+    assign step_count  = finger_word[kill_finger][59:56];
+    assign kill_due    = alive_now[kill_finger] & ~step_locked & (step_count != 4'd0)
                          & (step_count >= cfg_lock_loss);
 
-    // merge step
-    logic [2:0]  merge_low;
-    logic [2:0]  merge_high;
-    logic [9:0]  delay_gap;
-    logic        merge_due;
-    logic [2:0]  merge_victim;
+    // Order the fingers by energy as their words arrive, in ascending finger
+    // order. below[d][c] with d < c is set when finger d has the lower
+    // energy, so an equal energy leaves the higher index first.
+    logic        fresh;
+    logic [2:0]  fresh_finger;
+    logic [15:0] fresh_energy;
+    logic        below [FINGERS][FINGERS];
 
-    assign delay_gap    = (finger_delay[merge_low] >= finger_delay[merge_high])
-                          ? finger_delay[merge_low] - finger_delay[merge_high]
-                          : finger_delay[merge_high] - finger_delay[merge_low];
-    assign merge_due    = alive_now[merge_low] & alive_now[merge_high] & (delay_gap <= 10'd4);
-    assign merge_victim = (finger_energy[merge_low] < finger_energy[merge_high]) ? merge_low : merge_high;
-
-    // select the strongest candidate left for birth
-    logic [CANDIDATES-1:0] eligible;
-    logic [CANDIDATES-1:0] birth_pending;
-    logic [7:0]            pending_mask;
-    logic [7:0][15:0]      pending_power;
-    logic [2:0]            strongest;
-    logic                  strongest_found;
-    logic [2:0]            selected;
-    logic [7:0]            selected_bin;
-
-    always_comb begin
-        pending_mask  = '0;
-        pending_power = '0;
-        for (int c = 0; c < CANDIDATES; c++) begin
-            eligible[c]      = cand_valid[c] & (cand_persistence[c] >= cfg_birth_persistence)
-                               & (cand_power[c] >= cfg_birth_threshold);
-            pending_mask[c]  = birth_pending[c];
-            pending_power[c] = cand_power[c];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fresh        <= 1'b0;
+            fresh_finger <= '0;
+            fresh_energy <= '0;
+        end else begin
+            fresh        <= (decide_state == DECIDE_READ) & pm_rd_resp_valid;
+            fresh_finger <= response_count[2:0];
+            fresh_energy <= pm_rd_resp_data[55:40];
         end
     end
 
-    assign strongest       = select_index(pending_mask, pending_power, 1'b0, 1'b0);
-    assign strongest_found = |pending_mask;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int d = 0; d < FINGERS; d++) begin
+                for (int c = 0; c < FINGERS; c++) begin
+                    below[d][c] <= 1'b0;
+                end
+            end
+        end else if (fresh) begin
+            for (int d = 0; d < FINGERS; d++) begin
+                for (int c = d + 1; c < FINGERS; c++) begin
+                    if (fresh_finger == 3'(c)) begin
+                        below[d][c] <= finger_energy[d] < fresh_energy;
+                    end
+                end
+            end
+        end
+    end
+
+    // Merge one pair a step. The delay gap and the energy order of the pair
+    // are registered one step ahead from a probe pair, so that the step
+    // itself only combines them with the kills made so far. kill_finger
+    // holds the finger that the current kill or merge step would kill.
+    logic [2:0]  merge_low;
+    logic [2:0]  merge_high;
+    logic [2:0]  probe_low;
+    logic [2:0]  probe_high;
+    logic        merge_advance;
+    logic [10:0] probe_gap;
+    logic        pair_close;
+    logic        merge_due;
+
+    assign merge_advance = ((decide_state == DECIDE_KILL) & ~op_armed & (decide_step == 3'(FINGERS - 1)))
+                           | ((decide_state == DECIDE_MERGE) & ~op_armed);
+
+    // offset the gap by 4 so that one compare tests both signs
+    assign probe_gap = {1'b0, finger_delay[probe_low]} - {1'b0, finger_delay[probe_high]} + 11'd4;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            merge_low   <= '0;
+            merge_high  <= '0;
+            probe_low   <= '0;
+            probe_high  <= 3'd1;
+            pair_close  <= 1'b0;
+            kill_finger <= '0;
+        end else if (decide_state == DECIDE_READ) begin
+            probe_low   <= '0;
+            probe_high  <= 3'd1;
+            kill_finger <= '0;
+        end else if (merge_advance) begin
+            merge_low   <= probe_low;
+            merge_high  <= probe_high;
+            pair_close  <= probe_gap <= 11'd8;
+            kill_finger <= below[probe_low][probe_high] ? probe_low : probe_high;
+            if (probe_high != 3'(FINGERS - 1)) begin
+                probe_high <= probe_high + 3'd1;
+            end else begin
+                probe_low  <= probe_low + 3'd1;
+                probe_high <= probe_low + 3'd2;
+            end
+        end else if (decide_state == DECIDE_KILL && !op_armed) begin
+            kill_finger <= decide_step + 3'd1;
+        end
+    end
+
+    assign merge_due = alive_now[merge_low] & alive_now[merge_high] & pair_close;
+
+    // Order the candidates for birth while the filter writes them back. The
+    // words rotate through the head in index order, so candidate d meets
+    // every later candidate c at position c - d. Candidate d goes ahead of c
+    // when its power is at least as high.
+    logic [CANDIDATES-1:0] head_first;
+    logic                  ahead [CANDIDATES][CANDIDATES];
+
+    always_comb begin
+        head_first = '0;
+        for (int k = 1; k < CANDIDATES; k++) begin
+            head_first[k] = cand_power[0] >= cand_power[k];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int d = 0; d < CANDIDATES; d++) begin
+                for (int c = 0; c < CANDIDATES; c++) begin
+                    ahead[d][c] <= 1'b0;
+                end
+            end
+        end else if (filter_state == FILTER_WRITE) begin
+            for (int d = 0; d < CANDIDATES; d++) begin
+                for (int c = d + 1; c < CANDIDATES; c++) begin
+                    if (filter_step == 4'(d)) begin
+                        ahead[d][c] <= head_first[c-d];
+                    end
+                end
+            end
+        end
+    end
+
+    // take the strongest candidate left for birth
+    logic [CANDIDATES-1:0] eligible;
+    logic [CANDIDATES-1:0] birth_pending;
+    logic [CANDIDATES-1:0] strongest;
+    logic                  strongest_found;
+    logic [7:0]            strongest_bin;
+
+    always_comb begin
+        strongest     = '0;
+        strongest_bin = '0;
+        for (int c = 0; c < CANDIDATES; c++) begin
+            eligible[c]  = cand_valid[c] & (cand_persistence[c] >= cfg_birth_persistence)
+                           & (cand_power[c] >= cfg_birth_threshold);
+            strongest[c] = birth_pending[c];
+            for (int d = 0; d < CANDIDATES; d++) begin
+                if (d < c && birth_pending[d] && ahead[d][c]) begin
+                    strongest[c] = 1'b0;
+                end
+                if (d > c && birth_pending[d] && !ahead[c][d]) begin
+                    strongest[c] = 1'b0;
+                end
+            end
+        end
+        for (int c = 0; c < CANDIDATES; c++) begin
+            if (strongest[c]) begin
+                strongest_bin = strongest_bin | cand_bin[c];
+            end
+        end
+    end
+
+    assign strongest_found = |birth_pending;
 
     // track the weakest alive finger for a replacement
-    logic [2:0] weakest_finger;
-    logic       weakest_found;
+    logic [FINGERS-1:0] replaceable;
+    logic [FINGERS-1:0] weakest;
+    logic [2:0]         weakest_finger;
+    logic               weakest_found;
+
+    always_comb begin
+        replaceable = alive_now & ~born;
+        for (int c = 0; c < FINGERS; c++) begin
+            weakest[c] = replaceable[c];
+            for (int d = 0; d < FINGERS; d++) begin
+                if (d < c && replaceable[d] && below[d][c]) begin
+                    weakest[c] = 1'b0;
+                end
+                if (d > c && replaceable[d] && !below[c][d]) begin
+                    weakest[c] = 1'b0;
+                end
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             weakest_finger <= '0;
             weakest_found  <= 1'b0;
         end else begin
-            weakest_finger <= select_index(alive_now & ~born, finger_energy, 1'b1, 1'b1);
-            weakest_found  <= |(alive_now & ~born);
+            weakest_finger <= '0;
+            for (int f = 0; f < FINGERS; f++) begin
+                if (weakest[f]) begin
+                    weakest_finger <= 3'(f);
+                end
+            end
+            weakest_found <= |replaceable;
         end
     end
 
@@ -731,9 +919,6 @@ module path_manager #(
     logic               birth_due;
     logic [2:0]         birth_finger;
     logic [63:0]        birth_word;
-
-    assign selected_bin = cand_bin[selected];
-    assign target_delay = {selected_bin, 2'b00};
 
     always_comb begin
         free_found  = 1'b0;
@@ -766,15 +951,14 @@ module path_manager #(
     always_comb begin
         decision    = 1'b0;
         arm_kind    = OP_KILL;
-        arm_finger  = decide_step;
+        arm_finger  = kill_finger;
         arm_replace = 1'b0;
         case (decide_state)
             DECIDE_KILL: begin
                 decision = ~op_armed & kill_due;
             end
             DECIDE_MERGE: begin
-                decision   = ~op_armed & merge_due;
-                arm_finger = merge_victim;
+                decision = ~op_armed & merge_due;
             end
             DECIDE_BIRTH_PLACE: begin
                 decision    = birth_due;
@@ -789,7 +973,7 @@ module path_manager #(
     end
 
     // share one word multiplexer between kills and births
-    assign arm_word = (arm_kind == OP_BIRTH) ? birth_word : finger_word[arm_finger];
+    assign arm_word = (decide_state == DECIDE_BIRTH_PLACE) ? birth_word : finger_word[kill_finger];
 
     // Past the deadline a decision is deferred at once, without waiting a
     // cycle for the room check, to keep the rest of the profile short.
@@ -903,10 +1087,8 @@ module path_manager #(
             decide_state   <= DECIDE_IDLE;
             decide_step    <= '0;
             response_count <= '0;
-            merge_low      <= '0;
-            merge_high     <= '0;
             birth_pending  <= '0;
-            selected       <= '0;
+            target_delay   <= '0;
         end else if (!active) begin
             decide_state   <= DECIDE_IDLE;
             response_count <= '0;
@@ -932,21 +1114,12 @@ module path_manager #(
                         decide_step <= decide_step + 3'd1;
                         if (decide_step == 3'(FINGERS - 1)) begin
                             decide_state <= DECIDE_MERGE;
-                            merge_low    <= 3'd0;
-                            merge_high   <= 3'd1;
                         end
                     end
                 end
                 DECIDE_MERGE: begin
-                    if (!op_armed) begin
-                        if (merge_high != 3'(FINGERS - 1)) begin
-                            merge_high <= merge_high + 3'd1;
-                        end else if (merge_low != 3'(FINGERS - 2)) begin
-                            merge_low  <= merge_low + 3'd1;
-                            merge_high <= merge_low + 3'd2;
-                        end else begin
-                            decide_state <= DECIDE_BIRTH_START;
-                        end
+                    if (!op_armed && merge_low == 3'(FINGERS - 2)) begin
+                        decide_state <= DECIDE_BIRTH_START;
                     end
                 end
                 DECIDE_BIRTH_START: begin
@@ -958,9 +1131,9 @@ module path_manager #(
                 DECIDE_BIRTH_SELECT: begin
                     if (!op_armed) begin
                         if (strongest_found) begin
-                            birth_pending[strongest] <= 1'b0;
-                            selected                 <= strongest;
-                            decide_state             <= DECIDE_BIRTH_PLACE;
+                            birth_pending <= birth_pending & ~strongest;
+                            target_delay  <= {strongest_bin, 2'b00};
+                            decide_state  <= DECIDE_BIRTH_PLACE;
                         end else begin
                             decide_state <= DECIDE_IDLE;
                         end
