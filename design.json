@@ -60,7 +60,9 @@
       "+test=generation",
       "+test=outer_loop",
       "+test=backpressure",
-      "+test=sir_peaks"
+      "+test=sir_peaks",
+      "+test=sir_sweep",
+      "+test=paths"
     ]
   },
   "spec": "doc/interface.rst",

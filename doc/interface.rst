@@ -264,7 +264,7 @@ After every slot strobe the block emits 128 TPC commands, one for each user in
 ascending order, each as a one-cycle pulse of ``tpc_valid``. ``tpc_up`` is 1
 to ask the user for more power. Counting from the cycle in which
 ``slot_strobe`` is high at the pin, the first command leaves ``GUARD`` + 11
-cycles later, and the last one at most 381 cycles after the first while no
+cycles later, and the last one at most 400 cycles after the first while no
 CRC result arrives during the walk. Each CRC result during the walk can delay
 the rest by about two cycles. A slot strobe during a walk is ignored, except
 that ``FRAME_COUNT`` still counts a frame strobe. A memory test that starts

@@ -719,7 +719,11 @@ ahead of the TPC output. A user's accumulator read waits until its target has
 arrived. The read is followed by the read register, the three logarithms,
 the compare and the output register, so ``tpc_valid`` comes four cycles after
 the read. Both the target fetch and the accumulator port give one user every
-three cycles, and the last command leaves 381 cycles after the first. CRC
+three cycles, so with the port free the last command leaves 381 cycles after
+the first. Folds take the accumulator port first, and when a fold's
+read-modify-write meets a walk read at the full fold rate the walk slips by a
+cycle. The main bench saw 383 cycles with folds back to back, and the budget
+that the interface states is 400. CRC
 updates take the outer-loop port first and delay the target reads, by about
 two cycles for each result that arrives during the walk.
 

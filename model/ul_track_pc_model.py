@@ -181,11 +181,12 @@ class Pilot:
         self.pilots = (word >> 56) & 15
         self.skip = (word >> 60) & 1
 
+    def wrap(self):
+        self.sum_i = sext(self.sum_i, 15)
+        self.sum_q = sext(self.sum_q, 15)
+        self.energy &= (1 << 26) - 1
+
     def word(self):
-        if not -16384 <= self.sum_i <= 16383 or not -16384 <= self.sum_q <= 16383:
-            raise ValueError("pilot sum beyond 15 bits")
-        if self.energy >= 1 << 26:
-            raise ValueError("pilot energy beyond 26 bits")
         return ((self.sum_i & 0x7FFF)
                 | ((self.sum_q & 0x7FFF) << 15)
                 | (self.energy << 30)
@@ -249,6 +250,13 @@ class Model:
         self.reset()
 
     def reset(self):
+        self.sweep()
+        self.counters = {"stale": 0, "dead": 0, "late": 0, "overflow": 0, "deferred": 0, "frames": 0}
+        self.parity = 0
+        self.closed_bank = None
+        self.walking = False
+
+    def sweep(self):
         config = self.config
         self.finger = [0] * 1024
         self.pilot = [[0] * 1024, [0] * 1024]
@@ -257,18 +265,15 @@ class Model:
         word0, word1 = outer_words(sext(config.default_target, 16) << 8, config.step_up, config.step_down,
                                    config.minimum, config.maximum)
         self.outer = [word0, word1] * 128
-        self.counters = {"stale": 0, "dead": 0, "late": 0, "overflow": 0, "deferred": 0, "frames": 0}
-        self.parity = 0
-        self.closed_bank = None
-        self.walking = False
 
     # Reports
 
-    def report(self, report):
+    def report(self, report, set_parity=True):
         """Take one accepted report; return the update command word or None."""
         config = self.config
         address = report.address()
-        self.parity = report.parity
+        if set_parity:
+            self.parity = report.parity
         state = Finger(self.finger[address])
         if not state.alive:
             self.counters["dead"] += 1
@@ -316,7 +321,7 @@ class Model:
             pilot.sum_q += report.values["pq%d" % antenna]
             pilot.energy += report.values["pi%d" % antenna] ** 2 + report.values["pq%d" % antenna] ** 2
             pilot.pilots = min(pilot.pilots + 1, 15)
-            pilot.word()
+            pilot.wrap()
             words.append(pilot)
         if report.last:
             if not words[0].skip:
@@ -346,6 +351,10 @@ class Model:
         self.walking = False
         self.closed_bank = self.parity
         self.parity ^= 1
+        if frame:
+            self.counters["frames"] = (self.counters["frames"] + 1) & 0xFFFF
+
+    def strobe_during_walk(self, frame=False):
         if frame:
             self.counters["frames"] = (self.counters["frames"] + 1) & 0xFFFF
 
@@ -388,11 +397,11 @@ class Model:
 
     # Path management
 
-    def profile(self, user, powers):
+    def profile(self, user, powers, room=None):
         """Take one searcher profile; return the birth and kill commands in decision order."""
         peaks = peak_list(powers)
         self.filter_candidates(user, peaks)
-        return self.decide(user)
+        return self.decide(user, room)
 
     def filter_candidates(self, user, peaks):
         config = self.config
@@ -447,7 +456,13 @@ class Model:
             self.candidate[base + index] = candidate_word(entry["bin"], entry["power"], entry["persistence"],
                                                           entry["valid"])
 
-    def decide(self, user):
+    def decide(self, user, room=None):
+        """Make the finger decisions of one profile.
+
+        room(operation, finger) tells whether that decision finds a queue entry.
+        A decision that finds none is deferred and counted, and leaves the finger
+        as it was.
+        """
         config = self.config
         base = user * 8
         states = [Finger(self.finger[base + f]) for f in range(8)]
@@ -458,7 +473,15 @@ class Model:
         def active(f):
             return states[f].alive and f not in killed
 
+        def granted(operation, f):
+            if room is None or room(operation, f):
+                return True
+            self.counters["deferred"] = min(self.counters["deferred"] + 1, 0xFFFF)
+            return False
+
         def kill(f):
+            if not granted(OP_KILL, f):
+                return
             state = states[f]
             commands.append(command_word(user, f, OP_KILL, state.generation, state.locked, state.step()))
             killed.add(f)
@@ -468,6 +491,8 @@ class Model:
             self.pilot[1][base + f] = 0
 
         def birth(f, bin_index):
+            if not granted(OP_BIRTH, f):
+                return False
             state = states[f]
             new = Finger(finger_word(delay_steps=4 * bin_index, generation=state.generation ^ 1, alive=1))
             states[f] = new
@@ -476,6 +501,7 @@ class Model:
             self.pilot[0][base + f] = 1 << 60
             self.pilot[1][base + f] = 1 << 60
             commands.append(command_word(user, f, OP_BIRTH, new.generation, 0, 4 * bin_index))
+            return True
 
         # retire unlocked fingers
         for f in range(8):
@@ -502,16 +528,16 @@ class Model:
         for _, _, bin_index in order:
             if any(active(f) and abs(states[f].step() - 4 * bin_index) <= 4 for f in range(8)):
                 continue
-            free = [f for f in range(8) if not states[f].alive and f not in killed and f not in born]
+            free = [f for f in range(8) if not states[f].alive and f not in killed]
             if free:
                 birth(free[0], bin_index)
             elif not replaced:
-                alive = [f for f in range(8) if active(f)]
-                if alive:
-                    weakest = min(alive, key=lambda f: (states[f].energy, -f))
+                # fingers born in this profile are never replaced in it
+                older = [f for f in range(8) if active(f) and f not in born]
+                if older:
+                    weakest = min(older, key=lambda f: (states[f].energy, -f))
                     if not states[weakest].locked:
-                        birth(weakest, bin_index)
-                        replaced = True
+                        replaced = birth(weakest, bin_index)
         return commands
 
 
@@ -601,6 +627,32 @@ def selftest():
     check("outer loop upper clamp", model.target(17), 0x60 << 12)
     model.crc(17, 1)
     check("outer loop step down", model.target(17), (0x60 << 12) - 0x6E)
+
+    # check a finger born in this profile is never the replacement
+    model = Model(Config(birth_persistence=1))
+    for finger, energy in enumerate((700, 600, 500, 100, 400, 300, 200)):
+        model.write_finger(60 * 8 + finger, finger_word(delay_steps=40 + 120 * finger, energy=energy))
+    powers = [0] * 256
+    powers[220], powers[235], powers[250] = 5000, 4000, 3000
+    commands = [decode_command(word) for word in model.profile(60, powers)]
+    check("replacement skips the newborn finger", [(c["operation"], c["finger"], c["delay"]) for c in commands],
+          [(OP_BIRTH, 7, 880), (OP_BIRTH, 3, 940)])
+
+    # check a deferred replacement does not use up the replacement
+    model = Model(Config(birth_persistence=1))
+    for finger in range(8):
+        model.write_finger(61 * 8 + finger, finger_word(delay_steps=40 + 100 * finger, energy=100 + finger))
+    decisions = []
+    commands = model.profile(61, powers, room=lambda operation, finger: decisions.append(finger) or len(decisions) > 1)
+    check("deferred replacement is tried again", ([decode_command(w)["delay"] for w in commands],
+                                                  model.counters["deferred"]), ([940], 1))
+
+    # check pilot sums wrap at 15 bits
+    model = Model()
+    model.write_finger(9, finger_word(delay_steps=100))
+    for symbol in range(9):
+        model.report(Report(1, 1, symbol=symbol, pi0=2000))
+    check("pilot sum I wraps", Pilot(model.pilot[0][9]).sum_i, 18000 - 32768)
 
     print("selftest %s" % ("PASS" if failures == 0 else "FAIL, %d failures" % failures))
     return failures == 0

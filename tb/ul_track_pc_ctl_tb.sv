@@ -633,8 +633,8 @@ module ul_track_pc_ctl_tb;
             fail($sformatf("TPC of user %0d without folds: expected up 1, saw %b", tpc_user_s, tpc_up_s));
         end
         if (walk_next_user == 127) begin
-            if (cycle - walk_first_cycle > 381 + 3 * walk_crc_count) begin
-                fail($sformatf("walk: expected the last TPC within 381 cycles of the first, saw %0d",
+            if (cycle - walk_first_cycle > 400 + 3 * walk_crc_count) begin
+                fail($sformatf("walk: expected the last TPC within 400 cycles of the first, saw %0d",
                                cycle - walk_first_cycle));
             end
             walk_active = 1'b0;

@@ -19,6 +19,10 @@ module ul_track_pc_tb;
     localparam logic [7:0] OP_STROBE = 8'h30;
     localparam logic [7:0] OP_CRC = 8'h31;
     localparam logic [7:0] OP_CORE_RESET = 8'h32;
+    localparam logic [7:0] OP_STROBE_AT_ACCEPT = 8'h33;
+    localparam logic [7:0] OP_MBIST_ENTER = 8'h34;
+    localparam logic [7:0] OP_MBIST_ACCESS = 8'h35;
+    localparam logic [7:0] OP_MBIST_LEAVE = 8'h36;
     localparam logic [7:0] OP_APB_WRITE = 8'h40;
     localparam logic [7:0] OP_APB_READ = 8'h41;
     localparam logic [7:0] OP_MEM_WRITE = 8'h42;
@@ -28,6 +32,7 @@ module ul_track_pc_tb;
     localparam logic [7:0] OP_MEM_READ_ANY = 8'h46;
     localparam logic [7:0] OP_ALTERNATIVE = 8'h47;
     localparam logic [7:0] OP_APB_READ_SUM = 8'h4A;
+    localparam logic [7:0] OP_APB_ERROR = 8'h4B;
     localparam logic [7:0] OP_COMMAND = 8'h50;
     localparam logic [7:0] OP_COMMAND_ALT = 8'h51;
     localparam logic [7:0] OP_WALK = 8'h60;
@@ -67,6 +72,12 @@ module ul_track_pc_tb;
     logic         pready;
     logic         pslverr;
     logic [7:0]   scan_out;
+    logic         mbist_en = 1'b0;
+    logic [2:0]   mbist_sel = '0;
+    logic [9:0]   mbist_addr = '0;
+    logic [63:0]  mbist_wdata = '0;
+    logic         mbist_write = 1'b0;
+    logic         mbist_read = 1'b0;
     logic [63:0]  mbist_rdata;
 
     ul_track_pc dut (
@@ -105,12 +116,12 @@ module ul_track_pc_tb;
         .test_mode     (1'b0),
         .scan_in       (8'h00),
         .scan_out      (scan_out),
-        .mbist_en      (1'b0),
-        .mbist_sel     (3'd0),
-        .mbist_addr    (10'd0),
-        .mbist_wdata   (64'd0),
-        .mbist_write   (1'b0),
-        .mbist_read    (1'b0),
+        .mbist_en      (mbist_en),
+        .mbist_sel     (mbist_sel),
+        .mbist_addr    (mbist_addr),
+        .mbist_wdata   (mbist_wdata),
+        .mbist_write   (mbist_write),
+        .mbist_read    (mbist_read),
         .mbist_rdata   (mbist_rdata)
     );
 
@@ -152,6 +163,8 @@ module ul_track_pc_tb;
     longint accept_ready_low [1024][$];
     longint accept_operations [1024][$];
     longint accept_apb_activity [1024][$];
+    bit accept_spaced [1024][$];
+    longint finger_last_accept [1024];
     longint ready_low_cycles = 0;
     longint apb_finger_activity = 0;
     bit apb_finger_write_busy = 1'b0;
@@ -160,8 +173,17 @@ module ul_track_pc_tb;
     longint last_accept = -1;
     longint last_accept_ready_low = 0;
     longint last_accept_activity = 0;
+    bit last_accept_spaced = 1'b0;
+    int last_accept_finger = 0;
     bit offered_continuously = 1'b0;
     int report_interval_max = 0;
+    int intervals_checked = 0;
+    int intervals_excluded = 0;
+    longint interval_previous [$];
+    longint interval_current [$];
+    int interval_finger [$];
+    longint operation_cycle [$];
+    int operation_finger [$];
     int command_latency_max = 0;
     int latency_checked = 0;
     int latency_excluded = 0;
@@ -176,6 +198,7 @@ module ul_track_pc_tb;
     longint strobe_cycle = -1;
     int strobes_seen = 0;
     int matched_alternative = -1;
+    int walk_crc_results = 0;
 
     task automatic fail(input string message);
         errors++;
@@ -227,6 +250,7 @@ module ul_track_pc_tb;
         foreach (flags[i]) flags[i] = 1'b0;
         foreach (alternative_finger[i]) alternative_finger[i] = 1'b0;
         foreach (operations_seen[i]) operations_seen[i] = 0;
+        foreach (finger_last_accept[i]) finger_last_accept[i] = -1;
         foreach (report_stream[i]) report_stream[i] = '0;
         foreach (search_stream[i]) search_stream[i] = '0;
         foreach (event_stream[i]) event_stream[i] = '0;
@@ -264,6 +288,9 @@ module ul_track_pc_tb;
                 walks_expected = i + 1;
             end
         end
+        if (apb_stream[0][319:312] == OP_END) begin
+            fail($sformatf("run %s: no case files under %s", test_name, prefix));
+        end
         $display("run %s: loaded case files, %0d walks expected", test_name, walks_expected);
     end
 
@@ -282,9 +309,38 @@ module ul_track_pc_tb;
         $display("cycle %0d: resets released", cycle);
     end
 
+    // Check the ports stay quiet in reset and until initialization ends
+    int reset_low_cycles = 0;
+    int mbist_edge = 0;
+    bit in_memory_test = 1'b0;
+    logic [63:0] mbist_read_last = '0;
+
+    always @(posedge clk) begin
+        mbist_edge <= mbist_edge + 1;
+        if (in_memory_test && mbist_edge >= 3 && (rake_rep_ready || srch_ready)) begin
+            fail($sformatf("memory test: expected the functional ports not ready, seen rake_rep_ready %0d srch_ready %0d",
+                           rake_rep_ready, srch_ready));
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_low_cycles <= reset_low_cycles + 1;
+            if (reset_low_cycles >= 3 && (rake_rep_ready || srch_ready || rake_cmd_valid || tpc_valid)) begin
+                fail($sformatf("in core reset: expected every ready and valid low, seen rake_rep_ready %0d srch_ready %0d rake_cmd_valid %0d tpc_valid %0d",
+                               rake_rep_ready, srch_ready, rake_cmd_valid, tpc_valid));
+            end
+        end else begin
+            reset_low_cycles <= 0;
+            if (monitors_on && !initialized && !srch_ready && rake_rep_ready) begin
+                fail("rake_rep_ready high before initialization ended");
+            end
+        end
+    end
+
     // Track initialization from srch_ready
     always @(posedge clk) begin
-        if (monitors_on && !in_reset && srch_ready && !initialized) begin
+        if (monitors_on && !in_reset && !in_memory_test && srch_ready && !initialized) begin
             initialized <= 1'b1;
             $display("cycle %0d: core ready", cycle);
         end
@@ -433,6 +489,70 @@ module ul_track_pc_tb;
                         crc_valid = 1'b0;
                     end
                 end
+                OP_STROBE_AT_ACCEPT: begin
+                    bit found;
+                    found = 1'b0;
+                    while (!found) begin
+                        #1;
+                        found = rake_rep_valid && rake_rep_ready && rake_rep_data[9:0] == record[273:264]
+                                && rake_rep_data[14:12] == record[278:276];
+                        if (!found) clock_step();
+                    end
+                    if (record[280]) clock_step();
+                    $display("cycle %0d: slot strobe %0d edges after the report of finger %0d.%0d", cycle,
+                             int'(record[280]), record[270:264], record[273:271]);
+                    slot_strobe = 1'b1;
+                    clock_step();
+                    slot_strobe = 1'b0;
+                end
+                OP_MBIST_ENTER: begin
+                    $display("cycle %0d: memory test entered", cycle);
+                    mbist_en = 1'b1;
+                    mbist_edge = 0;
+                    in_memory_test = 1'b1;
+                    initialized = 1'b0;
+                end
+                OP_MBIST_ACCESS: begin
+                    int edge_index;
+                    logic [63:0] mask;
+                    edge_index = int'(record[295:280]);
+                    while (mbist_edge < edge_index - 1) clock_step();
+                    mbist_sel = record[266:264];
+                    mbist_addr = record[276:267];
+                    mbist_write = record[277];
+                    mbist_read = record[278];
+                    mbist_wdata = record[63:0];
+                    clock_step();
+                    mbist_write = 1'b0;
+                    mbist_read = 1'b0;
+                    if (record[278]) begin
+                        mask = record[191:128];
+                        clock_steps(2);
+                        if ((mbist_rdata & mask) != (mbist_read_last & mask)) begin
+                            fail($sformatf("mbist_rdata changed two cycles after a read: expected 0x%016h, seen 0x%016h",
+                                           mbist_read_last & mask, mbist_rdata & mask));
+                        end
+                        clock_steps(1);
+                        if (record[279]) begin
+                            if ((mbist_rdata & mask) == (record[127:64] & mask)) begin
+                                fail($sformatf("memory test read of memory %0d word %0d: 0x%016h was written before accesses opened",
+                                               record[266:264], record[276:267], mbist_rdata & mask));
+                            end
+                        end else if ((mbist_rdata & mask) != (record[127:64] & mask)) begin
+                            fail($sformatf("memory test read of memory %0d word %0d at edge %0d: expected 0x%016h, seen 0x%016h",
+                                           record[266:264], record[276:267], edge_index, record[127:64] & mask,
+                                           mbist_rdata & mask));
+                        end
+                        mbist_read_last = mbist_rdata;
+                    end
+                end
+                OP_MBIST_LEAVE: begin
+                    mbist_en = 1'b0;
+                    $display("cycle %0d: memory test left", cycle);
+                    clock_steps(8);
+                    in_memory_test = 1'b0;
+                    if (!record[264]) wait (initialized);
+                end
                 OP_CORE_RESET: begin
                     $display("cycle %0d: core reset for %0d cycles", cycle, record[295:264]);
                     in_reset = 1'b1;
@@ -455,6 +575,9 @@ module ul_track_pc_tb;
     end
 
     // APB transfers
+    logic [31:0] memory_register [3];
+    bit memory_register_known [3] = '{1'b0, 1'b0, 1'b0};
+
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                                 output logic [31:0] read_data, output logic error);
         bit done;
@@ -486,6 +609,17 @@ module ul_track_pc_tb;
         apb_transfer(1'b1, address, data, unused, error);
         if (error) fail($sformatf("APB write 0x%03h: pslverr", address));
         if (address == 12'h014) guard_cycles = int'(data[15:0]);
+        if (address >= 12'h080 && address <= 12'h088) begin
+            memory_register[address[3:2]] = data;
+            memory_register_known[address[3:2]] = 1'b1;
+        end
+    endtask
+
+    // Skip writes of MEM_ADDR and MEM_WDATA that would not change them
+    task automatic apb_write_changed(input logic [11:0] address, input logic [31:0] data);
+        if (!memory_register_known[address[3:2]] || memory_register[address[3:2]] != data) begin
+            apb_write(address, data);
+        end
     endtask
 
     task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
@@ -497,7 +631,7 @@ module ul_track_pc_tb;
     task automatic memory_read(input int memory, input int address, output logic [63:0] data);
         logic [31:0] low;
         logic [31:0] high;
-        apb_write(12'h080, 32'(memory) | (32'(address) << 8));
+        apb_write_changed(12'h080, 32'(memory) | (32'(address) << 8));
         apb_write(12'h08C, 32'd1);
         apb_read(12'h090, low);
         apb_read(12'h094, high);
@@ -565,6 +699,17 @@ module ul_track_pc_tb;
                                  register_name(record[275:264]), value, matched_alternative);
                     end
                 end
+                OP_APB_ERROR: begin
+                    logic error;
+                    apb_transfer(record[276], record[275:264], record[31:0], value, error);
+                    if (!error) begin
+                        fail($sformatf("APB %s 0x%03h (data 0x%08h): expected pslverr, seen none",
+                                       record[276] ? "write" : "read", record[275:264], record[31:0]));
+                    end else begin
+                        $display("cycle %0d: APB %s 0x%03h refused with pslverr as expected", cycle,
+                                 record[276] ? "write" : "read", record[275:264]);
+                    end
+                end
                 OP_WAIT_READY: begin
                     do begin
                         apb_read(12'h058, value);
@@ -573,9 +718,9 @@ module ul_track_pc_tb;
                 end
                 OP_MEM_WRITE: begin
                     if (record[282:280] == 3'd0) apb_finger_write_busy = 1'b1;
-                    apb_write(12'h080, 32'(record[282:280]) | (32'(record[273:264]) << 8));
-                    apb_write(12'h084, record[31:0]);
-                    apb_write(12'h088, record[63:32]);
+                    apb_write_changed(12'h080, 32'(record[282:280]) | (32'(record[273:264]) << 8));
+                    apb_write_changed(12'h084, record[31:0]);
+                    apb_write_changed(12'h088, record[63:32]);
                     apb_write(12'h08C, 32'd2);
                     apb_finger_write_busy = 1'b0;
                 end
@@ -613,6 +758,17 @@ module ul_track_pc_tb;
     end
 
     // Monitor report acceptance and the search port
+
+    // Rate and latency are judged only on a report whose finger's previous report
+    // was accepted at least SPACING cycles earlier. A closer report waits for that
+    // write-back, so it and the acceptance after it are exempt, and it counts as
+    // accepted at the end of its wait when the next report of its finger is judged.
+    localparam int SPACING = 15;
+    localparam int OPERATION_WINDOW = 32;
+    bit trace_reports = 1'b0;
+
+    initial trace_reports = $test$plusargs("trace_reports");
+
     always @(posedge clk) begin
         if (monitors_on && !in_reset) begin
             if (!rake_cmd_ready) ready_low_cycles <= ready_low_cycles + 1;
@@ -621,27 +777,114 @@ module ul_track_pc_tb;
             if (!rake_rep_valid) offered_continuously <= 1'b0;
             if (rake_rep_valid && rake_rep_ready) begin
                 int address;
+                bit spaced;
                 address = int'(rake_rep_data[9:0]);
+                spaced = finger_last_accept[address] < 0 || cycle - finger_last_accept[address] >= SPACING;
                 reports_accepted <= reports_accepted + 1;
                 if (offered_continuously && last_accept >= 0 && last_accept_ready_low == ready_low_cycles
-                    && last_accept_activity == apb_finger_activity) begin
-                    if (int'(cycle - last_accept) > report_interval_max) begin
-                        report_interval_max <= int'(cycle - last_accept);
-                    end
+                    && last_accept_activity == apb_finger_activity && last_accept_spaced) begin
+                    interval_previous.push_back(last_accept);
+                    interval_current.push_back(cycle);
+                    interval_finger.push_back(last_accept_finger);
+                end else if (last_accept >= 0) begin
+                    intervals_excluded <= intervals_excluded + 1;
                 end
+                if (trace_reports) begin
+                    $display("cycle %0d: report for finger %0d.%0d accepted, finger free from %0d, kept %0d", cycle,
+                             address % 128, address / 128, finger_last_accept[address], report_kept);
+                end
+                finger_last_accept[address] = spaced ? cycle : finger_last_accept[address] + SPACING;
                 last_accept <= cycle;
                 last_accept_ready_low <= ready_low_cycles;
                 last_accept_activity <= apb_finger_activity;
+                last_accept_spaced <= spaced;
+                last_accept_finger <= address;
                 offered_continuously <= 1'b1;
                 if (report_kept) begin
                     accept_cycle[address].push_back(cycle);
                     accept_ready_low[address].push_back(ready_low_cycles);
                     accept_operations[address].push_back(operations_seen[address]);
                     accept_apb_activity[address].push_back(apb_finger_activity);
+                    accept_spaced[address].push_back(spaced);
                 end
             end
         end else begin
             offered_continuously <= 1'b0;
+        end
+    end
+
+    // Count the reports taken while rake_cmd_ready is low. From an empty queue
+    // and with no profile near, the 11 entries less the 2 kept for operations
+    // take exactly QUEUE_REPORTS reports before rake_rep_ready stays low.
+    localparam int QUEUE_REPORTS = 9;
+    longint last_search_beat = -100000;
+    bit stall_tracked = 1'b0;
+    bit stall_valid = 1'b0;
+    int stall_reports = 0;
+    longint stall_start = 0;
+
+    always @(posedge clk) begin
+        if (srch_valid && srch_ready) last_search_beat <= cycle;
+        if (!monitors_on || in_reset || in_memory_test) begin
+            stall_tracked <= 1'b0;
+        end else if (!rake_cmd_ready && !stall_tracked) begin
+            stall_tracked <= 1'b1;
+            stall_valid <= !rake_cmd_valid && cycle - last_search_beat > 600 && rake_rep_valid;
+            stall_reports <= (rake_rep_valid && rake_rep_ready) ? 1 : 0;
+            stall_start <= cycle;
+        end else if (stall_tracked && !rake_cmd_ready) begin
+            if (rake_rep_valid && rake_rep_ready) stall_reports <= stall_reports + 1;
+            if (srch_valid && srch_ready) stall_valid <= 1'b0;
+        end else if (stall_tracked) begin
+            stall_tracked <= 1'b0;
+            if (stall_valid && rake_rep_valid && cycle - stall_start >= 100) begin
+                if (stall_reports != QUEUE_REPORTS) begin
+                    fail($sformatf("rake_cmd_ready low for %0d cycles from an empty queue: %0d reports taken, expected %0d",
+                                   cycle - stall_start, stall_reports, QUEUE_REPORTS));
+                end else begin
+                    $display("cycle %0d: %0d reports taken while rake_cmd_ready was low, as expected", cycle,
+                             stall_reports);
+                end
+            end
+        end
+    end
+
+    // Judge each interval once a birth or kill on the earlier report's finger
+    // would have shown. Such an operation holds that report at the input.
+    task automatic judge_interval();
+        longint previous;
+        longint current;
+        int finger;
+        bit held;
+        previous = interval_previous.pop_front();
+        current = interval_current.pop_front();
+        finger = interval_finger.pop_front();
+        held = 1'b0;
+        foreach (operation_cycle[k]) begin
+            if (operation_finger[k] == finger && operation_cycle[k] > previous - 2
+                && operation_cycle[k] <= previous + OPERATION_WINDOW) begin
+                held = 1'b1;
+            end
+        end
+        if (held) begin
+            intervals_excluded++;
+        end else begin
+            intervals_checked++;
+            if (int'(current - previous) > report_interval_max) report_interval_max = int'(current - previous);
+            if (current - previous != 3) begin
+                fail($sformatf("report after finger %0d.%0d: accepted %0d cycles after it at back-to-back offers, expected 3",
+                               finger % 128, finger / 128, current - previous));
+            end
+        end
+    endtask
+
+    always @(posedge clk) begin
+        while (interval_previous.size() > 0 && cycle > interval_previous[0] + OPERATION_WINDOW) begin
+            judge_interval();
+        end
+        while (operation_cycle.size() > 0 && cycle > operation_cycle[0] + 4 * OPERATION_WINDOW) begin
+            void'(operation_cycle.pop_front());
+            void'(operation_finger.pop_front());
         end
     end
 
@@ -664,6 +907,8 @@ module ul_track_pc_tb;
             if (!command_offered) begin
                 if (rake_cmd_data[11:10] != 2'd0) begin
                     operations_seen[address] <= operations_seen[address] + 1;
+                    operation_cycle.push_back(cycle);
+                    operation_finger.push_back(address);
                 end else begin
                     if (accept_cycle[address].size() == 0) begin
                         fail($sformatf("update command 0x%08h for finger %0d.%0d without a kept report",
@@ -673,20 +918,22 @@ module ul_track_pc_tb;
                         longint ready_low;
                         longint operations;
                         longint activity;
+                        bit spaced;
                         int latency;
                         accepted = accept_cycle[address].pop_front();
                         ready_low = accept_ready_low[address].pop_front();
                         operations = accept_operations[address].pop_front();
                         activity = accept_apb_activity[address].pop_front();
+                        spaced = accept_spaced[address].pop_front();
                         latency = int'(cycle - accepted);
                         if (ready_low != ready_low_cycles || operations != operations_seen[address]
-                            || activity != apb_finger_activity) begin
+                            || activity != apb_finger_activity || !spaced) begin
                             latency_excluded <= latency_excluded + 1;
                         end else begin
                             latency_checked <= latency_checked + 1;
                             if (latency > command_latency_max) command_latency_max <= latency;
-                            if (latency > 15) begin
-                                fail($sformatf("finger %0d.%0d: command latency %0d cycles, expected at most 15",
+                            if (latency != 14) begin
+                                fail($sformatf("finger %0d.%0d: command latency %0d cycles, expected 14",
                                                address % 128, address / 128, latency));
                             end
                         end
@@ -730,11 +977,16 @@ module ul_track_pc_tb;
     // Check TPC commands
     always @(posedge clk) begin
         if (monitors_on && !in_reset) begin
+            if (crc_valid && strobe_cycle >= 0) walk_crc_results <= walk_crc_results + 1;
             if (slot_strobe) begin
                 if (walk_next_user != 0) begin
-                    fail($sformatf("slot strobe during a walk, at user %0d", walk_next_user));
+                    $display("cycle %0d: slot strobe during walk %0d at user %0d, to be ignored", cycle, walks_seen,
+                             walk_next_user);
+                end else begin
+                    if (strobe_cycle >= 0) fail("slot strobe before the walk of the previous one started");
+                    strobe_cycle <= cycle;
+                    walk_crc_results <= 0;
                 end
-                strobe_cycle <= cycle;
                 strobes_seen <= strobes_seen + 1;
             end
             if (tpc_valid) begin
@@ -744,9 +996,9 @@ module ul_track_pc_tb;
                     walk_first_cycle <= cycle;
                     if (strobe_cycle < 0) begin
                         fail("TPC command without a slot strobe");
-                    end else if (cycle - strobe_cycle < longint'(guard_cycles)) begin
-                        fail($sformatf("first TPC command %0d cycles after the strobe, expected at least GUARD = %0d",
-                                       cycle - strobe_cycle, guard_cycles));
+                    end else if (cycle - strobe_cycle != longint'(guard_cycles) + 11) begin
+                        fail($sformatf("first TPC command %0d cycles after the strobe, expected GUARD + 11 = %0d",
+                                       cycle - strobe_cycle, guard_cycles + 11));
                     end
                 end
                 if (int'(tpc_user) != walk_next_user) begin
@@ -760,9 +1012,10 @@ module ul_track_pc_tb;
                                    walk_next_user, expected[walk_next_user], tpc_up));
                 end
                 if (walk_next_user == 127) begin
-                    if (cycle - walk_first_cycle > 400) begin
-                        fail($sformatf("walk %0d took %0d cycles from first to last TPC, expected at most 400",
-                                       walks_seen, cycle - walk_first_cycle));
+                    if (cycle - walk_first_cycle > 400 + 3 * walk_crc_results) begin
+                        fail($sformatf("walk %0d took %0d cycles from first to last TPC with %0d CRC results, expected at most %0d",
+                                       walks_seen, cycle - walk_first_cycle, walk_crc_results,
+                                       400 + 3 * walk_crc_results));
                     end
                     $display("cycle %0d: walk %0d checked, %0d cycles after its strobe", cycle, walks_seen,
                              cycle - strobe_cycle);
@@ -818,8 +1071,11 @@ module ul_track_pc_tb;
                 foreach (alternative_seen[k]) $display("  seen 0x%08h", alternative_seen[k]);
             end
         end
+        while (interval_previous.size() > 0) judge_interval();
         $display("run %s: %0d reports accepted, %0d commands, %0d walks, %0d latencies checked, %0d excluded",
                  test_name, reports_accepted, commands_seen, walks_seen, latency_checked, latency_excluded);
+        $display("run %s: %0d report intervals checked, %0d excluded", test_name, intervals_checked,
+                 intervals_excluded);
         if (test_name == "workload") begin
             $display("FIGURE report_interval_cycles %0d", report_interval_max);
             $display("FIGURE command_latency_cycles %0d", command_latency_max);
@@ -828,9 +1084,6 @@ module ul_track_pc_tb;
         end else begin
             $display("report interval %0d, command latency %0d, search stalls %0d", report_interval_max,
                      command_latency_max, search_stall_cycles);
-        end
-        if (report_interval_max > 3) begin
-            fail($sformatf("report interval %0d cycles at back-to-back offers, expected 3", report_interval_max));
         end
         if (search_stall_cycles != 0) begin
             fail($sformatf("srch_ready low for %0d cycles with srch_valid high, expected 0", search_stall_cycles));
