@@ -42,7 +42,7 @@ bench run or flow run that covers it.
      - Births and kills clear both pilot words. A newborn finger skips the
        partial slot's fold. Reports carry the finger generation, and stale
        reports are dropped.
-     - bench run ``rebirth``
+     - bench run ``generation``
    * - R4
      - Two CRC failures for one user in consecutive cycles lose one step-up,
        and a burst at one result a cycle overruns the port.
@@ -50,7 +50,7 @@ bench run or flow run that covers it.
      - 16-entry CRC FIFO sized from the decoder's stated burst, overflow
        counted, same-user forwarding of the clamped target, CRC ahead of the
        walk, APB writes in CRC order.
-     - bench run ``outer``
+     - bench run ``outer_loop``
    * - R5
      - ``rake_cmd_ready`` low for 400 cycles blocks births, and the next
        profile stalls ``srch_ready``.
@@ -65,7 +65,8 @@ bench run or flow run that covers it.
      - ``memory_test`` holds both enables low over the window, keeps the test
        enable low in test mode, holds the ports not-ready, and reruns the
        initialization sweep.
-     - assertions in the SRAM wrappers, control bench run ``memtest``
+     - assertions in the SRAM wrappers, control bench run ``memtest``, bench
+       run ``paths``
    * - R7
      - Late folds land in slot n+2, a fold's write undoes the walk's clear,
        and a parity counter cleared by a core reset walks the wrong bank.
@@ -73,7 +74,9 @@ bench run or flow run that covers it.
      - One read-modify-write pipeline with a same-word interlock for folds
        and walk, late folds dropped and counted, the walked bank taken from
        the reports' parity.
-     - bench run ``slots``
+     - bench runs ``backpressure`` (back-pressure across a strobe, core reset
+       alone mid-slot, a slot without reports) and ``workload`` (17 slots,
+       frame strobes 15 slots apart)
    * - R8
      - An APB write to finger state between a report's read and its
        write-back is lost, and likewise a target written during a CRC update.
@@ -81,20 +84,21 @@ bench run or flow run that covers it.
      - APB writes to finger state are tracker operations under the
        interlock, and APB writes to outer-loop state go through the CRC
        order.
-     - bench runs ``rebirth`` and ``outer``
+     - bench run ``outer_loop``
    * - R9
      - The strip outline cannot keep 1.6:1 at the same width.
      - medium
      - The base die is 1.6:1. The strip die is the base less its north
        twelfth, 1.75:1.
-     - pin comparison of the two revisions, utilization of both
+     - ``make check-floorplan`` on both revisions (outline, pins and
+       utilization)
    * - S1
      - Summing signal and interference over fingers makes the SIR estimate
        fall when a user gains a finger (100/10, then 140/20).
      - high
      - The accumulator also counts interference terms, and the walk adds
        their log2, so a second finger raises the estimate (140/10).
-     - bench run ``slots``, model self-test
+     - bench runs ``sir_peaks`` and ``sir_sweep``, model self-test
    * - S2
      - A slot without folds makes the walk close the bank of two slots
        before and drop the next slot's folds.
@@ -102,35 +106,37 @@ bench run or flow run that covers it.
      - The closed bank comes from a slot parity that every report sets and
        every strobe toggles, and a walked bank opens again at the next
        strobe.
-     - bench run ``slots``
+     - bench runs ``generation`` (a fold after the strobe within the guard
+       time) and ``backpressure`` (a slot without reports)
    * - S3
      - At the full report rate a report waits in the skid buffer for a read
        slot, so its command leaves about 17 cycles after acceptance.
      - high
      - ``rake_rep_ready`` rises only in the cycle whose report goes straight
        into the next read phase, and the skid entries serve only stalls.
-     - bench run ``workload``, figure ``command_latency_cycles``
+     - bench run ``workload``, figure ``command_latency_cycles``, and the
+       latency check of every run
    * - S4
      - Peak picker: bins 6, 7 and 8 at powers 80, 85 and 90 keep only bin 8,
        while the reversed powers keep bins 6 and 8.
      - medium
      - A bin that beats a held neighbour is inserted into the list as it
        stood before that neighbour.
-     - bench run ``peaks``, model self-test
+     - bench run ``sir_peaks``, model self-test
    * - S5
      - After a core-only reset the core runs on default configuration while
        APB reads back the programmed values.
      - medium
      - After either reset the APB side sends the whole configuration again,
        and the core stays not-ready until it has loaded.
-     - control bench run ``resets``
+     - control bench runs ``resets`` and ``core_sweep``
    * - S6
      - An APB-only reset while the core captures an indirect write changes
        the held data under the capture and corrupts another user's word.
      - medium
      - The held bits of the crossings have no reset and load only while
        request and acknowledge are both low.
-     - control bench run ``resets``
+     - control bench run ``apb_sweep``
 
 Checked and found to close: the SRAM read path (1.1 to 1.4 ns left after a
 derated 1,024-word read), SRAM input setup and hold, pin counts on every
