@@ -97,3 +97,12 @@ function:
 # continuous integration: function, the flow through placement, the early
 # sign-off on the placed database and the floorplan check
 ci: function place check-floorplan early
+
+# pin comparison of the two revisions, on the placed or a later database
+PIN_STAGE ?= 3_place
+PIN_RESULTS = build/flow/results/ihp-sg13g2/ul_track_pc
+
+.PHONY: compare-pins
+
+compare-pins:
+	python3 scripts/compare_pins.py --base $(PIN_RESULTS)/base/$(PIN_STAGE).odb --strip $(PIN_RESULTS)/strip/$(PIN_STAGE).odb

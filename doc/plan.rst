@@ -509,27 +509,37 @@ written back in phase 1, and every other access takes phase 2.
 the very next cycle. Cycle 1 below is that read cycle, and acceptance is at
 the edge that ends cycle 0.
 
+Because every report is read in a phase 0 cycle, all reports in flight sit at
+the same point of the three-cycle round. The tracker uses this to share its
+arithmetic. A stage that works on a report for three cycles holds it in one
+register set, loaded at the end of a fixed phase, and its squarers, divider
+stages and multipliers serve one report at a time. A value gets a register of
+its own only where it must outlive the set that holds it.
+
 .. list-table:: Tracker pipeline
    :header-rows: 1
 
    * - cycle
      - work
    * - 1
-     - finger-state read, interlock check, the twelve squares
+     - finger-state read, interlock check, squares of the four early samples
    * - 2
-     - early, prompt and late power sums
+     - squares of the late samples, early power ``E``
    * - 3
-     - state word registered from the SRAM, keep or drop, ``E - L`` and
-       ``E + L``, quotient bit 9, ``Pn``, ``pilot_valid`` registered
-   * - 4 to 8
-     - restoring division, two quotient bits a cycle (bit 0 alone in cycle 8),
-       energy step in cycle 4 and lock detector in cycle 5
+     - squares of the prompt samples, late power ``L``, state word registered
+       from the SRAM, keep or drop, ``pilot_valid`` registered
+   * - 4
+     - ``Pn``, ``E - L``, ``E + L`` and three times ``E + L``, quotient bit 9,
+       state word copied into the state registers
+   * - 5 to 8
+     - radix-4 division, two quotient bits a cycle, energy step registered in
+       cycle 5, energy filter and lock detector by the end of cycle 7
    * - 9
-     - products with ``KI`` and ``KP``
+     - quotient bit 0
    * - 10
-     - integrator with saturation
+     - products with ``KI`` and ``KP``
    * - 11
-     - delay correction ``u``
+     - integrator with saturation, delay less the proportional term
    * - 12
      - delay clamp and the update command, ``cmd_push`` registered
    * - 13
@@ -537,17 +547,68 @@ the edge that ends cycle 0.
    * - 14
      - write-back in phase 1, command in the output register
 
+.. list-table:: Tracker register sets
+   :header-rows: 1
+
+   * - set
+     - loaded at the end of
+     - holds the report in cycles
+     - contents
+   * - report
+     - cycle 0 (acceptance)
+     - 1 to 4
+     - the whole report
+   * - state
+     - cycle 4
+     - 5 to 7
+     - state word, ``Pn``, divisor and three times the divisor
+   * - gain
+     - cycle 7
+     - 8 to 10
+     - state word with the new energy, count and lock state, divisor
+   * - delay
+     - cycle 10
+     - 11 to 13
+     - state word for the command and the write-back
+   * - write
+     - cycle 13
+     - 14
+     - address, flags and the new delay
+
+The report register is also the hold entry of the skid buffer, which is
+possible because no report is accepted while one is held. Four squarers serve
+the twelve terms. In cycle 1 they take the early samples from the candidate
+(the port register, or the report register when a held report goes ahead), and
+in cycles 2 and 3 the late and prompt samples from the report register. Each
+power is one adder behind two carry-save levels. The read-data register loads
+only in phase 1 and after a phase 2 read, so the state word stays in it for
+cycles 3 and 4.
+
+Quotient bit 9 needs no subtraction. It is set exactly when one of ``E`` and
+``L`` is zero, and the remainder then starts at zero. Each radix-4 stage
+subtracts one, two and three times the divisor from four times the remainder
+at once and keeps the largest result that is not negative, so a stage costs
+one carry chain. The remainder moves through its own register in each of
+cycles 5 to 9, because a load select in front of a stage would lengthen that
+chain.
+
+The integrator and the delay are updated without negations. For a negative
+``D`` the shifted product ``(D * K) >>> n`` is minus the magnitude shifted
+right and rounded up, so each term is one adder with the magnitude inverted
+and a carry in. The integrator register keeps the new integrator from cycle
+12 to cycle 14 and supplies it to the write-back word directly.
+
 The command is first offered in cycle 14, so the latency is 14 cycles. The
 command is queued one cycle before the write-back because no operation can
 write in a phase 0 cycle, so queue order is still finger-state write order.
-Quotient bit 9 needs no subtraction. It is set exactly when one of ``E`` and
-``L`` is zero, and the remainder then starts at zero. Each trial subtraction
-is written with a parallel-prefix borrow.
 
-Pilot statistics run their own copy of the schedule on both pilot memories.
-``pilot_valid`` arrives in a phase 0 cycle (cycle 4), and the two words are
-read three cycles later and written back in cycle 11, three cycles before the
-finger-state write-back of the same report.
+Pilot statistics run the same round on both pilot memories. ``pilot_valid``
+arrives in cycle 4, a phase 0 cycle, with the prompt values from the
+tracker's report register. The two words are read in that cycle and written
+back in cycle 8, six cycles before the finger-state write-back of the same
+report. Two squarers form the prompt energies over cycles 5 and 6. Two
+squarers of the sums and one multiplier for pilots times energy form the fold
+terms of antenna 0 in cycle 8 and of antenna 1 in cycle 9.
 
 .. list-table:: Pilot statistics pipeline
    :header-rows: 1
@@ -555,24 +616,31 @@ finger-state write-back of the same report.
    * - cycle
      - work
    * - 4
-     - request registered
-   * - 5, 6
-     - prompt squares, then their sum for each antenna
+     - read of both words in phase 0, request registered
+   * - 5
+     - words registered from the SRAMs, prompt squares of antenna 0
+   * - 6
+     - prompt squares of antenna 1, prompt energy of antenna 0
    * - 7
-     - read of both words in phase 0
+     - new sums, energy and pilot count registered
    * - 8
-     - words registered from the SRAMs
+     - write-back of both words in phase 1 (zero on the last pilot), squares
+       of the sums and pilots times energy for antenna 0
    * - 9
-     - new sums, energy and pilot count
+     - ``Sig_0`` and ``Int_0``, products for antenna 1
    * - 10
-     - write-back word (zero on the last pilot), squares of the sums,
-       pilots times energy
+     - ``Sig_1`` and ``Int_1``
    * - 11
-     - write-back of both words in phase 1, ``Sig_a``
-   * - 12, 13
-     - ``Int_a`` and the two sums
+     - both antennas added into the fold registers
    * - 14
      - ``fold_valid``
+
+The interference term is formed by one adder behind a carry-save level. The
+inverted product plus both squares is the term inverted, and a term below zero
+gives zero. The fold registers load at the end of cycle 11 and hold the fold
+through cycle 14, in which ``fold_valid`` pulses. An indirect read of a pilot
+memory is made in phase 2, loads the read registers in the next cycle, and is
+answered from them with ``dbg_done`` one cycle later.
 
 Interlock
 ~~~~~~~~~
@@ -596,7 +664,7 @@ cycle and an APB read by two.
 
 A birth or kill sends its pilot clear with the finger-state write, and pilot
 statistics apply it at the next phase 2. The finger has no report in flight
-then, and its next report reads the pilot words at least four cycles later.
+then, and its next report reads the pilot words at least one cycle later.
 
 Command reservations and queue depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

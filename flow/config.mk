@@ -34,7 +34,7 @@ export SYNTH_HDL_FRONTEND    = slang
 
 # Floorplan
 export SCAN_CHAINS = 8
-export STDCELL_AREA_UM2 ?= 1080000
+export STDCELL_AREA_UM2 ?= 880000
 export TARGET_UTILIZATION ?= 0.45
 FLOORPLAN := $(shell python3 $(FLOW_DIR)/die_size.py --cell-area $(STDCELL_AREA_UM2) --utilization $(TARGET_UTILIZATION) --variant $(VARIANT))
 export DIE_AREA        = $(word 1,$(FLOORPLAN)) $(word 2,$(FLOORPLAN)) $(word 3,$(FLOORPLAN)) $(word 4,$(FLOORPLAN))

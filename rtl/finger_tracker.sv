@@ -95,10 +95,11 @@ module finger_tracker (
     assign accepted = port_valid && offered;
 
     // pick the report to read, held one first
+    // The report register is both the hold entry of the skid buffer and the
+    // first pipeline stage, because no report is accepted while one is held.
     logic         hold_valid;
-    logic [159:0] hold_data;
-    logic [22:0]  hold_square [12];
-    logic [22:0]  square [12];
+    logic [159:0] report;
+    logic [9:0]   report_addr;
     logic         candidate_valid;
     logic [159:0] candidate;
     logic [9:0]   candidate_addr;
@@ -106,18 +107,32 @@ module finger_tracker (
     logic         candidate_go;
 
     assign candidate_valid = (phase == 2'd0) && (hold_valid || accepted);
-    assign candidate = hold_valid ? hold_data : port_data;
+    assign candidate = hold_valid ? report : port_data;
     assign candidate_addr = {candidate[6:0], candidate[9:7]};
+    assign report_addr = {report[6:0], report[9:7]};
+
+    logic report_clock;
+
+    clock_gate u_report_gate (
+        .clk        (clk),
+        .enable     (accepted && !hold_valid),
+        .test_enable(test_mode),
+        .gated_clk  (report_clock)
+    );
+
+    always_ff @(posedge report_clock) begin
+        report <= port_data;
+    end
 
     // check the interlock
-    logic        r4_valid;
-    logic        r7_valid;
-    logic        r10_valid;
-    logic        r13_valid;
-    logic [9:0]  r4_addr;
-    logic [9:0]  r7_addr;
-    logic [9:0]  r10_addr;
-    logic [9:0]  r13_addr;
+    logic        kept_valid;
+    logic        state_valid;
+    logic        gain_valid;
+    logic        delay_valid;
+    logic        write_valid;
+    logic [9:0]  state_addr;
+    logic [9:0]  gain_addr;
+    logic [9:0]  delay_addr;
     logic        dbg_busy;
     logic        dbg_free;
     logic        dbg_write_waiting;
@@ -129,10 +144,10 @@ module finger_tracker (
 
     // A report waits while a write-only operation on its finger has not been
     // made, and while an earlier report on that finger has not written back.
-    assign candidate_conflict = (r4_valid && (r4_addr == candidate_addr))
-                              || (r7_valid && (r7_addr == candidate_addr))
-                              || (r10_valid && (r10_addr == candidate_addr))
-                              || (r13_valid && (r13_addr == candidate_addr))
+    assign candidate_conflict = (kept_valid && (report_addr == candidate_addr))
+                              || (state_valid && (state_addr == candidate_addr))
+                              || (gain_valid && (gain_addr == candidate_addr))
+                              || (delay_valid && (delay_addr == candidate_addr))
                               || (pm_op_valid && (pm_op_addr == candidate_addr))
                               || (dbg_write_waiting && (dbg_addr == candidate_addr));
     assign candidate_go = candidate_valid && !candidate_conflict;
@@ -143,20 +158,6 @@ module finger_tracker (
         end else if (candidate_valid) begin
             hold_valid <= candidate_conflict;
         end
-    end
-
-    logic hold_clock;
-
-    clock_gate u_hold_gate (
-        .clk        (clk),
-        .enable     (candidate_valid && candidate_conflict && !hold_valid),
-        .test_enable(test_mode),
-        .gated_clk  (hold_clock)
-    );
-
-    always_ff @(posedge hold_clock) begin
-        hold_data   <= port_data;
-        hold_square <= square;
     end
 
     // choose a write-only operation in phase 0
@@ -172,13 +173,13 @@ module finger_tracker (
     logic [63:0] op_word;
 
     assign op_blocked_pm = (candidate_go && (candidate_addr == pm_op_addr))
-                         || (r4_valid && (r4_addr == pm_op_addr))
-                         || (r7_valid && (r7_addr == pm_op_addr))
-                         || (r10_valid && (r10_addr == pm_op_addr));
+                         || (kept_valid && (report_addr == pm_op_addr))
+                         || (state_valid && (state_addr == pm_op_addr))
+                         || (gain_valid && (gain_addr == pm_op_addr));
     assign op_blocked_dbg = (candidate_go && (candidate_addr == dbg_addr))
-                          || (r4_valid && (r4_addr == dbg_addr))
-                          || (r7_valid && (r7_addr == dbg_addr))
-                          || (r10_valid && (r10_addr == dbg_addr));
+                          || (kept_valid && (report_addr == dbg_addr))
+                          || (state_valid && (state_addr == dbg_addr))
+                          || (gain_valid && (gain_addr == dbg_addr));
     assign op_select_pm = pm_op_valid && !op_blocked_pm;
     assign op_select = (phase == 2'd0) && run && !sweep_active
                     && (op_select_pm || (dbg_write_waiting && !op_blocked_dbg));
@@ -279,9 +280,19 @@ module finger_tracker (
     end
 
     // register the read data
+    // The register loads only after a report read (phase 1) and after a
+    // phase 2 read, so the report's word stays for its cycles 3 and 4.
     logic [63:0] read_data;
+    logic        read_data_clock;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_read_data_gate (
+        .clk        (clk),
+        .enable     ((phase == 2'd1) || read_returning),
+        .test_enable(test_mode),
+        .gated_clk  (read_data_clock)
+    );
+
+    always_ff @(posedge read_data_clock) begin
         read_data <= fs_dout;
     end
 
@@ -309,84 +320,181 @@ module finger_tracker (
         end
     end
 
-    // square the samples
-    // Squares are taken from the port register alone, and a held report keeps
-    // its own squares, so that the hold select is not in front of the multipliers.
-    logic signed [11:0] sample [12];
+    // mark the report being read
+    logic read_active;
 
-    for (genvar term = 0; term < 12; term++) begin : g_square
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_active <= 1'b0;
+        end else if (phase == 2'd0) begin
+            read_active <= candidate_go;
+        end
+    end
+
+    // square early, late and prompt samples in turn
+    // Four squarers serve the twelve terms, so the early samples are taken
+    // from the candidate in the read cycle and the others from the report.
+    logic [47:0] square_input;
+    logic [22:0] square [4];
+    logic [22:0] square_reg [4];
+    logic        square_clock;
+
+    always_comb begin
+        if (phase == 2'd0) begin
+            square_input = {candidate[111:88], candidate[39:16]};
+        end else if (phase == 2'd1) begin
+            square_input = {report[159:136], report[87:64]};
+        end else begin
+            square_input = {report[135:112], report[63:40]};
+        end
+    end
+
+    for (genvar term = 0; term < 4; term++) begin : g_square
+        logic signed [11:0] sample;
         logic signed [23:0] product;
 
-        assign sample[term] = port_data[16 + 12*term +: 12];
-        assign product = sample[term] * sample[term];
+        assign sample = square_input[12*term +: 12];
+        assign product = sample * sample;
         assign square[term] = product[22:0];
     end
 
-    logic        r2_valid;
-    logic [9:0]  r2_addr;
-    logic        r2_parity;
-    logic        r2_last;
-    logic        r2_generation;
-    logic [47:0] r2_prompt;
-    logic [22:0] r2_square [12];
-    logic        r2_clock;
-
-    clock_gate u_r2_gate (
+    clock_gate u_square_gate (
         .clk        (clk),
-        .enable     (candidate_go),
+        .enable     ((phase == 2'd0) ? candidate_go : read_active),
         .test_enable(test_mode),
-        .gated_clk  (r2_clock)
+        .gated_clk  (square_clock)
     );
 
-    // keep squares in report order
-    always_ff @(posedge r2_clock) begin
-        r2_addr       <= candidate_addr;
-        r2_parity     <= candidate[10];
-        r2_last       <= candidate[11];
-        r2_generation <= candidate[15];
-        r2_prompt     <= {candidate[135:112], candidate[63:40]};
-        r2_square     <= hold_valid ? hold_square : square;
+    always_ff @(posedge square_clock) begin
+        square_reg <= square;
     end
 
-    // sum the powers
-    logic [24:0] early_sum;
-    logic [24:0] prompt_sum;
-    logic [24:0] late_sum;
+    // sum each power
+    logic [24:0] power_sum;
+    logic [24:0] early_power;
+    logic [24:0] late_power;
+    logic        early_clock;
+    logic        late_clock;
 
-    assign early_sum = {2'd0, r2_square[0]} + {2'd0, r2_square[1]} + {2'd0, r2_square[6]} + {2'd0, r2_square[7]};
-    assign prompt_sum = {2'd0, r2_square[2]} + {2'd0, r2_square[3]} + {2'd0, r2_square[8]} + {2'd0, r2_square[9]};
-    assign late_sum = {2'd0, r2_square[4]} + {2'd0, r2_square[5]} + {2'd0, r2_square[10]} + {2'd0, r2_square[11]};
+    // Two carry-save levels reduce the four squares to one addition.
+    logic [24:0] square_wide [4];
+    logic [24:0] save_sum [2];
+    logic [24:0] save_carry [2];
 
-    logic        r3_valid;
-    logic [9:0]  r3_addr;
-    logic        r3_parity;
-    logic        r3_last;
-    logic        r3_generation;
-    logic [47:0] r3_prompt;
-    logic [24:0] r3_early;
-    logic [24:0] r3_prompt_power;
-    logic [24:0] r3_late;
-    logic        r3_clock;
+    for (genvar term = 0; term < 4; term++) begin : g_wide
+        assign square_wide[term] = {2'd0, square_reg[term]};
+    end
 
-    clock_gate u_r3_gate (
+    assign save_sum[0] = square_wide[0] ^ square_wide[1] ^ square_wide[2];
+    assign save_carry[0] = {(square_wide[0][23:0] & square_wide[1][23:0])
+                          | (square_wide[0][23:0] & square_wide[2][23:0])
+                          | (square_wide[1][23:0] & square_wide[2][23:0]), 1'b0};
+    assign save_sum[1] = save_sum[0] ^ save_carry[0] ^ square_wide[3];
+    assign save_carry[1] = {(save_sum[0][23:0] & save_carry[0][23:0])
+                          | (save_sum[0][23:0] & square_wide[3][23:0])
+                          | (save_carry[0][23:0] & square_wide[3][23:0]), 1'b0};
+    assign power_sum = save_sum[1] + save_carry[1];
+
+    clock_gate u_early_gate (
         .clk        (clk),
-        .enable     (r2_valid),
+        .enable     (read_active && (phase == 2'd1)),
         .test_enable(test_mode),
-        .gated_clk  (r3_clock)
+        .gated_clk  (early_clock)
     );
 
-    always_ff @(posedge r3_clock) begin
-        r3_addr         <= r2_addr;
-        r3_parity       <= r2_parity;
-        r3_last         <= r2_last;
-        r3_generation   <= r2_generation;
-        r3_prompt       <= r2_prompt;
-        r3_early        <= early_sum;
-        r3_prompt_power <= prompt_sum;
-        r3_late         <= late_sum;
+    clock_gate u_late_gate (
+        .clk        (clk),
+        .enable     (read_active && (phase == 2'd2)),
+        .test_enable(test_mode),
+        .gated_clk  (late_clock)
+    );
+
+    always_ff @(posedge early_clock) begin
+        early_power <= power_sum;
     end
 
-    // keep or drop, form the operands
+    always_ff @(posedge late_clock) begin
+        late_power <= power_sum;
+    end
+
+    // keep or drop in cycle 3
+    logic report_check;
+    logic state_alive;
+    logic state_current;
+    logic kept;
+
+    assign report_check = read_active && (phase == 2'd2);
+    assign state_alive = read_data[ALIVE_BIT];
+    assign state_current = read_data[61] == report[15];
+    assign kept = report_check && state_alive && state_current;
+
+    // flag drops, pass prompts on
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            report_seen   <= 1'b0;
+            report_parity <= 1'b0;
+            dead_report   <= 1'b0;
+            stale_report  <= 1'b0;
+            kept_valid    <= 1'b0;
+        end else begin
+            report_seen <= accepted;
+            if (accepted) begin
+                report_parity <= port_data[10];
+            end
+            dead_report  <= report_check && !state_alive;
+            stale_report <= report_check && state_alive && !state_current;
+            kept_valid   <= kept;
+        end
+    end
+
+    assign pilot_valid = kept_valid;
+    assign pilot_addr = report_addr;
+    assign pilot_parity = report[10];
+    assign pilot_last = report[11];
+    assign pilot_prompt = {report[135:112], report[63:40]};
+
+    // form the division operands in cycle 4
+    logic        late_greater;
+    logic        one_sided;
+    logic [24:0] early_minus_late;
+    logic [24:0] late_minus_early;
+    logic [25:0] power_total;
+    logic [16:0] prompt_scaled;
+    logic [15:0] prompt_clamped;
+
+    assign late_greater = late_power > early_power;
+    assign early_minus_late = early_power - late_power;
+    assign late_minus_early = late_power - early_power;
+    assign power_total = {1'b0, early_power} + {1'b0, late_power};
+
+    // Three times the divisor is formed from E, L, 2E and 2L through two
+    // carry-save levels, so it does not wait for the divisor itself.
+    logic [26:0] triple_term [4];
+    logic [26:0] triple_save [2];
+    logic [26:0] triple_carry [2];
+    logic [26:0] triple_total;
+
+    assign triple_term[0] = {2'd0, early_power};
+    assign triple_term[1] = {2'd0, late_power};
+    assign triple_term[2] = {1'b0, early_power, 1'b0};
+    assign triple_term[3] = {1'b0, late_power, 1'b0};
+    assign triple_save[0] = triple_term[0] ^ triple_term[1] ^ triple_term[2];
+    assign triple_carry[0] = {(triple_term[0][25:0] & triple_term[1][25:0])
+                            | (triple_term[0][25:0] & triple_term[2][25:0])
+                            | (triple_term[1][25:0] & triple_term[2][25:0]), 1'b0};
+    assign triple_save[1] = triple_save[0] ^ triple_carry[0] ^ triple_term[3];
+    assign triple_carry[1] = {(triple_save[0][25:0] & triple_carry[0][25:0])
+                            | (triple_save[0][25:0] & triple_term[3][25:0])
+                            | (triple_carry[0][25:0] & triple_term[3][25:0]), 1'b0};
+    assign triple_total = triple_save[1] + triple_carry[1];
+    assign prompt_scaled = power_sum[24:8];
+    assign prompt_clamped = prompt_scaled[16] ? 16'hFFFF : prompt_scaled[15:0];
+
+    // Quotient bit 9 is set exactly when one of the two powers is zero, so it
+    // is taken here from two zero tests instead of a trial subtraction.
+    assign one_sided = (early_power == 25'd0) != (late_power == 25'd0);
+
+    // hold the state word for cycles 5 to 7
     typedef struct packed {
         logic [9:0]  addr;
         logic [23:0] delay;
@@ -397,282 +505,267 @@ module finger_tracker (
         logic        generation;
     } finger_t;
 
-    logic        state_alive;
-    logic        state_current;
-    logic        kept;
-    logic        late_greater;
-    logic        one_sided;
-    logic [24:0] early_minus_late;
-    logic [24:0] late_minus_early;
-    logic [25:0] power_total;
-    logic [16:0] prompt_scaled;
-    logic [15:0] prompt_clamped;
+    finger_t     state_finger;
+    logic [15:0] state_prompt_energy;
+    logic [25:0] state_total;
+    logic [26:0] state_triple;
+    logic        state_negative;
+    logic        state_zero;
+    logic        state_full;
+    logic        state_clock;
 
-    assign state_alive = read_data[ALIVE_BIT];
-    assign state_current = read_data[61] == r3_generation;
-    assign kept = r3_valid && state_alive && state_current;
-    assign late_greater = r3_late > r3_early;
-    assign early_minus_late = r3_early - r3_late;
-    assign late_minus_early = r3_late - r3_early;
-    assign power_total = {1'b0, r3_early} + {1'b0, r3_late};
-    assign prompt_scaled = r3_prompt_power[24:8];
-    assign prompt_clamped = prompt_scaled[16] ? 16'hFFFF : prompt_scaled[15:0];
-
-    // Quotient bit 9 is set exactly when one of the two powers is zero, so it
-    // is taken here from two zero tests instead of a trial subtraction.
-    assign one_sided = (r3_early == 25'd0) != (r3_late == 25'd0);
-
-    logic [25:0] r4_remainder;
-    logic [25:0] r4_total;
-    logic        r4_negative;
-    logic        r4_zero;
-    logic        r4_full;
-    logic [15:0] r4_prompt_energy;
-    finger_t     r4_finger;
-    logic        r4_clock;
-
-    clock_gate u_r4_gate (
+    clock_gate u_state_gate (
         .clk        (clk),
-        .enable     (kept),
+        .enable     (kept_valid && (phase == 2'd0)),
         .test_enable(test_mode),
-        .gated_clk  (r4_clock)
+        .gated_clk  (state_clock)
     );
 
-    always_ff @(posedge r4_clock) begin
-        r4_remainder          <= one_sided ? 26'd0 : {1'b0, late_greater ? late_minus_early : early_minus_late};
-        r4_total              <= power_total;
-        r4_negative           <= late_greater;
-        r4_zero               <= power_total == 26'd0;
-        r4_full               <= one_sided;
-        r4_prompt_energy      <= prompt_clamped;
-        r4_finger.addr        <= r3_addr;
-        r4_finger.delay       <= read_data[23:0];
-        r4_finger.integrator  <= read_data[39:24];
-        r4_finger.energy      <= read_data[55:40];
-        r4_finger.count       <= read_data[59:56];
-        r4_finger.locked      <= read_data[60];
-        r4_finger.generation  <= read_data[61];
+    always_ff @(posedge state_clock) begin
+        state_finger.addr       <= report_addr;
+        state_finger.delay      <= read_data[23:0];
+        state_finger.integrator <= read_data[39:24];
+        state_finger.energy     <= read_data[55:40];
+        state_finger.count      <= read_data[59:56];
+        state_finger.locked     <= read_data[60];
+        state_finger.generation <= read_data[61];
+        state_prompt_energy     <= prompt_clamped;
+        state_total             <= power_total;
+        state_triple            <= triple_total;
+        state_negative          <= late_greater;
+        state_zero              <= power_total == 26'd0;
+        state_full              <= one_sided;
     end
 
-    assign r4_addr = r4_finger.addr;
+    assign state_addr = state_finger.addr;
 
-    // flag drops, pass prompts on
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            report_seen   <= 1'b0;
-            report_parity <= 1'b0;
-            dead_report   <= 1'b0;
-            stale_report  <= 1'b0;
-            pilot_valid   <= 1'b0;
-        end else begin
-            report_seen <= accepted;
-            if (accepted) begin
-                report_parity <= port_data[10];
+    // divide, two quotient bits a cycle
+    // Each radix-4 stage compares four times the remainder with one, two and
+    // three times the divisor at once, so a stage costs one carry chain. The
+    // remainder moves through its own register every cycle, because a load
+    // select in front of the stage would lengthen that chain.
+    logic [25:0] division_start;
+    logic        start_clock;
+
+    clock_gate u_start_gate (
+        .clk        (clk),
+        .enable     (kept_valid && (phase == 2'd0)),
+        .test_enable(test_mode),
+        .gated_clk  (start_clock)
+    );
+
+    always_ff @(posedge start_clock) begin
+        division_start <= one_sided ? 26'd0 : {1'b0, late_greater ? late_minus_early : early_minus_late};
+    end
+
+    logic [25:0] gain_total;
+    logic [26:0] gain_triple;
+    logic        gain_negative;
+    logic        gain_zero;
+    logic        gain_full;
+    logic [25:0] division_remainder [5:9];
+    logic [8:0]  division_quotient [5:9];
+    logic [25:0] division_total [5:9];
+    logic [26:0] division_triple [5:8];
+    logic        division_valid [5:9];
+    logic [1:0]  step_bits [5:9];
+
+    assign division_remainder[5] = division_start;
+    assign division_quotient[5] = '0;
+    assign division_total[5] = state_total;
+    assign division_total[6] = state_total;
+    assign division_total[7] = state_total;
+    assign division_triple[5] = state_triple;
+    assign division_triple[6] = state_triple;
+    assign division_triple[7] = state_triple;
+    assign division_triple[8] = gain_triple;
+    assign division_total[8] = gain_total;
+    assign division_total[9] = gain_total;
+    assign division_valid[5] = state_valid && (phase == 2'd1);
+    assign division_valid[6] = state_valid && (phase == 2'd2);
+    assign division_valid[7] = state_valid && (phase == 2'd0);
+    assign division_valid[8] = gain_valid && (phase == 2'd1);
+    assign division_valid[9] = gain_valid && (phase == 2'd2);
+
+    for (genvar stage = 5; stage <= 8; stage++) begin : g_division
+        logic [27:0] shifted;
+        logic [28:0] trial [1:3];
+        logic [25:0] remainder;
+        logic        stage_clock;
+        logic [25:0] next_remainder;
+        logic [8:0]  next_quotient;
+
+        assign shifted = {division_remainder[stage], 2'b00};
+        assign trial[1] = {1'b0, shifted} - {3'd0, division_total[stage]};
+        assign trial[2] = {1'b0, shifted} - {2'd0, division_total[stage], 1'b0};
+        assign trial[3] = {1'b0, shifted} - {2'd0, division_triple[stage]};
+        assign step_bits[stage][1] = !trial[2][28];
+        assign step_bits[stage][0] = !trial[3][28] || (!trial[1][28] && trial[2][28]);
+
+        always_comb begin
+            if (!trial[3][28]) begin
+                remainder = trial[3][25:0];
+            end else if (!trial[2][28]) begin
+                remainder = trial[2][25:0];
+            end else if (!trial[1][28]) begin
+                remainder = trial[1][25:0];
+            end else begin
+                remainder = shifted[25:0];
             end
-            dead_report  <= r3_valid && !state_alive;
-            stale_report <= r3_valid && state_alive && !state_current;
-            pilot_valid  <= kept;
         end
+
+        clock_gate u_stage_gate (
+            .clk        (clk),
+            .enable     (division_valid[stage]),
+            .test_enable(test_mode),
+            .gated_clk  (stage_clock)
+        );
+
+        always_ff @(posedge stage_clock) begin
+            next_remainder <= remainder;
+            next_quotient  <= {division_quotient[stage][6:0], step_bits[stage]};
+        end
+
+        assign division_remainder[stage + 1] = next_remainder;
+        assign division_quotient[stage + 1] = next_quotient;
     end
 
-    always_ff @(posedge r4_clock) begin
-        pilot_addr   <= r3_addr;
-        pilot_parity <= r3_parity;
-        pilot_last   <= r3_last;
-        pilot_prompt <= r3_prompt;
-    end
+    // take the last bit in stage 9
+    logic [27:0] last_trial;
 
-    // subtract with a prefix borrow
-    // The prefix form is written out so that the division steps do not depend
-    // on the adder architecture chosen by synthesis, which maps to ripple carry.
-    function automatic logic [27:0] trial_subtract(input logic [26:0] minuend, input logic [26:0] subtrahend);
-        logic [26:0] generate_bits;
-        logic [26:0] propagate_bits;
-        logic [26:0] group_generate;
-        logic [26:0] group_propagate;
-        logic [26:0] carry;
-
-        generate_bits = minuend & ~subtrahend;
-        propagate_bits = minuend ^ ~subtrahend;
-        group_generate = generate_bits;
-        group_generate[0] = generate_bits[0] | propagate_bits[0];
-        group_propagate = propagate_bits;
-        for (int distance = 1; distance < 27; distance = distance * 2) begin
-            for (int bit_index = 26; bit_index >= distance; bit_index--) begin
-                group_generate[bit_index] = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[bit_index - distance]);
-                group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - distance];
-            end
-        end
-        carry = {group_generate[25:0], 1'b1};
-        return {group_generate[26], propagate_bits ^ carry};
-    endfunction
-
-    // divide, two quotient bits a stage
-    logic [25:0] division_remainder [4:8];
-    logic [25:0] division_total [4:8];
-    logic [9:0]  division_quotient [4:8];
-    logic        division_negative [4:8];
-    logic        division_zero [4:8];
-    logic [1:0]  step_bits [4:8];
-    logic [14:4] stage_valid;
-    logic [14:5] stage_valid_reg;
-    finger_t     stage_finger [4:14];
-    finger_t     locked_finger;
-    finger_t     finger_9;
-    finger_t     finger_10;
-    finger_t     finger_11;
-    finger_t     finger_12;
-    finger_t     finger_13;
-    finger_t     finger_14;
-
-    assign division_remainder[4] = r4_remainder;
-    assign division_total[4] = r4_total;
-    assign division_quotient[4] = {r4_full, 9'd0};
-    assign division_negative[4] = r4_negative;
-    assign division_zero[4] = r4_zero;
-    assign stage_finger[4] = r4_finger;
-    assign stage_finger[9] = finger_9;
-    assign stage_finger[10] = finger_10;
-    assign stage_finger[11] = finger_11;
-    assign stage_finger[12] = finger_12;
-    assign stage_finger[13] = finger_13;
-    assign stage_finger[14] = finger_14;
-    assign stage_valid = {stage_valid_reg, r4_valid};
-
-    for (genvar stage = 4; stage <= 8; stage++) begin : g_division
-        logic [25:0] remainder [3];
-
-        assign remainder[0] = division_remainder[stage];
-
-        for (genvar step = 0; step < 2; step++) begin : g_step
-            logic [26:0] shifted;
-            logic [27:0] trial;
-
-            assign shifted = {remainder[step], 1'b0};
-            assign trial = trial_subtract(shifted, {1'b0, division_total[stage]});
-            assign step_bits[stage][1 - step] = trial[27];
-            assign remainder[step + 1] = trial[27] ? trial[25:0] : shifted[25:0];
-        end
-
-        if (stage < 8) begin : g_next
-            logic        stage_clock;
-            logic [25:0] next_remainder;
-            logic [25:0] next_total;
-            logic        next_negative;
-            logic        next_zero;
-            logic [9:0]  next_quotient;
-            finger_t     next_finger;
-
-            clock_gate u_stage_gate (
-                .clk        (clk),
-                .enable     (stage_valid[stage]),
-                .test_enable(test_mode),
-                .gated_clk  (stage_clock)
-            );
-
-            always_ff @(posedge stage_clock) begin
-                next_remainder <= remainder[2];
-                next_total     <= division_total[stage];
-                next_negative  <= division_negative[stage];
-                next_zero      <= division_zero[stage];
-                next_finger    <= (stage == 5) ? locked_finger : stage_finger[stage];
-                next_quotient  <= division_quotient[stage] | (10'(step_bits[stage]) << (2 * (8 - stage) - 1));
-            end
-
-            assign division_remainder[stage + 1] = next_remainder;
-            assign division_total[stage + 1] = next_total;
-            assign division_negative[stage + 1] = next_negative;
-            assign division_zero[stage + 1] = next_zero;
-            assign division_quotient[stage + 1] = next_quotient;
-            assign stage_finger[stage + 1] = next_finger;
-        end
-    end
+    assign last_trial = {1'b0, division_remainder[9], 1'b0} - {2'd0, division_total[9]};
+    assign step_bits[9] = {!last_trial[27], 1'b0};
 
     // filter the energy, detect lock
     logic signed [16:0] energy_step;
-    logic signed [16:0] r5_energy_step;
-    logic               r5_clock;
+    logic signed [16:0] energy_step_reg;
+    logic [17:0]        energy_sum;
+    logic [15:0]        energy_next;
+    logic               energy_high;
+    logic [3:0]         count_next;
+    logic               locked_next;
+    logic               energy_clock;
 
-    assign energy_step = $signed({1'b0, r4_prompt_energy}) - $signed({1'b0, r4_finger.energy});
+    assign energy_step = ($signed({1'b0, state_prompt_energy}) - $signed({1'b0, state_finger.energy})) >>> cfg_lock_shift;
 
-    clock_gate u_r5_gate (
+    clock_gate u_energy_gate (
         .clk        (clk),
-        .enable     (stage_valid[4]),
+        .enable     (state_valid && (phase == 2'd1)),
         .test_enable(test_mode),
-        .gated_clk  (r5_clock)
+        .gated_clk  (energy_clock)
     );
 
-    always_ff @(posedge r5_clock) begin
-        r5_energy_step <= energy_step >>> cfg_lock_shift;
+    always_ff @(posedge energy_clock) begin
+        energy_step_reg <= energy_step;
     end
 
-    logic [17:0] energy_sum;
-    logic [15:0] energy_next;
-    logic        energy_high;
-    logic [3:0]  count_next;
-
-    assign energy_sum = 18'($signed({2'b0, stage_finger[5].energy}) + r5_energy_step);
+    assign energy_sum = 18'($signed({2'b0, state_finger.energy}) + energy_step_reg);
     assign energy_next = energy_sum[15:0];
     assign energy_high = energy_next >= cfg_lock_threshold;
-    assign count_next = energy_high ? 4'd0 : ((stage_finger[5].count == 4'd15) ? 4'd15 : stage_finger[5].count + 4'd1);
+    assign count_next = energy_high ? 4'd0 : ((state_finger.count == 4'd15) ? 4'd15 : state_finger.count + 4'd1);
+    assign locked_next = energy_high || ((count_next < cfg_lock_loss) && state_finger.locked);
 
-    always_comb begin
-        locked_finger = stage_finger[5];
-        locked_finger.energy = energy_next;
-        locked_finger.count = count_next;
-        locked_finger.locked = energy_high || ((count_next < cfg_lock_loss) && stage_finger[5].locked);
-    end
+    // carry the state through cycles 8 to 10
+    finger_t     gain_finger;
+    logic        gain_clock;
 
-    // take the last bit, zero for no power
-    logic [9:0] quotient_final;
-    logic       r9_negative;
-    logic [9:0] r9_quotient;
-    logic       r9_clock;
-
-    assign quotient_final = division_zero[8] ? 10'd0 : (division_quotient[8] | {9'd0, step_bits[8][1]});
-
-    clock_gate u_r9_gate (
+    clock_gate u_gain_gate (
         .clk        (clk),
-        .enable     (stage_valid[8]),
+        .enable     (state_valid && (phase == 2'd0)),
         .test_enable(test_mode),
-        .gated_clk  (r9_clock)
+        .gated_clk  (gain_clock)
     );
 
-    always_ff @(posedge r9_clock) begin
-        r9_negative     <= division_negative[8];
-        r9_quotient     <= quotient_final;
-        finger_9 <= stage_finger[8];
+    always_ff @(posedge gain_clock) begin
+        gain_finger        <= state_finger;
+        gain_finger.energy <= energy_next;
+        gain_finger.count  <= count_next;
+        gain_finger.locked <= locked_next;
+        gain_total         <= state_total;
+        gain_triple        <= state_triple;
+        gain_negative      <= state_negative;
+        gain_zero          <= state_zero;
+        gain_full          <= state_full;
     end
 
-    // apply the loop gains
-    logic        r10_negative;
-    logic [17:0] r10_integral;
-    logic [17:0] r10_proportional;
-    logic        r10_clock;
+    assign gain_addr = gain_finger.addr;
 
-    clock_gate u_r10_gate (
+    // register the quotient, zero for no power
+    logic [9:0] quotient;
+    logic       quotient_clock;
+
+    clock_gate u_quotient_gate (
         .clk        (clk),
-        .enable     (stage_valid[9]),
+        .enable     (division_valid[9]),
         .test_enable(test_mode),
-        .gated_clk  (r10_clock)
+        .gated_clk  (quotient_clock)
     );
 
-    always_ff @(posedge r10_clock) begin
-        r10_negative     <= r9_negative;
-        r10_integral     <= r9_quotient * cfg_ki;
-        r10_proportional <= r9_quotient * cfg_kp;
-        finger_10 <= stage_finger[9];
+    always_ff @(posedge quotient_clock) begin
+        quotient <= gain_zero ? 10'd0 : {gain_full, division_quotient[9][7:0], step_bits[9][1]};
     end
 
-    // update the integrator
-    logic signed [18:0] integral_term;
-    logic signed [18:0] proportional_term;
+    // apply the loop gains in cycle 10
+    logic [17:0] integral_product;
+    logic [17:0] proportional_product;
+    logic        product_clock;
+
+    clock_gate u_product_gate (
+        .clk        (clk),
+        .enable     (gain_valid && (phase == 2'd0)),
+        .test_enable(test_mode),
+        .gated_clk  (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
+        integral_product     <= quotient * cfg_ki;
+        proportional_product <= quotient * cfg_kp;
+    end
+
+    // carry the state through cycles 11 to 13
+    finger_t delay_finger;
+    logic    delay_negative;
+    logic    delay_clock;
+
+    clock_gate u_delay_gate (
+        .clk        (clk),
+        .enable     (gain_valid && (phase == 2'd0)),
+        .test_enable(test_mode),
+        .gated_clk  (delay_clock)
+    );
+
+    always_ff @(posedge delay_clock) begin
+        delay_finger   <= gain_finger;
+        delay_negative <= gain_negative;
+    end
+
+    assign delay_addr = delay_finger.addr;
+
+    // update the integrator and the delay in cycle 11
+    // A negative product shifted right rounds toward minus infinity, which is
+    // the negated shift of the magnitude rounded up. Each term is therefore
+    // one adder with the magnitude inverted and a carry in, not a negation
+    // followed by an addition.
+    logic [11:0]        integral_shifted;
+    logic               integral_inexact;
+    logic signed [16:0] integral_operand;
+    logic               integral_carry;
     logic signed [16:0] integrator_sum;
     logic [15:0]        integrator_next;
+    logic [15:0]        proportional_shifted;
+    logic               proportional_inexact;
+    logic [25:0]        proportional_operand;
+    logic               proportional_carry;
+    logic [25:0]        delay_partial;
+    logic [15:0]        integrator_reg;
+    logic [25:0]        partial_reg;
+    logic               update_clock;
 
-    assign integral_term = r10_negative ? -$signed({1'b0, r10_integral}) : $signed({1'b0, r10_integral});
-    assign proportional_term = r10_negative ? -$signed({1'b0, r10_proportional}) : $signed({1'b0, r10_proportional});
-    assign integrator_sum = $signed({stage_finger[10].integrator[15], stage_finger[10].integrator}) + 17'(integral_term >>> 6);
+    assign integral_shifted = integral_product[17:6];
+    assign integral_inexact = integral_product[5:0] != 6'd0;
+    assign integral_operand = delay_negative ? ~$signed({5'd0, integral_shifted}) : $signed({5'd0, integral_shifted});
+    assign integral_carry = delay_negative && !integral_inexact;
+    assign integrator_sum = $signed({delay_finger.integrator[15], delay_finger.integrator}) + integral_operand + $signed({16'd0, integral_carry});
 
     always_comb begin
         if (integrator_sum > 17'sd32767) begin
@@ -684,111 +777,74 @@ module finger_tracker (
         end
     end
 
-    logic signed [16:0] r11_proportional;
-    logic               r11_clock;
+    assign proportional_shifted = proportional_product[17:2];
+    assign proportional_inexact = proportional_product[1:0] != 2'd0;
+    assign proportional_operand = delay_negative ? {10'd0, proportional_shifted} : ~{10'd0, proportional_shifted};
+    assign proportional_carry = delay_negative ? proportional_inexact : 1'b1;
+    assign delay_partial = {2'b00, delay_finger.delay} + proportional_operand + {25'd0, proportional_carry};
 
-    clock_gate u_r11_gate (
+    clock_gate u_update_gate (
         .clk        (clk),
-        .enable     (stage_valid[10]),
+        .enable     (delay_valid && (phase == 2'd1)),
         .test_enable(test_mode),
-        .gated_clk  (r11_clock)
+        .gated_clk  (update_clock)
     );
 
-    always_ff @(posedge r11_clock) begin
-        r11_proportional <= 17'(proportional_term >>> 2);
-        finger_11 <= '{addr: stage_finger[10].addr,
-                              delay: stage_finger[10].delay,
-                              integrator: integrator_next,
-                              energy: stage_finger[10].energy,
-                              count: stage_finger[10].count,
-                              locked: stage_finger[10].locked,
-                              generation: stage_finger[10].generation};
-    end
-
-    // add the correction terms
-    logic signed [17:0] r12_correction;
-    logic               r12_clock;
-
-    clock_gate u_r12_gate (
-        .clk        (clk),
-        .enable     (stage_valid[11]),
-        .test_enable(test_mode),
-        .gated_clk  (r12_clock)
-    );
-
-    always_ff @(posedge r12_clock) begin
-        r12_correction   <= 18'(r11_proportional) + 18'($signed(stage_finger[11].integrator));
-        finger_12 <= stage_finger[11];
+    always_ff @(posedge update_clock) begin
+        integrator_reg <= integrator_next;
+        partial_reg    <= delay_partial;
     end
 
     // clamp the new delay
     logic signed [25:0] delay_sum;
     logic [23:0]        delay_next;
-    logic               r13_clock;
 
-    assign delay_sum = $signed({2'b00, stage_finger[12].delay}) - 26'(r12_correction);
+    assign delay_sum = $signed(partial_reg) - 26'($signed(integrator_reg));
     assign delay_next = delay_sum[25] ? 24'd0 : (delay_sum[24] ? 24'hFFFFFF : delay_sum[23:0]);
 
-    clock_gate u_r13_gate (
-        .clk        (clk),
-        .enable     (stage_valid[12]),
-        .test_enable(test_mode),
-        .gated_clk  (r13_clock)
-    );
-
-    always_ff @(posedge r13_clock) begin
-        finger_13       <= stage_finger[12];
-        finger_13.delay <= delay_next;
-    end
-
-    // wait for the write slot
-    logic r14_clock;
-
-    clock_gate u_r14_gate (
-        .clk        (clk),
-        .enable     (stage_valid[13]),
-        .test_enable(test_mode),
-        .gated_clk  (r14_clock)
-    );
-
-    always_ff @(posedge r14_clock) begin
-        finger_14 <= stage_finger[13];
-    end
-
+    // hold the word for the write slot
+    // The integrator register still holds this report's value in cycle 14.
+    logic [9:0]  write_addr;
+    logic [21:0] write_flags;
+    logic [23:0] write_delay;
     logic [63:0] write_back_word;
+    logic        write_clock;
 
-    assign write_back_word = {1'b0,
-                              1'b1,
-                              stage_finger[14].generation,
-                              stage_finger[14].locked,
-                              stage_finger[14].count,
-                              stage_finger[14].energy,
-                              stage_finger[14].integrator,
-                              stage_finger[14].delay};
+    clock_gate u_write_gate (
+        .clk        (clk),
+        .enable     (delay_valid && (phase == 2'd0)),
+        .test_enable(test_mode),
+        .gated_clk  (write_clock)
+    );
 
-    // advance the valids
+    always_ff @(posedge write_clock) begin
+        write_addr  <= delay_finger.addr;
+        write_flags <= {delay_finger.generation, delay_finger.locked, delay_finger.count, delay_finger.energy};
+        write_delay <= delay_next;
+    end
+
+    assign write_back_word = {1'b0, 1'b1, write_flags, integrator_reg, write_delay};
+
+    // advance the stage valids in phase 0
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            r2_valid          <= 1'b0;
-            r3_valid          <= 1'b0;
-            r4_valid          <= 1'b0;
-            stage_valid_reg   <= '0;
-        end else begin
-            r2_valid          <= candidate_go;
-            r3_valid          <= r2_valid;
-            r4_valid          <= kept;
-            stage_valid_reg   <= stage_valid[13:4];
+            state_valid <= 1'b0;
+            gain_valid  <= 1'b0;
+            delay_valid <= 1'b0;
+            write_valid <= 1'b0;
+        end else if (phase == 2'd0) begin
+            state_valid <= kept_valid;
+            gain_valid  <= state_valid;
+            delay_valid <= gain_valid;
+            write_valid <= delay_valid;
         end
     end
 
-    assign r7_valid = stage_valid[7];
-    assign r10_valid = stage_valid[10];
-    assign r13_valid = stage_valid[13];
-    assign r7_addr = stage_finger[7].addr;
-    assign r10_addr = stage_finger[10].addr;
-    assign r13_addr = stage_finger[13].addr;
-
     // register commands and clears
+    logic report_command;
+
+    assign report_command = delay_valid && (phase == 2'd2);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cmd_push          <= 1'b0;
@@ -797,16 +853,16 @@ module finger_tracker (
             pilot_clear_addr  <= '0;
             pilot_clear_skip  <= 1'b0;
         end else begin
-            cmd_push          <= stage_valid[12] || (op_valid && op_pm && (phase == 2'd1));
+            cmd_push          <= report_command || (op_valid && op_pm && (phase == 2'd1));
             pilot_clear_valid <= op_valid && op_pm && (phase == 2'd1);
-            if (stage_valid[12]) begin
+            if (report_command) begin
                 cmd_word <= {8'd0,
                              delay_next[23:14],
-                             stage_finger[12].locked,
-                             stage_finger[12].generation,
+                             delay_finger.locked,
+                             delay_finger.generation,
                              2'd0,
-                             stage_finger[12].addr[2:0],
-                             stage_finger[12].addr[9:3]};
+                             delay_finger.addr[2:0],
+                             delay_finger.addr[9:3]};
             end else if (op_valid && op_pm && (phase == 2'd1)) begin
                 cmd_word         <= op_command;
                 pilot_clear_addr <= op_addr;
@@ -835,7 +891,7 @@ module finger_tracker (
     assign owed_base = owed
                      + $signed({5'd0, new_op})
                      - $signed({5'd0, offered && !port_valid})
-                     - $signed({5'd0, r3_valid && !kept})
+                     - $signed({5'd0, report_check && !kept})
                      - $signed({5'd0, cmd_push});
     assign ready_next = (phase == 2'd1) && run && !sweep_active && !hold_valid
                      && (free_now - owed_base >= 6'sd3);
@@ -872,9 +928,9 @@ module finger_tracker (
             fs_men = candidate_valid;
             fs_ren = 1'b1;
         end else if (phase == 2'd1) begin
-            fs_men = stage_valid[14];
+            fs_men = write_valid;
             fs_wen = 1'b1;
-            fs_addr = stage_finger[14].addr;
+            fs_addr = write_addr;
         end else if (op_valid) begin
             fs_men = 1'b1;
             fs_wen = 1'b1;
@@ -889,7 +945,7 @@ module finger_tracker (
     end
 
     // check the schedule
-    assert property (@(posedge clk) disable iff (!rst_n) stage_valid[14] |-> phase == 2'd1);
+    assert property (@(posedge clk) disable iff (!rst_n) kept_valid |-> phase == 2'd0);
     assert property (@(posedge clk) disable iff (!rst_n) rake_rep_ready |-> phase == 2'd2);
     assert property (@(posedge clk) disable iff (!rst_n) owed >= 6'sd0);
 

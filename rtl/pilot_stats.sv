@@ -41,28 +41,27 @@ module pilot_stats (
     output logic [4:0]    fold_terms
 );
 
+
     localparam int SKIP_BIT = 60;
 
-    // advance the valids
-    logic [7:1] stage_valid;
-    logic [1:0] fold_pending;
     logic       sweep_active;
     logic [9:0] sweep_addr;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage_valid <= '0;
-        end else begin
-            stage_valid <= {stage_valid[6:1], pilot_valid};
-        end
-    end
-
-    // hold the request until phase 0
+    // hold the request for cycles 5 to 7
+    logic        request_valid;
     logic [9:0]  request_addr;
     logic        request_parity;
     logic        request_last;
     logic [47:0] request_prompt;
     logic        request_clock;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid <= 1'b0;
+        end else if (phase == 2'd0) begin
+            request_valid <= pilot_valid;
+        end
+    end
 
     clock_gate u_request_gate (
         .clk        (clk),
@@ -78,96 +77,102 @@ module pilot_stats (
         request_prompt <= pilot_prompt;
     end
 
-    // square and sum the prompts
-    logic signed [11:0] prompt_value [4];
-    logic [22:0]        prompt_square [4];
-    logic [22:0]        square_reg [4];
-    logic [23:0]        power_reg [2];
-    logic               square_clock;
-    logic               power_clock;
+    // square the prompts, antenna 0 then antenna 1
+    logic [23:0] prompt_input;
+    logic [22:0] prompt_square [2];
+    logic [22:0] prompt_square_reg [2];
+    logic [23:0] prompt_power;
+    logic [23:0] power_first;
+    logic        prompt_clock;
+    logic        power_clock;
 
-    for (genvar value = 0; value < 4; value++) begin : g_prompt
+    assign prompt_input = (phase == 2'd1) ? request_prompt[23:0] : request_prompt[47:24];
+
+    for (genvar value = 0; value < 2; value++) begin : g_prompt
+        logic signed [11:0] sample;
         logic signed [23:0] product;
 
-        assign prompt_value[value] = request_prompt[12*value +: 12];
-        assign product = prompt_value[value] * prompt_value[value];
+        assign sample = prompt_input[12*value +: 12];
+        assign product = sample * sample;
         assign prompt_square[value] = product[22:0];
     end
 
-    clock_gate u_square_gate (
+    clock_gate u_prompt_gate (
         .clk        (clk),
-        .enable     (stage_valid[1]),
+        .enable     (request_valid && (phase != 2'd0)),
         .test_enable(test_mode),
-        .gated_clk  (square_clock)
+        .gated_clk  (prompt_clock)
     );
+
+    always_ff @(posedge prompt_clock) begin
+        prompt_square_reg <= prompt_square;
+    end
+
+    assign prompt_power = {1'b0, prompt_square_reg[0]} + {1'b0, prompt_square_reg[1]};
 
     clock_gate u_power_gate (
         .clk        (clk),
-        .enable     (stage_valid[2]),
+        .enable     (request_valid && (phase == 2'd2)),
         .test_enable(test_mode),
         .gated_clk  (power_clock)
     );
 
-    always_ff @(posedge square_clock) begin
-        square_reg <= prompt_square;
-    end
-
     always_ff @(posedge power_clock) begin
-        power_reg[0] <= {1'b0, square_reg[0]} + {1'b0, square_reg[1]};
-        power_reg[1] <= {1'b0, square_reg[2]} + {1'b0, square_reg[3]};
-    end
-
-    // carry the request past the read
-    logic [9:0]  read_addr;
-    logic        read_parity;
-    logic        read_last;
-    logic [47:0] read_prompt;
-    logic [23:0] read_power [2];
-    logic        read_clock;
-
-    clock_gate u_read_gate (
-        .clk        (clk),
-        .enable     (stage_valid[3]),
-        .test_enable(test_mode),
-        .gated_clk  (read_clock)
-    );
-
-    always_ff @(posedge read_clock) begin
-        read_addr   <= request_addr;
-        read_parity <= request_parity;
-        read_last   <= request_last;
-        read_prompt <= request_prompt;
-        read_power  <= power_reg;
+        power_first <= prompt_power;
     end
 
     // register the read data
+    // The words are read in cycle 4 and loaded at the end of cycle 5. An
+    // indirect read loads them in the cycle after its phase 2 read.
     logic [63:0] word_in [2];
+    logic        dbg_pipe;
+    logic        word_clock;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_word_gate (
+        .clk        (clk),
+        .enable     ((request_valid && (phase == 2'd1)) || dbg_pipe),
+        .test_enable(test_mode),
+        .gated_clk  (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
         word_in[0] <= ps0_dout;
         word_in[1] <= ps1_dout;
     end
 
-    // add the report
+    // add the report in cycle 7
     logic [14:0] sum_i_next [2];
     logic [14:0] sum_q_next [2];
     logic [25:0] energy_next [2];
     logic [3:0]  pilots_next [2];
+    logic [25:0] energy_sum [2];
+    logic [25:0] energy_carry [2];
+
+    // Antenna 1 adds its two squares and the stored energy in one adder
+    // behind a carry-save level, to keep one carry chain in the cycle.
+    assign energy_sum[0] = {2'd0, power_first};
+    assign energy_carry[0] = '0;
+    assign energy_sum[1] = {3'd0, prompt_square_reg[0]} ^ {3'd0, prompt_square_reg[1]} ^ word_in[1][55:30];
+    assign energy_carry[1] = {({2'd0, prompt_square_reg[0]} & {2'd0, prompt_square_reg[1]})
+                            | ({2'd0, prompt_square_reg[0]} & word_in[1][54:30])
+                            | ({2'd0, prompt_square_reg[1]} & word_in[1][54:30]), 1'b0};
 
     for (genvar antenna = 0; antenna < 2; antenna++) begin : g_accumulate
         logic [11:0] prompt_i;
         logic [11:0] prompt_q;
         logic [3:0]  pilots;
 
-        assign prompt_i = read_prompt[24*antenna +: 12];
-        assign prompt_q = read_prompt[24*antenna + 12 +: 12];
+        assign prompt_i = request_prompt[24*antenna +: 12];
+        assign prompt_q = request_prompt[24*antenna + 12 +: 12];
         assign pilots = word_in[antenna][59:56];
         assign sum_i_next[antenna] = word_in[antenna][14:0] + {{3{prompt_i[11]}}, prompt_i};
         assign sum_q_next[antenna] = word_in[antenna][29:15] + {{3{prompt_q[11]}}, prompt_q};
-        assign energy_next[antenna] = word_in[antenna][55:30] + {2'd0, read_power[antenna]};
+        assign energy_next[antenna] = (antenna == 0) ? word_in[antenna][55:30] + energy_sum[antenna]
+                                                     : energy_sum[antenna] + energy_carry[antenna];
         assign pilots_next[antenna] = (pilots == 4'd15) ? 4'd15 : pilots + 4'd1;
     end
 
+    logic        sum_valid;
     logic [9:0]  sum_addr;
     logic        sum_parity;
     logic        sum_last;
@@ -178,17 +183,25 @@ module pilot_stats (
     logic [3:0]  sum_pilots [2];
     logic        sum_clock;
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+        end else if (phase == 2'd0) begin
+            sum_valid <= request_valid;
+        end
+    end
+
     clock_gate u_sum_gate (
         .clk        (clk),
-        .enable     (stage_valid[5]),
+        .enable     (request_valid && (phase == 2'd0)),
         .test_enable(test_mode),
         .gated_clk  (sum_clock)
     );
 
     always_ff @(posedge sum_clock) begin
-        sum_addr   <= read_addr;
-        sum_parity <= read_parity;
-        sum_last   <= read_last;
+        sum_addr   <= request_addr;
+        sum_parity <= request_parity;
+        sum_last   <= request_last;
         sum_skip   <= word_in[0][SKIP_BIT] || word_in[1][SKIP_BIT];
         sum_i      <= sum_i_next;
         sum_q      <= sum_q_next;
@@ -196,126 +209,150 @@ module pilot_stats (
         sum_pilots <= pilots_next;
     end
 
-    // form the word and fold products
-    logic [28:0] square_i [2];
-    logic [28:0] square_q [2];
-    logic [29:0] pilot_energy [2];
-
-    for (genvar antenna = 0; antenna < 2; antenna++) begin : g_products
-        logic signed [29:0] product_i;
-        logic signed [29:0] product_q;
-
-        assign product_i = $signed(sum_i[antenna]) * $signed(sum_i[antenna]);
-        assign product_q = $signed(sum_q[antenna]) * $signed(sum_q[antenna]);
-        assign square_i[antenna] = product_i[28:0];
-        assign square_q[antenna] = product_q[28:0];
-        assign pilot_energy[antenna] = sum_pilots[antenna] * sum_energy[antenna];
-    end
-
-    logic [9:0]  write_addr;
-    logic        write_parity;
-    logic        write_fold;
-    logic [63:0] write_word [2];
-    logic [28:0] write_square_i [2];
-    logic [28:0] write_square_q [2];
-    logic [29:0] write_pilot_energy [2];
-    logic        write_clock;
-
-    clock_gate u_write_gate (
-        .clk        (clk),
-        .enable     (stage_valid[6]),
-        .test_enable(test_mode),
-        .gated_clk  (write_clock)
-    );
-
     // clear both words on the last pilot
-    always_ff @(posedge write_clock) begin
-        write_addr         <= sum_addr;
-        write_parity       <= sum_parity;
-        write_fold         <= sum_last && !sum_skip;
-        write_square_i     <= square_i;
-        write_square_q     <= square_q;
-        write_pilot_energy <= pilot_energy;
-        for (int antenna = 0; antenna < 2; antenna++) begin
-            write_word[antenna] <= sum_last ? 64'd0 : {3'd0,
-                                                        sum_skip,
-                                                        sum_pilots[antenna],
-                                                        sum_energy[antenna],
-                                                        sum_q[antenna],
-                                                        sum_i[antenna]};
-        end
+    logic [63:0] write_word [2];
+
+    for (genvar antenna = 0; antenna < 2; antenna++) begin : g_write
+        assign write_word[antenna] = sum_last ? 64'd0 : {3'd0,
+                                                         sum_skip,
+                                                         sum_pilots[antenna],
+                                                         sum_energy[antenna],
+                                                         sum_q[antenna],
+                                                         sum_i[antenna]};
     end
 
-    // form the fold terms
-    logic [9:0]  signal_addr;
-    logic        signal_parity;
-    logic [29:0] signal_power [2];
-    logic [29:0] signal_pilot_energy [2];
-    logic        signal_clock;
+    // square the sums, antenna 0 in cycle 8 and antenna 1 in cycle 9
+    logic        fold_wanted;
+    logic        fold_antenna;
+    logic [14:0] sum_input [2];
+    logic [28:0] sum_square [2];
+    logic [28:0] sum_square_reg [2];
+    logic [3:0]  pilot_factor;
+    logic [25:0] energy_factor;
+    logic [29:0] pilot_energy;
+    logic [29:0] pilot_energy_reg;
+    logic        product_clock;
 
-    clock_gate u_signal_gate (
+    assign fold_wanted = sum_valid && sum_last && !sum_skip;
+    assign fold_antenna = phase == 2'd2;
+    assign sum_input[0] = fold_antenna ? sum_i[1] : sum_i[0];
+    assign sum_input[1] = fold_antenna ? sum_q[1] : sum_q[0];
+    assign pilot_factor = fold_antenna ? sum_pilots[1] : sum_pilots[0];
+    assign energy_factor = fold_antenna ? sum_energy[1] : sum_energy[0];
+    assign pilot_energy = {26'd0, pilot_factor} * {4'd0, energy_factor};
+
+    for (genvar part = 0; part < 2; part++) begin : g_sum_square
+        logic signed [29:0] product;
+
+        assign product = $signed(sum_input[part]) * $signed(sum_input[part]);
+        assign sum_square[part] = product[28:0];
+    end
+
+    clock_gate u_product_gate (
         .clk        (clk),
-        .enable     (stage_valid[7] && write_fold),
+        .enable     (fold_wanted && (phase != 2'd0)),
         .test_enable(test_mode),
-        .gated_clk  (signal_clock)
+        .gated_clk  (product_clock)
     );
 
-    always_ff @(posedge signal_clock) begin
-        signal_addr         <= write_addr;
-        signal_parity       <= write_parity;
-        signal_pilot_energy <= write_pilot_energy;
-        for (int antenna = 0; antenna < 2; antenna++) begin
-            signal_power[antenna] <= {1'b0, write_square_i[antenna]} + {1'b0, write_square_q[antenna]};
-        end
+    always_ff @(posedge product_clock) begin
+        sum_square_reg   <= sum_square;
+        pilot_energy_reg <= pilot_energy;
     end
 
-    logic [9:0]  noise_addr;
-    logic        noise_parity;
-    logic [30:0] noise_signal;
-    logic [29:0] noise_interference [2];
-    logic        noise_clock;
+    // form the antenna terms
+    // The interference term subtracts both squares from pilots times energy
+    // through a carry-save level, so each term needs one carry chain. Since
+    // ~a = -a - 1, the inverted product plus both squares is the term inverted.
+    logic [31:0] noise_operand;
+    logic [31:0] noise_save;
+    logic [31:0] noise_carry;
+    logic [31:0] noise_inverted;
+    logic [29:0] signal_power;
+    logic [29:0] noise_power;
 
-    clock_gate u_noise_gate (
+    assign noise_operand = ~{2'b00, pilot_energy_reg};
+    assign noise_save = noise_operand ^ {3'd0, sum_square_reg[0]} ^ {3'd0, sum_square_reg[1]};
+    assign noise_carry = {(noise_operand[30:0] & {2'd0, sum_square_reg[0]})
+                        | (noise_operand[30:0] & {2'd0, sum_square_reg[1]})
+                        | ({2'd0, sum_square_reg[0]} & {2'd0, sum_square_reg[1]}), 1'b0};
+    assign noise_inverted = noise_save + noise_carry;
+    assign signal_power = {1'b0, sum_square_reg[0]} + {1'b0, sum_square_reg[1]};
+    assign noise_power = noise_inverted[31] ? ~noise_inverted[29:0] : 30'd0;
+
+    // keep the antenna terms, antenna 0 in cycle 9 and antenna 1 in cycle 10
+    logic        first_fold;
+    logic [6:0]  first_user;
+    logic        first_bank;
+    logic [29:0] first_signal;
+    logic [29:0] first_noise;
+    logic [29:0] second_signal;
+    logic [29:0] second_noise;
+    logic        first_clock;
+    logic        second_clock;
+
+    clock_gate u_first_gate (
         .clk        (clk),
-        .enable     (fold_pending[0]),
+        .enable     (fold_wanted && (phase == 2'd2)),
         .test_enable(test_mode),
-        .gated_clk  (noise_clock)
+        .gated_clk  (first_clock)
     );
 
-    always_ff @(posedge noise_clock) begin
-        noise_addr   <= signal_addr;
-        noise_parity <= signal_parity;
-        noise_signal <= {1'b0, signal_power[0]} + {1'b0, signal_power[1]};
-        for (int antenna = 0; antenna < 2; antenna++) begin
-            if (signal_pilot_energy[antenna] > signal_power[antenna]) begin
-                noise_interference[antenna] <= signal_pilot_energy[antenna] - signal_power[antenna];
-            end else begin
-                noise_interference[antenna] <= 30'd0;
-            end
-        end
+    always_ff @(posedge first_clock) begin
+        first_user   <= sum_addr[9:3];
+        first_bank   <= sum_parity;
+        first_signal <= signal_power;
+        first_noise  <= noise_power;
     end
-
-    // register the fold
-    logic [30:0] interference_sum;
-
-    assign interference_sum = {1'b0, noise_interference[0]} + {1'b0, noise_interference[1]};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            fold_pending      <= '0;
+            first_fold <= 1'b0;
+        end else if (phase == 2'd2) begin
+            first_fold <= fold_wanted;
+        end
+    end
+
+    clock_gate u_second_gate (
+        .clk        (clk),
+        .enable     (first_fold && (phase == 2'd0)),
+        .test_enable(test_mode),
+        .gated_clk  (second_clock)
+    );
+
+    always_ff @(posedge second_clock) begin
+        second_signal <= signal_power;
+        second_noise  <= noise_power;
+    end
+
+    // add both antennas in cycle 11
+    // The fold registers load in cycle 11 and are held to cycle 14, where
+    // fold_valid pulses, so that a fold keeps its place in the schedule.
+    logic [30:0] signal_sum;
+    logic [30:0] noise_sum;
+    logic        fold_loaded;
+
+    assign signal_sum = {1'b0, first_signal} + {1'b0, second_signal};
+    assign noise_sum = {1'b0, first_noise} + {1'b0, second_noise};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fold_loaded       <= 1'b0;
             fold_valid        <= 1'b0;
             fold_user         <= '0;
             fold_bank         <= 1'b0;
             fold_signal       <= '0;
             fold_interference <= '0;
         end else begin
-            fold_pending <= {fold_pending[0], stage_valid[7] && write_fold};
-            fold_valid   <= fold_pending[1];
-            if (fold_pending[1]) begin
-                fold_user         <= noise_addr[9:3];
-                fold_bank         <= noise_parity;
-                fold_signal       <= {3'd0, noise_signal[30:6]};
-                fold_interference <= {3'd0, interference_sum[30:6]};
+            if (phase == 2'd1) begin
+                fold_loaded <= first_fold;
+            end
+            fold_valid <= fold_loaded && (phase == 2'd0);
+            if (first_fold && (phase == 2'd1)) begin
+                fold_user         <= first_user;
+                fold_bank         <= first_bank;
+                fold_signal       <= {3'd0, signal_sum[30:6]};
+                fold_interference <= {3'd0, noise_sum[30:6]};
             end
         end
     end
@@ -342,11 +379,10 @@ module pilot_stats (
     end
 
     // serve indirect reads
-    logic       dbg_busy;
-    logic       dbg_take;
-    logic       dbg_antenna;
-    logic [1:0] dbg_pipe;
-    logic       dbg_pipe_antenna;
+    logic dbg_busy;
+    logic dbg_take;
+    logic dbg_antenna;
+    logic dbg_pipe_antenna;
 
     assign dbg_take = (phase == 2'd2) && !clear_valid && !sweep_active
                    && (dbg_valid != 2'b00) && !dbg_busy && (dbg_done == 2'b00);
@@ -355,29 +391,26 @@ module pilot_stats (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dbg_busy         <= 1'b0;
-            dbg_pipe         <= '0;
+            dbg_pipe         <= 1'b0;
             dbg_pipe_antenna <= 1'b0;
             dbg_done         <= '0;
         end else begin
-            dbg_pipe <= {dbg_pipe[0], dbg_take};
+            dbg_pipe <= dbg_take;
             if (dbg_take) begin
                 dbg_busy         <= 1'b1;
                 dbg_pipe_antenna <= dbg_antenna;
-            end else if (dbg_pipe[1]) begin
+            end else if (dbg_pipe) begin
                 dbg_busy <= 1'b0;
             end
-            dbg_done <= dbg_pipe[1] ? (dbg_pipe_antenna ? 2'b10 : 2'b01) : 2'b00;
+            dbg_done <= dbg_pipe ? (dbg_pipe_antenna ? 2'b10 : 2'b01) : 2'b00;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (dbg_pipe[1]) begin
-            dbg_rdata <= dbg_pipe_antenna ? word_in[1] : word_in[0];
-        end
-    end
+    // The read word stays in its register in the dbg_done cycle, which is a
+    // phase 1 cycle, so the answer is taken from it without a copy.
+    assign dbg_rdata = dbg_pipe_antenna ? word_in[1] : word_in[0];
 
     // sweep both memories
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sweep_active <= 1'b0;
@@ -401,13 +434,13 @@ module pilot_stats (
         ps0_men = 1'b0;
         ps0_wen = 1'b0;
         ps0_ren = 1'b0;
-        ps0_addr = request_addr;
+        ps0_addr = pilot_addr;
         ps0_din = write_word[0];
         ps0_bm = {64{1'b1}};
         ps1_men = 1'b0;
         ps1_wen = 1'b0;
         ps1_ren = 1'b0;
-        ps1_addr = request_addr;
+        ps1_addr = pilot_addr;
         ps1_din = write_word[1];
         ps1_bm = {64{1'b1}};
         if (sweep_active) begin
@@ -420,17 +453,17 @@ module pilot_stats (
             ps1_addr = sweep_addr;
             ps1_din = '0;
         end else if (phase == 2'd0) begin
-            ps0_men = stage_valid[3];
+            ps0_men = pilot_valid;
             ps0_ren = 1'b1;
-            ps1_men = stage_valid[3];
+            ps1_men = pilot_valid;
             ps1_ren = 1'b1;
         end else if (phase == 2'd1) begin
-            ps0_men = stage_valid[7];
+            ps0_men = sum_valid;
             ps0_wen = 1'b1;
-            ps0_addr = write_addr;
-            ps1_men = stage_valid[7];
+            ps0_addr = sum_addr;
+            ps1_men = sum_valid;
             ps1_wen = 1'b1;
-            ps1_addr = write_addr;
+            ps1_addr = sum_addr;
         end else if (clear_valid) begin
             ps0_men = 1'b1;
             ps0_wen = 1'b1;
