@@ -38,3 +38,13 @@ corner, both as the flow reports them with ideal clocks before the clock tree.
      - 69,261
      - 1.079
      - 002-placement-on-measured-core.rst
+   * - 003
+     - detailed placement
+     - -0.68
+     - -25.4
+     - not repaired
+     - not routed
+     - not routed
+     - 54,799
+     - 0.877
+     - 003-placement-shared-datapath.rst
