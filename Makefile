@@ -87,7 +87,7 @@ clean-flow:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/ul_track_pc/$(VARIANT) $(STAMPS)
 
 # function: lock, design files and bench through the sign-off command
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function ci
 

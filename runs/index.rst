@@ -48,3 +48,13 @@ corner, both as the flow reports them with ideal clocks before the clock tree.
      - 54,799
      - 0.877
      - 003-placement-shared-datapath.rst
+   * - 004
+     - detailed placement
+     - -0.31
+     - -3.45
+     - not repaired
+     - not routed
+     - not routed
+     - 54,673
+     - 0.873
+     - 004-placement-shared-datapath-final.rst
