@@ -55,7 +55,7 @@ class Config:
         self.step_down = 0x006E
         self.minimum = 0xE0
         self.maximum = 0x60
-        self.candidates = 8
+        self.candidates = 6
         for name, value in fields.items():
             if not hasattr(self, name):
                 raise KeyError(name)

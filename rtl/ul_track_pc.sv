@@ -1,7 +1,7 @@
 // Uplink tracking and power control
 
 module ul_track_pc #(
-    parameter int CANDIDATES = 8
+    parameter int CANDIDATES = 6
 ) (
     // core clock and reset
     input  logic         clk,
