@@ -106,3 +106,10 @@ PIN_RESULTS = build/flow/results/ihp-sg13g2/ul_track_pc
 
 compare-pins:
 	python3 scripts/compare_pins.py --base $(PIN_RESULTS)/base/$(PIN_STAGE).odb --strip $(PIN_RESULTS)/strip/$(PIN_STAGE).odb
+
+# placed timing in the functional mode at the slow corner
+.PHONY: placed-timing
+
+placed-timing:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TIMING_ODB=$(RESULTS)/3_place.odb \
+	openroad -no_splash -exit -threads 4 scripts/placed_timing.tcl | tee $(LOGS)/3_func_timing.log

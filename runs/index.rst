@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run of the layout flow. Slack is the worst setup slack at the
-slow corner after the stage's repair, hold the worst hold slack at the fast
-corner, both as the flow reports them with ideal clocks before the clock tree.
+slow corner after the stage's repair, as the flow reports it with ideal
+clocks before the clock tree, and for run 005 also in the functional mode
+(``make placed-timing``).
 
 .. list-table::
    :header-rows: 1
@@ -58,3 +59,23 @@ corner, both as the flow reports them with ideal clocks before the clock tree.
      - 54,673
      - 0.873
      - 004-placement-shared-datapath-final.rst
+   * - 005 base
+     - detailed placement
+     - -0.54 (func -0.33)
+     - -10.7 (func -5.18)
+     - not repaired
+     - not routed
+     - not routed
+     - 54,550
+     - 0.869
+     - 005-placement-both-revisions.rst
+   * - 005 strip
+     - detailed placement
+     - -0.40 (func -0.32)
+     - -19.1 (func -6.47)
+     - not repaired
+     - not routed
+     - not routed
+     - 54,772
+     - 0.872
+     - 005-placement-both-revisions.rst

@@ -11,6 +11,11 @@ from check_floorplan import dump, pin_side  # noqa: E402
 # shapes closer than this are the same place
 TOLERANCE_UM = 0.001
 
+# The supply pins are the TopMetal1 straps, which run the die's full height and
+# so end at the new north edge in the strip revision. Only their x positions
+# and widths are compared.
+SUPPLIES = ("VDD", "VSS")
+
 
 def pins_by_name(data):
     pins = {}
@@ -54,6 +59,13 @@ def main():
     north = 0
     if set(base_pins) != set(strip_pins):
         failures.append(f"pin sets differ: {sorted(set(base_pins) ^ set(strip_pins))}")
+    for name in SUPPLIES:
+        columns_base = sorted({(layer, box[0], box[2]) for layer, box in base_pins.pop(name, [])})
+        columns_strip = sorted({(layer, box[0], box[2]) for layer, box in strip_pins.pop(name, [])})
+        if not columns_base or columns_base != columns_strip:
+            failures.append(f"supply {name} straps differ in layer, x or width")
+        else:
+            print(f"compare_pins: supply {name}: {len(columns_base)} straps at the same x and width")
     for name in sorted(set(base_pins) & set(strip_pins)):
         side = pin_side(base_pins[name][0][1], base["die"])
         if side == "north":
@@ -63,7 +75,7 @@ def main():
         else:
             kept += 1
             if not same(base_pins[name], strip_pins[name]):
-                failures.append(f"{side} pin {name} moved: {base_pins[name]} -> {strip_pins[name]}")
+                failures.append(f"{side} pin {name} moved: {base_pins[name][0]} -> {strip_pins[name][0]}")
 
     # the north pins keep their order
     def north_order(pins, die):

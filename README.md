@@ -10,7 +10,7 @@ built in IHP SG13G2 with OpenROAD-flow-scripts at 103.68 MHz, with six SRAMs,
 in two revisions from one netlist: `base`, and `strip`, which gives the north
 twelfth of the outline to the searcher.
 
-![Placement of the base revision, run 004](runs/004-base-placement.png)
+![Placement of the base revision, run 005](runs/005-base-placement.png)
 
 The block is **not signed off**. The design is through placement; the clock
 tree, routing, GDS and the full sign-off run are the next work.
