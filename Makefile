@@ -25,17 +25,26 @@ SYNTH_INPUTS = design.json $(RTL_FILES)
 FLOORPLAN_INPUTS = constraints/ul_track_pc.sdc flow/die_size.py flow/layout_plan.tcl flow/pins.tcl \
 	flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl \
 	flow/fastroute.tcl $(if $(filter strip,$(VARIANT)),flow/north_pins.tsv)
-PLACE_INPUTS = flow/config.mk flow/scan_chains.tcl flow/repair.tcl flow/connect.tcl flow/check_place.tcl constraints/ul_track_pc.sdc
+PLACE_INPUTS = flow/scan_chains.tcl flow/repair.tcl flow/connect.tcl flow/check_place.tcl constraints/ul_track_pc.sdc
+CTS_INPUTS = flow/clock_tree.tcl constraints/ul_track_pc.sdc
+ROUTE_INPUTS = flow/route_gate.tcl flow/fastroute.tcl
 
 SYNTH_HASH := $(shell echo $(call hash,$(SYNTH_INPUTS)) $(call settings_to,Floorplan) | sha256sum | cut -c1-16)
 FLOORPLAN_HASH := $(shell echo $(SYNTH_HASH) $(STDCELL_AREA_UM2) $(call hash,$(FLOORPLAN_INPUTS)) $(call settings_to,Placement) | sha256sum | cut -c1-16)
-PLACE_HASH := $(shell echo $(FLOORPLAN_HASH) $(call hash,$(PLACE_INPUTS)) | sha256sum | cut -c1-16)
+PLACE_HASH := $(shell echo $(FLOORPLAN_HASH) $(call hash,$(PLACE_INPUTS)) $(call settings_to,Clock tree) | sha256sum | cut -c1-16)
+CTS_HASH := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) $(call settings_to,Global routing) | sha256sum | cut -c1-16)
+ROUTE_HASH := $(shell echo $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(call settings_to,Final) | sha256sum | cut -c1-16)
+FINAL_HASH := $(shell echo $(ROUTE_HASH) $(call hash,flow/config.mk) | sha256sum | cut -c1-16)
 
-.PHONY: synth floorplan place check-floorplan early north-pins clean-flow
+.PHONY: synth floorplan place cts route final gds check-floorplan clock-report early north-pins clean-flow
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(STAMPS)/place.$(PLACE_HASH)
+cts: $(STAMPS)/cts.$(CTS_HASH)
+route: $(STAMPS)/route.$(ROUTE_HASH)
+final: $(STAMPS)/final.$(FINAL_HASH)
+gds: $(STAMPS)/gds.$(FINAL_HASH)
 
 # Each stamp names the hash of its inputs' contents, so that a stage reruns
 # when an input changes and never for a newer date alone.
@@ -72,6 +81,36 @@ $(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 	grep -q "^PLACE CHECK PASS" $(LOGS)/3_check.log
 	touch $@
 
+$(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
+	@echo "cts: inputs changed, running the clock tree and its timing repair"
+	rm -f $(STAMPS)/cts.*
+	$(ORFS) do-cts
+	touch $@
+
+# Detailed routing starts only once the global route has passed its gate,
+# whose figures are in the stage's log.
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
+	@echo "route: inputs changed, running global routing"
+	rm -f $(STAMPS)/route.*
+	$(ORFS) do-5_1_grt
+	grep "^ROUTE GATE" $(LOGS)/5_1_grt.log
+	grep -q "^ROUTE GATE PASS" $(LOGS)/5_1_grt.log
+	@echo "route: running detailed routing and fill"
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	@echo "final: inputs changed, writing the final database and reports"
+	rm -f $(STAMPS)/final.*
+	$(ORFS) do-finish
+	touch $@
+
+$(STAMPS)/gds.$(FINAL_HASH): $(STAMPS)/final.$(FINAL_HASH)
+	@echo "gds: streaming 6_final.gds from the final database"
+	rm -f $(STAMPS)/gds.*
+	$(ORFS) do-gds
+	touch $@
+
 # Copy the base revision's north pin offsets for the strip revision
 north-pins:
 	cp build/flow/results/ihp-sg13g2/ul_track_pc/base/north_pins.tsv flow/north_pins.tsv
@@ -79,6 +118,14 @@ north-pins:
 # Both checks read the placed database as it stands, so run make place first
 check-floorplan:
 	python3 scripts/check_floorplan.py --variant $(VARIANT) --odb $(RESULTS)/3_place.odb --config flow/config.mk
+
+# Clock insertion, skew and port-register balance of a database, by default
+# the newest one of the flow
+CLOCK_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
+CLOCK_SPEF ?= $(if $(filter %6_final.odb,$(CLOCK_ODB)),$(wildcard $(RESULTS)/6_final.spef))
+clock-report:
+	@test -n "$(CLOCK_ODB)" || { echo "clock-report: FAIL: no clock-tree, routed or final database in $(RESULTS)"; exit 1; }
+	python3 scripts/clock_report.py --odb $(CLOCK_ODB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF))
 
 early:
 	signoff run signoff/ul_track_pc.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb

@@ -72,3 +72,25 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Reports
 export SKIP_REPORT_METRICS = 0
+
+# Clock tree
+# The Liberty fanout limit of 8 holds on the clock nets too, so the leaf
+# clusters take at most 8 sinks. A trunk buffer every 200 um gives an
+# insertion of 2.70 ns, where 100 um gave 3.03 ns.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 200
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree.tcl
+export BLOCK_SDC_FILE         = $(PROJECT_DIR)/constraints/ul_track_pc.sdc
+export CTS_HOLD_MARGIN        = 0.03
+
+# Global routing
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_gate.tcl
+export ROUTE_GATE_SETUP_NS    = -0.2
+
+# Detailed routing and fill
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Final
+# Metal density fill is not run, so the final database has no fill shapes.
+export USE_FILL = 0

@@ -79,3 +79,23 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - 54,772
      - 0.872
      - 005-placement-both-revisions.rst
+   * - 010
+     - clock tree (run 002 and run 004 placements)
+     - -1.03
+     - -39.7
+     - -0.02
+     - not routed
+     - not routed
+     - 69,261 (run 002 netlist)
+     - 1.079
+     - 010-clock-tree.rst
+   * - 011
+     - global route, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 6,300 to 18,100
+     - not routed
+     - 69,261 (run 002 netlist)
+     - 1.079
+     - 011-global-route-overflow.rst

@@ -1,0 +1,22 @@
+# Global route gate
+
+# Judge the global route before detailed routing starts. A route with
+# overflow stops in global_route itself, so only setup is left to judge here.
+# Detailed routing barely moves setup, so a design that misses by more than
+# the gate's margin here needs repair or RTL work first.
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set setup_tns [sta::total_negative_slack_cmd max]
+set limit $::env(ROUTE_GATE_SETUP_NS)
+puts [format "ROUTE GATE figures: setup WNS %.3f ns, TNS %.1f ns, hold WNS %.3f ns" \
+  [sta::time_sta_ui $setup] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold]]
+
+# Count the nets that antenna repair left
+set antenna_nets [check_antennas]
+puts "ROUTE GATE figures: $antenna_nets nets with antenna violations"
+
+if {[sta::time_sta_ui $setup] < $limit} {
+  puts [format "ROUTE GATE FAIL: setup WNS %.3f ns is below %.2f ns" [sta::time_sta_ui $setup] $limit]
+} else {
+  puts "ROUTE GATE PASS"
+}
