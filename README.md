@@ -31,7 +31,7 @@ signed off. "Placed" figures use ideal clocks and placement parasitics.
 | utilization | 45% base, at most 54% strip | 44.4% base, 51.4% strip (placed) | run 005, 4f2bfbc |
 | kept pins | no west, south or east pin moves; north pins keep order and offset | 463 kept pins unmoved, 33 north pins kept order and offset (placed) | run 005, 4f2bfbc |
 | cells | about 31,000 placed (estimate), 62,000 planned ceiling | 54,550 placed (base) | run 005, 4f2bfbc |
-| insertion delay | at most 2.7 ns, rake and searcher balanced within 2% | not measured on the current netlist | - |
+| insertion delay | at most 2.7 ns, rake and searcher balanced within 2% (193 ps) | 2.534 ns slow, rake less searcher -30 ps (estimated parasitics, run 004 netlist) | run 010, 34daf7d |
 | hold, both modes, fast corner | no violation | not repaired yet (before clock tree) | - |
 | static IR drop | at most 2.5% per rail | not run | - |
 | signal layers | Metal1 to Metal5 | flow set to Metal2 to Metal5; not routed | - |
@@ -47,8 +47,12 @@ both revisions on the designed floorplan, with scan flops and clock gates in
 and eight chains stitched.
 
 Open:
-- Clock tree, routing, GDS and the full `signoff run` in both modes have not
-  been run on the current netlist, so no sign-off figure exists yet.
+- Routing, GDS and the full `signoff run` in both modes have not been run, so
+  no sign-off figure exists yet. Setup after the clock tree is -1.06 ns
+  (run 010). Global routing did not converge (run 011): the APB, scan and
+  memory-test pins at the south-east corner send every signal west through
+  the 41 um channel above pilot antenna 1, under the slot-accumulator SRAM,
+  so the corner's pins and that SRAM's place are the next floorplan work.
 - The power grid has Metal5 straps only over the SRAMs. Metal5 straps over
   the standard-cell rows stopped the grid generator (PDN-0179, channels left on
   Metal1), both with Metal1 joined to TopMetal1 and with Metal1 joined to
