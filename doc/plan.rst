@@ -872,6 +872,119 @@ upper bits zero) and word 1 as the default steps and clamps. Both sweeps take
 256 cycles and also empty the pipelines and the CRC FIFO. While ``run`` is
 low neither unit takes a fold, strobe, CRC result or indirect access.
 
+Floorplan
+---------
+
+The six macros cover 1.096 mm2: three 1,024 x 64 macros of 784.48 x 336.46 um,
+the 1,024 x 32 macro of 416.64 x 336.46 um, the 256 x 64 macro of 784.48 x
+118.78 um and the 256 x 48 macro of 596.48 x 118.78 um. The core is sized as
+the macro area plus the standard-cell area over the utilization target. With
+the 0.88 mm2 of standard cells that placement measured (run 005), a 45% base
+core is 3.05 mm2, so the base core is 2,217.6 x 1,375.9 um and the die
+2,237.76 x 1,398.72 um (1.6:1). ``flow/die_size.py`` does this sum, and
+``STDCELL_AREA_UM2`` in ``flow/config.mk`` holds the measured area.
+
+The strip revision keeps the width and the south edge and drops the north
+twelfth, so its die is 2,237.76 x 1,282.16 um (1.75:1). Its core, less the
+macros, is 1.70 mm2, and the same 0.87 mm2 of cells fills 51.4% of it. That
+leaves about 0.045 mm2 of growth below the 54% limit.
+
+.. list-table:: Macro placement, base revision (um)
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - x
+     - y
+   * - ``u_finger_state``
+     - R0
+     - 10.5 to 795.0
+     - 922.3 to 1,258.8
+   * - ``u_candidates``
+     - R0
+     - 835.1 to 1,251.8
+     - 922.3 to 1,258.8
+   * - ``u_outer_loop_state``
+     - R0
+     - 1,631.0 to 2,227.5
+     - 922.3 to 1,041.1
+   * - ``u_pilot_ant0``
+     - MX
+     - 10.5 to 795.0
+     - 11.3 to 347.8
+   * - ``u_pilot_ant1``
+     - MX
+     - 835.1 to 1,619.6
+     - 11.3 to 347.8
+   * - ``u_slot_accumulators``
+     - MX
+     - 1,442.8 to 2,227.3
+     - 389.3 to 508.1
+
+The north row ends 20 um (one halo) below the strip line at 1,282.16 um, so
+no macro lies in the north twelfth and the strip revision keeps every macro
+in place. Channels between macros are 40 um with 20 um halos and soft
+placement blockages. ``flow/macros.tcl`` finds the macros by instance and
+master name and places them, and ``flow/pins.tcl`` places the pins by edge and
+interface. The north pins sit above the channel between finger state and
+candidates, and their offsets from the west edge are kept in
+``flow/north_pins.tsv`` for the strip revision.
+
+The south row fills the south edge up to x = 1,619.6 um, so the APB, scan and
+memory-test pins come out at the south-east corner, under the slot
+accumulators. The first global route (run 011) showed that every signal of
+that corner turns west through the 41 um channel above pilot antenna 1, and
+did not converge. Opening that corner is the next floorplan change.
+
+Power grid
+----------
+
+The grid is Metal1 rails and TopMetal1 straps of 2.2 um at a 75.6 um pitch
+over the core, with Metal5 straps of 2.2 um at a 10 um pitch over each SRAM,
+crossing its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and joined
+to the TopMetal1 straps. The TopMetal1 straps are the block's supply pins, on
+which chip power from TopMetal2 lands. Metal5 straps over the standard-cell
+rows stopped the grid generator with PDN-0179 (channels left on Metal1),
+both when Metal1 joined TopMetal1 directly and when it joined Metal5, so the
+core has none yet.
+
+Constraints
+-----------
+
+The SDC (``constraints/ul_track_pc.sdc``) is arranged by clock and interface.
+``func.sdc`` holds ``test_mode`` and ``scan_en`` at 0, ``shift.sdc`` holds
+``test_mode`` at 1 and runs both clocks at 40 ns, and the flow reads the
+common file with both pins free, so that repair sees shift and capture paths
+too. Port budgets count from the mean clock arrival at the registers.
+
+.. list-table:: Budgets that this specification sets
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget
+   * - every input
+     - all
+     - driven by ``sg13g2_buf_4``
+   * - every output
+     - all
+     - 10 fF load
+   * - ``mbist_*``
+     - func, shift
+     - 5.0 ns in and out on ``clk``
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 10 ns, a quarter of the 40 ns period
+   * - ``scan_in``, ``scan_out``
+     - func
+     - a quarter of the period of the chain's clock (2.41 ns on ``clk``, 5 ns on ``pclk``)
+   * - crossings between ``clk`` and ``pclk``
+     - all
+     - ``set_max_delay -ignore_clock_latency`` of the faster period, hold removed
+   * - ``rst_n``, ``presetn``
+     - all
+     - ``set_max_delay`` of their own clock's period, hold removed
+
 Clocks and resets
 -----------------
 
