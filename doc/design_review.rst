@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and who had only the requirements and the plan. They worked concrete cases
-through it and reported the faults that they could show. A second reading of
-the plan against the requirements added the cases S1 to S6. Each row gives the
-failing case, the fix that the plan or the specification now carries, and the
-bench run or flow run that covers it.
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. Rows R1 to R9 are the faults that
+review showed, and S1 to S6 the cases of a second reading of the plan. Each
+row gives the failing case, the fix that the plan or the specification now
+carries, and the bench run or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
