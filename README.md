@@ -13,8 +13,8 @@ twelfth of the outline to the searcher.
 ![Placement of the base revision, run 005](runs/005-base-placement.png)
 
 The block is **not signed off**. It is built through placement in both
-revisions; the clock tree, routing, GDS and the full sign-off run are the next
-work.
+revisions, and a clock tree has been built on an earlier placement; routing,
+GDS and the full sign-off run are the next work.
 
 ## Targets and results
 
@@ -76,7 +76,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench`, the
 flow through placement (`make place`), the floorplan check and the early
-sign-off on the placed database. `make place VARIANT=strip` builds the strip
+sign-off on the placed database. In a fresh clone with an empty HOME it
+passed in 13 minutes on this machine (commit 7e08e46). `make place VARIANT=strip` builds the strip
 revision from the base netlist. Each stage reruns when the content of its
 inputs changes. Build results go to `build/`, which may be a link to a cache
 folder.
