@@ -74,7 +74,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench`, the
+It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (`make place`), the floorplan check and the early
 sign-off on the placed database. In a fresh clone with an empty HOME it
 passed in 13 minutes on this machine (commit 7e08e46). `make place VARIANT=strip` builds the strip
