@@ -917,9 +917,9 @@ leaves about 0.045 mm2 of growth below the 54% limit.
      - 835.1 to 1,619.6
      - 11.3 to 347.8
    * - ``u_slot_accumulators``
-     - MX
+     - R0
      - 1,442.8 to 2,227.3
-     - 389.3 to 508.1
+     - 759.8 to 878.6
 
 The north row ends 20 um (one halo) below the strip line at 1,282.16 um, so
 no macro lies in the north twelfth and the strip revision keeps every macro
@@ -931,10 +931,12 @@ candidates, and their offsets from the west edge are kept in
 ``flow/north_pins.tsv`` for the strip revision.
 
 The south row fills the south edge up to x = 1,619.6 um, so the APB, scan and
-memory-test pins come out at the south-east corner, under the slot
-accumulators. The first global route (run 011) showed that every signal of
-that corner turns west through the 41 um channel above pilot antenna 1, and
-did not converge. Opening that corner is the next floorplan change.
+memory-test pins come out at the south-east corner. The slot accumulators
+therefore sit at the east end of the band one channel below the outer-loop
+macro, in R0 with their pins facing down to the logic, and leave the region
+above that corner open. With them one channel above pilot antenna 1 (MX), every
+signal of the corner turned west through the 41 um channel between the two
+macros, and the first global routes did not converge (runs 011 and 012).
 
 Power grid
 ----------

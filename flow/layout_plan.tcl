@@ -59,9 +59,9 @@ set south_y $::plan(core_lly)
 set pilot0_x $::plan(core_llx)
 set pilot1_x [plan_snap [expr {$pilot0_x + $wide_width + $::plan(channel)}] $::plan(site_width) $::plan(core_llx) up]
 
-# Slot accumulators at the east end of the band, one channel above the south row
+# Slot accumulators at the east end of the band, one channel below the outer-loop macro
 set accumulators_x [plan_snap [expr {$::plan(core_urx) - $wide_width - $::plan(site_width)}] $::plan(site_width) $::plan(core_llx)]
-set accumulators_y [plan_snap [expr {$south_y + $tall_height + $::plan(channel)}] $::plan(row_height) $::plan(core_lly) up]
+set accumulators_y [plan_snap [expr {$north_y - $::plan(channel) - $short_height}] $::plan(row_height) $::plan(core_lly)]
 
 # instance pattern, master, x, y, orientation
 set ::plan(macros) [list \
@@ -70,13 +70,13 @@ set ::plan(macros) [list \
   [list u_outer_loop_state RM_IHPSG13_1P_256x48_c2_bm_bist $outer_x $north_y R0] \
   [list u_pilot_ant0 RM_IHPSG13_1P_1024x64_c2_bm_bist $pilot0_x $south_y MX] \
   [list u_pilot_ant1 RM_IHPSG13_1P_1024x64_c2_bm_bist $pilot1_x $south_y MX] \
-  [list u_slot_accumulators RM_IHPSG13_1P_256x64_c2_bm_bist $accumulators_x $accumulators_y MX]]
+  [list u_slot_accumulators RM_IHPSG13_1P_256x64_c2_bm_bist $accumulators_x $accumulators_y R0]]
 
 # Channels between facing macros: x1 y1 x2 y2
 set ::plan(channels) [list \
   [list [expr {$finger_x + $wide_width}] $north_y $candidates_x [expr {$north_y + $tall_height}]] \
   [list [expr {$pilot0_x + $wide_width}] $south_y $pilot1_x [expr {$south_y + $tall_height}]] \
-  [list $accumulators_x [expr {$south_y + $tall_height}] [expr {$pilot1_x + $wide_width}] $accumulators_y]]
+  [list $accumulators_x [expr {$accumulators_y + $short_height}] [expr {$::plan(core_urx)}] $north_y]]
 
 # Pin ranges
 set ::plan(north_channel_x) [expr {($finger_x + $wide_width + $candidates_x) / 2.0}]

@@ -99,3 +99,13 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - 69,261 (run 002 netlist)
      - 1.079
      - 011-global-route-overflow.rst
+   * - 012
+     - global route probe after placement, slot accumulators moved
+     - -0.44 (func -0.29)
+     - -9.16 (func -5.04)
+     - not repaired
+     - 2,224 (run 005 placement: 13,266)
+     - not routed
+     - 54,792
+     - 0.873
+     - 012-open-south-east-corner.rst

@@ -12,8 +12,10 @@ import tempfile
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import die_size  # noqa: E402
 
-NORTH_ROW = {"u_finger_state", "u_candidates", "u_outer_loop_state"}
-SOUTH_ROW = {"u_pilot_ant0", "u_pilot_ant1", "u_slot_accumulators"}
+# Macros whose pins face down to the logic below them are R0, those whose pins
+# face up are mirrored (MX). No macro is rotated.
+FACING_DOWN = {"u_finger_state", "u_candidates", "u_outer_loop_state", "u_slot_accumulators"}
+FACING_UP = {"u_pilot_ant0", "u_pilot_ant1"}
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION_LIMIT = {"base": 45.0, "strip": 54.0}
 NOT_CELLS = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
@@ -223,10 +225,10 @@ def main():
         name = macro["name"]
         box = macro["box"]
         short = name.split("/")[-1].split(".")[-1]
-        owner = next((row for row in NORTH_ROW | SOUTH_ROW if row in name), None)
-        if owner in NORTH_ROW:
-            check(macro["orient"] == "R0", f"macro {name} is {macro['orient']}, the north row must be R0")
-        elif owner in SOUTH_ROW:
+        owner = next((row for row in FACING_DOWN | FACING_UP if row in name), None)
+        if owner in FACING_DOWN:
+            check(macro["orient"] == "R0", f"macro {name} is {macro['orient']}, it must be R0")
+        elif owner in FACING_UP:
             check(macro["orient"] == "MX", f"macro {name} is {macro['orient']}, it must be MX")
         else:
             failures.append(f"macro {name} ({short}) has no place in the floorplan")

@@ -49,10 +49,12 @@ and eight chains stitched.
 Open:
 - Routing, GDS and the full `signoff run` in both modes have not been run, so
   no sign-off figure exists yet. Setup after the clock tree is -1.06 ns
-  (run 010). Global routing did not converge (run 011): the APB, scan and
-  memory-test pins at the south-east corner send every signal west through
-  the 41 um channel above pilot antenna 1, under the slot-accumulator SRAM,
-  so the corner's pins and that SRAM's place are the next floorplan work.
+  (run 010). Global routing did not converge (run 011), because every signal
+  of the APB, scan and memory-test corner turned west through the 41 um
+  channel above pilot antenna 1. Moving the slot accumulators up under the
+  outer-loop macro, pins down, cut the overflow from 13,266 to 2,224 (run
+  012); it is not yet zero, and the strip revision has not been placed with
+  the new position.
 - The power grid has Metal5 straps only over the SRAMs. Metal5 straps over
   the standard-cell rows stopped the grid generator (PDN-0179, channels left on
   Metal1), both with Metal1 joined to TopMetal1 and with Metal1 joined to
