@@ -79,7 +79,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (`make place`), the floorplan check and the early
 sign-off on the placed database. In a fresh clone with an empty HOME it
-passed in 13 minutes on this machine (commit 7e08e46). `make place VARIANT=strip` builds the strip
+passed in 11 minutes on this machine (commit d1f494c). `make place VARIANT=strip` builds the strip
 revision from the base netlist. Each stage reruns when the content of its
 inputs changes. Build results go to `build/`, which may be a link to a cache
 folder.
