@@ -1107,6 +1107,19 @@ def paths_case():
     }
     for (user, finger), word in limits.items():
         case.mem_write(MEM_FINGER, user * 8 + finger, word)
+
+    # a lock loss on the finger of the last kept report
+    case.mem_write(MEM_FINGER, 82 * 8, finger_word(delay_steps=420, count=5))
+
+    # fingers 0 and 7 far apart, profiled after a user with every finger at delay 0
+    for finger, delay in ((0, 100), (7, 700)):
+        case.mem_write(MEM_FINGER, 84 * 8 + finger, finger_word(delay_steps=delay, energy=300, locked=1))
+
+    # kills on fingers 6 and 7 ahead of a merge of fingers 0 and 1
+    for finger, (delay, energy, count, locked) in ((0, (300, 400, 0, 1)), (1, (302, 200, 0, 1)),
+                                                   (6, (500, 50, 15, 0)), (7, (800, 50, 15, 0))):
+        case.mem_write(MEM_FINGER, 85 * 8 + finger,
+                       finger_word(delay_steps=delay, energy=energy, count=count, locked=locked))
     setup_done = case.set("apb")
     for stream in ("report", "search", "event"):
         case.wait(stream, setup_done)
@@ -1130,8 +1143,6 @@ def paths_case():
         case.profile(user, [], seed=user % 5)
     for seed in range(17):
         case.profile(64, [(90, 65535), (91, 200), (200, 40000 + 1000 * seed)], seed=seed % 5)
-    case.idle("search", 300)
-    search_done = case.set("search")
 
     # reports on the limit fingers, interleaved so that every one is spaced
     def corner_values(user, finger, symbol):
@@ -1161,13 +1172,34 @@ def paths_case():
         for user, finger in limits:
             case.report(Report(user, finger, parity=0, last=0, symbol=symbol,
                                **corner_values(user, finger, symbol)))
+
+    # end the reports on finger 82.0, which then loses lock
+    command = case.report(Report(82, 0, parity=0, last=0, symbol=0, pi0=100, pq0=-80, pi1=60, pq1=90,
+                                 ei0=200, eq0=-150, li0=150, lq0=120))
+    assert decode_command(command)["locked"] == 0, hex(command)
     reports_done = case.set("report")
+
+    def operations(commands):
+        return [(decode_command(w)["finger"], decode_command(w)["operation"]) for w in commands]
+
+    # kill finger 82.0 after the last report of the run
+    case.wait("search", reports_done)
+    assert operations(case.profile(82, [], seed=1)) == [(0, 2)]
+
+    # fingers 0 and 7 far apart, right after a user whose delays are all 0
+    assert case.profile(83, [], seed=2) == []
+    assert case.profile(84, [], seed=3) == []
+
+    # kill fingers 6 and 7 before the merge of fingers 0 and 1
+    assert operations(case.profile(85, [], seed=4)) == [(6, 2), (7, 2), (1, 2)]
+    case.idle("search", 300)
+    search_done = case.set("search")
 
     # final words of every decision and limit
     case.wait("apb", search_done)
     case.wait("apb", reports_done)
     case.idle("apb", 20)
-    for user in (60, 61, 62, 63, 70, 77):
+    for user in (60, 61, 62, 63, 70, 77, 82, 84, 85):
         for finger in range(8):
             case.mem_read(MEM_FINGER, user * 8 + finger)
     for user in (60, 61, 64):
