@@ -154,9 +154,19 @@ PIN_RESULTS = build/flow/results/ihp-sg13g2/ul_track_pc
 compare-pins:
 	python3 scripts/compare_pins.py --base $(PIN_RESULTS)/base/$(PIN_STAGE).odb --strip $(PIN_RESULTS)/strip/$(PIN_STAGE).odb
 
-# placed timing in the functional mode at the slow corner
-.PHONY: placed-timing
+# stage timing in a sign-off mode at the slow corner, by default the placed
+# database in the functional mode
+.PHONY: placed-timing cts-timing
+
+TIMING_MODE ?= func
 
 placed-timing:
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TIMING_ODB=$(RESULTS)/3_place.odb \
-	openroad -no_splash -exit -threads 4 scripts/placed_timing.tcl | tee $(LOGS)/3_func_timing.log
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TIMING_ODB=$(RESULTS)/3_place.odb TIMING_MODE=$(TIMING_MODE) \
+	openroad -no_splash -exit -threads 4 scripts/placed_timing.tcl | tee $(LOGS)/3_$(TIMING_MODE)_timing.log
+
+cts-timing:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TIMING_ODB=$(RESULTS)/4_cts.odb TIMING_MODE=$(TIMING_MODE) \
+	TIMING_CLOCK_BUILT=1 openroad -no_splash -exit -threads 4 scripts/placed_timing.tcl | tee $(LOGS)/4_$(TIMING_MODE)_timing.log
+
+# sign-off and simulation targets
+include $(wildcard mk/*.mk)
