@@ -34,7 +34,7 @@ export SYNTH_HDL_FRONTEND    = slang
 
 # Floorplan
 export SCAN_CHAINS = 8
-export STDCELL_AREA_UM2 ?= 880000
+export STDCELL_AREA_UM2 ?= 1020000
 export TARGET_UTILIZATION ?= 0.45
 FLOORPLAN := $(shell python3 $(FLOW_DIR)/die_size.py --cell-area $(STDCELL_AREA_UM2) --utilization $(TARGET_UTILIZATION) --variant $(VARIANT))
 export DIE_AREA        = $(word 1,$(FLOORPLAN)) $(word 2,$(FLOORPLAN)) $(word 3,$(FLOORPLAN)) $(word 4,$(FLOORPLAN))
@@ -61,7 +61,7 @@ export PLACE_DENSITY       = 0.75
 export GPL_TIMING_DRIVEN   = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN   = 0.05
-export TNS_END_PERCENT     = 20
+export TNS_END_PERCENT     = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL     = $(FLOW_DIR)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
@@ -83,6 +83,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree.tcl
 export BLOCK_SDC_FILE         = $(PROJECT_DIR)/constraints/ul_track_pc.sdc
 export CTS_HOLD_MARGIN        = 0.03
+# The SRAMs take their clock this much ahead of the registers' mean arrival
+export SRAM_CLOCK_ADVANCE_NS  = 0.35
 
 # Global routing
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_gate.tcl
