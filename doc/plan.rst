@@ -878,16 +878,19 @@ Floorplan
 The six macros cover 1.096 mm2: three 1,024 x 64 macros of 784.48 x 336.46 um,
 the 1,024 x 32 macro of 416.64 x 336.46 um, the 256 x 64 macro of 784.48 x
 118.78 um and the 256 x 48 macro of 596.48 x 118.78 um. The core is sized as
-the macro area plus the standard-cell area over the utilization target. With
-the 0.88 mm2 of standard cells that placement measured (run 005), a 45% base
-core is 3.05 mm2, so the base core is 2,217.6 x 1,375.9 um and the die
-2,237.76 x 1,398.72 um (1.6:1). ``flow/die_size.py`` does this sum, and
-``STDCELL_AREA_UM2`` in ``flow/config.mk`` holds the measured area.
+the macro area plus the standard-cell area of the routed design over the
+utilization target. The clock-tree database of run 013 measured 1.003 mm2 of
+standard cells, taps, ties, clock and hold buffers included, and 1.02 mm2
+allows for the repair at global routing. A 45% base core is then 3.36 mm2, so
+the base core is 2,328.0 x 1,445.5 um and the die 2,348.16 x 1,467.48 um
+(1.6:1). ``flow/die_size.py`` does this sum, and ``STDCELL_AREA_UM2`` in
+``flow/config.mk`` holds the area. Because the core is sized for the routed
+area, placement alone fills only about 38.5% of it.
 
 The strip revision keeps the width and the south edge and drops the north
-twelfth, so its die is 2,237.76 x 1,282.16 um (1.75:1). Its core, less the
-macros, is 1.70 mm2, and the same 0.87 mm2 of cells fills 51.4% of it. That
-leaves about 0.045 mm2 of growth below the 54% limit.
+twelfth, so its die is 2,348.16 x 1,345.19 um (1.75:1). Its core, less the
+macros, is 1.98 mm2, and the same 1.02 mm2 fills 51.4% of it, which leaves
+about 0.05 mm2 of growth below the 54% limit.
 
 .. list-table:: Macro placement, base revision (um)
    :header-rows: 1
@@ -899,15 +902,15 @@ leaves about 0.045 mm2 of growth below the 54% limit.
    * - ``u_finger_state``
      - R0
      - 10.5 to 795.0
-     - 922.3 to 1,258.8
+     - 986.6 to 1,323.0
    * - ``u_candidates``
      - R0
      - 835.1 to 1,251.8
-     - 922.3 to 1,258.8
+     - 986.6 to 1,323.0
    * - ``u_outer_loop_state``
      - R0
-     - 1,631.0 to 2,227.5
-     - 922.3 to 1,041.1
+     - 1,661.7 to 2,258.2
+     - 986.6 to 1,105.4
    * - ``u_pilot_ant0``
      - MX
      - 10.5 to 795.0
@@ -918,8 +921,8 @@ leaves about 0.045 mm2 of growth below the 54% limit.
      - 11.3 to 347.8
    * - ``u_slot_accumulators``
      - R0
-     - 1,442.8 to 2,227.3
-     - 759.8 to 878.6
+     - 1,474.0 to 2,258.5
+     - 824.0 to 942.8
 
 The north row ends 20 um (one halo) below the strip line at 1,282.16 um, so
 no macro lies in the north twelfth and the strip revision keeps every macro
@@ -938,11 +941,18 @@ above that corner open. With them one channel above pilot antenna 1 (MX), every
 signal of the corner turned west through the 41 um channel between the two
 macros, and the first global routes did not converge (runs 011 and 012).
 
+The two east macros end 80 um (two channels) short of the east core edge.
+The east pins sit in the channel between them, and Metal2 and Metal4, the
+vertical layers, are blocked over every SRAM. With both macros against the
+edge, that channel was closed to the east, and every net from its pins to
+logic above or below had to cross a macro, which left 1,549 gcells of
+vertical overflow (run 013). The corridor removes it.
+
 Power grid
 ----------
 
 The grid is Metal1 rails and TopMetal1 straps of 2.2 um at a 75.6 um pitch
-over the core, with Metal5 straps of 2.2 um at a 10 um pitch over each SRAM,
+over the core, with Metal5 straps of 2.2 um at a 40 um pitch over each SRAM,
 crossing its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and joined
 to the TopMetal1 straps. The TopMetal1 straps are the block's supply pins, on
 which chip power from TopMetal2 lands. Metal5 straps over the standard-cell
@@ -1000,3 +1010,53 @@ Clock gating uses ``clock_gate``, whose test enable is ``test_mode``, on each
 unit's pipeline registers and on the APB register bank. Scan is full, in
 eight chains: seven on ``clk`` and one on ``pclk``, so no chain crosses a
 clock, and no chain ends on a synchronizer's first stage.
+
+Clock tree
+----------
+
+The tree is built by the flow's tree builder with leaf clusters of 8 sinks,
+because the kit's fanout limit of 8 holds on clock nets too, and a trunk
+buffer every 200 um, which keeps the register insertion under 2.7 ns at the
+slow corner. The builder puts the six SRAMs and the clock gates on one tree
+and the registers on another and balances them. ``flow/clock_tree.tcl`` then
+moves each SRAM's clock pin up its branch to the last tree net that arrives
+at least 0.35 ns (``SRAM_CLOCK_ADVANCE_NS``) before the registers' mean
+arrival. A 1,024-word read takes up to 7.6 ns of the 9.645 ns period, while
+the address and data inputs have about 5 ns to spare, so the early clock goes
+to the read paths. The branch steps are about 0.1 ns, so each SRAM ends 0.35
+to 0.45 ns early at the slow corner, inside the 0.5 ns that the inputs allow.
+Tree buffers left without a load are removed. The hook then reads the SDC
+again with the tree marked built, so that every port budget counts from the
+registers' mean arrival, and repairs setup and hold at both corners.
+
+You can measure the tree with ``make clock-report``: register and SRAM
+insertion, register skew, the SRAMs' offset from the register mean, and the
+mean arrival at the rake-port registers less that at the searcher-port
+registers, at the slow and fast corners. It fails above 2.7 ns of register
+insertion, above 2% of the period between the two port groups, or with the
+SRAMs more than 0.5 ns early.
+
+Checks of the netlist and layout
+--------------------------------
+
+Besides the sign-off command, ``make own-checks`` runs the project's own
+scripts on the newest database and netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+   * - ``clock-report``
+     - insertion, skew and port-group balance, as above
+   * - ``utilization``
+     - standard-cell area (fill aside) over the core less the macro outlines, at most 45% (base) or 54% (strip)
+   * - ``scan-shift``
+     - traces every chain from ``scan_in`` to ``scan_out`` in the final netlist and shifts a marker and 128 random bits through each in Icarus, with ``scan_en`` and ``test_mode`` high and both clocks at 25 MHz
+   * - ``reset-sim``
+     - four-state Icarus run of the final netlist with the kit's cell and SRAM models: no control output is unknown during or after both resets, and ``srch_ready`` rises after initialization
+
+A check that fails and is listed in ``signoff/pending`` is reported as open.
+``make scan-shift-fault`` and ``make reset-sim-fault`` run the two
+simulations on broken copies of a netlist (a moved scan input, a scan enable
+tied low, a flop without reset) and pass only when each copy fails.

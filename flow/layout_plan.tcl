@@ -50,9 +50,10 @@ set north_top [expr {$::plan(strip_line) - $::plan(halo)}]
 set north_y [plan_snap [expr {$north_top - $tall_height}] $::plan(row_height) $::plan(core_lly)]
 set finger_x $::plan(core_llx)
 set candidates_x [plan_snap [expr {$finger_x + $wide_width + $::plan(channel)}] $::plan(site_width) $::plan(core_llx) up]
-# East-aligned macros keep one site from the core edge, because place_macro
-# may move a macro by up to a track to align its pins
-set outer_x [plan_snap [expr {$::plan(core_urx) - $outer_width - $::plan(site_width)}] $::plan(site_width) $::plan(core_llx)]
+# The east macros leave a corridor of two channels to the core edge, so that
+# the east pins between them reach their logic without crossing a macro
+set ::plan(east_corridor) [expr {2.0 * $::plan(channel)}]
+set outer_x [plan_snap [expr {$::plan(core_urx) - $outer_width - $::plan(east_corridor)}] $::plan(site_width) $::plan(core_llx)]
 
 # South row on the core's south edge
 set south_y $::plan(core_lly)
@@ -60,7 +61,7 @@ set pilot0_x $::plan(core_llx)
 set pilot1_x [plan_snap [expr {$pilot0_x + $wide_width + $::plan(channel)}] $::plan(site_width) $::plan(core_llx) up]
 
 # Slot accumulators at the east end of the band, one channel below the outer-loop macro
-set accumulators_x [plan_snap [expr {$::plan(core_urx) - $wide_width - $::plan(site_width)}] $::plan(site_width) $::plan(core_llx)]
+set accumulators_x [plan_snap [expr {$::plan(core_urx) - $wide_width - $::plan(east_corridor)}] $::plan(site_width) $::plan(core_llx)]
 set accumulators_y [plan_snap [expr {$north_y - $::plan(channel) - $short_height}] $::plan(row_height) $::plan(core_lly)]
 
 # instance pattern, master, x, y, orientation
@@ -76,7 +77,7 @@ set ::plan(macros) [list \
 set ::plan(channels) [list \
   [list [expr {$finger_x + $wide_width}] $north_y $candidates_x [expr {$north_y + $tall_height}]] \
   [list [expr {$pilot0_x + $wide_width}] $south_y $pilot1_x [expr {$south_y + $tall_height}]] \
-  [list $accumulators_x [expr {$accumulators_y + $short_height}] [expr {$::plan(core_urx)}] $north_y]]
+  [list $accumulators_x [expr {$accumulators_y + $short_height}] [expr {$accumulators_x + $wide_width}] $north_y]]
 
 # Pin ranges
 set ::plan(north_channel_x) [expr {($finger_x + $wide_width + $candidates_x) / 2.0}]

@@ -21,6 +21,6 @@ add_pdn_connect -grid {core} -layers {Metal1 TopMetal1}
 
 # SRAM grid: Metal5 straps across the macros' upright Metal4 supply pins
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -cells {RM_IHPSG13_1P_.*} -halo {2.0 2.0}
-add_pdn_stripe -grid {sram} -layer {Metal5} -width {2.2} -pitch {10.0} -offset {5.0}
+add_pdn_stripe -grid {sram} -layer {Metal5} -width {2.2} -pitch {40.0} -offset {10.0}
 add_pdn_connect -grid {sram} -layers {Metal4 Metal5}
 add_pdn_connect -grid {sram} -layers {Metal5 TopMetal1}
