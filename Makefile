@@ -33,16 +33,18 @@ SYNTH_HASH := $(shell echo $(call hash,$(SYNTH_INPUTS)) $(call settings_to,Floor
 FLOORPLAN_HASH := $(shell echo $(SYNTH_HASH) $(STDCELL_AREA_UM2) $(call hash,$(FLOORPLAN_INPUTS)) $(call settings_to,Placement) | sha256sum | cut -c1-16)
 PLACE_HASH := $(shell echo $(FLOORPLAN_HASH) $(call hash,$(PLACE_INPUTS)) $(call settings_to,Clock tree) | sha256sum | cut -c1-16)
 CTS_HASH := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) $(call settings_to,Global routing) | sha256sum | cut -c1-16)
-ROUTE_HASH := $(shell echo $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(call settings_to,Final) | sha256sum | cut -c1-16)
-FINAL_HASH := $(shell echo $(ROUTE_HASH) $(call hash,flow/config.mk) | sha256sum | cut -c1-16)
+ROUTE_HASH := $(shell echo $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(call settings_to,ECO) | sha256sum | cut -c1-16)
+ECO_HASH := $(shell echo $(ROUTE_HASH) $(call hash,flow/eco.tcl constraints/ul_track_pc.sdc) $(call settings_to,Final) | sha256sum | cut -c1-16)
+FINAL_HASH := $(shell echo $(ECO_HASH) $(call hash,flow/config.mk) | sha256sum | cut -c1-16)
 
-.PHONY: synth floorplan place cts route final gds check-floorplan clock-report early north-pins clean-flow
+.PHONY: synth floorplan place cts route eco final gds check-floorplan clock-report early north-pins clean-flow
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 place: $(STAMPS)/place.$(PLACE_HASH)
 cts: $(STAMPS)/cts.$(CTS_HASH)
 route: $(STAMPS)/route.$(ROUTE_HASH)
+eco: $(STAMPS)/eco.$(ECO_HASH)
 final: $(STAMPS)/final.$(FINAL_HASH)
 gds: $(STAMPS)/gds.$(FINAL_HASH)
 
@@ -99,7 +101,16 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+# The ECO repairs what the extracted routed database still misses, from the
+# router's filled database, and writes 5_route.odb for the final stage
+$(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	@echo "eco: inputs changed, repairing the routed database"
+	rm -f $(STAMPS)/eco.*
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+	grep -q "^ECO after\|^ECO: nothing to repair" $(LOGS)/5_4_eco.log
+	touch $@
+
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	@echo "final: inputs changed, writing the final database and reports"
 	rm -f $(STAMPS)/final.*
 	$(ORFS) do-finish
