@@ -57,7 +57,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY       = 0.75
+export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN   = 0.05
@@ -92,6 +92,10 @@ export ROUTE_GATE_SETUP_NS    = -0.2
 
 # Detailed routing and fill
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ECO
+export ECO_SETUP_MARGIN = 0.02
+export ECO_HOLD_MARGIN  = 0.02
 
 # Final
 # Metal density fill is not run, so the final database has no fill shapes.
