@@ -27,7 +27,7 @@ FLOORPLAN_INPUTS = constraints/ul_track_pc.sdc flow/die_size.py flow/layout_plan
 	flow/fastroute.tcl $(if $(filter strip,$(VARIANT)),flow/north_pins.tsv)
 PLACE_INPUTS = flow/scan_chains.tcl flow/repair.tcl flow/connect.tcl flow/check_place.tcl constraints/ul_track_pc.sdc
 CTS_INPUTS = flow/clock_tree.tcl constraints/ul_track_pc.sdc
-ROUTE_INPUTS = flow/route_gate.tcl flow/fastroute.tcl
+ROUTE_INPUTS = flow/route_layers.tcl flow/route_gate.tcl flow/fastroute.tcl
 
 SYNTH_HASH := $(shell echo $(call hash,$(SYNTH_INPUTS)) $(call settings_to,Floorplan) | sha256sum | cut -c1-16)
 FLOORPLAN_HASH := $(shell echo $(SYNTH_HASH) $(STDCELL_AREA_UM2) $(call hash,$(FLOORPLAN_INPUTS)) $(call settings_to,Placement) | sha256sum | cut -c1-16)

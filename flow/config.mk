@@ -87,6 +87,7 @@ export CTS_HOLD_MARGIN        = 0.03
 export SRAM_CLOCK_ADVANCE_NS  = 0.35
 
 # Global routing
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_gate.tcl
 export ROUTE_GATE_SETUP_NS    = -0.2
 

@@ -3,6 +3,8 @@
 include = "signoff/ul_track_pc.limits.toml"
 design = "design.json"
 name = "ul_track_pc-$variant"
+# 60,000 cells and six SRAMs: every tool's time-out is tripled
+patience = 3
 
 [vars]
 variant = "base"
