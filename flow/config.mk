@@ -91,8 +91,6 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_layers.tcl
 # Timing-driven routing left one overflowing gcell after 30 iterations
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_gate.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
-export ROUTE_HOLD_MARGIN      = 0.0
 export ROUTE_HOLD_ITERATIONS  = 100
 export ROUTE_GATE_SETUP_NS    = -0.2
 

@@ -1,17 +1,4 @@
-# Global route repair and gate
-
-# Repair setup on global-route parasitics here, in place of the flow's own
-# incremental repair, whose hold pass stalled for over 30 minutes on one
-# scan input. Hold is repaired with a bounded effort, and what is left goes
-# to the ECO stage on the extracted routed database.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_iterations $::env(ROUTE_HOLD_ITERATIONS) -verbose
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-estimate_parasitics -global_routing
-
+# Global route gate
 
 # Judge the global route before detailed routing starts. A route with
 # overflow stops in global_route itself, so only setup is left to judge here.
