@@ -93,7 +93,7 @@ $(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
 # whose figures are in the stage's log.
 $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	@echo "route: inputs changed, running global routing"
-	rm -f $(STAMPS)/route.*
+	rm -f $(STAMPS)/route.* $(FLOW_WORK)/reports/ihp-sg13g2/ul_track_pc/$(VARIANT)/congestion*.rpt
 	$(ORFS) do-5_1_grt
 	grep "^ROUTE GATE" $(LOGS)/5_1_grt.log
 	grep -q "^ROUTE GATE PASS" $(LOGS)/5_1_grt.log

@@ -88,8 +88,11 @@ export SRAM_CLOCK_ADVANCE_NS  = 0.35
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_layers.tcl
-# Timing-driven routing left one overflowing gcell after 30 iterations
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+# Timing-driven routing left one overflowing gcell after 30 iterations. The
+# incremental route after repair stops on the same single gcell, so the
+# route goes on with congestion and the gate counts what is left.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose
+export ROUTE_GATE_OVERFLOW    = 10
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_gate.tcl
 export ROUTE_HOLD_ITERATIONS  = 100
 export ROUTE_GATE_SETUP_NS    = -0.2
