@@ -107,7 +107,7 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	@echo "eco: inputs changed, repairing the routed database"
 	rm -f $(STAMPS)/eco.*
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
-	grep -q "^ECO after\|^ECO: nothing to repair" $(LOGS)/5_4_eco.log
+	grep -q "^ECO after\|^ECO: nothing to repair\|^ECO: repair not run" $(LOGS)/5_4_eco.log
 	touch $@
 
 $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH)

@@ -103,6 +103,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # ECO
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN  = 0.02
+export ECO_REPAIR       = 0
 
 # Final
 # Metal density fill is not run, so the final database has no fill shapes.

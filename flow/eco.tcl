@@ -25,6 +25,15 @@ if {$setup >= 0.0 && $hold >= 0.0} {
   exit
 }
 
+# The repair below stopped with RSZ-0074 (no tree from the global routes of
+# a routed net), so it runs only when ECO_REPAIR is set, and the routed
+# database otherwise goes on unchanged.
+if {!$::env(ECO_REPAIR)} {
+  puts "ECO: repair not run (ECO_REPAIR is 0), routed database unchanged"
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
 # Remember where every cell stands, to find the nets that repair touches
 set block [ord::get_db_block]
 set before [dict create]

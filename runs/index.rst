@@ -109,3 +109,23 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - 54,792
      - 0.873
      - 012-open-south-east-corner.rst
+   * - 013
+     - clock tree (functional mode), global-route probes after placement
+     - +0.002 (func, after the tree)
+     - 0.0 (func)
+     - +0.041 (func)
+     - 1,549, then 3 with the east corridor
+     - not routed
+     - 59,381 (old core, after the tree)
+     - 1.003
+     - 013-east-corridor.rst
+   * - 014
+     - clock tree at three densities, global route
+     - -0.14 (flow, after the tree), +0.005 (global route, after repair)
+     - -0.49 (flow, after the tree)
+     - +0.03 (flow, after the tree)
+     - 1,660 at 0.75, 24 at 0.60, then 1 and 0 with the route-stage layers
+     - not routed
+     - 59,750 (after the tree)
+     - 1.013
+     - 014-density-and-route-layers.rst
