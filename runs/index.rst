@@ -129,3 +129,15 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - 59,750 (after the tree)
      - 1.013
      - 014-density-and-route-layers.rst
+   * - 015
+     - GDS and the first full sign-off run (base)
+     - -2.53 (func, routed, sign-off)
+     - see the sign-off report
+     - -0.27 (fast, sign-off)
+     - 0
+     - 0 router violations; decks not finished when recorded
+     - about 59,900 before fill
+     - 1.010
+     - 015-first-routed-signoff.rst
+
+The RTL is frozen from commit 4f2bfbc; runs 013 to 015 use it.

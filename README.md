@@ -10,65 +10,79 @@ built in IHP SG13G2 with OpenROAD-flow-scripts at 103.68 MHz, with six SRAMs,
 in two revisions from one netlist: `base`, and `strip`, which gives the north
 twelfth of the outline to the searcher.
 
-![Placement of the base revision, run 005](runs/005-base-placement.png)
+![Routed base revision, run 015](runs/015-base-routed.png)
 
-The block is **not signed off**. It is built through placement in both
-revisions, and a clock tree has been built on an earlier placement; routing,
-GDS and the full sign-off run are the next work.
+The block is **not signed off**. The base revision is routed without a
+router violation and streamed to GDS by `make signoff`, and the first full
+sign-off run on it finds setup, hold, electrical, structure and crossing
+misses, which stand in `signoff/pending`. The RTL is frozen.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named; nothing here is
-signed off. "Placed" figures use ideal clocks and placement parasitics.
+Figures come from the runs named, on the commits named. "Routed" figures
+use the final database and its extracted parasitics.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | placed worst setup slack -0.33 ns base, -0.32 ns strip (functional mode, bound at placement -0.48 ns); not routed | run 005, 4f2bfbc |
-| report interval | one report every 3 cycles | 3 cycles (`bench_report_interval_cycles`) | bench `workload`, 69334f4 |
-| command latency | at most 15 cycles | 14 cycles (`bench_command_latency_cycles`) | bench `workload`, 69334f4 |
-| searcher stalls | none | 0 cycles (`bench_search_stall_cycles`) | bench `workload`, 69334f4 |
-| outline | 1.6:1, strip the base less its north twelfth | 2,237.76 x 1,398.72 um (1.60:1); strip 2,237.76 x 1,282.16 um | run 005, 4f2bfbc |
-| utilization | 45% base, at most 54% strip | 44.4% base, 51.4% strip (placed) | run 005, 4f2bfbc |
-| kept pins | no west, south or east pin moves; north pins keep order and offset | 463 kept pins unmoved, 33 north pins kept order and offset (placed) | run 005, 4f2bfbc |
-| cells | about 31,000 placed (estimate), 62,000 planned ceiling | 54,550 placed (base) | run 005, 4f2bfbc |
-| insertion delay | at most 2.7 ns, rake and searcher balanced within 2% (193 ps) | 2.534 ns slow, rake less searcher -30 ps (estimated parasitics, run 004 netlist) | run 010, 34daf7d |
-| hold, both modes, fast corner | no violation | not repaired yet (before clock tree) | - |
-| static IR drop | at most 2.5% per rail | not run | - |
-| signal layers | Metal1 to Metal5 | flow set to Metal2 to Metal5; not routed | - |
-| coverage | 90% of lines and branches | 99.5% lines, 99.0% branches (main bench alone) | CI function checks, 69334f4 |
-| mutants | 26 of 30 and 14 of 20 caught | 93.3% and 90.0% (main bench alone) | CI function checks, 69334f4 |
+| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | routed setup -2.53 ns in the functional mode (178 endpoints, worst into the outer-loop SRAM's enable); not met | run 015, f85f96b |
+| hold, both modes | no violation at any corner | -0.27 ns at fast (266 endpoints); not met | run 015, f85f96b |
+| report interval | one report every 3 cycles | 3 cycles (`bench_report_interval_cycles`) | run 015 bench, f85f96b |
+| command latency | at most 15 cycles | 14 cycles (`bench_command_latency_cycles`) | run 015 bench, f85f96b |
+| searcher stalls | none | 0 cycles (`bench_search_stall_cycles`) | run 015 bench, f85f96b |
+| outline | 1.6:1, strip the base less its north twelfth | base 2,348.16 x 1,467.48 um (1.60:1), strip 2,348.16 x 1,345.19 um | run 015, f85f96b |
+| utilization | 45% base, at most 54% strip | 44.58% base (routed); strip 50.75% after the clock tree | run 015; strip run 014 |
+| kept pins | no west, south or east pin moves; north pins keep order and offset | PASS: 463 kept pins unmoved, 33 north pins kept order and offset (placed) | run 014, fefe4c5 |
+| cells | about 31,000 placed (estimate), 62,000 planned ceiling | 90,976 synthesised (size check PASS, bound 93,000); about 59,900 placed before fill | run 015, f85f96b |
+| insertion delay | at most 2.7 ns, rake and searcher balanced within 2% (193 ps) | 2.944 ns slow (not met), rake less searcher -78 ps; SRAMs 0.37 ns early | run 015, f85f96b |
+| static IR drop | at most 2.5% per rail | run 015 had not reported it when this was written | - |
+| signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routed on Metal2 to Metal5, 0 router violations | run 015, fefe4c5 |
+| coverage | 90% of lines and branches | 99.5% lines, 99.0% branches (main bench alone) | run 015, f85f96b |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | function checks, fefe4c5 |
 
 ## Closed and open
 
 Closed: the specification and review table (`doc/`), the reference model, the
-RTL of every unit at full size, both benches (all twelve runs pass), coverage
-and mutants, the constraints in both modes, and the flow through placement of
-both revisions on the designed floorplan, with scan flops and clock gates in
-and eight chains stitched.
+full-size RTL, both benches (all twelve runs pass), coverage and mutants in
+CI, the constraints in both modes, and the flow from RTL to GDS with scan
+flops, clock gates and eight stitched chains, an early SRAM clock, the east
+corridor and a core sized from the measured area. The project's own checks
+run from make: `make clock-report`, `make utilization`, `make scan-shift` and
+`make reset-sim` (the last two on the final netlist; `make scan-shift-fault`
+and `make reset-sim-fault` show each failing on a broken netlist), and
+`make own-checks` runs them all against `signoff/pending`.
 
-Open:
-- Routing, GDS and the full `signoff run` in both modes have not been run, so
-  no sign-off figure exists yet. Setup after the clock tree is -1.06 ns
-  (run 010). Global routing did not converge (run 011), because every signal
-  of the APB, scan and memory-test corner turned west through the 41 um
-  channel above pilot antenna 1. Moving the slot accumulators up under the
-  outer-loop macro, pins down, cut the overflow from 13,266 to 2,224 (run
-  012); it is not yet zero, and the strip revision has not been placed with
-  the new position.
-- The power grid has Metal5 straps only over the SRAMs. Metal5 straps over
-  the standard-cell rows stopped the grid generator (PDN-0179, channels left on
-  Metal1), both with Metal1 joined to TopMetal1 and with Metal1 joined to
-  Metal5. IR drop is unmeasured.
-- The flow's SDC leaves `scan_en` and `test_mode` free and so times `scan_en`
-  to the SRAM enables at the functional period, which gives the flow a -0.54
-  ns figure that sign-off's modes do not have.
-- The standard-cell area (0.87 mm2) and the cell count are above the plan's
-  estimate; 5,700 of the cells are tie cells on the reset pins of flops
-  without a reset.
-- The peak picker's one-cycle sorted insert is the worst placed path.
-- The four-state reset simulation and the scan shift simulation are not
-  written yet. The project's RTL uses SystemVerilog features that Icarus
-  does not read, so the four-state run will have to use the netlist.
+Open (each stands in `signoff/pending`):
+- Setup misses by 2.53 ns and hold by 0.27 ns after routing. The route
+  stage's repair closes setup on global-route parasitics (-0.11 ns), but the
+  extracted database is far worse on the long nets of the outer-loop SRAM.
+  The ECO stage's repair on the routed database stops with RSZ-0074 and is
+  switched off (`ECO_REPAIR = 0`), so hold is not repaired after routing.
+- Electrical limits: 113 slew, 86 capacitance and 12 fanout misses at slow,
+  among them the gated clocks' root buffers (fanout 32 against 8).
+- No `[[crossing]]` entries and no `[[allow]]` entries for the reserved and
+  informative port bits are written yet.
+- Register insertion is 2.944 ns at slow against 2.7 ns, with 0.98 ns of
+  skew; the tree builder balances the gated branches with delay buffers at
+  the register root.
+- The first full `signoff run` (run 015) had not finished its decks,
+  gate simulation, power and IR checks when these figures were taken, so
+  `runs/signoff.csv` holds no line of it yet.
+- The strip revision is placed and its global route passed the gate
+  (setup -0.15 ns, no overflow); its detailed route was stopped to give the
+  sign-off run the machine.
+- Hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet.
+- Two mutants survive (pilot_stats.sv:338 `fold_loaded` inverted and
+  sir_estimator.sv:459 `debug_busy`); reasoning, not a proof, says that
+  neither changes a port.
+
+## RTL freeze
+
+The RTL is frozen at commit 4f2bfbc (files in `rtl/` and `design.json`).
+From here an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit. The clock-tree runs closed setup in the
+functional mode with this RTL (run 013), so no RTL change was called for by
+them; a trial of duplicated select registers was not taken, as it gained
+nothing at the clock tree.
 
 ## Build and test
 
@@ -79,10 +93,18 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (`make place`), the floorplan check and the early
 sign-off on the placed database. In a fresh clone with an empty HOME it
-passed in 11 minutes on this machine (commit d1f494c). `make place VARIANT=strip` builds the strip
-revision from the base netlist. Each stage reruns when the content of its
-inputs changes. Build results go to `build/`, which may be a link to a cache
-folder.
+passed in 11 minutes on this machine (commit d1f494c); placement now repairs
+every endpoint and takes longer. `make place VARIANT=strip` builds the strip
+revision from the base netlist.
+
+    make signoff
+
+rebuilds the base revision from a clean checkout to GDS (synthesis,
+floorplan, placement, clock tree, route, ECO, final, GDS), runs
+`signoff run signoff/ul_track_pc.toml --record` and then `make own-checks`.
+It has not been timed as one run. Each stage reruns when the
+content of its inputs changes. Build results go to `build/`, which may be a
+link to a cache folder.
 
 Tools the project needs, all on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
