@@ -103,3 +103,45 @@ needs = ["build/flow/results/ihp-sg13g2/ul_track_pc/base/3_place.odb"]
 top = "ul_track_pc_ctl_tb"
 files = ["tb/ul_track_pc_ctl_tb.sv"]
 plusargs = ["+test=registers", "+test=resets", "+test=core_sweep", "+test=apb_sweep", "+test=memtest"]
+
+# Port bits that the interface leaves without a function
+[[allow]]
+what = "constant_output"
+names = ["rake_cmd_data[24]", "rake_cmd_data[25]", "rake_cmd_data[26]", "rake_cmd_data[27]", "rake_cmd_data[28]", "rake_cmd_data[29]", "rake_cmd_data[30]", "rake_cmd_data[31]"]
+reason = "reserved bits of the command word, zero by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["rake_rep_data[12]", "rake_rep_data[13]", "rake_rep_data[14]"]
+reason = "the report's pilot symbol index, informative only by the interface"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.access_ack", "u_config_crossing.access_handshake_request", "u_config_crossing.config_ack", "u_config_crossing.config_loaded", "u_config_crossing.config_request", "u_config_crossing.config_settled"]
+reason = "request, acknowledge and status bits of the four-phase handshakes between pclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.answer", "u_config_crossing.held_configuration", "u_config_crossing.held_wdata", "u_config_crossing.held_addr", "u_config_crossing.held_select", "u_config_crossing.held_kind"]
+reason = "held configuration and indirect-access words, loaded only while request and acknowledge are low and taken on the synchronized handshake"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, so the reset pins reach the flops directly under the tester's control"
