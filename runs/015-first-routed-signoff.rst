@@ -81,6 +81,10 @@ The checks that had finished when this record was written:
    FAIL  slack        setup -2.5307 ns func slow, u_outer_loop.stage_valid[5] to
                       u_outer_loop_state.u_macro/A_MEN; hold -0.27083 ns at fast
 
+After these, the crossings and the unused port bits were listed in the
+configuration (commit aa0ad16), and ``signoff run --only structure,crossings``
+on the same database passed both.
+
 The remaining checks (gatesim, mutants, rtl, routing, power, ir, drc, lvs,
 sdc, constrained, exceptions, clocks, goals, faults, record) were still
 running, so no verdict and no line of ``runs/signoff.csv`` come from this

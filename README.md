@@ -14,8 +14,8 @@ twelfth of the outline to the searcher.
 
 The block is **not signed off**. The base revision is routed without a
 router violation and streamed to GDS by `make signoff`, and the first full
-sign-off run on it finds setup, hold, electrical, structure and crossing
-misses, which stand in `signoff/pending`. The RTL is frozen.
+sign-off run on it finds setup, hold, electrical and clock misses, which
+stand in `signoff/pending`. The RTL is frozen.
 
 ## Targets and results
 
@@ -59,8 +59,8 @@ Open (each stands in `signoff/pending`):
   switched off (`ECO_REPAIR = 0`), so hold is not repaired after routing.
 - Electrical limits: 113 slew, 86 capacitance and 12 fanout misses at slow,
   among them the gated clocks' root buffers (fanout 32 against 8).
-- No `[[crossing]]` entries and no `[[allow]]` entries for the reserved and
-  informative port bits are written yet.
+- The clock slew limit (150 ps at typical) is missed on 43 register clock
+  pins behind the gated clocks' root buffers.
 - Register insertion is 2.944 ns at slow against 2.7 ns, with 0.98 ns of
   skew; the tree builder balances the gated branches with delay buffers at
   the register root.
