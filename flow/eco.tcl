@@ -4,6 +4,10 @@
 # changed script never builds on an earlier ECO
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
+
+# Write the routed database before extraction, which drops the router's
+# patches (Min_Area fills) from the wires
+write_db $::env(RESULTS_DIR)/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
 
@@ -21,7 +25,6 @@ puts [format "ECO before: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
 
 if {$setup >= 0.0 && $hold >= 0.0} {
   puts "ECO: nothing to repair"
-  write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
@@ -30,7 +33,6 @@ if {$setup >= 0.0 && $hold >= 0.0} {
 # database otherwise goes on unchanged.
 if {!$::env(ECO_REPAIR)} {
   puts "ECO: repair not run (ECO_REPAIR is 0), routed database unchanged"
-  write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
@@ -78,6 +80,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_lay
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+write_db $::env(RESULTS_DIR)/5_route.odb
+
 # Judge the result on fresh extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_eco_after.spef
@@ -86,4 +90,3 @@ read_spef $spef
 puts [format "ECO after: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-write_db $::env(RESULTS_DIR)/5_route.odb
