@@ -85,10 +85,23 @@ After these, the crossings and the unused port bits were listed in the
 configuration (commit aa0ad16), and ``signoff run --only structure,crossings``
 on the same database passed both.
 
-The remaining checks (gatesim, mutants, rtl, routing, power, ir, drc, lvs,
-sdc, constrained, exceptions, clocks, goals, faults, record) were still
-running, so no verdict and no line of ``runs/signoff.csv`` come from this
-run yet. Each miss stands in ``signoff/pending``.
+The run then went on:
+
+.. code-block:: text
+
+   PASS  constrained, exceptions, sdc, gatesim, mutants, power, rtl, ir, lvs
+   FAIL  clocks       slew 471.73 ps at typical (at most 150) on 43 register clock pins
+   FAIL  routing      Min_Area 8,565 on Metal2, 857 on Metal3, 326 on Metal4;
+                      Metal_Spacing 6 on Metal2 (net _063111_ at 1313.27 936.41 um)
+         note: no wire has a patch: extract_parasitics drops them, so write the
+               database and the DEF before it
+
+The Min_Area faults came from the ECO stage, which wrote the routed database
+after extracting it, and extraction drops the router's patches. The run was
+stopped in drc, the ECO now writes the database before extracting (commit
+0fd354a), and ``make signoff`` was started again on the rebuilt final
+database. IR drop passed with the TopMetal1 supply pins (93 pin shapes on
+each net) as feed points.
 
 What the figures point to: the outer-loop SRAM now stands 80 um west of the
 core edge with its pins facing the channel, and its data and enable nets
