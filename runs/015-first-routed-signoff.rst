@@ -109,3 +109,21 @@ run long (530 fF on one output), which gives both the worst setup path and
 the worst capacitance. The gated clocks' root buffers drive up to 32 sinks,
 above the kit's fanout of 8. Hold misses are left from the route stage,
 where hold repair is handed to the ECO, whose repair does not run yet.
+
+Second run
+----------
+
+On the rebuilt final database (commit 0fd354a) the routing check passed,
+with the Metal2 spacing faults gone as well:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 736 s
+   OPEN  slack        35 of 42 items passed
+   OPEN  clocks       14 of 16 items passed
+   PASS  structure, crossings, grid, equiv, coverage, macros, exceptions,
+         constrained, sdc, mutants, gatesim, power
+
+Its rtl, ir, lvs, drc, goals, faults and record checks had not finished when
+this record was committed, so the run has no verdict here and no line in
+``runs/signoff.csv``.
