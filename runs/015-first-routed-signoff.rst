@@ -124,6 +124,7 @@ with the Metal2 spacing faults gone as well:
    PASS  structure, crossings, grid, equiv, coverage, macros, exceptions,
          constrained, sdc, mutants, gatesim, power
 
-Its rtl, ir, lvs, drc, goals, faults and record checks had not finished when
+Then rtl and ir passed (IR drop 0.13% on VDD, 0.11% on VSS). Its lvs, drc,
+goals, faults and record checks had not finished when
 this record was committed, so the run has no verdict here and no line in
 ``runs/signoff.csv``.

@@ -34,7 +34,7 @@ use the final database and its extracted parasitics.
 | kept pins | no west, south or east pin moves; north pins keep order and offset | PASS: 463 kept pins unmoved, 33 north pins kept order and offset (placed) | run 014, fefe4c5 |
 | cells | about 31,000 placed (estimate), 62,000 planned ceiling | 90,976 synthesised (size check PASS, bound 93,000); about 59,900 placed before fill | run 015, f85f96b |
 | insertion delay | at most 2.7 ns, rake and searcher balanced within 2% (193 ps) | 2.944 ns slow (not met), rake less searcher -78 ps; SRAMs 0.37 ns early | run 015, f85f96b |
-| static IR drop | at most 2.5% per rail | ir check PASS, fed at the TopMetal1 pins (first run of run 015) | run 015, f85f96b |
+| static IR drop | at most 2.5% per rail | 0.13% VDD (1.56 mV), 0.11% VSS, fed at the 93 TopMetal1 pin shapes of each net | run 015 second sign-off run, 0fd354a |
 | signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routed on Metal2 to Metal5; sign-off routing check PASS | run 015, 0fd354a |
 | coverage | 90% of lines and branches | 99.5% lines, 99.0% branches (main bench alone) | run 015, f85f96b |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | function checks, fefe4c5 |
@@ -67,8 +67,8 @@ Open (each stands in `signoff/pending`):
 - The second full `signoff run` of run 015 (on commit 0fd354a) had passed
   lock, design, bench, size, placement, structure, grid, crossings, equiv,
   coverage, macros, exceptions, constrained, sdc, mutants, gatesim, power
-  and routing, and left slack and clocks open, when these figures were
-  taken; its rtl, ir, lvs, drc, goals, faults and record checks were still
+  routing, rtl and ir, and left slack and clocks open, when these figures were
+  taken; its lvs, drc, goals, faults and record checks were still
   running, so `runs/signoff.csv` holds no line of it yet. The first run
   passed rtl, ir (TopMetal1 pins as feed points) and lvs on the database
   with the dropped patches.
