@@ -37,7 +37,7 @@ use the final database and its extracted parasitics.
 | static IR drop | at most 2.5% per rail | 0.13% VDD (1.56 mV), 0.11% VSS, fed at the 93 TopMetal1 pin shapes of each net | run 015 second sign-off run, 0fd354a |
 | signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routed on Metal2 to Metal5; sign-off routing check PASS | run 015, 0fd354a |
 | coverage | 90% of lines and branches | 99.5% lines, 99.0% branches (main bench alone) | run 015, f85f96b |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 | function checks, fefe4c5 |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (mutants PASS again in run 015) | function checks, a64987d |
 
 ## Closed and open
 
