@@ -24,7 +24,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 SYNTH_INPUTS = design.json $(RTL_FILES)
 FLOORPLAN_INPUTS = constraints/ul_track_pc.sdc flow/die_size.py flow/layout_plan.tcl flow/pins.tcl \
 	flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl \
-	flow/fastroute.tcl $(if $(filter strip,$(VARIANT)),flow/north_pins.tsv)
+	flow/fastroute.tcl flow/layer_rc.tcl $(if $(filter strip,$(VARIANT)),flow/north_pins.tsv)
 PLACE_INPUTS = flow/scan_chains.tcl flow/repair.tcl flow/connect.tcl flow/check_place.tcl constraints/ul_track_pc.sdc
 CTS_INPUTS = flow/clock_tree.tcl constraints/ul_track_pc.sdc
 ROUTE_INPUTS = flow/route_layers.tcl flow/route_gate.tcl flow/fastroute.tcl

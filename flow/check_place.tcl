@@ -37,7 +37,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach query [lsort -unique $::unmatched] {
   lappend failures "constraint matches nothing: $query"
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # Unconstrained endpoints and unclocked registers

@@ -9,6 +9,303 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# Clock-tree cells and their walks
+proc ::ct_is_buffer {inst} {
+  return [string match "sg13g2_buf_*" [[$inst getMaster] getName]]
+}
+proc ::ct_is_gate {inst} {
+  return [string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]]
+}
+proc ::ct_arrival {iterm} {
+  set inst [$iterm getInst]
+  return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+proc ::ct_xy {inst} {
+  set box [$inst getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+# The loads of a clock net: input ITerms other than the driver's
+proc ::ct_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+# Register and macro clock pins below a net, through buffers only
+proc ::ct_sinks {net} {
+  set sinks {}
+  foreach iterm [::ct_loads $net] {
+    set inst [$iterm getInst]
+    if {[::ct_is_buffer $inst]} {
+      set output [$inst findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        lappend sinks {*}[::ct_sinks [$output getNet]]
+      }
+    } elseif {![::ct_is_gate $inst]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+# The nets of a clock's tree from its port: through buffers only, or
+# through clock gates as well
+proc ::ct_network {root through_gates} {
+  set nets [list $root]
+  set index 0
+  while {$index < [llength $nets]} {
+    set net [lindex $nets $index]
+    incr index
+    foreach iterm [::ct_loads $net] {
+      set inst [$iterm getInst]
+      set output "NULL"
+      if {[::ct_is_buffer $inst]} {
+        set output [$inst findITerm X]
+      } elseif {$through_gates && [::ct_is_gate $inst]} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+set ::ct_roots {}
+foreach name {clk pclk} {
+  lappend ::ct_roots [[ord::get_db_block] findNet $name]
+}
+
+# Remove buffers left without a load, walking up from the given nets
+proc ::ct_remove_unloaded {nets} {
+  set removed 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [::ct_loads $net]] > 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![::ct_is_buffer [$driver getInst]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    lappend nets $input_net
+    incr removed
+  }
+  return $removed
+}
+
+set block [ord::get_db_block]
+
+# The tree builder delays the root of the register tree to match the macro
+# tree, whose sinks are the SRAMs and the clock gates. Both are moved below,
+# so the delay buffers above the register tree only add insertion.
+set bypassed 0
+foreach root [$block getInsts] {
+  if {![string match "clkbuf_regs_0_*" [$root getName]]} {
+    continue
+  }
+  set input [$root findITerm A]
+  while {1} {
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "delaybuf_*" [[$driver getInst] getName]]
+        || [llength [::ct_loads $net]] != 1} {
+      break
+    }
+    set delay [$driver getInst]
+    set upper [[$delay findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    incr bypassed
+  }
+  puts "Clock tree: [$root getName] now on [[$input getNet] getName]"
+}
+puts "Clock tree: bypassed $bypassed delay buffers above the register tree"
+
+# The kit's fanout limit of 8 holds on clock nets too. The tree builder
+# gives some gated branches a root with 16 or 32 loads, so split each such
+# net into groups of at most 8 nearby loads, each behind a buffer of the
+# driver's kind.
+proc ::ct_split {loads} {
+  if {[llength $loads] <= 8} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [::ct_xy [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads x $xs y $ys {
+    lappend keyed [list [expr {$axis == 0 ? $x : $y}] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  # split so that the first half is a multiple of 8
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set first [expr {(($groups + 1) / 2) * 8}]
+  return [concat [::ct_split [lrange $sorted 0 [expr {$first - 1}]]] \
+                 [::ct_split [lrange $sorted $first end]]]
+}
+set split_count 0
+set added 0
+set pending {}
+foreach root $::ct_roots {
+  foreach net [::ct_network $root 1] {
+    if {[$net getFirstOutput] ne "NULL"} {
+      lappend pending $net
+    }
+  }
+}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads [::ct_loads $net]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set master [$driver getMaster]
+  if {![::ct_is_buffer $driver]} {
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+  }
+  foreach group [::ct_split $loads] {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $group {
+      lassign [::ct_xy [$iterm getInst]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set name "clksplit_${added}_[$net getName]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set units [$block getDbUnitsPerMicron]
+    $buffer setLocation [expr {round($sx / [llength $group] * $units)}] [expr {round($sy / [llength $group] * $units)}]
+    $buffer setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block "${name}_net"]
+    $new_net setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    incr added
+  }
+  incr split_count
+  lappend pending $net
+}
+global_connect
+puts "Clock tree: split $split_count clock nets above a fanout of 8 with $added buffers"
+estimate_parasitics -placement
+
+# Balance the gated branches. Each clock gate's registers take their mean
+# arrival to the mean of the registers on the ungated tree, by moving the
+# gate's clock pin to the ungated tree net whose driver arrives closest to
+# the arrival that this needs, among nets within reach and with room for a
+# load.
+set ::ct_reach_um 600.0
+set ::ct_tolerance_ns 0.05
+set moved_nets {}
+set moved 0
+foreach root $::ct_roots {
+  set tree_nets [::ct_network $root 0]
+  set ungated_sum 0.0
+  set ungated_count 0
+  set candidates {}
+  foreach net $tree_nets {
+    foreach iterm [::ct_loads $net] {
+      set inst [$iterm getInst]
+      if {![::ct_is_buffer $inst] && ![::ct_is_gate $inst] && ![[$inst getMaster] isBlock]} {
+        set ungated_sum [expr {$ungated_sum + [::ct_arrival $iterm]}]
+        incr ungated_count
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend candidates [list $net [::ct_arrival $driver] [::ct_xy [$driver getInst]]]
+    }
+  }
+  if {$ungated_count == 0} {
+    continue
+  }
+  set ungated_mean [expr {$ungated_sum / $ungated_count}]
+  puts [format "Clock tree: %s has %d ungated registers, mean arrival %.3f ns" \
+        [$root getName] $ungated_count $ungated_mean]
+  foreach net $tree_nets {
+    foreach gate_pin [::ct_loads $net] {
+      set gate [$gate_pin getInst]
+      if {![::ct_is_gate $gate] || [[$gate_pin getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set gclk_net [[$gate findITerm GCLK] getNet]
+      if {$gclk_net eq "NULL"} {
+        continue
+      }
+      set sinks [::ct_sinks $gclk_net]
+      if {[llength $sinks] == 0} {
+        continue
+      }
+      set sum 0.0
+      foreach iterm $sinks {
+        set sum [expr {$sum + [::ct_arrival $iterm]}]
+      }
+      set offset [expr {$sum / [llength $sinks] - $ungated_mean}]
+      if {abs($offset) <= $::ct_tolerance_ns} {
+        puts [format "Clock tree: gate %s %+.3f ns, kept" [$gate getName] $offset]
+        continue
+      }
+      set wanted [expr {[::ct_arrival $gate_pin] - $offset}]
+      lassign [::ct_xy $gate] gx gy
+      set best ""
+      set best_error 1e9
+      foreach candidate $candidates {
+        lassign $candidate cnet arrival xy
+        lassign $xy x y
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+        if {$distance > $::ct_reach_um || [llength [::ct_loads $cnet]] >= 8} {
+          continue
+        }
+        # about 0.1 ns for each 600 um of wire to the gate at the slow corner
+        set error [expr {abs($arrival + $distance / 6000.0 - $wanted)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best $cnet
+        }
+      }
+      if {$best eq "" || $best eq $net || $best_error >= abs($offset)} {
+        puts [format "Clock tree: gate %s %+.3f ns, no better net in reach" [$gate getName] $offset]
+        continue
+      }
+      $gate_pin disconnect
+      $gate_pin connect $best
+      lappend moved_nets $net
+      incr moved
+      puts [format "Clock tree: gate %s %+.3f ns, moved to %s (expected error %.3f ns)" \
+            [$gate getName] $offset [$best getName] $best_error]
+    }
+  }
+}
+puts "Clock tree: moved $moved clock gates, removed [::ct_remove_unloaded $moved_nets] unloaded buffers"
+estimate_parasitics -placement
+
 # Clock the SRAMs early. Their reads take up to 7.6 ns of the period while
 # their address and data inputs have about 5 ns to spare, so each SRAM's
 # clock pin moves up its branch of the tree to the last net that arrives
@@ -64,24 +361,7 @@ foreach inst [$block getInsts] {
 }
 
 # Remove the tree buffers that were left without a load
-set removed 0
-while {[llength $sram_clock_nets] > 0} {
-  set net [lindex $sram_clock_nets 0]
-  set sram_clock_nets [lrange $sram_clock_nets 1 end]
-  if {[llength [$net getITerms]] > 1} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set buffer [$driver getInst]
-  set input_net [[$buffer findITerm A] getNet]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-  lappend sram_clock_nets $input_net
-  incr removed
-}
+set removed [::ct_remove_unloaded $sram_clock_nets]
 puts "SRAM clock: removed $removed tree buffers left without a load"
 estimate_parasitics -placement
 report_worst_slack -max

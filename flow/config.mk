@@ -33,6 +33,11 @@ export SYNTH_HIERARCHICAL    = 0
 export SYNTH_HDL_FRONTEND    = slang
 
 # Floorplan
+# Wire parasitics for every stage's estimates, fitted to the sign-off
+# extraction of a routed database by scripts/rc_calibrate.py. The kit's
+# defaults put Metal5 at 40% of the extracted capacitance, wires at five
+# times their resistance and vias at a tenth of it.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export SCAN_CHAINS = 8
 export STDCELL_AREA_UM2 ?= 1020000
 export TARGET_UTILIZATION ?= 0.45
@@ -103,7 +108,12 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # ECO
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN  = 0.02
-export ECO_REPAIR       = 0
+export ECO_REPAIR       = 1
+# The sign-off extraction's rules, and its capacitance scale at the slow and
+# fast corners (the C_UNIT of its SPEFs)
+export ECO_RCX_RULES      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export ECO_SLOW_CAP_SCALE = 1.12
+export ECO_FAST_CAP_SCALE = 0.88
 
 # Final
 # Metal density fill is not run, so the final database has no fill shapes.

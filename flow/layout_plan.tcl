@@ -54,6 +54,12 @@ set candidates_x [plan_snap [expr {$finger_x + $wide_width + $::plan(channel)}] 
 # the east pins between them reach their logic without crossing a macro
 set ::plan(east_corridor) [expr {2.0 * $::plan(channel)}]
 set outer_x [plan_snap [expr {$::plan(core_urx) - $outer_width - $::plan(east_corridor)}] $::plan(site_width) $::plan(core_llx)]
+# The outer-loop macro is shorter than the rest of the row and shares its top
+# edge, so that its pins face a pocket of logic above the slot accumulators.
+# Bottom-aligned, its 266 pins faced the accumulators' top edge across one
+# channel, and the router took nets of under 500 um round detours of 2 to
+# 3.6 mm to reach them.
+set outer_y [plan_snap [expr {$north_top - $short_height}] $::plan(row_height) $::plan(core_lly)]
 
 # South row on the core's south edge
 set south_y $::plan(core_lly)
@@ -68,7 +74,7 @@ set accumulators_y [plan_snap [expr {$north_y - $::plan(channel) - $short_height
 set ::plan(macros) [list \
   [list u_finger_state RM_IHPSG13_1P_1024x64_c2_bm_bist $finger_x $north_y R0] \
   [list u_candidates RM_IHPSG13_1P_1024x32_c2_bm_bist $candidates_x $north_y R0] \
-  [list u_outer_loop_state RM_IHPSG13_1P_256x48_c2_bm_bist $outer_x $north_y R0] \
+  [list u_outer_loop_state RM_IHPSG13_1P_256x48_c2_bm_bist $outer_x $outer_y R0] \
   [list u_pilot_ant0 RM_IHPSG13_1P_1024x64_c2_bm_bist $pilot0_x $south_y MX] \
   [list u_pilot_ant1 RM_IHPSG13_1P_1024x64_c2_bm_bist $pilot1_x $south_y MX] \
   [list u_slot_accumulators RM_IHPSG13_1P_256x64_c2_bm_bist $accumulators_x $accumulators_y R0]]
@@ -76,8 +82,7 @@ set ::plan(macros) [list \
 # Channels between facing macros: x1 y1 x2 y2
 set ::plan(channels) [list \
   [list [expr {$finger_x + $wide_width}] $north_y $candidates_x [expr {$north_y + $tall_height}]] \
-  [list [expr {$pilot0_x + $wide_width}] $south_y $pilot1_x [expr {$south_y + $tall_height}]] \
-  [list $accumulators_x [expr {$accumulators_y + $short_height}] [expr {$accumulators_x + $wide_width}] $north_y]]
+  [list [expr {$pilot0_x + $wide_width}] $south_y $pilot1_x [expr {$south_y + $tall_height}]]]
 
 # Pin ranges
 set ::plan(north_channel_x) [expr {($finger_x + $wide_width + $candidates_x) / 2.0}]

@@ -164,7 +164,7 @@ def measure(corner, args):
             CLOCK_ODB=os.path.abspath(args.odb),
             CLOCK_SDC=os.path.abspath(args.sdc),
             CLOCK_SPEF=os.path.abspath(args.spef[corner]) if args.spef.get(corner) else "",
-            CLOCK_SETRC=os.path.join(args.flow_home, "platforms", "ihp-sg13g2", "setRC.tcl"),
+            CLOCK_SETRC=os.path.join(PROJECT, "flow", "layer_rc.tcl"),
             CLOCK_GROUPS=groups,
             CLOCK_JSON=result,
         )

@@ -20,7 +20,7 @@ if {[info exists ::env(TIMING_CLOCK_BUILT)] && $::env(TIMING_CLOCK_BUILT)} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/$mode.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 
 # report the worst paths and the totals
