@@ -34,7 +34,7 @@ FLOORPLAN_HASH := $(shell echo $(SYNTH_HASH) $(STDCELL_AREA_UM2) $(call hash,$(F
 PLACE_HASH := $(shell echo $(FLOORPLAN_HASH) $(call hash,$(PLACE_INPUTS)) $(call settings_to,Clock tree) | sha256sum | cut -c1-16)
 CTS_HASH := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) $(call settings_to,Global routing) | sha256sum | cut -c1-16)
 ROUTE_HASH := $(shell echo $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(call settings_to,ECO) | sha256sum | cut -c1-16)
-ECO_HASH := $(shell echo $(ROUTE_HASH) $(call hash,flow/eco.tcl constraints/ul_track_pc.sdc) $(call settings_to,Final) | sha256sum | cut -c1-16)
+ECO_HASH := $(shell echo $(ROUTE_HASH) $(call hash,flow/eco.tcl flow/eco_extract.tcl flow/eco_common.tcl constraints/ul_track_pc.sdc) $(call settings_to,Final) | sha256sum | cut -c1-16)
 FINAL_HASH := $(shell echo $(ECO_HASH) $(call hash,flow/config.mk) | sha256sum | cut -c1-16)
 
 .PHONY: synth floorplan place cts route eco final gds check-floorplan clock-report early north-pins clean-flow
@@ -106,8 +106,11 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	@echo "eco: inputs changed, repairing the routed database"
 	rm -f $(STAMPS)/eco.*
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_4_eco_extract.log
+	grep -q "^ECO before: " $(LOGS)/5_4_eco_extract.log
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
-	grep -q "^ECO after\|^ECO: nothing to repair\|^ECO: repair not run" $(LOGS)/5_4_eco.log
+	grep "^ECO" $(LOGS)/5_4_eco.log
+	grep -q "^ECO after: \|^ECO: nothing to repair\|^ECO: repair not run\|^ECO: detailed routing failed" $(LOGS)/5_4_eco.log
 	touch $@
 
 $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH)

@@ -112,6 +112,9 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN  = 0.02
 export ECO_REPAIR       = 1
+# What hold repair leaves gets this delay cell where setup has the room
+export ECO_HOLD_DELAY_CELL       = sg13g2_dlygate4sd1_1
+export ECO_HOLD_DELAY_SETUP_ROOM = 1.0
 # The sign-off extraction's rules, and its capacitance scale at the slow and
 # fast corners (the C_UNIT of its SPEFs)
 export ECO_RCX_RULES      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

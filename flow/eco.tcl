@@ -5,58 +5,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
-# Write the routed database before extraction, which drops the router's
-# patches (Min_Area fills) from the wires. A repair below writes it again.
+# Write the routed database first, so that the stage passes it on unchanged
+# when no repair runs or routing fails. A repair below writes it again.
 write_db $::env(RESULTS_DIR)/5_route.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
 
-# Extract as sign-off does: the kit's extraction rules with its resistance
-# for each cut, one SPEF for each corner with the capacitance scaled by
-# ECO_SLOW_CAP_SCALE and ECO_FAST_CAP_SCALE (1.12 and 0.88 in the sign-off
-# extraction's SPEF headers). The cut resistances are put back before the
-# database is written.
-set ::eco_cuts [dict create Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2]
-set ::eco_cuts_before [dict create]
-dict for {layer ohms} $::eco_cuts {
-  set tech_layer [[ord::get_db_tech] findLayer $layer]
-  dict set ::eco_cuts_before $layer [$tech_layer getResistance]
-}
-proc ::eco_extract {tag} {
-  dict for {layer ohms} $::eco_cuts {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-  dict for {layer ohms} $::eco_cuts_before {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  set base $::env(RESULTS_DIR)/5_eco_$tag
-  write_spef $base.spef
-  foreach corner {slow fast} scale [list $::env(ECO_SLOW_CAP_SCALE) $::env(ECO_FAST_CAP_SCALE)] {
-    set in [open $base.spef]
-    set out [open $base.$corner.spef w]
-    set header 1
-    while {[gets $in line] >= 0} {
-      if {$header && [string match "\*C_UNIT *" $line]} {
-        set line "*C_UNIT $scale PF"
-        set header 0
-      }
-      puts $out $line
-    }
-    close $in
-    close $out
-    read_spef -corner $corner $base.$corner.spef
-  }
-}
-proc ::eco_report {tag} {
-  puts [format "ECO %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $tag \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
-}
-
-define_process_corner -ext_model_index 0 X
-::eco_extract before
+# The routed database is extracted in a session of its own (eco_extract.tcl):
+# extract_parasitics rewrites the wires, and the detailed router then
+# stopped on them with DRT-1010 (a non-orthogonal wire) on nets that the ECO
+# had not touched.
+source $::env(FLOW_DIR)/eco_common.tcl
+::eco_read before
 ::eco_report before
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -75,6 +36,21 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# and which pins each net joins, since removing a buffer hands its loads to
+# its input net without moving a cell
+proc ::eco_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins [$net getName] [::eco_pins $net]
+  }
+}
 
 # Repair with the fill cells out of the rows. The guides that the database
 # holds from the route stage miss pins of some nets that repair changed
@@ -83,6 +59,22 @@ foreach inst [$block getInsts] {
 # layer settings. The resizer then estimates the nets that it changes from
 # their global routes, and every other net keeps its extracted parasitics.
 remove_fillers
+
+# Keep each net's stored guides, to give them back to the nets that the ECO
+# leaves alone: with new guides that differ from their wires, the detailed
+# router stopped on them with DRT-1010 (a non-orthogonal wire).
+set stored_guides [dict create]
+foreach net [$block getNets] {
+  set kept {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                   [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  if {[llength $kept] > 0} {
+    dict set stored_guides [$net getName] $kept
+  }
+}
 source $::env(FASTROUTE_TCL)
 source $::env(FLOW_DIR)/route_layers.tcl
 global_route -congestion_iterations 100 -allow_congestion \
@@ -96,6 +88,50 @@ if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_
 ::eco_report "after setup repair (estimates for changed nets)"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(ROUTE_HOLD_ITERATIONS) -verbose
 ::eco_report "after hold repair (estimates for changed nets)"
+
+# Hold repair leaves some endpoints (RSZ-0064). Each such endpoint whose
+# setup slack has room gets a delay cell in front of its pin.
+# The paths are read out first, since an insertion invalidates them, and
+# up to three rounds run, since one delay cell may not be enough.
+set mended 0
+for {set round 1} {$round <= 3} {incr round} {
+  set left {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_HOLD_MARGIN)] {
+    lappend left [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set inserted 0
+  foreach item $left {
+    lassign $item pin_name hold_slack
+    if {[string first "/" $pin_name] < 0} {
+      puts [format "ECO: hold %.3f ns at port %s left" $hold_slack $pin_name]
+      continue
+    }
+    set pin [get_pins $pin_name]
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      puts [format "ECO: hold %.3f ns at SRAM pin %s left" $hold_slack $pin_name]
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < $::env(ECO_HOLD_DELAY_SETUP_ROOM)} {
+      puts [format "ECO: hold %.3f ns at %s left, setup slack %.3f ns" $hold_slack $pin_name $setup_slack]
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[catch {insert_buffer -buffer_cell $::env(ECO_HOLD_DELAY_CELL) -net $net -load_pins [list $pin] \
+                  -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended} message]} {
+      puts [format "ECO: hold %.3f ns at %s left, no delay cell (%s)" $hold_slack $pin_name $message]
+      continue
+    }
+    puts [format "ECO: hold %.3f ns at %s, delay cell eco_hold_%d" $hold_slack $pin_name $mended]
+    incr mended
+    incr inserted
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+::eco_report "after $mended delay cells (estimates for changed nets)"
 
 # Legalize with every unchanged cell locked, so that only new and resized
 # cells move
@@ -129,7 +165,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: $changed cells added, resized or moved, [dict size $touched] nets touched"
+set rejoined 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [::eco_pins $net]} {
+    dict set touched $name $net
+    incr rejoined
+  }
+}
+puts "ECO: $changed cells added, resized or moved, $rejoined more nets with other pins, [dict size $touched] nets touched"
 
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -138,15 +185,41 @@ dict for {name net} $touched {
   }
 }
 
-# Route the touched nets and fill the rows again
+# Guide the touched nets and give every other net its stored guides back
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set restored 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name] || ![dict exists $stored_guides $name]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach kept [dict get $stored_guides $name] {
+    lassign $kept layer via_layer x1 y1 x2 y2 congested jumper term
+    set rect [odb::Rect]
+    $rect init $x1 $y1 $x2 $y2
+    set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+  incr restored
+}
+puts "ECO: stored guides given back to $restored nets"
+
+# Route the touched nets and fill the rows again
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
+  puts "ECO: detailed routing failed ($message), routed database unchanged"
+  exit
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
 
-# Judge the result on fresh extraction
+# Judge the result on fresh extraction, after the database is written
+define_process_corner -ext_model_index 0 X
 ::eco_extract after
+::eco_read after
 ::eco_report after
