@@ -110,7 +110,7 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	grep -q "^ECO before: " $(LOGS)/5_4_eco_extract.log
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
 	grep "^ECO" $(LOGS)/5_4_eco.log
-	grep -q "^ECO after: \|^ECO: nothing to repair\|^ECO: repair not run\|^ECO: detailed routing failed" $(LOGS)/5_4_eco.log
+	grep -q "^ECO after: \|^ECO: nothing to repair\|^ECO: repair not run\|^ECO: detailed routing failed\|^ECO: detailed routing after antenna repair failed" $(LOGS)/5_4_eco.log
 	touch $@
 
 $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH)

@@ -115,6 +115,7 @@ export ECO_REPAIR       = 1
 # What hold repair leaves gets this delay cell where setup has the room
 export ECO_HOLD_DELAY_CELL       = sg13g2_dlygate4sd1_1
 export ECO_HOLD_DELAY_SETUP_ROOM = 1.0
+export ECO_ANTENNA_ROUNDS        = 3
 # The sign-off extraction's rules, and its capacitance scale at the slow and
 # fast corners (the C_UNIT of its SPEFs)
 export ECO_RCX_RULES      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -214,6 +214,16 @@ if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbos
   puts "ECO: detailed routing failed ($message), routed database unchanged"
   exit
 }
+# Rerouted nets can break antenna rules again: repair and route again, as
+# the route stage does (run 016's first ECO left 19 such nets to the SRAMs)
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  repair_antennas
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} {
+    puts "ECO: detailed routing after antenna repair failed ($message), routed database unchanged"
+    exit
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
