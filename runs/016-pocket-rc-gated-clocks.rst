@@ -120,8 +120,8 @@ ECO
 
 The ECO's own extraction of this database read setup -0.414 ns and hold
 -0.405 ns, the same as the sign-off run. Getting its repair to run took
-five trials on this database, each one a fault of the OpenROAD build here
-met in turn:
+five trials, the first three on run 015's routed database and the last
+two on this one, each stopped by a fault of the OpenROAD build here:
 
 .. code-block:: text
 
@@ -145,3 +145,29 @@ violations and, on fresh extraction:
 
 Setup repair stopped on RSZ-0074 after taking setup to -0.342 ns on
 estimates; the rerouting cost 0.11 ns of it back, so setup stays open.
+
+Sign-off of the ECO'd database
+------------------------------
+
+``make signoff`` on the database repaired by the ECO of commit 6780098
+(8 threads) was stopped after its timing and electrical checks, because
+the antenna check had found 19 rerouted nets breaking the rule (worst
+ratio 227.44 on a net to the candidates' A_DIN[24]). Its figures:
+
+.. code-block:: text
+
+   FAIL  antenna      19 nets
+   OPEN  slack        setup -0.45689 ns func slow, 18 of 14,523 endpoints (same path)
+                      hold -0.033832 ns fast, 2 endpoints, u_memory_test.bist_addr[5]
+                      to the candidates' A_BIST_ADDR[5]; slow and typical hold met
+   OPEN  electrical   slow: 11 slew, 21 capacitance, 1 fanout misses
+
+The ECO now repairs antennas after its route (commit affce25).
+
+Layout
+------
+
+``runs/016-base-routed.png`` is the final DEF of the ECO'd database of
+commit 6780098 (``scripts/layout_picture.py``): the outer-loop SRAM at the
+top right shares the north row's top edge, with the pocket of its logic
+between it and the slot accumulators.

@@ -139,5 +139,15 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - about 59,900 before fill
      - 1.010
      - 015-first-routed-signoff.rst
+   * - 016
+     - GDS and full sign-off (base, before the ECO); ECO'd database through timing
+     - -0.414 (func, routed, sign-off); -0.457 after the ECO
+     - -3.95 (ECO extraction); -4.25 after the ECO
+     - -0.405 (slow, sign-off); -0.034 (fast) after the ECO
+     - 0
+     - 0 router violations; drc and lvs PASS
+     - 54,899 placed, about 60,000 routed
+     - 1.009
+     - 016-pocket-rc-gated-clocks.rst
 
-The RTL is frozen from commit 4f2bfbc; runs 013 to 015 use it.
+The RTL is frozen from commit 4f2bfbc; runs 013 to 016 use it.

@@ -10,75 +10,86 @@ built in IHP SG13G2 with OpenROAD-flow-scripts at 103.68 MHz, with six SRAMs,
 in two revisions from one netlist: `base`, and `strip`, which gives the north
 twelfth of the outline to the searcher.
 
-![Routed base revision, run 015](runs/015-base-routed.png)
+![Routed base revision, run 016](runs/016-base-routed.png)
 
 The block is **not signed off**. The base revision is routed without a
-router violation and streamed to GDS by `make signoff`, and the first full
-sign-off run on it finds setup, hold, electrical and clock misses, which
-stand in `signoff/pending`. The RTL is frozen.
+router violation and streamed to GDS by `make signoff`. Its latest full
+sign-off run (run 016, before the ECO) passes 27 checks, DRC and LVS among
+them, and leaves setup, hold, electrical and clock-slew misses open in
+`signoff/pending`. The RTL is frozen.
 
 ## Targets and results
 
 Figures come from the runs named, on the commits named. "Routed" figures
-use the final database and its extracted parasitics.
+use the final database and its extracted parasitics. Run 016's full
+sign-off run is on the routed database of commit 0eabafe's flow (its ECO
+stage stopped in routing and passed the database on unchanged), recorded
+in commit d850eb3; "after the ECO" figures are from the same database
+repaired by the ECO of commit 6780098 and judged by the sign-off command's
+timing and electrical checks in a run stopped after them.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | routed setup -2.53 ns in the functional mode (178 endpoints, worst into the outer-loop SRAM's enable); not met | run 015, f85f96b |
-| hold, both modes | no violation at any corner | -0.27 ns at fast (266 endpoints); not met | run 015, f85f96b |
-| report interval | one report every 3 cycles | 3 cycles (`bench_report_interval_cycles`) | run 015 bench, f85f96b |
-| command latency | at most 15 cycles | 14 cycles (`bench_command_latency_cycles`) | run 015 bench, f85f96b |
-| searcher stalls | none | 0 cycles (`bench_search_stall_cycles`) | run 015 bench, f85f96b |
-| outline | 1.6:1, strip the base less its north twelfth | base 2,348.16 x 1,467.48 um (1.60:1), strip 2,348.16 x 1,345.19 um | run 015, f85f96b |
-| utilization | 45% base, at most 54% strip | 44.58% base (routed); strip 50.75% after the clock tree | run 015; strip run 014 |
-| kept pins | no west, south or east pin moves; north pins keep order and offset | PASS: 463 kept pins unmoved, 33 north pins kept order and offset (placed) | run 014, fefe4c5 |
-| cells | about 31,000 placed (estimate), 62,000 planned ceiling | 90,976 synthesised (size check PASS, bound 93,000); about 59,900 placed before fill | run 015, f85f96b |
-| insertion delay | at most 2.7 ns, rake and searcher balanced within 2% (193 ps) | 2.944 ns slow (not met), rake less searcher -78 ps; SRAMs 0.37 ns early | run 015, f85f96b |
-| static IR drop | at most 2.5% per rail | 0.13% VDD (1.56 mV), 0.11% VSS, fed at the 93 TopMetal1 pin shapes of each net | run 015 second sign-off run, 0fd354a |
-| signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routed on Metal2 to Metal5; sign-off routing check PASS | run 015, 0fd354a |
+| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | routed setup -0.414 ns in the functional mode on 16 endpoints (pilot statistics' square sums); -0.457 ns on 18 after the ECO; not met (run 015: -2.53 ns) | run 016, 0eabafe / ECO 6780098 |
+| hold, both modes | no violation at any corner | -0.405 ns at slow, -0.350 ns at fast (286 endpoints); after the ECO -0.034 ns at fast on 2 SRAM BIST address pins; not met | run 016, 0eabafe / ECO 6780098 |
+| report interval | one report every 3 cycles | 3 cycles (`bench_report_interval_cycles`) | run 016 sign-off, 0eabafe |
+| command latency | at most 15 cycles | 14 cycles (`bench_command_latency_cycles`) | run 016 sign-off, 0eabafe |
+| searcher stalls | none | 0 cycles (`bench_search_stall_cycles`) | run 016 sign-off, 0eabafe |
+| outline | 1.6:1, strip the base less its north twelfth | base 2,348.16 x 1,467.48 um (1.60:1), strip 2,348.16 x 1,345.19 um | run 016 |
+| utilization | 45% base, at most 54% strip | 44.55% base (routed); strip 44.6% placed | run 016, 0eabafe |
+| kept pins | no west, south or east pin moves; north pins keep order and offset | PASS: 463 kept pins unmoved, 33 north pins kept order and offset (placed) | run 016, 75dc105 |
+| cells | about 31,000 placed (estimate), 62,000 planned ceiling | 90,976 synthesised (size check PASS, bound 93,000); 54,899 placed, about 60,000 routed before fill | run 016 |
+| insertion delay | at most 2.7 ns, rake and searcher balanced within 2% (193 ps) | 2.578 ns slow on routed parasitics (met; run 015: 2.944), rake less searcher -48 ps; SRAMs 0.34 ns early | run 016, 0eabafe |
+| static IR drop | at most 2.5% per rail | 0.083% VDD (1.0 mV), 0.086% VSS, fed at the 93 TopMetal1 pin shapes of each net | run 016 sign-off, 0eabafe |
+| signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routed on Metal2 to Metal5; sign-off routing check PASS | run 016, 0eabafe |
+| DRC, LVS | clean | drc PASS, lvs PASS (SRAMs as black boxes) | run 016, 0eabafe |
 | coverage | 90% of lines and branches | 99.5% lines, 99.0% branches (main bench alone) | run 015, f85f96b |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (mutants PASS again in run 015) | function checks, a64987d |
+| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (mutants PASS again in run 016) | function checks, a64987d |
 
 ## Closed and open
 
 Closed: the specification and review table (`doc/`), the reference model, the
 full-size RTL, both benches (all twelve runs pass), coverage and mutants in
 CI, the constraints in both modes, and the flow from RTL to GDS with scan
-flops, clock gates and eight stitched chains, an early SRAM clock, the east
-corridor and a core sized from the measured area. The project's own checks
-run from make: `make clock-report`, `make utilization`, `make scan-shift` and
-`make reset-sim` (the last two on the final netlist; `make scan-shift-fault`
-and `make reset-sim-fault` show each failing on a broken netlist), and
-`make own-checks` runs them all against `signoff/pending`.
+flops, clock gates and eight stitched chains, an early SRAM clock, balanced
+gated clocks, wire parasitics fitted to the sign-off extraction, an ECO
+stage that repairs the routed database, and hand-off views (`make views`).
+Full sign-off runs are recorded for run 015 (release run from a clean
+checkout of 19cc7c3, `runs/015-release-signoff.txt`) and run 016
+(`runs/016-signoff.txt`, figures in `runs/signoff.csv`). The project's own
+checks run from make: `make clock-report`, `make utilization`,
+`make scan-shift` and `make reset-sim` (the last two on the final netlist;
+`make scan-shift-fault` and `make reset-sim-fault` show each failing on a
+broken netlist), and `make own-checks` runs them all against
+`signoff/pending`; in run 016 all four pass.
 
 Open (each stands in `signoff/pending`):
-- Setup misses by 2.53 ns and hold by 0.27 ns after routing. The route
-  stage's repair closes setup on global-route parasitics (-0.11 ns), but the
-  extracted database is far worse on the long nets of the outer-loop SRAM.
-  The ECO stage's repair on the routed database stops with RSZ-0074 and is
-  switched off (`ECO_REPAIR = 0`), so hold is not repaired after routing.
-- Electrical limits: 113 slew, 86 capacitance and 12 fanout misses at slow,
-  among them the gated clocks' root buffers (fanout 32 against 8).
-- The clock slew limit (150 ps at typical) is missed on 43 register clock
-  pins behind the gated clocks' root buffers.
-- Register insertion is 2.944 ns at slow against 2.7 ns, with 0.98 ns of
-  skew; the tree builder balances the gated branches with delay buffers at
-  the register root.
-- The second full `signoff run` of run 015 (on commit 0fd354a) had passed
-  lock, design, bench, size, placement, structure, grid, crossings, equiv,
-  coverage, macros, exceptions, constrained, sdc, mutants, gatesim, power
-  routing, rtl and ir, and left slack and clocks open, when these figures were
-  taken; its lvs, drc, goals, faults and record checks were still
-  running, so `runs/signoff.csv` holds no line of it yet. The first run
-  passed rtl, ir (TopMetal1 pins as feed points) and lvs on the database
-  with the dropped patches.
-- The strip revision is placed and its global route passed the gate
-  (setup -0.15 ns, no overflow); its detailed route was stopped to give the
-  sign-off run the machine.
-- Hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet.
+- Setup misses by 0.41 ns on 16 endpoints (0.46 ns on 18 after the ECO),
+  all in the pilot statistics' square sums behind a long path from the
+  finger tracker. The ECO's setup repair stops on RSZ-0074 (the resizer
+  finds no tree in the global routes of a routed net) after a part of its
+  work; the stop is caught, its changes kept and reported.
+- Hold misses by 0.41 ns before the ECO, from skew between long
+  register-tree nets; the ECO takes it to -0.034 ns at fast on two SRAM BIST
+  address pins, where a delay cell can't be inserted at the SRAM pin
+  (RSZ-3017).
+- Electrical limits: 17 slew, 24 capacitance and 1 fanout misses at slow
+  (11, 21 and 1 after the ECO).
+- The clock slew limit (150 ps at typical) is missed on 24 register clock
+  pins, up to 324.6 ps.
+- The ECO'd database first broke the antenna rule on 19 rerouted nets; the
+  ECO now repairs antennas after its route (commit affce25). Its full
+  sign-off run had not finished when these figures were taken.
+- The strip revision is placed on the new floorplan (pins and floorplan
+  checks PASS, 44.6%, tree insertion 2.266 ns on placement parasitics), but
+  its global route stops after repair with GRT-0116 (congestion), with
+  setup at -0.93 ns.
 - Two mutants survive (pilot_stats.sv:338 `fold_loaded` inverted and
   sir_estimator.sv:459 `debug_busy`); reasoning, not a proof, says that
   neither changes a port.
+- The route gate counts overflow from the last congestion report and reads
+  a missing report as no overflow, which rests on the router writing one
+  only with congestion.
 
 ## RTL freeze
 
@@ -102,12 +113,21 @@ passed in 11 minutes on this machine (commit d1f494c); placement now repairs
 every endpoint and takes longer. `make place VARIANT=strip` builds the strip
 revision from the base netlist.
 
+    make views
+
+writes the hand-off views of the final database to `build/views/VARIANT`:
+the abstract LEF, one Liberty view per corner (slow, typical, fast), each
+written in an OpenROAD session of its own, and the GDS, netlist, SDC and
+SPEF.
+
     make signoff
 
 rebuilds the base revision from a clean checkout to GDS (synthesis,
 floorplan, placement, clock tree, route, ECO, final, GDS), runs
 `signoff run signoff/ul_track_pc.toml --record` and then `make own-checks`.
-It has not been timed as one run. Each stage reruns when the
+From a clean checkout of 19cc7c3 it took about 1 hour 50 minutes
+at 8 threads (run 015's release run), of which the drc check took 37
+minutes. Each stage reruns when the
 content of its inputs changes. Build results go to `build/`, which may be a
 link to a cache folder.
 
