@@ -56,7 +56,8 @@ gated clocks, wire parasitics fitted to the sign-off extraction, an ECO
 stage that repairs the routed database, and hand-off views (`make views`).
 Full sign-off runs are recorded for run 015 (release run from a clean
 checkout of 19cc7c3, `runs/015-release-signoff.txt`) and run 016
-(`runs/016-signoff.txt`, figures in `runs/signoff.csv`). The project's own
+(`runs/016-signoff.txt`, figures in `runs/signoff.csv`, worst paths,
+congestion, DRC and IR in `runs/016-report-excerpts.txt`). The project's own
 checks run from make: `make clock-report`, `make utilization`,
 `make scan-shift` and `make reset-sim` (the last two on the final netlist;
 `make scan-shift-fault` and `make reset-sim-fault` show each failing on a
@@ -87,6 +88,9 @@ Open (each stands in `signoff/pending`):
 - Two mutants survive (pilot_stats.sv:338 `fold_loaded` inverted and
   sir_estimator.sv:459 `debug_busy`); reasoning, not a proof, says that
   neither changes a port.
+- The drc check did not judge metal density (its note: "density was not
+  checked"); the flow runs no metal fill (`USE_FILL = 0`), so density is
+  unchecked, not passed. The SRAMs are black boxes to drc and lvs.
 - The route gate counts overflow from the last congestion report and reads
   a missing report as no overflow, which rests on the router writing one
   only with congestion.
