@@ -171,3 +171,24 @@ Layout
 commit 6780098 (``scripts/layout_picture.py``): the outer-loop SRAM at the
 top right shares the north row's top edge, with the pocket of its logic
 between it and the slot accumulators.
+
+Sign-off of the final ECO'd database
+------------------------------------
+
+With antenna repair in the ECO (commit affce25), ``make signoff`` rebuilt
+the ECO, final and GDS stages and ran the whole sign-off with ``--record``
+(8 threads). The ECO's own extraction read setup -0.435 ns and hold
+-0.018 ns after 19, then 1, then 0 antenna violations. The sign-off run:
+
+.. code-block:: text
+
+   PASS  antenna      0 nets break an antenna rule
+   OPEN  slack        setup -0.43505 ns func slow, 17 of 14,523 endpoints
+                      hold -0.018132 ns fast, 2 endpoints (SRAM BIST address pins);
+                      slow and typical hold met
+   OPEN  electrical   slow: 11 slew, 20 capacitance, 1 fanout misses
+   OPEN  clocks       clock slew 321.92 ps at typical on 24 pins
+   SIGNOFF OPEN: 27 passed, drc (2,470 s), lvs, ir and antenna among them; open slack, clocks, electrical
+
+Its verdict lines and own checks are in ``016-eco-signoff.txt``, and its
+figures in ``signoff.csv``.

@@ -13,36 +13,37 @@ twelfth of the outline to the searcher.
 ![Routed base revision, run 016](runs/016-base-routed.png)
 
 The block is **not signed off**. The base revision is routed without a
-router violation and streamed to GDS by `make signoff`. Its latest full
-sign-off run (run 016, before the ECO) passes 27 checks, DRC and LVS among
-them, and leaves setup, hold, electrical and clock-slew misses open in
-`signoff/pending`. The RTL is frozen.
+router violation, repaired by the ECO stage and streamed to GDS by
+`make signoff`. Its latest full sign-off run (run 016 after the ECO,
+commit affce25) passes 27 checks, DRC, LVS and antenna among them, and leaves setup, hold (two SRAM pins by 18 ps),
+electrical and clock-slew misses open in `signoff/pending`. The RTL is
+frozen.
 
 ## Targets and results
 
 Figures come from the runs named, on the commits named. "Routed" figures
-use the final database and its extracted parasitics. Run 016's full
-sign-off run is on the routed database of commit 0eabafe's flow (its ECO
-stage stopped in routing and passed the database on unchanged), recorded
-in commit d850eb3; "after the ECO" figures are from the same database
-repaired by the ECO of commit 6780098 and judged by the sign-off command's
-timing and electrical checks in a run stopped after them.
+use the final database and its extracted parasitics. Run 016 has two
+full sign-off runs: one on the routed database of commit 0eabafe's flow
+(its ECO stage stopped in routing and passed the database on unchanged),
+recorded in commit d850eb3, and one on the same database repaired by the
+ECO of commit affce25, recorded after it; "after the ECO" figures are the
+second's.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | routed setup -0.414 ns in the functional mode on 16 endpoints (pilot statistics' square sums); -0.457 ns on 18 after the ECO; not met (run 015: -2.53 ns) | run 016, 0eabafe / ECO 6780098 |
-| hold, both modes | no violation at any corner | -0.405 ns at slow, -0.350 ns at fast (286 endpoints); after the ECO -0.034 ns at fast on 2 SRAM BIST address pins; not met | run 016, 0eabafe / ECO 6780098 |
+| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | routed setup -0.414 ns in the functional mode on 16 endpoints (pilot statistics' square sums); -0.435 ns on 17 after the ECO; not met (run 015: -2.53 ns) | run 016, 0eabafe / ECO affce25 |
+| hold, both modes | no violation at any corner | -0.405 ns at slow, -0.350 ns at fast (286 endpoints); after the ECO -0.018 ns at fast on 2 SRAM BIST address pins, met at slow and typical; not met | run 016, 0eabafe / ECO affce25 |
 | report interval | one report every 3 cycles | 3 cycles (`bench_report_interval_cycles`) | run 016 sign-off, 0eabafe |
 | command latency | at most 15 cycles | 14 cycles (`bench_command_latency_cycles`) | run 016 sign-off, 0eabafe |
 | searcher stalls | none | 0 cycles (`bench_search_stall_cycles`) | run 016 sign-off, 0eabafe |
 | outline | 1.6:1, strip the base less its north twelfth | base 2,348.16 x 1,467.48 um (1.60:1), strip 2,348.16 x 1,345.19 um | run 016 |
-| utilization | 45% base, at most 54% strip | 44.55% base (routed); strip 44.6% placed | run 016, 0eabafe |
+| utilization | 45% base, at most 54% strip | 44.80% base (routed, after the ECO; 44.55% before); strip 44.6% placed | run 016, ECO affce25 |
 | kept pins | no west, south or east pin moves; north pins keep order and offset | PASS: 463 kept pins unmoved, 33 north pins kept order and offset (placed) | run 016, 75dc105 |
 | cells | about 31,000 placed (estimate), 62,000 planned ceiling | 90,976 synthesised (size check PASS, bound 93,000); 54,899 placed, about 60,000 routed before fill | run 016 |
-| insertion delay | at most 2.7 ns, rake and searcher balanced within 2% (193 ps) | 2.578 ns slow on routed parasitics (met; run 015: 2.944), rake less searcher -48 ps; SRAMs 0.34 ns early | run 016, 0eabafe |
+| insertion delay | at most 2.7 ns, rake and searcher balanced within 2% (193 ps) | 2.574 ns slow on routed parasitics (met; run 015: 2.944), rake less searcher -43 ps; SRAMs 0.34 ns early | run 016, ECO affce25 |
 | static IR drop | at most 2.5% per rail | 0.083% VDD (1.0 mV), 0.086% VSS, fed at the 93 TopMetal1 pin shapes of each net | run 016 sign-off, 0eabafe |
 | signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routed on Metal2 to Metal5; sign-off routing check PASS | run 016, 0eabafe |
-| DRC, LVS | clean | drc PASS, lvs PASS (SRAMs as black boxes) | run 016, 0eabafe |
+| DRC, LVS | clean | drc PASS, lvs PASS, antenna PASS (SRAMs as black boxes) | run 016, ECO affce25 |
 | coverage | 90% of lines and branches | 99.5% lines, 99.0% branches (main bench alone) | run 015, f85f96b |
 | mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (mutants PASS again in run 016) | function checks, a64987d |
 
@@ -56,31 +57,29 @@ gated clocks, wire parasitics fitted to the sign-off extraction, an ECO
 stage that repairs the routed database, and hand-off views (`make views`).
 Full sign-off runs are recorded for run 015 (release run from a clean
 checkout of 19cc7c3, `runs/015-release-signoff.txt`) and run 016
-(`runs/016-signoff.txt`, figures in `runs/signoff.csv`, worst paths,
+(`runs/016-signoff.txt` before the ECO and `runs/016-eco-signoff.txt` after it, figures of the latter in `runs/signoff.csv`, worst paths before the ECO,
 congestion, DRC and IR in `runs/016-report-excerpts.txt`). The project's own
 checks run from make: `make clock-report`, `make utilization`,
 `make scan-shift` and `make reset-sim` (the last two on the final netlist;
 `make scan-shift-fault` and `make reset-sim-fault` show each failing on a
 broken netlist), and `make own-checks` runs them all against
-`signoff/pending`; in run 016 all four pass.
+`signoff/pending`; in both run 016 runs all four pass.
 
 Open (each stands in `signoff/pending`):
-- Setup misses by 0.41 ns on 16 endpoints (0.46 ns on 18 after the ECO),
+- Setup misses by 0.41 ns on 16 endpoints (0.435 ns on 17 after the ECO),
   all in the pilot statistics' square sums behind a long path from the
   finger tracker. The ECO's setup repair stops on RSZ-0074 (the resizer
   finds no tree in the global routes of a routed net) after a part of its
   work; the stop is caught, its changes kept and reported.
 - Hold misses by 0.41 ns before the ECO, from skew between long
-  register-tree nets; the ECO takes it to -0.034 ns at fast on two SRAM BIST
+  register-tree nets; the ECO takes it to -0.018 ns at fast on two SRAM BIST
   address pins, where a delay cell can't be inserted at the SRAM pin
   (RSZ-3017).
 - Electrical limits: 17 slew, 24 capacitance and 1 fanout misses at slow
-  (11, 21 and 1 after the ECO).
+  (11, 20 and 1 after the ECO).
 - The clock slew limit (150 ps at typical) is missed on 24 register clock
-  pins, up to 324.6 ps.
-- The ECO'd database first broke the antenna rule on 19 rerouted nets; the
-  ECO now repairs antennas after its route (commit affce25). Its full
-  sign-off run had not finished when these figures were taken.
+  pins, up to 321.9 ps after the ECO (324.6 ps before), on long
+  register-tree nets.
 - The strip revision is placed on the new floorplan (pins and floorplan
   checks PASS, 44.6%, tree insertion 2.266 ns on placement parasitics), but
   its global route stops after repair with GRT-0116 (congestion), with
