@@ -128,9 +128,14 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN  = 0.02
 export ECO_REPAIR       = 1
-# What hold repair leaves gets this delay cell where setup has the room
+# What hold repair leaves gets this delay cell where setup has the room,
+# or the long one where the pin misses by more than ECO_HOLD_DELAY_LONG_NS
+# (six short cells took dbg_rdata[11]/SCD only from -0.81 to -0.34 ns)
 export ECO_HOLD_DELAY_CELL       = sg13g2_dlygate4sd1_1
+export ECO_HOLD_DELAY_LONG_CELL  = sg13g2_dlygate4sd3_1
+export ECO_HOLD_DELAY_LONG_NS    = 0.15
 export ECO_HOLD_DELAY_SETUP_ROOM = 1.0
+export ECO_HOLD_DELAY_ROUNDS     = 6
 export ECO_ANTENNA_ROUNDS        = 3
 # The sign-off extraction's rules, and its capacitance scale at the slow and
 # fast corners (the C_UNIT of its SPEFs)

@@ -58,10 +58,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair with the fill cells out of the rows. The guides that the database
-# holds from the route stage miss pins of some nets that repair changed
-# there, so every net is first guided again with the route stage's layer
-# settings.
+# Repair with the fill cells out of the rows, and without the global
+# router: with incremental routing on, setup repair stopped on RSZ-0074 and
+# GRT-0703 (no route to a pin of a changed net). Every net is guided again
+# by one full global route after repair.
 remove_fillers
 
 # Keep each net's stored guides, to give them back to the nets that the ECO
@@ -79,12 +79,6 @@ foreach net [$block getNets] {
     dict set stored_guides [$net getName] $kept
   }
 }
-source $::env(FASTROUTE_TCL)
-source $::env(FLOW_DIR)/route_layers.tcl
-global_route -congestion_iterations 100 -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_before.rpt
-::ndr_release
-global_route -start_incremental
 
 # Repair slew, capacitance and fanout under the route stage's slew cap
 set_max_transition $::env(ROUTE_MAX_SLEW_NS) [current_design]
@@ -102,9 +96,10 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(
 # Hold repair leaves some endpoints (RSZ-0064). Each such endpoint whose
 # setup slack has room gets a delay cell in front of its pin.
 # The paths are read out first, since an insertion invalidates them, and
-# up to three rounds run, since one delay cell may not be enough.
+# up to ECO_HOLD_DELAY_ROUNDS rounds run, since one delay cell may not be
+# enough.
 set mended 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $::env(ECO_HOLD_DELAY_ROUNDS)} {incr round} {
   set left {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
                   -slack_max $::env(ECO_HOLD_MARGIN)] {
@@ -119,6 +114,10 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set pin [get_pins $pin_name]
     set net [get_nets -of_objects $pin]
+    set delay_cell $::env(ECO_HOLD_DELAY_CELL)
+    if {$hold_slack < -$::env(ECO_HOLD_DELAY_LONG_NS)} {
+      set delay_cell $::env(ECO_HOLD_DELAY_LONG_CELL)
+    }
 
     # Delay an SRAM input on its driver's side, since a cell can't be put
     # at the SRAM pin (RSZ-3017), when every load of the net has the room
@@ -129,12 +128,12 @@ for {set round 1} {$round <= 3} {incr round} {
           set room 0
         }
       }
-      if {!$room || [catch {insert_buffer -buffer_cell $::env(ECO_HOLD_DELAY_CELL) -net $net \
+      if {!$room || [catch {insert_buffer -buffer_cell $delay_cell -net $net \
                               -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended} message]} {
         puts [format "ECO: hold %.3f ns at SRAM pin %s left" $hold_slack $pin_name]
         continue
       }
-      puts [format "ECO: hold %.3f ns at SRAM pin %s, delay cell eco_hold_%d at its driver" $hold_slack $pin_name $mended]
+      puts [format "ECO: hold %.3f ns at SRAM pin %s, delay cell eco_hold_%d (%s) at its driver" $hold_slack $pin_name $mended $delay_cell]
       incr mended
       incr inserted
       continue
@@ -144,12 +143,12 @@ for {set round 1} {$round <= 3} {incr round} {
       puts [format "ECO: hold %.3f ns at %s left, setup slack %.3f ns" $hold_slack $pin_name $setup_slack]
       continue
     }
-    if {[catch {insert_buffer -buffer_cell $::env(ECO_HOLD_DELAY_CELL) -net $net -load_pins [list $pin] \
+    if {[catch {insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $pin] \
                   -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended} message]} {
       puts [format "ECO: hold %.3f ns at %s left, no delay cell (%s)" $hold_slack $pin_name $message]
       continue
     }
-    puts [format "ECO: hold %.3f ns at %s, delay cell eco_hold_%d" $hold_slack $pin_name $mended]
+    puts [format "ECO: hold %.3f ns at %s, delay cell eco_hold_%d (%s)" $hold_slack $pin_name $mended $delay_cell]
     incr mended
     incr inserted
   }
@@ -158,6 +157,36 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 ::eco_report "after $mended delay cells (estimates for changed nets)"
+
+# A delay cell put at the driver of an SRAM input drives the whole net: in
+# run 017 the BIST address pins of the outer-loop SRAM then saw 2.6 ns of
+# slew. Repair slew and capacitance again under the cap.
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
+::eco_report "after design repair of the delay cells (estimates for changed nets)"
+
+# Remove each cell that repair left without any signal pin connected. In
+# run 017 repair left buffer wire14956 so, and sign-off read its input as
+# undriven.
+set orphans 0
+foreach inst [$block getInsts] {
+  set signal 0
+  set joined 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr signal
+    if {[$iterm getNet] ne "NULL"} {
+      incr joined
+    }
+  }
+  if {$signal > 0 && $joined == 0} {
+    puts "ECO: removing [$inst getName] ([[$inst getMaster] getName]), which repair left unconnected"
+    odb::dbInst_destroy $inst
+    incr orphans
+  }
+}
+puts "ECO: $orphans unconnected cells removed"
 
 # Legalize with every unchanged cell locked, so that only new and resized
 # cells move
@@ -211,9 +240,11 @@ dict for {name net} $touched {
   }
 }
 
-# Guide the touched nets and give every other net its stored guides back
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-::ndr_restore
+# Guide every net and give the untouched nets their stored guides back
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_DIR)/route_layers.tcl
+global_route -congestion_iterations 100 -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set restored 0
 foreach net [$block getNets] {
   set name [$net getName]
