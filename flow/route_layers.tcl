@@ -2,8 +2,11 @@
 
 # Give the horizontal layers more room than placement assumed. After the
 # clock tree and hold repair the last overflow stands on horizontal gcells
-# at the macros' corners.
-set_global_routing_layer_adjustment Metal3 0.40
+# at the macros' corners. In the strip revision, with Metal3 at 0.40, 14 to
+# 25 gcells in one column at x 1,570 um (capacity 22, demand 23) stayed
+# over after 100 iterations, at either placement density; at 0.30 the
+# route ended with none (run 018).
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal5 0.10
 
 # Leave hold to the ECO stage. The flow's hold pass on global-route

@@ -149,5 +149,15 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - 54,899 placed, about 60,000 routed
      - 1.009
      - 016-pocket-rc-gated-clocks.rst
+   * - 017
+     - GDS and full sign-off without recording (base); far-register clock buffers, route-stage repair, a clock rule not kept
+     - -0.240 (func, routed, sign-off, after the ECO)
+     - -0.531 (func, sign-off)
+     - -0.234 (fast, sign-off)
+     - 0
+     - 0 router violations; sign-off found 103 opens and 154 minimum-area misses on the rule's clock nets
+     - not counted (62,444 signal nets)
+     - 1.058
+     - 017-clock-slew-route-repair.rst
 
 The RTL is frozen from commit 4f2bfbc; runs 013 to 016 use it.
