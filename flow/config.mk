@@ -137,6 +137,9 @@ export ECO_HOLD_DELAY_LONG_NS    = 0.15
 export ECO_HOLD_DELAY_SETUP_ROOM = 1.0
 export ECO_HOLD_DELAY_ROUNDS     = 6
 export ECO_ANTENNA_ROUNDS        = 3
+# The Liberty fanout limit, and the buffer that takes a group of loads
+export ECO_MAX_FANOUT    = 8
+export ECO_FANOUT_BUFFER = sg13g2_buf_4
 # The sign-off extraction's rules, and its capacitance scale at the slow and
 # fast corners (the C_UNIT of its SPEFs)
 export ECO_RCX_RULES      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

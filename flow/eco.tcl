@@ -164,6 +164,90 @@ for {set round 1} {$round <= $::env(ECO_HOLD_DELAY_ROUNDS)} {incr round} {
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
 ::eco_report "after design repair of the delay cells (estimates for changed nets)"
 
+# Split each signal net whose driver has more loads than the Liberty
+# fanout limit: each group of nearby loads gets a buffer of its own, wired
+# by odb, since insert_buffer can't take SRAM pins as loads (RSZ-3017).
+proc ::eco_split_fanout {limit cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND} || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] <= $limit + 1} {
+      continue
+    }
+    set loads {}
+    set driver ""
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    # skip clock nets that the tree builder did not mark
+    set clock 0
+    foreach item $loads {
+      if {[[[lindex $item 0] getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} {
+      continue
+    }
+    set loads [lsort -real -index 1 $loads]
+    while {[llength $loads] > $limit} {
+      set group [lrange $loads 0 [expr {$limit - 2}]]
+      set loads [lrange $loads [expr {$limit - 1}] end]
+      set sx 0
+      set sy 0
+      foreach item $group {
+        set sx [expr {$sx + [lindex $item 1]}]
+        set sy [expr {$sy + [lindex $item 2]}]
+      }
+      set name "eco_fanout_$::eco_fanout_count"
+      set inst [odb::dbInst_create $block $master $name]
+      set new_net [odb::dbNet_create $block "eco_fanout_net_$::eco_fanout_count"]
+      incr ::eco_fanout_count
+      $inst setLocation [expr {int($sx / [llength $group])}] [expr {int($sy / [llength $group])}]
+      $inst setPlacementStatus PLACED
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          $iterm connect $new_net
+        } else {
+          $iterm connect $net
+        }
+      }
+      puts "ECO: [$net getName] had more than $limit loads; $name drives [llength $group] of them"
+      lappend loads [list [$inst findITerm A] [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+      incr split
+    }
+  }
+  return $split
+}
+set ::eco_fanout_count 0
+set split [::eco_split_fanout $::env(ECO_MAX_FANOUT) $::env(ECO_FANOUT_BUFFER)]
+puts "ECO: $split fanout buffers (in run 017 wire5784 still drove 10 SRAM mask pins)"
+
 # Remove each cell that repair left without any signal pin connected. In
 # run 017 repair left buffer wire14956 so, and sign-off read its input as
 # undriven.
