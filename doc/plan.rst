@@ -948,6 +948,22 @@ edge, that channel was closed to the east, and every net from its pins to
 logic above or below had to cross a macro, which left 1,549 gcells of
 vertical overflow (run 013). The corridor removes it.
 
+The strip revision has no rows above the north row, so the logic that the
+base places there moves into the band, and every net between the east end
+of the band and the rest crosses it at x = 1,570 to 1,613 um, just east of
+pilot antenna 1. The configuration crossing sits there too, above the APB
+pins, and the hold cells that the APB clock's 0.6 ns hold uncertainty calls
+for (556 of 1,667 at the tree stage) and its gated-clock buffers take its
+rows from 65% to 91-100% after the tree. With the route stage's Metal3
+adjustment at 0.40, the strip's global route left 58 gcells over by one
+track in two gcell columns at x 1,570 and 1,606 um (capacity 22, demand 23),
+and 14 to 25 with placement at a density of 0.52. A placement blockage of
+75% density over the cluster was honoured by global placement but emptied
+the region at legalisation, and was not kept. The route stage therefore
+takes Metal3 at 0.30 in both revisions (``flow/route_layers.tcl``); the
+strip's global route then ends with no overflow at the base's placement
+density of 0.60 (run 018). Placement is unchanged.
+
 Power grid
 ----------
 
@@ -1045,7 +1061,10 @@ nets alone, and the router turned the rule off net by net (GRT-0273). On the
 base, the routed trunk nets into that pocket still took up to 0.76 ns at the
 fast corner, and hold before the ECO was -1.37 ns. The strip has no routing
 room for the rule, and the two revisions share the tree script, so the tree
-is routed with the builder's own rule on its root nets only. Routing every
+is routed with the builder's own rule on its root nets only. Sign-off of run
+017 then found the rule's nets broken although the detailed router reported
+no violation: 103 opens and 154 minimum-area misses on Metal3 to Metal5, all
+on nets that carried the rule. Routing every
 clock net on Metal3 to Metal5 alone was tried at global route as well: it
 doubled the global route time and took 1.1 ns from the worst data path
 before repair, since it pushed signal wires off those layers.

@@ -110,6 +110,27 @@ Causes read from the reports:
 - The hold miss: six rounds of one short delay cell each took
   dbg_rdata[11]/SCD from -0.81 to -0.34 ns only.
 
+The ECO without a global router during repair was then tried on a copy of
+this run's routed database (flow variant ``base_ecotest``, 4 threads; the
+script of commit 65dcc5d less its last three changes below). Setup repair
+finished this time, and 79 delay cells went in over six rounds, but the
+reroute took back what the estimates promised:
+
+.. code-block:: text
+
+   ECO before:                  setup WNS -0.041 ns, TNS -0.092 ns, hold WNS -1.366 ns, TNS -84.811 ns
+   ECO after setup repair:      setup WNS  0.024 ns (estimates for changed nets)
+   ECO after 79 delay cells:    setup WNS  0.011 ns, hold WNS -0.340 ns (estimates)
+   ECO after:                   setup WNS -0.377 ns, TNS -5.985 ns, hold WNS -0.178 ns, TNS -0.331 ns
+
+Its worst setup path is paddr[9] to prdata[10] again. Three of its hold
+cells (hold15709 to hold15711, 0.74 to 0.94 ns each at slow) were put on
+the APB read multiplexer by the ECO's own hold repair, which read 0.58 ns
+of setup room at that endpoint on estimates. With the flow's constraints
+(scan_en left free) the next worst are scan_en to SCE paths at the
+functional period (-0.349 ns), which sign-off's modes do not time so; one
+of them also carries an ECO hold cell (hold15474, 1.12 ns).
+
 Changes that followed (commit 65dcc5d): the ECO repairs with no global
 router running and guides every net by one full global route afterwards
 (on this run's database its setup repair then finished, -0.041 to
