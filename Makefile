@@ -190,3 +190,14 @@ cts-timing:
 
 # sign-off and simulation targets
 include $(wildcard mk/*.mk)
+
+# Layout picture of the final database: cells, SRAMs and channel blockages
+# only (PICTURE_MODE=--floorplan), or every layer but the supply (empty)
+PICTURE ?= build/$(VARIANT)-layout.png
+PICTURE_MODE ?= --floorplan
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach m,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+.PHONY: layout-picture
+layout-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(RESULTS)/6_final.def $(foreach f,$(PICTURE_LEFS),--lef $(f)) \
+		--lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --out $(PICTURE) --width 1200 $(PICTURE_MODE)
