@@ -159,5 +159,25 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - not counted (62,444 signal nets)
      - 1.058
      - 017-clock-slew-route-repair.rst
+   * - 018
+     - global route of the strip revision (trials at global route)
+     - -1.624 before repair, -0.114 at the route gate (strip, Metal3 0.30)
+     - -0.7 at the route gate
+     - -0.754 at the route gate
+     - 58 gcells at Metal3 0.40; 14 to 25 at density 0.52; 0 at Metal3 0.30
+     - not routed
+     - about 62,500 after the tree
+     - not measured
+     - 018-strip-global-route.rst
+   * - 019
+     - release 1.0 (commit 943584b, clean checkout): GDS and full sign-off of both revisions
+     - base -0.028, strip -0.045 (func, routed, sign-off)
+     - base -0.028, strip -0.045 (func, sign-off)
+     - base -0.048, strip -0.134 (fast, sign-off)
+     - 0 in both
+     - 0 router violations; drc, lvs and antenna PASS in both
+     - base 62,144, strip 62,537 placed cells (sign-off count)
+     - base 1.053, strip 1.058
+     - 019-release.rst
 
-The RTL is frozen from commit 4f2bfbc; runs 013 to 016 use it.
+The RTL is frozen from commit 4f2bfbc; runs 013 to 019 use it.

@@ -95,6 +95,18 @@ def main():
     make = shlex.split(args.make)
     os.makedirs(args.logs, exist_ok=True)
     pending, errors = read_pending(args.pending)
+    # A row "check/revision" holds for that revision only; other revisions'
+    # rows are set aside
+    rows = {}
+    for key, reason in pending.items():
+        check, _, revision = key.partition("/")
+        if revision and revision not in ("base", "strip"):
+            errors.append(f"{args.pending}: {key} names no revision")
+        if not revision or revision == args.variant:
+            rows[check] = reason
+        else:
+            rows.setdefault(f"/{revision}", None)
+    pending = {key: reason for key, reason in rows.items() if not key.startswith("/")}
 
     # Run every check of this revision, even after a failure
     results = []

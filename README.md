@@ -10,89 +10,83 @@ built in IHP SG13G2 with OpenROAD-flow-scripts at 103.68 MHz, with six SRAMs,
 in two revisions from one netlist: `base`, and `strip`, which gives the north
 twelfth of the outline to the searcher.
 
-![Routed base revision, run 016](runs/016-base-routed.png)
+![Floorplan view of the routed base revision, run 019: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/019-base-floorplan.png)
 
-The block is **not signed off**. The base revision is routed without a
-router violation, repaired by the ECO stage and streamed to GDS by
-`make signoff`. Its latest full sign-off run (run 016 after the ECO,
-commit affce25) passes 27 checks, DRC, LVS and antenna among them, and leaves setup, hold (two SRAM pins by 18 ps),
-electrical and clock-slew misses open in `signoff/pending`. The RTL is
-frozen.
+The block is **not signed off**. Release 1.0 is commit 943584b. From a clean
+checkout of it, `make signoff` (run 019) built both revisions to GDS and
+gave **SIGNOFF OPEN** for each: every check of the sign-off command passes
+but slack and electrical, whose misses stand in `signoff/pending`. Setup
+misses by 28 ps (base) and 45 ps (strip) on one endpoint each, hold by 48 ps
+(base) and 134 ps (strip) at the fast corner, and scan ports meet their
+flops without a port buffer. Of the project's own checks, the base
+revision's routed utilization is 46.47% against its 45% target and the
+strip's clock insertion 2.764 ns against 2.7 ns; the rest pass, the pin
+comparison of the two final databases among them. Commits after 943584b change the ECO stage
+(port buffers, a second round) and the records; their ECO was tried on run
+019's routed base database and is not part of the release figures.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named. "Routed" figures
-use the final database and its extracted parasitics. Run 016 has two
-full sign-off runs: one on the routed database of commit 0eabafe's flow
-(its ECO stage stopped in routing and passed the database on unchanged),
-recorded in commit d850eb3, and one on the same database repaired by the
-ECO of commit affce25, recorded after it; "after the ECO" figures are the
-second's.
+Figures come from run 019, the release run of commit 943584b from a clean
+checkout (`runs/019-release.rst`), unless another run is named. "Routed"
+figures use the final database and its extracted parasitics.
 
-| target | requirement | measured | run, commit |
+| target | requirement | base | strip |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | routed setup -0.414 ns in the functional mode on 16 endpoints (pilot statistics' square sums); -0.435 ns on 17 after the ECO; not met (run 015: -2.53 ns) | run 016, 0eabafe / ECO affce25 |
-| hold, both modes | no violation at any corner | -0.405 ns at slow, -0.350 ns at fast (286 endpoints); after the ECO -0.018 ns at fast on 2 SRAM BIST address pins, met at slow and typical; not met | run 016, 0eabafe / ECO affce25 |
-| report interval | one report every 3 cycles | 3 cycles (`bench_report_interval_cycles`) | run 016 sign-off, 0eabafe |
-| command latency | at most 15 cycles | 14 cycles (`bench_command_latency_cycles`) | run 016 sign-off, 0eabafe |
-| searcher stalls | none | 0 cycles (`bench_search_stall_cycles`) | run 016 sign-off, 0eabafe |
-| outline | 1.6:1, strip the base less its north twelfth | base 2,348.16 x 1,467.48 um (1.60:1), strip 2,348.16 x 1,345.19 um | run 016 |
-| utilization | 45% base, at most 54% strip | 44.80% base (routed, after the ECO; 44.55% before); strip 44.6% placed | run 016, ECO affce25 |
-| kept pins | no west, south or east pin moves; north pins keep order and offset | PASS: 463 kept pins unmoved, 33 north pins kept order and offset (placed) | run 016, 75dc105 |
-| cells | about 31,000 placed (estimate), 62,000 planned ceiling | 90,976 synthesised (size check PASS, bound 93,000); 54,899 placed, about 60,000 routed before fill | run 016 |
-| insertion delay | at most 2.7 ns, rake and searcher balanced within 2% (193 ps) | 2.574 ns slow on routed parasitics (met; run 015: 2.944), rake less searcher -43 ps; SRAMs 0.34 ns early | run 016, ECO affce25 |
-| static IR drop | at most 2.5% per rail | 0.083% VDD (1.0 mV), 0.086% VSS, fed at the 93 TopMetal1 pin shapes of each net | run 016 sign-off, 0eabafe |
-| signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routed on Metal2 to Metal5; sign-off routing check PASS | run 016, 0eabafe |
-| DRC, LVS | clean | drc PASS, lvs PASS, antenna PASS (SRAMs as black boxes) | run 016, ECO affce25 |
-| coverage | 90% of lines and branches | 99.5% lines, 99.0% branches (main bench alone) | run 015, f85f96b |
-| mutants | 26 of 30 and 14 of 20 caught | 29 of 30 and 19 of 20 (mutants PASS again in run 016) | function checks, a64987d |
+| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup -0.028 ns, 1 of 14,523 endpoints (candidates SRAM read to the memory test's capture); not met | setup -0.045 ns, 1 endpoint (APB paddr[1] to prdata[13]); not met |
+| hold, both modes | no violation at any corner | -0.048 ns at fast on 16 endpoints (SRAM BIST data inputs of the slot accumulators), -0.024 ns at slow; not met | -0.134 ns at fast on 11 endpoints (srch_power[7] to the peak picker), -0.093 ns at slow; not met |
+| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.224 ns against 0.5 (clk); rake less searcher -11 ps (`make clock-report`) | clocks check PASS; port skew 0.291 ns against 0.5 (clk); rake less searcher -37 ps |
+| clock slew | 150 ps at typical | 134.4 ps worst of 6,783 register pins; met (run 016: 321.9 ps) | 72.3 ps worst; met |
+| insertion delay | at most 2.7 ns | 2.654 ns slow on routed parasitics; SRAMs 0.324 ns early | 2.764 ns slow; not met (`make clock-report` FAIL); SRAMs 0.346 ns early |
+| report interval, latency, stalls | 3 cycles, at most 15, none | 3, 14, 0 cycles (bench) | same netlist |
+| outline | 1.6:1; strip the base less its north twelfth | 2,348.16 x 1,467.48 um (3,445,878 um2, goal at most 3,446,000) | 2,348.16 x 1,345.19 um |
+| utilization | 45% base, at most 54% strip | 46.47% routed (`make utilization` FAIL; run 016: 44.80%) | 53.58% routed (PASS) |
+| kept pins | no west, south or east pin moves; north order and offsets kept | - | frozen logic and pin order PASS (0 changes); `make compare-pins` on the final databases PASS: 463 west, south and east pins unmoved to 1 nm, 33 north pins in order at their offsets (`runs/019-pin-comparison.txt`) |
+| global route of the strip on the shared floorplan | no overflow | 0 overflow, setup -0.135 ns at the route gate | 0 overflow (run 018: 58 gcells), setup -0.114 ns at the route gate |
+| static IR drop | at most 2.5% per rail | 0.084% VDD (1.0 mV), 0.086% VSS at 42.66 mW | 0.090% VDD (1.08 mV), 0.143% VSS at 44.04 mW |
+| electrical | Liberty limits, port buffers | 1 capacitance miss (slot accumulators A_DOUT[30], 77.8 fF against 64); 8 ports without a buffer; not met | 1 slew miss (outer-loop SRAM A_BIST_EN, 1.33 ns against 1.0); 6 ports without a buffer; not met |
+| signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routing check PASS | routing check PASS |
+| DRC, LVS, antenna | clean | PASS (SRAMs as black boxes) | PASS (SRAMs as black boxes) |
+| cells | about 31,000 placed (estimate) | 90,976 synthesised (bound 93,000), 62,144 placed after repair and the tree | same netlist |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | 99.7% lines, 99.4% branches; 96.7% and 100% of mutants caught | same RTL |
 
 ## Closed and open
 
-Closed: the specification and review table (`doc/`), the reference model, the
-full-size RTL, both benches (all twelve runs pass), coverage and mutants in
-CI, the constraints in both modes, and the flow from RTL to GDS with scan
-flops, clock gates and eight stitched chains, an early SRAM clock, balanced
-gated clocks, wire parasitics fitted to the sign-off extraction, an ECO
-stage that repairs the routed database, and hand-off views (`make views`).
-Full sign-off runs are recorded for run 015 (release run from a clean
-checkout of 19cc7c3, `runs/015-release-signoff.txt`) and run 016
-(`runs/016-signoff.txt` before the ECO and `runs/016-eco-signoff.txt` after it, figures of the latter in `runs/signoff.csv`, worst paths before the ECO,
-congestion, DRC and IR in `runs/016-report-excerpts.txt`). The project's own
-checks run from make: `make clock-report`, `make utilization`,
-`make scan-shift` and `make reset-sim` (the last two on the final netlist;
-`make scan-shift-fault` and `make reset-sim-fault` show each failing on a
-broken netlist), and `make own-checks` runs them all against
-`signoff/pending`; in both run 016 runs all four pass.
+Closed in run 019: the clock tree (clock slew, insertion, port-register
+balance and port skew all pass at every corner, after registers far from
+their buffer got their own), routing on Metal2 to Metal5 with no open or
+short, DRC, LVS, antenna and IR drop on the base, the strip's global route
+with no overflow on the shared floorplan, its frozen logic and pin order,
+and the two surviving mutants (one killed by a directed control-bench run,
+one proven to change no port: `make proof-fold-loaded`). The route gate
+takes the overflow from the router's own table and fails on a missing or
+unreadable one (`make route-gate-fault`). Hand-off views and their check
+(`make views`, `make check-views`, `make check-views-fault`) and the
+integration notes (`doc/integration.rst`) stand.
 
-Open (each stands in `signoff/pending`):
-- Setup misses by 0.41 ns on 16 endpoints (0.435 ns on 17 after the ECO),
-  all in the pilot statistics' square sums behind a long path from the
-  finger tracker. The ECO's setup repair stops on RSZ-0074 (the resizer
-  finds no tree in the global routes of a routed net) after a part of its
-  work; the stop is caught, its changes kept and reported.
-- Hold misses by 0.41 ns before the ECO, from skew between long
-  register-tree nets; the ECO takes it to -0.018 ns at fast on two SRAM BIST
-  address pins, where a delay cell can't be inserted at the SRAM pin
-  (RSZ-3017).
-- Electrical limits: 17 slew, 24 capacitance and 1 fanout misses at slow
-  (11, 20 and 1 after the ECO).
-- The clock slew limit (150 ps at typical) is missed on 24 register clock
-  pins, up to 321.9 ps after the ECO (324.6 ps before), on long
-  register-tree nets.
-- The strip revision is placed on the new floorplan (pins and floorplan
-  checks PASS, 44.6%, tree insertion 2.266 ns on placement parasitics), but
-  its global route stops after repair with GRT-0116 (congestion), with
-  setup at -0.93 ns.
-- Two mutants survive (pilot_stats.sv:338 `fold_loaded` inverted and
-  sir_estimator.sv:459 `debug_busy`); reasoning, not a proof, says that
-  neither changes a port.
-- The drc check did not judge metal density (its note: "density was not
-  checked"); the flow runs no metal fill (`USE_FILL = 0`), so density is
-  unchecked, not passed. The SRAMs are black boxes to drc and lvs.
-- The route gate counts overflow from the last congestion report and reads
-  a missing report as no overflow, which rests on the router writing one
-  only with congestion.
+Open (each stands in `signoff/pending`, with its figure):
+- Setup in both revisions by 28 and 45 ps on one endpoint each, and hold
+  by 48 and 134 ps at fast. The ECO repairs on estimates for the nets that
+  it changes, and its reroute moved slack by up to 0.07 ns (base) past
+  them. A second ECO round from the first one's result is now in the flow
+  (after the release); on run 019's routed base database it gave the
+  figures in `runs/019-release.rst`.
+- Port buffers: scan_in[0] to scan_in[4] and scan_out[4] to scan_out[6]
+  (base; 6 ports in the strip) meet their scan flops directly, since the
+  chains are stitched after the ports were buffered. The ECO buffers them
+  in later commits (after the release).
+- Clock insertion of the strip revision is 2.764 ns at slow against the
+  plan's 2.7 ns (`make clock-report`); the sign-off clocks check passes.
+- Electrical: one SRAM output over its 64 fF limit (base), one SRAM BIST
+  enable over 1 ns of slew (strip).
+- Utilization of the routed base is 46.47% against 45%: the APB clock's
+  0.6 ns hold uncertainty costs about 1,700 hold cells at the tree stage,
+  and the far-register clock buffers 233 more `buf_16`.
+- Register skew on routed parasitics is 0.867 ns at slow against the
+  plan's 0.4 ns budget; hold cells cover it. Scan chains are ordered by
+  location, not yet by the tree's leaves.
+- Metal density is not checked (no metal fill in the flow) and the SRAMs
+  are black boxes to drc and lvs.
 
 ## RTL freeze
 
@@ -112,8 +106,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (`make place`), the floorplan check and the early
 sign-off on the placed database. In a fresh clone with an empty HOME it
-passed in 11 minutes on this machine (commit d1f494c); placement now repairs
-every endpoint and takes longer. `make place VARIANT=strip` builds the strip
+passed in 11 minutes on this machine (commit d1f494c); CI passed it in
+615 s for commit 6b4a8e6. `make place VARIANT=strip` builds the strip
 revision from the base netlist.
 
     make views
@@ -144,15 +138,23 @@ final databases and writes `build/views/pin_comparison_6_final.txt`, and
 database unit.
 
     make signoff
+    make signoff VARIANT=strip
 
-rebuilds the base revision from a clean checkout to GDS (synthesis,
-floorplan, placement, clock tree, route, ECO, final, GDS), runs
-`signoff run signoff/ul_track_pc.toml --record` and then `make own-checks`.
-From a clean checkout of 19cc7c3 it took about 1 hour 50 minutes
-at 8 threads (run 015's release run), of which the drc check took 37
-minutes. Each stage reruns when the
-content of its inputs changes. Build results go to `build/`, which may be a
-link to a cache folder.
+rebuild a revision from a clean checkout to GDS (synthesis, floorplan,
+placement, clock tree, route, ECO, final, GDS), run `signoff run` on its
+configuration (`signoff/ul_track_pc.toml`, or `signoff/ul_track_pc_strip.toml`,
+which compares the strip with the base's final database) with `--record`,
+and then `make own-checks`. The strip revision takes the base's netlist and
+scan order, so it builds the base's placement first, and the base's final
+database before its sign-off. In run 019 (clean checkout of 943584b, 7
+threads for each revision side by side) the base reached its verdict in
+about 2 hours 50 minutes, of which the drc check took 41 minutes. Each stage
+reruns when the content of its inputs changes. Build results go to
+`build/`, which may be a link to a cache folder. The release bars are then
+applied by `signoff run signoff/ul_track_pc.toml --release` (and the strip's
+file) in a run of its own. `make layout-picture` draws the floorplan view
+of a final database (SRAMs, channel blockages and cells, without routing
+or fill).
 
 Tools the project needs, all on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
