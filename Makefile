@@ -105,15 +105,22 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
 	touch $@
 
 # The ECO repairs what the extracted routed database still misses, from the
-# router's filled database, and writes 5_route.odb for the final stage
+# router's filled database, and writes 5_route.odb for the final stage. Each
+# further round (ECO_ROUNDS in flow/config.mk) starts from the last round's
+# result, since the reroute moves slack by some tens of picoseconds from the
+# estimates that repair works on.
+ECO_ROUNDS := $(shell sed -n 's/^export ECO_ROUNDS *= *//p' flow/config.mk)
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
-	@echo "eco: inputs changed, repairing the routed database"
-	rm -f $(STAMPS)/eco.*
-	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl 2>&1 | tee $(LOGS)/5_4_eco_extract.log
-	grep -q "^ECO before: " $(LOGS)/5_4_eco_extract.log
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
-	grep "^ECO" $(LOGS)/5_4_eco.log
-	grep -q "^ECO after: \|^ECO: nothing to repair\|^ECO: repair not run\|^ECO: detailed routing failed\|^ECO: detailed routing after antenna repair failed" $(LOGS)/5_4_eco.log
+	@echo "eco: inputs changed, repairing the routed database in $(ECO_ROUNDS) rounds"
+	rm -f $(STAMPS)/eco.* $(RESULTS)/5_eco_round*.odb
+	start=5_3_fillcell.odb; for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl ECO_START=$$start > $(LOGS)/5_4_eco_extract_$$round.log 2>&1 || exit 1; \
+	  grep "^ECO before: " $(LOGS)/5_4_eco_extract_$$round.log || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=flow/eco.tcl ECO_START=$$start ECO_ROUND=$$round > $(LOGS)/5_4_eco_$$round.log 2>&1 || exit 1; \
+	  grep "^ECO" $(LOGS)/5_4_eco_$$round.log | grep -v "^ECO: hold"; \
+	  grep -q "^ECO after: \|^ECO: nothing to repair\|^ECO: repair not run\|^ECO: detailed routing failed\|^ECO: detailed routing after antenna repair failed" $(LOGS)/5_4_eco_$$round.log || exit 1; \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_eco_round$$round.odb; start=5_eco_round$$round.odb; \
+	done
 	touch $@
 
 $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH)

@@ -128,6 +128,12 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SETUP_MARGIN = 0.02
 export ECO_HOLD_MARGIN  = 0.02
 export ECO_REPAIR       = 1
+# Rounds of the ECO, each from the last one's result (the first from the
+# router's filled database); one round of run 019 left setup -0.028 ns and
+# hold -0.048 ns that its estimates had read as met
+export ECO_ROUNDS       = 2
+export ECO_START       ?= 5_3_fillcell.odb
+export ECO_ROUND       ?= 1
 # What hold repair leaves gets this delay cell where setup has the room,
 # or the long one where the pin misses by more than ECO_HOLD_DELAY_LONG_NS
 # (six short cells took dbg_rdata[11]/SCD only from -0.81 to -0.34 ns)

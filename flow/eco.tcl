@@ -1,9 +1,11 @@
 # Timing ECO on the routed database
 
-# The ECO starts from the router's filled database each time, so that a
-# changed script never builds on an earlier ECO
+# Each round starts from ECO_START: the router's filled database in the
+# first round, so that a changed script never builds on an earlier ECO, and
+# the last round's result in the next ones. Cells and nets that a round adds
+# carry its number (ECO_ROUND).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_START) 5_route.sdc
 
 # Write the routed database first, so that the stage passes it on unchanged
 # when no repair runs or routing fails. A repair below writes it again.
@@ -25,9 +27,95 @@ source $::env(FLOW_DIR)/eco_common.tcl
 estimate_parasitics -placement
 ::eco_read before
 ::eco_report before
+# Put a buffer between each port and its logic where there is none. The
+# scan chains join scan_in[0] to scan_in[6] straight to their first flop's
+# SCD after the ports were buffered, and sign-off's port_buffers check
+# failed on 8 ports in runs 017 and 019.
+proc ::eco_port_buffers {cell {insert 1}} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set bare 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      # antenna diodes are no logic, and a tie cell's constant needs no buffer
+      if {[string match *antenna* $name]} {
+        continue
+      }
+      if {[string match sg13g2_tie* $name]} {
+        set bare 0
+        break
+      }
+      if {[$bterm getIoType] eq "INPUT" && ![$iterm isOutputSignal]} {
+        incr loads
+        if {![string match sg13g2_buf_* $name] && ![string match sg13g2_dlygate* $name]} {
+          set bare 1
+        }
+      } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+        if {![string match sg13g2_buf_* $name] && ![string match sg13g2_dlygate* $name]} {
+          set bare 1
+        }
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set port [$bterm getName]
+    if {!$insert} {
+      incr count
+      continue
+    }
+    # wired by odb: the port's side of the net keeps the port and the
+    # buffer's input, the other side the logic
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create $block $master eco$::env(ECO_ROUND)_port_$count]
+    set new_net [odb::dbNet_create $block eco$::env(ECO_ROUND)_port_net_$count]
+    if {$inst eq "NULL" || $new_net eq "NULL"} {
+      puts "ECO: port $port has no buffer and none could be put in (name taken)"
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] ok px py
+    $inst setLocation $px $py
+    $inst setPlacementStatus PLACED
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      set a_net $net
+      set x_net $new_net
+    } else {
+      $bterm disconnect
+      $bterm connect $new_net
+      set a_net $net
+      set x_net $new_net
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        $iterm connect $x_net
+      } else {
+        $iterm connect $a_net
+      }
+    }
+    puts "ECO: port $port had logic with no buffer between; eco$::env(ECO_ROUND)_port_$count put in"
+    incr count
+  }
+  return $count
+}
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN)} {
+set bare_ports [::eco_port_buffers $::env(ECO_FANOUT_BUFFER) 0]
+if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $bare_ports == 0} {
   puts "ECO: nothing to repair"
   exit
 }
@@ -80,6 +168,8 @@ foreach net [$block getNets] {
   }
 }
 
+puts "ECO: [::eco_port_buffers $::env(ECO_FANOUT_BUFFER)] port buffers"
+
 # Repair slew, capacitance and fanout under the route stage's slew cap
 set_max_transition $::env(ROUTE_MAX_SLEW_NS) [current_design]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
@@ -129,11 +219,11 @@ for {set round 1} {$round <= $::env(ECO_HOLD_DELAY_ROUNDS)} {incr round} {
         }
       }
       if {!$room || [catch {insert_buffer -buffer_cell $delay_cell -net $net \
-                              -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended} message]} {
+                              -buffer_name eco$::env(ECO_ROUND)_hold_$mended -net_name eco$::env(ECO_ROUND)_hold_net_$mended} message]} {
         puts [format "ECO: hold %.3f ns at SRAM pin %s left" $hold_slack $pin_name]
         continue
       }
-      puts [format "ECO: hold %.3f ns at SRAM pin %s, delay cell eco_hold_%d (%s) at its driver" $hold_slack $pin_name $mended $delay_cell]
+      puts [format "ECO: hold %.3f ns at SRAM pin %s, delay cell eco%s_hold_%d (%s) at its driver" $hold_slack $pin_name $::env(ECO_ROUND) $mended $delay_cell]
       incr mended
       incr inserted
       continue
@@ -144,11 +234,11 @@ for {set round 1} {$round <= $::env(ECO_HOLD_DELAY_ROUNDS)} {incr round} {
       continue
     }
     if {[catch {insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $pin] \
-                  -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended} message]} {
+                  -buffer_name eco$::env(ECO_ROUND)_hold_$mended -net_name eco$::env(ECO_ROUND)_hold_net_$mended} message]} {
       puts [format "ECO: hold %.3f ns at %s left, no delay cell (%s)" $hold_slack $pin_name $message]
       continue
     }
-    puts [format "ECO: hold %.3f ns at %s, delay cell eco_hold_%d (%s)" $hold_slack $pin_name $mended $delay_cell]
+    puts [format "ECO: hold %.3f ns at %s, delay cell eco%s_hold_%d (%s)" $hold_slack $pin_name $::env(ECO_ROUND) $mended $delay_cell]
     incr mended
     incr inserted
   }
@@ -215,9 +305,9 @@ proc ::eco_split_fanout {limit cell} {
         set sx [expr {$sx + [lindex $item 1]}]
         set sy [expr {$sy + [lindex $item 2]}]
       }
-      set name "eco_fanout_$::eco_fanout_count"
+      set name "eco$::env(ECO_ROUND)_fanout_$::eco_fanout_count"
       set inst [odb::dbInst_create $block $master $name]
-      set new_net [odb::dbNet_create $block "eco_fanout_net_$::eco_fanout_count"]
+      set new_net [odb::dbNet_create $block "eco$::env(ECO_ROUND)_fanout_net_$::eco_fanout_count"]
       incr ::eco_fanout_count
       $inst setLocation [expr {int($sx / [llength $group])}] [expr {int($sy / [llength $group])}]
       $inst setPlacementStatus PLACED

@@ -3,7 +3,7 @@
 # of the ECO session could not read again (DRT-1010)
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $::env(ECO_START) 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
 source $::env(FLOW_DIR)/eco_common.tcl
