@@ -168,7 +168,15 @@ foreach net [$block getNets] {
   }
 }
 
-puts "ECO: [::eco_port_buffers $::env(ECO_FANOUT_BUFFER)] port buffers"
+set port_buffers [::eco_port_buffers $::env(ECO_FANOUT_BUFFER)]
+puts "ECO: $port_buffers port buffers"
+# Cells added by odb leave the estimator's state behind (EST-0104 in
+# repair_design): estimate again from placement and read the extraction
+# over it, as at the start
+if {$port_buffers > 0} {
+  estimate_parasitics -placement
+  ::eco_read before
+}
 
 # Repair slew, capacitance and fanout under the route stage's slew cap
 set_max_transition $::env(ROUTE_MAX_SLEW_NS) [current_design]

@@ -100,6 +100,17 @@ Sign-off
      - clock report FAIL (insertion 2.764 ns, limit 2.7); utilization
        53.58%, scan shift, reset simulation and pin comparison PASS
 
+Under the release bars (``--release``, each in a run of its own after
+``make signoff``), an open item fails:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ul_track_pc-base (not signed off): 28 passed; failed: slack, electrical
+   SIGNOFF FAIL ul_track_pc-strip (not signed off): 28 passed; failed: slack, electrical
+
+The same two groups fail, with the figures above; the record check now
+passes, as ``make signoff`` had written this run's figures.
+
 Clock report of the base (``make clock-report``, routed parasitics):
 insertion 2.654 ns slow and 1.404 ns fast, register skew 0.867 and
 0.571 ns, SRAMs 0.324 ns ahead of the register mean, rake less searcher
@@ -135,3 +146,11 @@ The ECO in later commits buffers bare ports (wired by odb, since
 second round from the first one's result. Both were tried on a copy of
 this run's routed base database in the working copy (flow variant
 ``base_r19``, 6 threads); see the section below, written when it ended.
+
+Hand-off views
+--------------
+
+``make write-views VARIANT=base`` and then ``VARIANT=strip``, each followed
+by ``make check-views``, were started in the release checkout on run 019's
+final databases (2 threads) after the sign-off runs. Their outcome is added
+below when they end; until then it is not known.

@@ -15,7 +15,9 @@ twelfth of the outline to the searcher.
 The block is **not signed off**. Release 1.0 is commit 943584b. From a clean
 checkout of it, `make signoff` (run 019) built both revisions to GDS and
 gave **SIGNOFF OPEN** for each: every check of the sign-off command passes
-but slack and electrical, whose misses stand in `signoff/pending`. Setup
+but slack and electrical, whose misses stand in `signoff/pending`. Under the
+release bars (`signoff run ... --release`) the same two groups fail
+(SIGNOFF FAIL, 28 passed, for each revision). Setup
 misses by 28 ps (base) and 45 ps (strip) on one endpoint each, hold by 48 ps
 (base) and 134 ps (strip) at the fast corner, and scan ports meet their
 flops without a port buffer. Of the project's own checks, the base
