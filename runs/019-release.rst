@@ -152,5 +152,15 @@ Hand-off views
 
 ``make write-views VARIANT=base`` and then ``VARIANT=strip``, each followed
 by ``make check-views``, were started in the release checkout on run 019's
-final databases (2 threads) after the sign-off runs. Their outcome is added
-below when they end; until then it is not known.
+final databases (2 threads) after the sign-off runs. All four ended with
+exit status 0:
+
+.. code-block:: text
+
+   base   check_views: 11 of 11 items pass   CHECK VIEWS PASS
+          ul_track_pc.lef: PASS  (196 west, 33 north, 20 east, 247 south; 280 on Metal2, 216 on Metal3)
+          ul_track_pc_slow.lib: PASS  (341 inputs and 142 outputs timed; untimed: clk pclk (clocks),
+                                VDD VSS (supplies), 8 constant outputs, 3 unread inputs)
+   strip  check_views: 11 of 11 items pass   CHECK VIEWS PASS
+
+The views are build outputs in the release checkout and are not committed.
