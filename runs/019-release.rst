@@ -144,8 +144,17 @@ After the release
 The ECO in later commits buffers bare ports (wired by odb, since
 ``insert_buffer`` could not find the port nets: RSZ-3001) and runs a
 second round from the first one's result. Both were tried on a copy of
-this run's routed base database in the working copy (flow variant
-``base_r19``, 6 threads); see the section below, written when it ended.
+this run's filled base database in the working copy (flow variant
+``base_r19``, 6 threads). The first round gave this run's figures again
+(setup -0.028 ns, hold -0.048 ns, to the picosecond). The second round
+buffered the 8 bare ports and then stopped in design repair on EST-0104
+(inconsistent parasitics state), since cells added by odb leave the
+estimator behind; the script now estimates again after them. The second
+round was being tried again when this record was written, with no result
+yet. While the first round ran, the script file was edited, and OpenROAD,
+which reads a script as it goes, ran the changed lines after the round's
+last command and stopped; the round's database had been written by then.
+A flow script must not be edited while a stage runs from it.
 
 Hand-off views
 --------------
