@@ -27,6 +27,21 @@ source $::env(FLOW_DIR)/eco_common.tcl
 estimate_parasitics -placement
 ::eco_read before
 ::eco_report before
+# Join a buffer that odb created: its input to one net, its output to another
+proc ::eco_wire_buffer {inst in_net out_net} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      $iterm connect $out_net
+    } else {
+      $iterm connect $in_net
+    }
+  }
+}
+
 # Put a buffer between each port and its logic where there is none. The
 # scan chains join scan_in[0] to scan_in[6] straight to their first flop's
 # SCD after the ports were buffered, and sign-off's port_buffers check
@@ -96,17 +111,7 @@ proc ::eco_port_buffers {cell {insert 1}} {
       set a_net $net
       set x_net $new_net
     }
-    foreach iterm [$inst getITerms] {
-      set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$mterm getIoType] eq "OUTPUT"} {
-        $iterm connect $x_net
-      } else {
-        $iterm connect $a_net
-      }
-    }
+    ::eco_wire_buffer $inst $a_net $x_net
     puts "ECO: port $port had logic with no buffer between; eco$::env(ECO_ROUND)_port_$count put in"
     incr count
   }
@@ -324,17 +329,7 @@ proc ::eco_split_fanout {limit cell} {
         $iterm disconnect
         $iterm connect $new_net
       }
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] in {POWER GROUND}} {
-          continue
-        }
-        if {[$mterm getIoType] eq "OUTPUT"} {
-          $iterm connect $new_net
-        } else {
-          $iterm connect $net
-        }
-      }
+      ::eco_wire_buffer $inst $net $new_net
       puts "ECO: [$net getName] had more than $limit loads; $name drives [llength $group] of them"
       lappend loads [list [$inst findITerm A] [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
       incr split
