@@ -149,9 +149,17 @@ this run's filled base database in the working copy (flow variant
 (setup -0.028 ns, hold -0.048 ns, to the picosecond). The second round
 buffered the 8 bare ports and then stopped in design repair on EST-0104
 (inconsistent parasitics state), since cells added by odb leave the
-estimator behind; the script now estimates again after them. The second
-round was being tried again when this record was written, with no result
-yet. While the first round ran, the script file was edited, and OpenROAD,
+estimator behind; the script now estimates again after them. Tried again
+(the script of commit bd9cd33), the second round put in the 8 port
+buffers, repaired setup and hold on 69 cells and 137 nets, and read on its
+own extraction:
+
+.. code-block:: text
+
+   ECO before (round 2): setup WNS -0.028 ns, TNS -0.028 ns, hold WNS -0.048 ns, TNS -0.350 ns
+   ECO after  (round 2): setup WNS  0.046 ns, TNS  0.000 ns, hold WNS -0.009 ns, TNS -0.009 ns
+
+These are the ECO's own figures, not sign-off's. While the first round ran, the script file was edited, and OpenROAD,
 which reads a script as it goes, ran the changed lines after the round's
 last command and stopped; the round's database had been written by then.
 A flow script must not be edited while a stage runs from it.

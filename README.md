@@ -71,9 +71,9 @@ Open (each stands in `signoff/pending`, with its figure):
   by 48 and 134 ps at fast. The ECO repairs on estimates for the nets that
   it changes, and its reroute moved slack by up to 0.07 ns (base) past
   them. A second ECO round from the first one's result is now in the flow
-  (after the release); on a copy of run 019's base database its first try
-  stopped on EST-0104 after buffering the ports, and its second try had no
-  result yet when this was written (`runs/019-release.rst`).
+  (after the release); on a copy of run 019's base database it buffered
+  the 8 bare ports and read setup +0.046 ns and hold -0.009 ns on its own
+  extraction (`runs/019-release.rst`); no sign-off run has judged it yet.
 - Port buffers: scan_in[0] to scan_in[4] and scan_out[4] to scan_out[6]
   (base; 6 ports in the strip) meet their scan flops directly, since the
   chains are stitched after the ports were buffered. The ECO buffers them
