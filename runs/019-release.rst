@@ -159,7 +159,19 @@ own extraction:
    ECO before (round 2): setup WNS -0.028 ns, TNS -0.028 ns, hold WNS -0.048 ns, TNS -0.350 ns
    ECO after  (round 2): setup WNS  0.046 ns, TNS  0.000 ns, hold WNS -0.009 ns, TNS -0.009 ns
 
-These are the ECO's own figures, not sign-off's. While the first round ran, the script file was edited, and OpenROAD,
+These are the ECO's own figures. ``signoff run signoff/ul_track_pc.toml
+-D variant=base_r19 --only slack,electrical`` (7 threads; a partial run,
+no sign-off) on that trial's final database then read:
+
+.. code-block:: text
+
+   OPEN  slack       40 of 42 items passed: setup met at every corner and mode;
+                     hold -0.009 ns at fast, 1 endpoint (u_memory_test acc_capture[46] to
+                     u_sir_estimator fold_interference_q[17]/SCD)
+   OPEN  electrical  17 of 19 items passed: port buffers met; slot accumulators'
+                     A_DOUT[6] at 64.16 fF against 64 fF at slow
+
+The other checks were not run on it. While the first round ran, the script file was edited, and OpenROAD,
 which reads a script as it goes, ran the changed lines after the round's
 last command and stopped; the round's database had been written by then.
 A flow script must not be edited while a stage runs from it.

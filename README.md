@@ -72,8 +72,10 @@ Open (each stands in `signoff/pending`, with its figure):
   it changes, and its reroute moved slack by up to 0.07 ns (base) past
   them. A second ECO round from the first one's result is now in the flow
   (after the release); on a copy of run 019's base database it buffered
-  the 8 bare ports and read setup +0.046 ns and hold -0.009 ns on its own
-  extraction (`runs/019-release.rst`); no sign-off run has judged it yet.
+  the 8 bare ports, and a partial sign-off run (slack and electrical only)
+  on it read setup met, hold -0.009 ns at fast on one endpoint, port buffers
+  met and one SRAM output at 64.16 fF against 64 fF (`runs/019-release.rst`).
+  The other checks have not been run on it.
 - Port buffers: scan_in[0] to scan_in[4] and scan_out[4] to scan_out[6]
   (base; 6 ports in the strip) meet their scan flops directly, since the
   chains are stitched after the ports were buffered. The ECO buffers them
