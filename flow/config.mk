@@ -125,13 +125,19 @@ export ROUTE_GATE_SETUP_NS    = -0.6
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ECO
-export ECO_SETUP_MARGIN = 0.02
-export ECO_HOLD_MARGIN  = 0.02
+# Margins over the repair's estimates for the nets that it changes: the
+# reroute then moved slack by up to 0.05 ns (base, setup and hold) and
+# 0.1 ns (strip, setup) in run 019, and 0.03 ns (hold) in the post-release
+# trial, where a margin of 0.02 ns left hold -0.009 ns
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.05
 export ECO_REPAIR       = 1
 # Rounds of the ECO, each from the last one's result (the first from the
 # router's filled database); one round of run 019 left setup -0.028 ns and
-# hold -0.048 ns that its estimates had read as met
-export ECO_ROUNDS       = 2
+# hold -0.048 ns that its estimates had read as met, and the strip setup
+# -0.077 ns and hold -0.093 ns on its own extraction. A round with nothing
+# to repair ends early and leaves the database as it is.
+export ECO_ROUNDS       = 3
 export ECO_START       ?= 5_3_fillcell.odb
 export ECO_ROUND       ?= 1
 # What hold repair leaves gets this delay cell where setup has the room,
@@ -146,6 +152,9 @@ export ECO_ANTENNA_ROUNDS        = 3
 # The Liberty fanout limit, and the buffer that takes a group of loads
 export ECO_MAX_FANOUT    = 8
 export ECO_FANOUT_BUFFER = sg13g2_buf_4
+# The buffer put at the driver of an SRAM pin that is over its Liberty
+# capacitance or slew limit less the route stage's margins
+export ECO_MACRO_BUFFER  = sg13g2_buf_4
 # The sign-off extraction's rules, and its capacitance scale at the slow and
 # fast corners (the C_UNIT of its SPEFs)
 export ECO_RCX_RULES      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -117,10 +117,86 @@ proc ::eco_port_buffers {cell {insert 1}} {
   }
   return $count
 }
+# Pins of the SRAMs over their Liberty limits on the extraction, with a
+# margin: an SRAM output's capacitance and an SRAM input's slew. The
+# repair_design runs above leave them (run 019: A_DOUT[30] at 77.8 fF
+# against 64 fF in the base, A_BIST_EN at 1.33 ns against 1.0 ns in the
+# strip; the post-release trial: A_DOUT[6] at 64.16 fF), so each such net
+# gets a buffer at its driver: for an output the buffer takes the long wire
+# off the SRAM pin, for an input it drives the long wire harder than the
+# driver did. The limits are read from report_check_types for each net.
+# A slew margin of "none" leaves the inputs out.
+proc ::eco_limit_rows {check net} {
+  sta::redirect_string_begin
+  report_check_types $check -net $net -max_count 100
+  set text [sta::redirect_string_end]
+  set rows [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin limit value slack]} {
+      dict set rows $pin [list $limit $value]
+    }
+  }
+  return $rows
+}
+proc ::eco_macro_pins {cell cap_margin slew_margin {insert 1}} {
+  set block [ord::get_db_block]
+  set count 0
+  set_cmd_units -capacitance fF
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set sta_net [get_nets -of_objects [get_pins $pin_name]]
+      if {[$iterm isOutputSignal]} {
+        set check -max_capacitance
+        set margin $cap_margin
+        set unit fF
+      } elseif {$slew_margin eq "none"} {
+        continue
+      } else {
+        set check -max_slew
+        set margin $slew_margin
+        set unit ns
+      }
+      set rows [::eco_limit_rows $check $sta_net]
+      if {![dict exists $rows $pin_name]} {
+        error "ECO: no $check row for $pin_name"
+      }
+      lassign [dict get $rows $pin_name] limit value
+      if {$value <= $limit * (1.0 - $margin / 100.0)} {
+        continue
+      }
+      if {!$insert} {
+        puts [format "ECO: %s %s %s against %s %s (margin %s%%)" $pin_name [string range $check 5 end] $value $limit $unit $margin]
+        incr count
+        continue
+      }
+      set name eco$::env(ECO_ROUND)_macro_$::eco_macro_count
+      if {[catch {insert_buffer -buffer_cell $cell -net $sta_net -buffer_name $name \
+                    -net_name eco$::env(ECO_ROUND)_macro_net_$::eco_macro_count} message]} {
+        error "ECO: no buffer for $pin_name ($message)"
+      }
+      puts [format "ECO: %s %s %s against %s %s (margin %s%%); buffer %s at the driver" $pin_name [string range $check 5 end] $value $limit $unit $margin $name]
+      incr count
+      incr ::eco_macro_count
+    }
+  }
+  set_cmd_units -capacitance pF
+  return $count
+}
+set ::eco_macro_count 0
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set bare_ports [::eco_port_buffers $::env(ECO_FANOUT_BUFFER) 0]
-if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $bare_ports == 0} {
+set macro_pins [::eco_macro_pins $::env(ECO_MACRO_BUFFER) $::env(ROUTE_CAP_MARGIN) $::env(ROUTE_SLEW_MARGIN) 0]
+if {$setup >= $::env(ECO_SETUP_MARGIN) && $hold >= $::env(ECO_HOLD_MARGIN) && $bare_ports == 0 && $macro_pins == 0} {
   puts "ECO: nothing to repair"
   exit
 }
@@ -187,6 +263,8 @@ if {$port_buffers > 0} {
 set_max_transition $::env(ROUTE_MAX_SLEW_NS) [current_design]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
 ::eco_report "after design repair (estimates for changed nets)"
+set macro_buffers [::eco_macro_pins $::env(ECO_MACRO_BUFFER) $::env(ROUTE_CAP_MARGIN) $::env(ROUTE_SLEW_MARGIN)]
+::eco_report "after $macro_buffers SRAM pin buffers (estimates for changed nets)"
 
 # Repair setup; a stop is reported and what it changed up to then stays
 if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose} message]} {
@@ -266,6 +344,9 @@ for {set round 1} {$round <= $::env(ECO_HOLD_DELAY_ROUNDS)} {incr round} {
 # slew. Repair slew and capacitance again under the cap.
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
 ::eco_report "after design repair of the delay cells (estimates for changed nets)"
+# SRAM outputs only: a buffer on an input net here could undo a delay cell
+set macro_buffers [::eco_macro_pins $::env(ECO_MACRO_BUFFER) $::env(ROUTE_CAP_MARGIN) none]
+::eco_report "after $macro_buffers more SRAM output buffers (estimates for changed nets)"
 
 # Split each signal net whose driver has more loads than the Liberty
 # fanout limit: each group of nearby loads gets a buffer of its own, wired
