@@ -131,6 +131,10 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # trial, where a margin of 0.02 ns left hold -0.009 ns
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.05
+# Setup slack that hold repair leaves on the estimates: in run 020 the
+# extraction of a rerouted APB read path read 0.6 ns below the placement
+# estimate of the same legalized cells
+export ECO_HOLD_SETUP_MARGIN = 0.5
 export ECO_REPAIR       = 1
 # Rounds of the ECO, each from the last one's result (the first from the
 # router's filled database); one round of run 019 left setup -0.028 ns and

@@ -251,13 +251,13 @@ foreach net [$block getNets] {
 
 set port_buffers [::eco_port_buffers $::env(ECO_FANOUT_BUFFER)]
 puts "ECO: $port_buffers port buffers"
-# Cells added by odb leave the estimator's state behind (EST-0104 in
-# repair_design): estimate again from placement and read the extraction
-# over it, as at the start
-if {$port_buffers > 0} {
-  estimate_parasitics -placement
-  ::eco_read before
-}
+# Cells added by odb, and the checks of the SRAM pins above, leave the
+# estimator's state behind (EST-0104 in repair_design, with port buffers in
+# the post-release trial and without them in run 020's second round):
+# estimate again from placement and read the extraction over it, as at the
+# start
+estimate_parasitics -placement
+::eco_read before
 
 # Repair slew, capacitance and fanout under the route stage's slew cap
 set_max_transition $::env(ROUTE_MAX_SLEW_NS) [current_design]
@@ -271,7 +271,12 @@ if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_
   puts "ECO: setup repair stopped: $message"
 }
 ::eco_report "after setup repair (estimates for changed nets)"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(ROUTE_HOLD_ITERATIONS) -verbose
+# Hold repair keeps ECO_HOLD_SETUP_MARGIN of setup slack on the estimates:
+# in run 020's first round it stacked six long delay cells on an APB read
+# path (paddr[0] to prdata[10]) that the estimates left at +0.05 ns and the
+# extraction read at -0.81 ns after legalization and routing
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
+  -max_iterations $::env(ROUTE_HOLD_ITERATIONS) -verbose
 ::eco_report "after hold repair (estimates for changed nets)"
 
 # Hold repair leaves some endpoints (RSZ-0064). Each such endpoint whose
