@@ -122,9 +122,8 @@ proc ::eco_port_buffers {cell {insert 1}} {
 # repair_design runs above leave them (run 019: A_DOUT[30] at 77.8 fF
 # against 64 fF in the base, A_BIST_EN at 1.33 ns against 1.0 ns in the
 # strip; the post-release trial: A_DOUT[6] at 64.16 fF), so each such net
-# gets a buffer at its driver: for an output the buffer takes the long wire
-# off the SRAM pin, for an input it drives the long wire harder than the
-# driver did. The limits are read from report_check_types for each net.
+# gets a buffer at the SRAM pin, which takes the long wire off the pin. The
+# limits are read from report_check_types for each net.
 # A slew margin of "none" leaves the inputs out.
 proc ::eco_limit_rows {check net} {
   sta::redirect_string_begin
@@ -141,6 +140,7 @@ proc ::eco_limit_rows {check net} {
 proc ::eco_macro_pins {cell cap_margin slew_margin {insert 1}} {
   set block [ord::get_db_block]
   set count 0
+  set inputs {}
   set_cmd_units -capacitance fF
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -178,19 +178,49 @@ proc ::eco_macro_pins {cell cap_margin slew_margin {insert 1}} {
         continue
       }
       set name eco$::env(ECO_ROUND)_macro_$::eco_macro_count
-      if {[catch {insert_buffer -buffer_cell $cell -net $sta_net -buffer_name $name \
-                    -net_name eco$::env(ECO_ROUND)_macro_net_$::eco_macro_count} message]} {
-        error "ECO: no buffer for $pin_name ($message)"
+      if {[$iterm isOutputSignal]} {
+        if {[catch {insert_buffer -buffer_cell $cell -net $sta_net -buffer_name $name \
+                      -net_name eco$::env(ECO_ROUND)_macro_net_$::eco_macro_count} message]} {
+          error "ECO: no buffer for $pin_name ($message)"
+        }
+        set side "at the SRAM output"
+      } else {
+        lappend inputs [list $iterm $net $name $pin_name]
+        set side "at the SRAM input"
       }
-      puts [format "ECO: %s %s %s against %s %s (margin %s%%); buffer %s at the driver" $pin_name [string range $check 5 end] $value $limit $unit $margin $name]
+      puts [format "ECO: %s %s %s against %s %s (margin %s%%); buffer %s %s" $pin_name [string range $check 5 end] $value $limit $unit $margin $name $side]
       incr count
       incr ::eco_macro_count
     }
   }
   set_cmd_units -capacitance pF
+  # An input's buffer stands at the SRAM pin and drives it alone: at the
+  # driver (run 020) it left the long wire on the pin, and the BIST data
+  # pins of the strip's outer-loop SRAM got slower each round (0.32 to
+  # 0.79 ns). insert_buffer can't take an SRAM pin as a load (RSZ-3017), so
+  # odb wires it, after the outputs' insert_buffer calls.
+  foreach item $inputs {
+    lassign $item iterm net name pin_name
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set new_net [odb::dbNet_create $block [string map {_macro_ _macro_net_} $name]]
+    if {$inst eq "NULL" || $new_net eq "NULL"} {
+      error "ECO: no buffer for $pin_name (name $name taken)"
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $new_net
+    ::eco_wire_buffer $inst $net $new_net
+    incr ::eco_macro_odb
+  }
   return $count
 }
 set ::eco_macro_count 0
+set ::eco_macro_odb 0
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -264,6 +294,11 @@ set_max_transition $::env(ROUTE_MAX_SLEW_NS) [current_design]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
 ::eco_report "after design repair (estimates for changed nets)"
 set macro_buffers [::eco_macro_pins $::env(ECO_MACRO_BUFFER) $::env(ROUTE_CAP_MARGIN) $::env(ROUTE_SLEW_MARGIN)]
+# buffers wired by odb leave the estimator behind, as the port buffers do
+if {$::eco_macro_odb > 0} {
+  estimate_parasitics -placement
+  ::eco_read before
+}
 ::eco_report "after $macro_buffers SRAM pin buffers (estimates for changed nets)"
 
 # Repair setup; a stop is reported and what it changed up to then stays
