@@ -435,6 +435,92 @@ foreach root $::ct_roots {
 }
 global_connect
 puts "Clock tree: $far_buffers buffers for far registers on $far_nets clock nets"
+
+# Leaf buffers: a clock buffer that drives only register and SRAM clock
+# pins takes CLOCK_LEAF_BUFFER. The tree builder puts sg13g2_buf_16 at
+# every level, 1,875 of them (85,000 um2) in run 019.
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_LEAF_BUFFER)]
+set leaves 0
+foreach root $::ct_roots {
+  foreach net [::ct_network $root 1] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![::ct_is_buffer [$driver getInst]]} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [::ct_loads $net] {
+      set inst [$iterm getInst]
+      if {[::ct_is_buffer $inst] || [::ct_is_gate $inst]} {
+        set leaf 0
+        break
+      }
+    }
+    set buffer [$driver getInst]
+    if {$leaf && [[$buffer getMaster] getName] ne $::env(CLOCK_LEAF_BUFFER)} {
+      $buffer swapMaster $leaf_master
+      incr leaves
+    }
+  }
+}
+puts "Clock tree: $leaves leaf buffers now $::env(CLOCK_LEAF_BUFFER)"
+
+# Share tie cells: the placer's netlist has one tie cell for each constant
+# pin (4,100 sg13g2_tiehi, 29,800 um2, in run 019, most on the reset pins of
+# flops without a reset). Loads within a square of TIE_SHARE_UM take one tie
+# cell, up to TIE_SHARE_FANOUT of them; the other tie cells are removed.
+proc ::tie_share {span fanout} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
+      continue
+    }
+    set out ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out $iterm
+      }
+    }
+    if {$out eq "" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    set net [$out getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [::ct_xy [[lindex $loads 0] getInst]] x y
+    set key "$master [expr {int($x / $span)}] [expr {int($y / $span)}]"
+    dict lappend buckets $key [list $inst $net [lindex $loads 0]]
+  }
+  set removed 0
+  dict for {key items} $buckets {
+    for {set i 0} {$i < [llength $items]} {incr i $fanout} {
+      set group [lrange $items $i [expr {$i + $fanout - 1}]]
+      lassign [lindex $group 0] keep keep_net
+      foreach item [lrange $group 1 end] {
+        lassign $item inst net load
+        $load disconnect
+        $load connect $keep_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+puts "Tie cells: [::tie_share $::env(TIE_SHARE_UM) $::env(TIE_SHARE_FANOUT)] removed, their pins sharing a neighbour's"
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners

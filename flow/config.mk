@@ -94,6 +94,14 @@ export SRAM_CLOCK_ADVANCE_NS  = 0.35
 # their own, shared by groups that span at most CLOCK_GROUP_UM
 export CLOCK_FAR_UM           = 120
 export CLOCK_GROUP_UM         = 100
+# A clock buffer that drives only register and SRAM clock pins takes this
+# cell: the tree builder used sg13g2_buf_16 at every level (1,875 of them,
+# 85,000 um2, in run 019)
+export CLOCK_LEAF_BUFFER      = sg13g2_buf_8
+# Constant pins within a square of this side share one tie cell, up to
+# this many pins (one tie cell for each pin in run 019: 4,100, 29,800 um2)
+export TIE_SHARE_UM           = 40
+export TIE_SHARE_FANOUT       = 8
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_layers.tcl
