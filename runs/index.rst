@@ -179,5 +179,25 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - base 62,144, strip 62,537 placed cells (sign-off count)
      - base 1.053, strip 1.058
      - 019-release.rst
+   * - 020
+     - three ECO rounds with SRAM pin buffers, on run 019's routed databases (its checkout brought forward to 54b1b54): GDS and full sign-off of both revisions
+     - base +0.026, strip +0.060 (func, routed, sign-off)
+     - 0 in both (func, sign-off)
+     - base -0.025, strip -0.136 (fast, sign-off)
+     - 0 in both (route of run 019)
+     - 0 router violations; drc, lvs and antenna PASS in both
+     - not counted
+     - base 1.059, strip 1.063
+     - 020-eco-rounds.rst
+   * - 021
+     - trial: leaf clock buffers sg13g2_buf_8 and shared tie cells, from run 019's placements to global route
+     - base -0.025, strip -0.224 (route gate)
+     - base -0.0, strip -1.9 (route gate)
+     - base -0.652, strip -0.704 (route gate)
+     - 0 in both
+     - not routed
+     - 58,255 routed nets (base; run 019: 61,536)
+     - 0.957 at the tree (base; run 019: 1.012)
+     - 021-leaf-buffers-tie-cells.rst
 
-The RTL is frozen from commit 4f2bfbc; runs 013 to 019 use it.
+The RTL is frozen from commit 4f2bfbc; runs 013 to 021 use it.
