@@ -313,6 +313,13 @@ if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
   -max_iterations $::env(ROUTE_HOLD_ITERATIONS) -verbose
 ::eco_report "after hold repair (estimates for changed nets)"
+# Read the extraction again: repair estimates from placement the nets of
+# every cell that it sizes or buffers, and in run 020's third round and its
+# fourth-round trial that alone took fold_interference_q[17]/SCD from
+# -0.025 ns to +0.051 ns with no cell added, so the delay cells below never
+# saw it
+::eco_read before
+::eco_report "with the extraction read again"
 
 # Hold repair leaves some endpoints (RSZ-0064). Each such endpoint whose
 # setup slack has room gets a delay cell in front of its pin.
