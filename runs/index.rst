@@ -199,5 +199,15 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - 58,255 routed nets (base; run 019: 61,536)
      - 0.957 at the tree (base; run 019: 1.012)
      - 021-leaf-buffers-tie-cells.rst
+   * - 022
+     - the ECO again (SRAM input buffers at the pin) on run 020's checkout brought forward to b8b7c5a: GDS and full sign-off of both revisions
+     - base +0.006, strip +0.055 (func, routed, sign-off)
+     - 0 in both (func, sign-off)
+     - base -0.0007, strip -0.134 (fast, sign-off)
+     - 0 in both (route of run 019)
+     - 0 router violations; drc, lvs and antenna PASS in both
+     - not counted
+     - base 1.058, strip 1.062
+     - 022-eco-rerun.rst
 
-The RTL is frozen from commit 4f2bfbc; runs 013 to 021 use it.
+The RTL is frozen from commit 4f2bfbc; runs 013 to 022 use it.

@@ -3,33 +3,33 @@ ul_track_pc-base,bench_command_latency_cycles,14
 ul_track_pc-base,bench_cycles,30132
 ul_track_pc-base,bench_report_interval_cycles,3
 ul_track_pc-base,bench_search_stall_cycles,0
-ul_track_pc-base,cell_area_um2,1.05278e+06
+ul_track_pc-base,cell_area_um2,1.05753e+06
 ul_track_pc-base,core_area_um2,3.36154e+06
 ul_track_pc-base,die_area_um2,3.44588e+06
-ul_track_pc-base,excepted_endpoints,9412
+ul_track_pc-base,excepted_endpoints,9400
 ul_track_pc-base,exceptions,11
-ul_track_pc-base,hold_slack_ns,-0.047935
+ul_track_pc-base,hold_slack_ns,-0.000704
 ul_track_pc-base,max_delays_ns,69.645
 ul_track_pc-base,period_ns,9.645
-ul_track_pc-base,power_mw,42.6575
-ul_track_pc-base,setup_slack_ns,-0.0279
+ul_track_pc-base,power_mw,42.665
+ul_track_pc-base,setup_slack_ns,0.005933
 ul_track_pc-base,synth_cells,90976
-ul_track_pc-base,timed_endpoints,42726
-ul_track_pc-base,wire_length_um,4.26806e+06
+ul_track_pc-base,timed_endpoints,42720
+ul_track_pc-base,wire_length_um,4.27698e+06
 ul_track_pc-strip,bench_command_latency_cycles,14
 ul_track_pc-strip,bench_cycles,30132
 ul_track_pc-strip,bench_report_interval_cycles,3
 ul_track_pc-strip,bench_search_stall_cycles,0
-ul_track_pc-strip,cell_area_um2,1.05819e+06
+ul_track_pc-strip,cell_area_um2,1.06237e+06
 ul_track_pc-strip,core_area_um2,3.07114e+06
 ul_track_pc-strip,die_area_um2,3.15872e+06
-ul_track_pc-strip,excepted_endpoints,9396
+ul_track_pc-strip,excepted_endpoints,9392
 ul_track_pc-strip,exceptions,11
-ul_track_pc-strip,hold_slack_ns,-0.133832
+ul_track_pc-strip,hold_slack_ns,-0.133664
 ul_track_pc-strip,max_delays_ns,69.645
 ul_track_pc-strip,period_ns,9.645
-ul_track_pc-strip,power_mw,44.0356
-ul_track_pc-strip,setup_slack_ns,-0.044961
+ul_track_pc-strip,power_mw,44.0454
+ul_track_pc-strip,setup_slack_ns,0.055104
 ul_track_pc-strip,synth_cells,90976
-ul_track_pc-strip,timed_endpoints,42718
-ul_track_pc-strip,wire_length_um,4.66614e+06
+ul_track_pc-strip,timed_endpoints,42716
+ul_track_pc-strip,wire_length_um,4.67293e+06

@@ -10,86 +10,95 @@ built in IHP SG13G2 with OpenROAD-flow-scripts at 103.68 MHz, with six SRAMs,
 in two revisions from one netlist: `base`, and `strip`, which gives the north
 twelfth of the outline to the searcher.
 
-![Floorplan view of the routed base revision, run 019: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/019-base-floorplan.png)
+![Floorplan view of the routed base revision, run 019 (release 1.0): SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/019-base-floorplan.png)
 
-The block is **not signed off**. Release 1.0 is commit 943584b. From a clean
-checkout of it, `make signoff` (run 019) built both revisions to GDS and
-gave **SIGNOFF OPEN** for each: every check of the sign-off command passes
-but slack and electrical, whose misses stand in `signoff/pending`. Under the
-release bars (`signoff run ... --release`) the same two groups fail
-(SIGNOFF FAIL, 28 passed, for each revision). Setup
-misses by 28 ps (base) and 45 ps (strip) on one endpoint each, hold by 48 ps
-(base) and 134 ps (strip) at the fast corner, and scan ports meet their
-flops without a port buffer. Of the project's own checks, the base
-revision's routed utilization is 46.47% against its 45% target and the
-strip's clock insertion 2.764 ns against 2.7 ns; the rest pass, the pin
-comparison of the two final databases among them. Commits after 943584b change the ECO stage
-(port buffers, a second round) and the records; their ECO was tried on run
-019's routed base database and is not part of the release figures.
+The block is **not signed off**. Release 1.0 is commit 943584b (run 019,
+from a clean checkout: **SIGNOFF OPEN** for both revisions, and SIGNOFF FAIL
+under the release bars). The latest full sign-off is run 022 (commit
+b8b7c5a): run 019's checkout brought forward, with synthesis through route
+kept from run 019 because their inputs' content was unchanged, and the ECO
+(three rounds), GDS and `make signoff` run again for both revisions
+(`runs/022-eco-rerun.rst`; run 020 before it, `runs/020-eco-rounds.rst`).
+Its verdict is **SIGNOFF FAIL** for both revisions, only because every
+electrical item now passes and the command fails a pending row with
+nothing under it (those rows are removed since); slack stays open. Setup
+is met in both (+0.006 ns base, +0.055 ns strip). Hold misses by 0.7 ps on
+one scan path (base) and by 134 ps on five endpoints (strip) at the fast
+corner. Of the project's own checks the base's routed utilization is
+46.68% against 45% and the strip's clock insertion 2.763 ns against
+2.7 ns; the rest pass. Commits after b8b7c5a make the ECO read its
+extraction again before its delay cells (403bc24: on a trial of run 020's
+base database, a partial sign-off of slack and electrical found nothing
+failing) and change the clock tree (leaf buffers and shared tie cells,
+run 021, judged at global route). Neither has been through a full run;
+the next full run rebuilds from the clock tree.
 
 ## Targets and results
 
-Figures come from run 019, the release run of commit 943584b from a clean
-checkout (`runs/019-release.rst`), unless another run is named. "Routed"
-figures use the final database and its extracted parasitics.
+Figures come from run 022 (commit b8b7c5a; its route from run 019's clean
+checkout of 943584b), unless another run is named. "Routed" figures use the
+final database and its extracted parasitics.
 
 | target | requirement | base | strip |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup -0.028 ns, 1 of 14,523 endpoints (candidates SRAM read to the memory test's capture); not met | setup -0.045 ns, 1 endpoint (APB paddr[1] to prdata[13]); not met |
-| hold, both modes | no violation at any corner | -0.048 ns at fast on 16 endpoints (SRAM BIST data inputs of the slot accumulators), -0.024 ns at slow; not met | -0.134 ns at fast on 11 endpoints (srch_power[7] to the peak picker), -0.093 ns at slow; not met |
-| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.224 ns against 0.5 (clk); rake less searcher -11 ps (`make clock-report`) | clocks check PASS; port skew 0.291 ns against 0.5 (clk); rake less searcher -37 ps |
-| clock slew | 150 ps at typical | 134.4 ps worst of 6,783 register pins; met (run 016: 321.9 ps) | 72.3 ps worst; met |
-| insertion delay | at most 2.7 ns | 2.654 ns slow on routed parasitics; SRAMs 0.324 ns early | 2.764 ns slow; not met (`make clock-report` FAIL); SRAMs 0.346 ns early |
+| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.006 ns; met (run 019: -0.028 ns) | setup +0.055 ns; met (run 019: -0.045 ns) |
+| hold, both modes | no violation at any corner | -0.0007 ns at fast on 1 endpoint (memory test acc_capture[46] to the SIR estimator's fold_interference_q[17] SCD); not met | -0.134 ns at fast on 5 endpoints (srch_power[7] to the peak picker), -0.052 ns at slow; not met |
+| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.228 ns against 0.5 (clk); rake less searcher -11 ps (`make clock-report`) | clocks check PASS; port skew 0.292 ns against 0.5 (clk); rake less searcher -40 ps |
+| clock slew | 150 ps at typical | 133.7 ps worst of 6,783 register pins; met | 72.2 ps worst; met |
+| insertion delay | at most 2.7 ns | 2.662 ns slow on routed parasitics; SRAMs 0.324 ns early | 2.763 ns slow; not met (`make clock-report` FAIL); SRAMs 0.347 ns early |
 | report interval, latency, stalls | 3 cycles, at most 15, none | 3, 14, 0 cycles (bench) | same netlist |
 | outline | 1.6:1; strip the base less its north twelfth | 2,348.16 x 1,467.48 um (3,445,878 um2, goal at most 3,446,000) | 2,348.16 x 1,345.19 um |
-| utilization | 45% base, at most 54% strip | 46.47% routed (`make utilization` FAIL; run 016: 44.80%) | 53.58% routed (PASS) |
-| kept pins | no west, south or east pin moves; north order and offsets kept | - | frozen logic and pin order PASS (0 changes); `make compare-pins` on the final databases PASS: 463 west, south and east pins unmoved to 1 nm, 33 north pins in order at their offsets (`runs/019-pin-comparison.txt`) |
-| global route of the strip on the shared floorplan | no overflow | 0 overflow, setup -0.135 ns at the route gate | 0 overflow (run 018: 58 gcells), setup -0.114 ns at the route gate |
-| static IR drop | at most 2.5% per rail | 0.084% VDD (1.0 mV), 0.086% VSS at 42.66 mW | 0.090% VDD (1.08 mV), 0.143% VSS at 44.04 mW |
-| electrical | Liberty limits, port buffers | 1 capacitance miss (slot accumulators A_DOUT[30], 77.8 fF against 64); 8 ports without a buffer; not met | 1 slew miss (outer-loop SRAM A_BIST_EN, 1.33 ns against 1.0); 6 ports without a buffer; not met |
+| utilization | 45% base, at most 54% strip | 46.68% routed (`make utilization` FAIL); run 021 trial: 43.58% at global route | 53.79% routed (PASS); run 021 trial: 50.40% at global route |
+| kept pins | no west, south or east pin moves; north order and offsets kept | - | frozen logic and pin order PASS; `make compare-pins` on the final databases PASS (463 kept pins unmoved, 33 north pins in order at their offsets) |
+| global route of the strip on the shared floorplan | no overflow | 0 overflow, setup -0.135 ns at the route gate (run 019) | 0 overflow (run 018: 58 gcells), setup -0.114 ns at the route gate (run 019) |
+| static IR drop | at most 2.5% per rail | 0.084% VDD, 0.086% VSS at 42.67 mW | 0.090% VDD, 0.143% VSS at 44.05 mW |
+| electrical | Liberty limits, port buffers | every item met: slew, capacitance, fanout, port buffers (run 020: one SRAM input slew; run 019: A_DOUT[30] 77.8 fF, 8 bare ports) | every item met (run 020: three SRAM input slews; run 019: A_BIST_EN 1.33 ns, 6 bare ports) |
 | signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routing check PASS | routing check PASS |
 | DRC, LVS, antenna | clean | PASS (SRAMs as black boxes) | PASS (SRAMs as black boxes) |
-| cells | about 31,000 placed (estimate) | 90,976 synthesised (bound 93,000), 62,144 placed after repair and the tree | same netlist |
+| cells | about 31,000 placed (estimate) | 90,976 synthesised (bound 93,000), 62,144 placed after repair and the tree (run 019) | same netlist |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | 99.7% lines, 99.4% branches; 96.7% and 100% of mutants caught | same RTL |
 
 ## Closed and open
 
-Closed in run 019: the clock tree (clock slew, insertion, port-register
-balance and port skew all pass at every corner, after registers far from
-their buffer got their own), routing on Metal2 to Metal5 with no open or
-short, DRC, LVS, antenna and IR drop on the base, the strip's global route
-with no overflow on the shared floorplan, its frozen logic and pin order,
-and the two surviving mutants (one killed by a directed control-bench run,
-one proven to change no port: `make proof-fold-loaded`). The route gate
-takes the overflow from the router's own table and fails on a missing or
-unreadable one (`make route-gate-fault`). Hand-off views and their check
-(`make views`, `make check-views`, `make check-views-fault`) and the
-integration notes (`doc/integration.rst`) stand.
+Closed (run 022 unless named): setup in both revisions; every electrical
+item (slew, capacitance, fanout, port buffers) in both; the clock tree's
+sign-off checks (clock slew, port-register balance and port skew at every
+corner); routing on Metal2 to Metal5 with no open or short; DRC, LVS,
+antenna and IR drop in both; the strip's global route with no overflow on
+the shared floorplan (run 019), its frozen logic and pin order and the pin
+comparison; the two surviving mutants (one killed by a directed
+control-bench run, one proven to change no port: `make proof-fold-loaded`).
+The route gate takes the overflow from the router's own table and fails on
+a missing or unreadable one (`make route-gate-fault`). Hand-off views and
+their check (`make views`, `make check-views`, `make check-views-fault`)
+and the integration notes (`doc/integration.rst`, figures of run 019)
+stand.
 
-Open (each stands in `signoff/pending`, with its figure):
-- Setup in both revisions by 28 and 45 ps on one endpoint each, and hold
-  by 48 and 134 ps at fast. The ECO repairs on estimates for the nets that
-  it changes, and its reroute moved slack by up to 0.07 ns (base) past
-  them. A second ECO round from the first one's result is now in the flow
-  (after the release); on a copy of run 019's base database it buffered
-  the 8 bare ports, and a partial sign-off run (slack and electrical only)
-  on it read setup met, hold -0.009 ns at fast on one endpoint, port buffers
-  met and one SRAM output at 64.16 fF against 64 fF (`runs/019-release.rst`).
-  The other checks have not been run on it.
-- Port buffers: scan_in[0] to scan_in[4] and scan_out[4] to scan_out[6]
-  (base; 6 ports in the strip) meet their scan flops directly, since the
-  chains are stitched after the ports were buffered. The ECO buffers them
-  in later commits (after the release).
-- Clock insertion of the strip revision is 2.764 ns at slow against the
-  plan's 2.7 ns (`make clock-report`); the sign-off clocks check passes.
-- Electrical: one SRAM output over its 64 fF limit (base), one SRAM BIST
-  enable over 1 ns of slew (strip).
-- Utilization of the routed base is 46.47% against 45%: the APB clock's
-  0.6 ns hold uncertainty costs about 1,700 hold cells at the tree stage,
-  and the far-register clock buffers 233 more `buf_16`.
-- Register skew on routed parasitics is 0.867 ns at slow against the
-  plan's 0.4 ns budget; hold cells cover it. Scan chains are ordered by
-  location, not yet by the tree's leaves.
+Open (each stands in `signoff/pending`, with its figure and cause):
+- Hold, base: one scan path at -0.0007 ns. Each ECO round read it as
+  mended after hold repair with no cell added: repair estimates from
+  placement the nets of the cells it touches. The ECO now reads its
+  extraction again before its delay cells (403bc24); a fifth-round trial
+  on run 020's base database added the delay cell, and a partial sign-off
+  of it (slack and electrical only) found nothing failing
+  (`runs/022-trial-signoff.txt`). Not yet in a full run.
+- Hold, strip: srch_power[7] to the peak picker at -0.134 ns at fast. The
+  capture register's clock arrives 0.29 ns after the registers' mean, and
+  the ECO, which loads both corners, takes a different reference register
+  for the port budget from sign-off's one-corner runs, so it does not see
+  the miss.
+- Utilization of the routed base, 46.68% against 45%: the tree builder
+  used `sg13g2_buf_16` at every level and the netlist had a tie cell for
+  each constant pin. Run 021 (trial to global route) gave leaf buffers
+  `sg13g2_buf_8` and tie cells shared by up to 8 pins within 40 um: 43.58%
+  at global route with no overflow, insertion 2.406 ns and skew 0.495 ns on
+  estimates. It is in the flow (5e1d00e) but not yet through detailed
+  routing and sign-off; whether the strip's frozen-logic check accepts tie
+  cells shared differently in the two revisions is not yet known.
+- Clock insertion of the strip revision, 2.763 ns at slow against the
+  plan's 2.7 ns; register skew on routed parasitics 0.87 ns (base) and
+  1.00 ns (strip) against the plan's 0.4 ns budget; scan chains are ordered
+  by location, not yet by the tree's leaves.
 - Metal density is not checked (no metal fill in the flow) and the SRAMs
   are black boxes to drc and lvs.
 
