@@ -5,20 +5,21 @@
 # the last round's result in the next ones. Cells and nets that a round adds
 # carry its number (ECO_ROUND).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_START) 5_route.sdc
+# Loaded with no constraints: ::eco_constrain (eco_common.tcl) reads them
+# once the extraction is read
+set unconstrained 5_eco_unconstrained.sdc
+close [open $::env(RESULTS_DIR)/$unconstrained w]
+load_design $::env(ECO_START) $unconstrained
+source $::env(FLOW_DIR)/eco_common.tcl
 
 # Write the routed database first, so that the stage passes it on unchanged
 # when no repair runs or routing fails. A repair below writes it again.
 write_db $::env(RESULTS_DIR)/5_route.odb
 
-set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC_FILE)
-
 # The routed database is extracted in a session of its own (eco_extract.tcl):
 # extract_parasitics rewrites the wires, and the detailed router then
 # stopped on them with DRT-1010 (a non-orthogonal wire) on nets that the ECO
 # had not touched.
-source $::env(FLOW_DIR)/eco_common.tcl
 
 # Estimate every net from placement first and read the extraction over it:
 # the nets that repair changes are then estimated from placement. With
@@ -26,6 +27,7 @@ source $::env(FLOW_DIR)/eco_common.tcl
 # from the global routes of a net) in run 016.
 estimate_parasitics -placement
 ::eco_read before
+::eco_constrain
 ::eco_report before
 # Join a buffer that odb created: its input to one net, its output to another
 proc ::eco_wire_buffer {inst in_net out_net} {

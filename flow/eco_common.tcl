@@ -47,3 +47,19 @@ proc ::eco_report {tag} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 
+
+# The block's SDC is read only once the extraction is read, in the order
+# that sign-off uses (the scripts load the database with an empty SDC). The
+# SDC fixes each port budget's reference register, the register nearest the
+# mean clock arrival, when it is read. Read before any parasitics, as up to
+# run 022, it chose u_outer_loop.fifo_entry[0][0] on the strip of run 022
+# and read the hold of srch_power[7] into the peak picker at +0.09 ns at
+# fast; read after the extraction, it read -0.13 ns, as sign-off did
+# (-0.134 ns).
+# The route stage's slew cap (route_repair.tcl), which its written SDC
+# carried into the ECO before, is set again with it.
+proc ::eco_constrain {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(BLOCK_SDC_FILE)
+  set_max_transition $::env(ROUTE_MAX_SLEW_NS) [current_design]
+}
