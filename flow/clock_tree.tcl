@@ -520,6 +520,11 @@ proc ::tie_share {span fanout} {
   }
   return $removed
 }
+# Scan chains by the tree's leaves (SCAN_LEAF_ORDER), before timing repair
+if {$::env(SCAN_LEAF_ORDER)} {
+  source $::env(FLOW_DIR)/scan_leaf_order.tcl
+}
+
 puts "Tie cells: [::tie_share $::env(TIE_SHARE_UM) $::env(TIE_SHARE_FANOUT)] removed, their pins sharing a neighbour's"
 estimate_parasitics -placement
 

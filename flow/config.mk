@@ -98,6 +98,15 @@ export CLOCK_GROUP_UM         = 100
 # cell: the tree builder used sg13g2_buf_16 at every level (1,875 of them,
 # 85,000 um2, in run 019)
 export CLOCK_LEAF_BUFFER      = sg13g2_buf_8
+# Scan chains stitched again by the tree's leaves (flow/scan_leaf_order.tcl):
+# 1 on, 0 keeps placement's order by location. Columns of the walk over the
+# leaves are about SCAN_LEAF_COLUMN_UM wide and cut into bands of
+# SCAN_LEAF_BAND_UM, whose leaves go latest clock first in steps of
+# SCAN_LEAF_LATENCY_STEP_NS.
+export SCAN_LEAF_ORDER        ?= 0
+export SCAN_LEAF_COLUMN_UM    = 40
+export SCAN_LEAF_BAND_UM      = 200
+export SCAN_LEAF_LATENCY_STEP_NS = 0.1
 # Constant pins within a square of this side share one tie cell, up to
 # this many pins (one tie cell for each pin in run 019: 4,100, 29,800 um2)
 export TIE_SHARE_UM           = 40

@@ -1,6 +1,7 @@
 # Scan chain stitching
 
 set block [ord::get_db_block]
+source $::env(FLOW_DIR)/scan_order.tcl
 set chain_count $::env(SCAN_CHAINS)
 set core_chains [expr {$chain_count - 1}]
 
@@ -122,38 +123,14 @@ set chains [lmap members $chains {end_on_safe_flop $members}]
 # Take the base revision's chains in the strip revision, whose logic must
 # equal the base's, scan wiring included
 if {$::env(VARIANT) eq "strip"} {
-  set chains {}
   set order_file [file join [file dirname $::env(RESULTS_DIR)] base scan_order.tsv]
-  set stream [open $order_file]
-  foreach line [split [read $stream] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    lassign [split $line "\t"] chain name
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 823 "scan flop $name of the base revision's chains is missing"
-    }
-    while {[llength $chains] <= $chain} {
-      lappend chains {}
-    }
-    lset chains $chain [concat [lindex $chains $chain] [list [list 0 0 $inst]]]
-  }
-  close $stream
+  set chains [lmap members [::scan_order_read $order_file] {lmap inst $members {list 0 0 $inst}}]
   puts "Scan chains: taken from $order_file"
 }
 
 # Write the chains' order for the strip revision
-set stream [open $::env(RESULTS_DIR)/scan_order.tsv w]
-puts $stream "# Scan chain order, written by flow/scan_chains.tcl"
-set chain 0
-foreach members $chains {
-  foreach member $members {
-    puts $stream "$chain\t[[lindex $member 2] getName]"
-  }
-  incr chain
-}
-close $stream
+::scan_order_write $::env(RESULTS_DIR)/scan_order.tsv [lmap members $chains {lmap member $members {lindex $member 2}}] \
+  "Scan chain order, written by flow/scan_chains.tcl"
 
 set scan_enable [port_net $block scan_en]
 set chain 0
