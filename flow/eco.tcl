@@ -390,8 +390,14 @@ for {set round 1} {$round <= $::env(ECO_HOLD_DELAY_ROUNDS)} {incr round} {
 
 # A delay cell put at the driver of an SRAM input drives the whole net: in
 # run 017 the BIST address pins of the outer-loop SRAM then saw 2.6 ns of
-# slew. Repair slew and capacitance again under the cap.
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose
+# slew. Repair slew and capacitance again under the cap. A stop is
+# reported and the round goes on: in the strip's third ECO round of run 023
+# this repair stopped on RSZ-0074 (no tree from the global routes of a net
+# that the round had not touched), after three delay cells on APB register
+# inputs, and ended the stage.
+if {[catch {repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) -verbose} message]} {
+  puts "ECO: design repair of the delay cells stopped: $message"
+}
 ::eco_report "after design repair of the delay cells (estimates for changed nets)"
 # SRAM outputs only: a buffer on an input net here could undo a delay cell
 set macro_buffers [::eco_macro_pins $::env(ECO_MACRO_BUFFER) $::env(ROUTE_CAP_MARGIN) none]
