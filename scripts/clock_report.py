@@ -131,6 +131,36 @@ proc times {pins index} {
   }
   return [join $values ,]
 }
+# The clock gate above each register, through the tree's buffers
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "ungated"
+    }
+    set up [$driver getInst]
+    if {[string match "*lgcp*" [[$up getMaster] getName]]} {
+      return [$up getName]
+    }
+    set input [$up findITerm A]
+    if {$input eq "NULL"} {
+      return "ungated"
+    }
+    set net [$input getNet]
+  }
+  return "ungated"
+}
+set gates [dict create]
+dict for {name pair} $registers {
+  dict lappend gates [gate_of [$block findInst $name]] [lindex $pair 1]
+}
+set gate_items {}
+dict for {gate values} $gates {
+  lappend gate_items "\"[string map {\\ \\\\ \" \\\"} $gate]\": \[[join $values ,]\]"
+}
+lappend groups "\"gates\": {[join $gate_items ,]}"
+
 set out [open $::env(CLOCK_JSON) w]
 puts $out "{\"period\": $period, \"registers_mean\": \[[times $registers 0]\], \"registers_late\": \[[times $registers 1]\],"
 puts $out "\"srams_mean\": \[[times $srams 0]\], \"srams_late\": \[[times $srams 1]\], [join $groups ,]}"
@@ -193,6 +223,8 @@ def main():
     parser.add_argument("--sdc", default=os.path.join(PROJECT, "constraints", "ul_track_pc.sdc"))
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    parser.add_argument("--by-gate", action="store_true",
+                        help="also list the late arrival of the registers behind each clock gate")
     args = parser.parse_args()
 
     if not os.path.exists(args.odb):
@@ -238,6 +270,11 @@ def main():
             "rake - searcher": balance,
         }
         rows.append(row)
+        if args.by_gate:
+            print(f"\nregisters by clock gate at {corner}: count, late arrival median, min, max (ns)")
+            for gate, values in sorted(figures["gates"].items(), key=lambda item: sorted(item[1])[len(item[1]) // 2]):
+                ordered = sorted(values)
+                print(f"  {gate:60s} {len(values):5d} {ordered[len(values) // 2]:7.3f} {ordered[0]:7.3f} {ordered[-1]:7.3f}")
         if corner == "slow":
             for name in ("register insertion", "SRAM insertion"):
                 if row[name] > INSERTION_LIMIT_NS:
@@ -254,7 +291,10 @@ def main():
     for name in rows[0]:
         if name != "corner":
             print(f"{name:22s}" + "".join(f"{row[name]:10.3f}" for row in rows))
-    print(f"parasitics: {'SPEF' if spef else 'estimated from placement'}")
+    if spef:
+        print("parasitics: " + ", ".join(f"{corner} {name}" for corner, name in sorted(spef.items())))
+    else:
+        print("parasitics: estimated from placement")
     for failure in failures:
         print(f"CLOCK REPORT FAIL: {failure}")
     if failures:
