@@ -131,32 +131,9 @@ proc times {pins index} {
   }
   return [join $values ,]
 }
-# The clock gate above each register, through the tree's buffers
-proc gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return "ungated"
-    }
-    set up [$driver getInst]
-    if {[string match "*lgcp*" [[$up getMaster] getName]]} {
-      return [$up getName]
-    }
-    set input [$up findITerm A]
-    if {$input eq "NULL"} {
-      return "ungated"
-    }
-    set net [$input getNet]
-  }
-  return "ungated"
-}
-set gates [dict create]
-dict for {name pair} $registers {
-  dict lappend gates [gate_of [$block findInst $name]] [lindex $pair 1]
-}
+source $::env(CLOCK_GATES_TCL)
 set gate_items {}
-dict for {gate values} $gates {
+dict for {gate values} [::clock_gate_arrivals] {
   lappend gate_items "\"[string map {\\ \\\\ \" \\\"} $gate]\": \[[join $values ,]\]"
 }
 lappend groups "\"gates\": {[join $gate_items ,]}"
@@ -195,6 +172,7 @@ def measure(corner, args):
             CLOCK_SDC=os.path.abspath(args.sdc),
             CLOCK_SPEF=os.path.abspath(args.spef[corner]) if args.spef.get(corner) else "",
             CLOCK_SETRC=os.path.join(PROJECT, "flow", "layer_rc.tcl"),
+            CLOCK_GATES_TCL=os.path.join(PROJECT, "flow", "clock_gates.tcl"),
             CLOCK_GROUPS=groups,
             CLOCK_JSON=result,
         )
