@@ -144,9 +144,17 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --variant $(VARIANT) --odb $(RESULTS)/3_place.odb --config flow/config.mk
 
 # Clock insertion, skew and port-register balance of a database, by default
-# the newest one of the flow
+# the newest one of the flow. The final database is read with sign-off's
+# extraction of each corner where sign-off judged this very database (its
+# copy in the sign-off folder is the same file), since the flow's own
+# extraction (6_final.spef) read 0.13 ns less insertion at slow on run 022's
+# base (2.662 against 2.791 ns).
+SIGNOFF_DIR = build/signoff/ul_track_pc-$(VARIANT)
+SIGNOFF_SPEF = $(if $(and $(wildcard $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef),$(wildcard $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef),\
+	$(shell cmp -s $(CLOCK_ODB) $(SIGNOFF_DIR)/layout/final.odb && echo same)),\
+	slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef)
 CLOCK_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
-CLOCK_SPEF ?= $(if $(filter %6_final.odb,$(CLOCK_ODB)),$(wildcard $(RESULTS)/6_final.spef))
+CLOCK_SPEF ?= $(if $(filter %6_final.odb,$(CLOCK_ODB)),$(or $(SIGNOFF_SPEF),$(wildcard $(RESULTS)/6_final.spef)))
 clock-report:
 	@test -n "$(CLOCK_ODB)" || { echo "clock-report: FAIL: no clock-tree, routed or final database in $(RESULTS)"; exit 1; }
 	python3 scripts/clock_report.py --odb $(CLOCK_ODB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF))
