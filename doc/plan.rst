@@ -1091,7 +1091,8 @@ and, on the scan paths, nothing else.
 You can measure the tree with ``make clock-report``: register and SRAM
 insertion, register skew, the SRAMs' offset from the register mean, and the
 mean arrival at the rake-port registers less that at the searcher-port
-registers, at the slow and fast corners. It fails above 2.7 ns of register
+registers, at the slow and fast corners, on sign-off's extraction once
+sign-off has judged the final database. It fails above 2.7 ns of register
 insertion, above 2% of the period between the two port groups, or with the
 SRAMs more than 0.5 ns early.
 

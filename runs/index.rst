@@ -209,5 +209,25 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - not counted
      - base 1.058, strip 1.062
      - 022-eco-rerun.rst
+   * - 023
+     - clean checkout of e2002e9 (leaf clock buffers, shared tie cells, ECO reading its SDC after its extraction): base to GDS and sign-off (again at 89f63c2, open items and clock report only), SIGNOFF PASS and own checks PASS; strip to its third ECO round, which stopped on RSZ-0074; that round again with 72946a1's ECO, GDS and sign-off in a development variant (trial)
+     - base +0.065 (func, routed, sign-off); strip +0.062 after ECO round 2 (ECO's extraction)
+     - 0 (base, sign-off)
+     - base +0.050 (fast, sign-off); strip +0.037 after ECO round 2
+     - 0 in both (route gate)
+     - base: 0 router violations; drc, lvs and antenna PASS
+     - 58,969 placed (base)
+     - base 1.000
+     - 023-clean-run.rst
+   * - 024
+     - trial and analysis: scan chains by the tree's leaves (clock tree and global route of run 023's placed base); routed clock latency by gate against placement and global-route estimates (runs 022 and 023)
+     - base_slo2 +0.027 (route gate)
+     - -0.0 (route gate)
+     - not read
+     - 0 (base_slo2)
+     - not routed
+     - not counted
+     - not read
+     - 024-scan-leaf-order-clock-latency.rst
 
-The RTL is frozen from commit 4f2bfbc; runs 013 to 022 use it.
+The RTL is frozen from commit 4f2bfbc; runs 013 to 024 use it.

@@ -10,95 +10,94 @@ built in IHP SG13G2 with OpenROAD-flow-scripts at 103.68 MHz, with six SRAMs,
 in two revisions from one netlist: `base`, and `strip`, which gives the north
 twelfth of the outline to the searcher.
 
-![Floorplan view of the routed base revision, run 019 (release 1.0): SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/019-base-floorplan.png)
+![Floorplan view of the routed base revision, run 023: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/023-base-floorplan.png)
 
-The block is **not signed off**. Release 1.0 is commit 943584b (run 019,
-from a clean checkout: **SIGNOFF OPEN** for both revisions, and SIGNOFF FAIL
-under the release bars). The latest full sign-off is run 022 (commit
-b8b7c5a): run 019's checkout brought forward, with synthesis through route
-kept from run 019 because their inputs' content was unchanged, and the ECO
-(three rounds), GDS and `make signoff` run again for both revisions
-(`runs/022-eco-rerun.rst`; run 020 before it, `runs/020-eco-rounds.rst`).
-Its verdict is **SIGNOFF FAIL** for both revisions, only because every
-electrical item now passes and the command fails a pending row with
-nothing under it (those rows are removed since); slack stays open. Setup
-is met in both (+0.006 ns base, +0.055 ns strip). Hold misses by 0.7 ps on
-one scan path (base) and by 134 ps on five endpoints (strip) at the fast
-corner. Of the project's own checks the base's routed utilization is
-46.68% against 45% and the strip's clock insertion 2.763 ns against
-2.7 ns; the rest pass. Commits after b8b7c5a make the ECO read its
-extraction again before its delay cells (403bc24: on a trial of run 020's
-base database, a partial sign-off of slack and electrical found nothing
-failing) and change the clock tree (leaf buffers and shared tie cells,
-run 021, judged at global route). Neither has been through a full run;
-the next full run rebuilds from the clock tree.
+The **base revision is signed off: SIGNOFF PASS**, with every own check
+passing, in run 023. Run 023 built both revisions from a clean checkout of
+commit e2002e9 with an empty build folder and HOME; the base's sign-off
+was run again in the same checkout brought forward to commit 89f63c2,
+whose changes are only the open items (`signoff/pending`) and the clock
+report (which now reads sign-off's extraction), so that no flow stage
+reran (`runs/023-clean-run.rst`). 89f63c2 is merged into the main line.
+The **strip revision is not signed off**: its third ECO round stopped on
+an error of the tool's resizer (RSZ-0074), so run 023 made no final
+database of it. The ECO reports such a stop and goes on from commit
+72946a1; with it, the strip's third round was run again in a development
+variant and signed off there in a trial (every one of its 29 checks passed; its verdict, SIGNOFF FAIL, comes from the record check alone, as a development variant has no recorded figures), which is
+not a build from committed files. Commits after 89f63c2 (the ECO's error
+handling, a clock-tree step that orders scan chains by leaves and is
+switched off, and shared scripts) have not been through a full run.
+
+Release 1.0 is commit 943584b (run 019, SIGNOFF OPEN).
 
 ## Targets and results
 
-Figures come from run 022 (commit b8b7c5a; its route from run 019's clean
-checkout of 943584b), unless another run is named. "Routed" figures use the
-final database and its extracted parasitics.
+Base figures come from run 023 (clean checkout of e2002e9, sign-off at
+89f63c2). Strip figures come from run 023 up to its second ECO round and,
+for the routed design, from the trial of its third round (development
+variant `strip_e23` of commit 72946a1's ECO, on run 023's second-round
+database); run 022 (commit b8b7c5a) is named where it is the latest.
+"Routed" figures use the final database and sign-off's extraction.
 
-| target | requirement | base | strip |
+| target | requirement | base (run 023) | strip (run 023 and trial) |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.006 ns; met (run 019: -0.028 ns) | setup +0.055 ns; met (run 019: -0.045 ns) |
-| hold, both modes | no violation at any corner | -0.0007 ns at fast on 1 endpoint (memory test acc_capture[46] to the SIR estimator's fold_interference_q[17] SCD); not met | -0.134 ns at fast on 5 endpoints (srch_power[7] to the peak picker), -0.052 ns at slow; not met |
-| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.228 ns against 0.5 (clk); rake less searcher -11 ps (`make clock-report`) | clocks check PASS; port skew 0.292 ns against 0.5 (clk); rake less searcher -40 ps |
-| clock slew | 150 ps at typical | 133.7 ps worst of 6,783 register pins; met | 72.2 ps worst; met |
-| insertion delay | at most 2.7 ns | 2.662 ns slow on routed parasitics; SRAMs 0.324 ns early | 2.763 ns slow; not met (`make clock-report` FAIL); SRAMs 0.347 ns early |
+| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.065 ns; met (run 022: +0.006 ns) | setup +0.062 ns in the trial; met (run 022: +0.055 ns) |
+| hold, both modes | no violation at any corner | +0.050 ns at fast; met (run 022: -0.0007 ns) | +0.049 ns in the trial; met (run 022: -0.134 ns) |
+| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.215 ns against 0.5 (clk, slow); rake less searcher -21 ps (`make clock-report`) | clocks check PASS in the trial; rake less searcher -24 ps |
+| clock slew | 150 ps at typical | 69.9 ps worst of 6,783 register pins; met | 60.4 ps worst in the trial; met |
+| insertion delay | at most 2.7 ns | 2.690 ns at slow on sign-off's extraction; met | 2.678 ns in the trial; met (run 022: 2.763 ns on the flow's own extraction) |
 | report interval, latency, stalls | 3 cycles, at most 15, none | 3, 14, 0 cycles (bench) | same netlist |
 | outline | 1.6:1; strip the base less its north twelfth | 2,348.16 x 1,467.48 um (3,445,878 um2, goal at most 3,446,000) | 2,348.16 x 1,345.19 um |
-| utilization | 45% base, at most 54% strip | 46.68% routed (`make utilization` FAIL); run 021 trial: 43.58% at global route | 53.79% routed (PASS); run 021 trial: 50.40% at global route |
-| kept pins | no west, south or east pin moves; north order and offsets kept | - | frozen logic and pin order PASS; `make compare-pins` on the final databases PASS (463 kept pins unmoved, 33 north pins in order at their offsets) |
-| global route of the strip on the shared floorplan | no overflow | 0 overflow, setup -0.135 ns at the route gate (run 019) | 0 overflow (run 018: 58 gcells), setup -0.114 ns at the route gate (run 019) |
-| static IR drop | at most 2.5% per rail | 0.084% VDD, 0.086% VSS at 42.67 mW | 0.090% VDD, 0.143% VSS at 44.05 mW |
-| electrical | Liberty limits, port buffers | every item met: slew, capacitance, fanout, port buffers (run 020: one SRAM input slew; run 019: A_DOUT[30] 77.8 fF, 8 bare ports) | every item met (run 020: three SRAM input slews; run 019: A_BIST_EN 1.33 ns, 6 bare ports) |
-| signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routing check PASS | routing check PASS |
-| DRC, LVS, antenna | clean | PASS (SRAMs as black boxes) | PASS (SRAMs as black boxes) |
-| cells | about 31,000 placed (estimate) | 90,976 synthesised (bound 93,000), 62,144 placed after repair and the tree (run 019) | same netlist |
+| utilization | 45% base, at most 54% strip | 44.15% routed (`make utilization` PASS; run 022: 46.68%) | 50.98% routed in the trial (run 022: 53.79%) |
+| kept pins | no west, south or east pin moves; north order and offsets kept | - | frozen logic and pin order PASS in the trial, against run 023's base; `compare_pins.py` on the two final databases PASS (463 kept pins unmoved, 33 north pins in order at their offsets) |
+| global route of the strip on the shared floorplan | no overflow | 0 overflow, setup -0.025 ns at the route gate | 0 overflow, setup -0.224 ns at the route gate |
+| static IR drop | at most 2.5% per rail | 0.070% VDD, 0.061% VSS at 39.43 mW | 0.102% VDD, 0.104% VSS at 40.85 mW in the trial |
+| electrical | Liberty limits, port buffers | every item met | every item met in the trial |
+| signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routing check PASS | routing check PASS in the trial |
+| DRC, LVS, antenna | clean | PASS (SRAMs as black boxes) | PASS in the trial (SRAMs as black boxes) |
+| cells | about 31,000 placed (estimate) | 90,976 synthesised (bound 93,000), 58,969 placed after repair and the tree | same netlist |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | 99.7% lines, 99.4% branches; 96.7% and 100% of mutants caught | same RTL |
+| register skew (the plan's budget) | 0.4 ns at slow | 0.847 ns at slow, 0.404 ns at fast; not met | 0.833 ns at slow in the trial; not met |
 
 ## Closed and open
 
-Closed (run 022 unless named): setup in both revisions; every electrical
-item (slew, capacitance, fanout, port buffers) in both; the clock tree's
-sign-off checks (clock slew, port-register balance and port skew at every
-corner); routing on Metal2 to Metal5 with no open or short; DRC, LVS,
-antenna and IR drop in both; the strip's global route with no overflow on
-the shared floorplan (run 019), its frozen logic and pin order and the pin
-comparison; the two surviving mutants (one killed by a directed
-control-bench run, one proven to change no port: `make proof-fold-loaded`).
-The route gate takes the overflow from the router's own table and fails on
-a missing or unreadable one (`make route-gate-fault`). Hand-off views and
-their check (`make views`, `make check-views`, `make check-views-fault`)
-and the integration notes (`doc/integration.rst`, figures of run 019)
-stand.
+Closed (run 023 unless named): the base revision's sign-off, SIGNOFF
+PASS, and all its own checks (clock insertion on sign-off's extraction,
+utilization, scan shift, reset simulation); setup and hold in both modes
+at every corner, every electrical item, the clock tree's sign-off checks,
+routing on Metal2 to Metal5, DRC, LVS, antenna and IR drop in the base;
+the strip's global route with no overflow on the shared floorplan; the
+two surviving mutants (one killed by a directed control-bench run, one
+proven to change no port: `make proof-fold-loaded`). The route gate takes
+the overflow from the router's own table and fails on a missing or
+unreadable one (`make route-gate-fault`). Hand-off views and their check
+(`make views`, `make check-views`, `make check-views-fault`) and the
+integration notes (`doc/integration.rst`) stand, with figures of run 019:
+they have not been written again from run 023.
 
-Open (each stands in `signoff/pending`, with its figure and cause):
-- Hold, base: one scan path at -0.0007 ns. Each ECO round read it as
-  mended after hold repair with no cell added: repair estimates from
-  placement the nets of the cells it touches. The ECO now reads its
-  extraction again before its delay cells (403bc24); a fifth-round trial
-  on run 020's base database added the delay cell, and a partial sign-off
-  of it (slack and electrical only) found nothing failing
-  (`runs/022-trial-signoff.txt`). Not yet in a full run.
-- Hold, strip: srch_power[7] to the peak picker at -0.134 ns at fast. The
-  capture register's clock arrives 0.29 ns after the registers' mean, and
-  the ECO, which loads both corners, takes a different reference register
-  for the port budget from sign-off's one-corner runs, so it does not see
-  the miss.
-- Utilization of the routed base, 46.68% against 45%: the tree builder
-  used `sg13g2_buf_16` at every level and the netlist had a tie cell for
-  each constant pin. Run 021 (trial to global route) gave leaf buffers
-  `sg13g2_buf_8` and tie cells shared by up to 8 pins within 40 um: 43.58%
-  at global route with no overflow, insertion 2.406 ns and skew 0.495 ns on
-  estimates. It is in the flow (5e1d00e) but not yet through detailed
-  routing and sign-off; whether the strip's frozen-logic check accepts tie
-  cells shared differently in the two revisions is not yet known.
-- Clock insertion of the strip revision, 2.763 ns at slow against the
-  plan's 2.7 ns; register skew on routed parasitics 0.87 ns (base) and
-  1.00 ns (strip) against the plan's 0.4 ns budget; scan chains are ordered
-  by location, not yet by the tree's leaves.
+Open:
+- The strip revision's sign-off: run 023 stopped in its third ECO round
+  (RSZ-0074 in the design repair after three delay cells, on a net the
+  round had not touched). From 72946a1 the ECO goes on after such a stop;
+  a trial of that round and its sign-off in a development variant is
+  above. A full run of the strip from committed files is next.
+- Register skew: 0.847 ns (base) and 0.833 ns (strip, trial) at slow on
+  sign-off's extraction, against the plan's 0.4 ns budget; hold repair
+  covers it, and no sign-off check fails on it. The tree is balanced on
+  placement estimates, which see neither the detours of trunk nets around
+  the SRAMs nor the cost of long nets that carry several clock gates;
+  global-route parasitics predicted each gate's routed latency within a
+  34 ps spread after a common offset, against 117 ps for the estimates
+  (`runs/024-scan-leaf-order-clock-latency.rst`). A balancing step on the
+  global routes is the next attempt; the earlier ones were the gate moves
+  that balance gated branches (run 016), the far-register buffers and the
+  clock rule (run 017) and the leaf buffers (run 021).
+- Scan chains stay in placement's order by location. Ordering them by the
+  tree's leaves was tried (run 024) and not taken: it saved no hold cell
+  (the APB chain's hold cells come from the specification's 0.6 ns APB
+  uncertainty, and the core chains needed 20 at the tree) and 0.14% of
+  wire at global route. The step stays in the flow behind
+  `SCAN_LEAF_ORDER = 0`.
 - Metal density is not checked (no metal fill in the flow) and the SRAMs
   are black boxes to drc and lvs.
 
@@ -160,13 +159,16 @@ configuration (`signoff/ul_track_pc.toml`, or `signoff/ul_track_pc_strip.toml`,
 which compares the strip with the base's final database) with `--record`,
 and then `make own-checks`. The strip revision takes the base's netlist and
 scan order, so it builds the base's placement first, and the base's final
-database before its sign-off. In run 019 (clean checkout of 943584b, 7
-threads for each revision side by side) the base reached its verdict in
-about 2 hours 50 minutes, of which the drc check took 41 minutes. Each stage
+database before its sign-off. In run 023 (clean checkout of e2002e9, 7
+threads for each revision side by side) the base reached its GDS in 2
+hours 25 minutes (detailed routing 1 hour, the ECO's three rounds 50
+minutes), and its sign-off took 37 minutes, of which drc took 35. Each stage
 reruns when the content of its inputs changes. Build results go to
 `build/`, which may be a link to a cache folder. The release bars are then
 applied by `signoff run signoff/ul_track_pc.toml --release` (and the strip's
-file) in a run of its own. `make layout-picture` draws the floorplan view
+file) in a run of its own. `make clock-report` reads a final database with sign-off's extraction of
+each corner when sign-off has judged that very file, and otherwise with
+the flow's own (it names the files it read). `make layout-picture` draws the floorplan view
 of a final database (SRAMs, channel blockages and cells, without routing
 or fill).
 
