@@ -23,10 +23,15 @@ The **strip revision is not signed off**: its third ECO round stopped on
 an error of the tool's resizer (RSZ-0074), so run 023 made no final
 database of it. The ECO reports such a stop and goes on from commit
 72946a1; with it, the strip's third round was run again in a development
-variant and signed off there in a trial (every one of its 29 checks passed; its verdict, SIGNOFF FAIL, comes from the record check alone, as a development variant has no recorded figures), which is
-not a build from committed files. Commits after 89f63c2 (the ECO's error
-handling, a clock-tree step that orders scan chains by leaves and is
-switched off, and shared scripts) have not been through a full run.
+variant and signed off there in a trial: every one of its 29 checks
+passed, and its verdict, SIGNOFF FAIL, comes from the record check alone,
+as a development variant has no recorded figures. That trial is not a
+build from committed files. The main line's other commits after e2002e9
+(the ECO's error handling, a clock-tree step that orders scan chains by
+leaves and is switched off, scripts shared by the scan and clock steps)
+have not been through a full run; the shared scan-order script changes
+the placement stage's inputs, so the next full run rebuilds from
+placement.
 
 Release 1.0 is commit 943584b (run 019, SIGNOFF OPEN).
 
@@ -119,8 +124,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (`make place`), the floorplan check and the early
 sign-off on the placed database. In a fresh clone with an empty HOME it
-passed in 11 minutes on this machine (commit d1f494c); CI passed it in
-615 s for commit 6b4a8e6. `make place VARIANT=strip` builds the strip
+passed in 11 minutes on this machine (commit d1f494c), and in 22 minutes
+on one core (commit f7f2aad); CI passed it in 615 s for commit 6b4a8e6. `make place VARIANT=strip` builds the strip
 revision from the base netlist.
 
     make views
