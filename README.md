@@ -75,10 +75,12 @@ the strip's global route with no overflow on the shared floorplan; the
 two surviving mutants (one killed by a directed control-bench run, one
 proven to change no port: `make proof-fold-loaded`). The route gate takes
 the overflow from the router's own table and fails on a missing or
-unreadable one (`make route-gate-fault`). Hand-off views and their check
-(`make views`, `make check-views`, `make check-views-fault`) and the
-integration notes (`doc/integration.rst`) stand, with figures of run 019:
-they have not been written again from run 023.
+unreadable one (`make route-gate-fault`). The base's hand-off views were
+written again from run 023's final database (`make views` in its checkout
+at 89f63c2) and `make check-views` passed on them (11 of 11 items); the
+strip's views are run 019's. The integration notes (`doc/integration.rst`)
+give run 023's status, clock and IR figures; their tables of pins, straps,
+macros and scan chains are from earlier placements, as they say.
 
 Open:
 - The strip revision's sign-off: run 023 stopped in its third ECO round
