@@ -104,6 +104,14 @@ path that run 022 missed by 0.7 ps no longer binds: the ECO's second
 reading of its extraction put delay cells on what hold repair's estimates
 had left.
 
+The release bars were then applied in the same checkout, with the
+figures just recorded (``signoff run signoff/ul_track_pc.toml --release``,
+a run of its own): ``SIGNOFF PASS ul_track_pc-base: 30 passed``, the
+record check comparing 19 figures. (A first attempt compared against the
+checkout's earlier ``signoff.csv``, which had been set aside by hand, and
+failed the record check on three figures; it does not count.) No release
+is tagged, since the strip revision is not signed off.
+
 Own checks
 ----------
 

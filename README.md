@@ -33,7 +33,10 @@ have not been through a full run; the shared scan-order script changes
 the placement stage's inputs, so the next full run rebuilds from
 placement.
 
-Release 1.0 is commit 943584b (run 019, SIGNOFF OPEN).
+The base also passes the release bars (`signoff run ... --release` in the
+same checkout, with run 023's recorded figures: SIGNOFF PASS, 30 passed).
+No release is tagged while the strip is open; release 1.0 is commit
+943584b (run 019, SIGNOFF OPEN).
 
 ## Targets and results
 
