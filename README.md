@@ -23,7 +23,7 @@ The **strip revision is not signed off**: its third ECO round stopped on
 an error of the tool's resizer (RSZ-0074), so run 023 made no final
 database of it. The ECO reports such a stop and goes on from commit
 72946a1; with it, the strip's third round was run again in a development
-variant and signed off there in a trial: every one of its 29 checks
+variant, and the sign-off command was run on it as a trial: every one of its 29 checks
 passed, and its verdict, SIGNOFF FAIL, comes from the record check alone,
 as a development variant has no recorded figures. That trial is not a
 build from committed files. The main line's other commits after e2002e9
