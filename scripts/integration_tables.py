@@ -232,11 +232,61 @@ def chain_rows(layouts):
     return rows
 
 
+def splice(doc, tables):
+    """Replace each table of DOC titled 'TITLE (generated)' by the generated
+    table of that title; a generated table with no place in DOC, or a place
+    with no table, is a problem."""
+    with open(doc) as stream:
+        lines = stream.read().split("\n")
+    generated = {}
+    for table in tables:
+        first = table.split("\n", 1)[0]
+        title = first.split("list-table::", 1)[1].strip()
+        generated[title] = table.rstrip("\n").split("\n")
+    problems = []
+    done = set()
+    out = []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        match = re.match(r"^\.\. list-table:: (.*) \(generated\)\s*$", line)
+        if not match:
+            out.append(line)
+            index += 1
+            continue
+        title = match.group(1)
+        if title not in generated:
+            problems.append(f"{doc}: no generated table '{title}'")
+            out.append(line)
+            index += 1
+            continue
+        # The old table runs to the first line that is neither blank nor indented
+        end = index + 1
+        while end < len(lines) and (lines[end] == "" or lines[end].startswith(" ")):
+            end += 1
+        while end > index + 1 and lines[end - 1] == "":
+            end -= 1
+        table = list(generated[title])
+        table[0] = f".. list-table:: {title} (generated)"
+        out.extend(table)
+        done.add(title)
+        index = end
+    for title in generated:
+        if title not in done:
+            problems.append(f"{doc}: no place for the generated table '{title}'")
+    with open(doc, "w") as stream:
+        stream.write("\n".join(out))
+    print(f"integration_tables: {len(done)} tables replaced in {doc}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the pin, supply, macro and scan tables of both revisions.")
     parser.add_argument("--base", required=True, help="placed database of the base revision")
     parser.add_argument("--strip", required=True, help="placed database of the strip revision")
     parser.add_argument("--out", required=True, help="reStructuredText file to write")
+    parser.add_argument("--doc", help="document whose tables titled 'TITLE (generated)' are replaced "
+                        "by the generated tables of the same title")
     args = parser.parse_args()
 
     # Read pins, macros and chains of both revisions
@@ -287,6 +337,8 @@ def main():
         stream.write("\n".join(text))
     print("\n".join(text))
     print(f"integration_tables: written to {args.out}")
+    if args.doc:
+        problems += splice(args.doc, text[2:])
 
     for problem in problems:
         print(f"integration_tables: FAIL: {problem}")

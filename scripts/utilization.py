@@ -73,19 +73,25 @@ close $out
 """
 
 
-def measure(odb):
+def openroad_json(tcl, odb, prefix, fail):
+    """Run TCL in OpenROAD on ODB, given as PREFIX_ODB, and return the JSON
+    that it writes to PREFIX_JSON; FAIL is called if it writes none."""
     with tempfile.TemporaryDirectory() as folder:
         script = os.path.join(folder, "measure.tcl")
         result = os.path.join(folder, "measure.json")
         with open(script, "w") as stream:
-            stream.write(MEASURE_TCL)
-        environment = dict(os.environ, UTILIZATION_ODB=os.path.abspath(odb), UTILIZATION_JSON=result)
+            stream.write(tcl)
+        environment = dict(os.environ, **{f"{prefix}_ODB": os.path.abspath(odb), f"{prefix}_JSON": result})
         run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", script],
                              env=environment, capture_output=True, text=True)
         if run.returncode != 0 or not os.path.exists(result):
             fail(f"openroad could not read {odb}\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
         with open(result) as stream:
             return json.load(stream)
+
+
+def measure(odb):
+    return openroad_json(MEASURE_TCL, odb, "UTILIZATION", fail)
 
 
 def fail(message):
