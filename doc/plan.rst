@@ -872,6 +872,73 @@ upper bits zero) and word 1 as the default steps and clamps. Both sweeps take
 256 cycles and also empty the pipelines and the CRC FIFO. While ``run`` is
 low neither unit takes a fold, strobe, CRC result or indirect access.
 
+Size
+----
+
+The requirements estimate the block at about 31,000 placed cells, and the
+specification's cell ceiling is twice that, 62,000. The block as built is
+near 59,000 placed cells (58,969 base, 59,468 strip, run 025), so the
+planned size is about 59,000 cells, not 31,000; the ceiling still holds. The
+counts below are by ``scripts/cell_counts.py``, which sorts every instance
+of a database by its master (flops, clock gates, clock-tree buffers, other
+buffers, inverters, delay cells, ties, logic, antenna cells, fill); placed
+cells are all standard cells but fill.
+
+.. list-table:: Cell counts (base revision unless named)
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - what makes the count
+   * - requirements' estimate
+     - about 31,000 placed
+     -
+   * - first synthesis, ``CANDIDATES`` 8 (run 001)
+     - 115,587 synthesized, 56,038 without ABC's buffers and ties
+     - 8,310 flops, 81 clock gates; 69,066 placed once 5,700 tie cells for
+       flops without reset were added
+   * - synthesis, release run (run 025)
+     - 90,976
+     - 47,316 of them buffers that ABC leaves and the floorplan removes
+       (``REMOVE_ABC_BUFFERS``)
+   * - after the floorplan, release run
+     - 47,776
+     - 32,095 logic cells, 6,783 scan flops, 83 clock gates, 4,690
+       inverters, 4,125 tie cells on the reset pins of flops without one
+   * - placed after repair, release run
+     - 54,899
+     - 7,131 buffers of the placement's design and timing repair
+   * - after the clock tree, release run
+     - 56,199
+     - 2,199 clock-tree buffers, 1,718 hold delay cells, ties shared by
+       neighbours (4,117 down to 886)
+   * - final, release run
+     - 58,969
+     - 9,360 buffers, 2,319 delay cells after the routed repair and the ECO,
+       189 antenna cells
+   * - final, strip revision, release run
+     - 59,468
+     - the same netlist placed in the strip's smaller core: 9,985 buffers,
+       2,175 clock-tree buffers, 2,210 delay cells, 872 ties, 235 antenna
+       cells
+
+The count is nearly twice the estimate. Of the final 58,969 placed cells,
+32,095 logic cells and 4,690 inverters come from synthesis, with 6,783 scan
+flops and 83 clock gates; the other 15,318 are what the floorplan,
+placement, tree, routed repair and ECO add: 9,360 buffers, 2,199 clock-tree
+buffers, 2,319 delay cells, 886 tie cells, 365 inverters and 189 antenna
+cells. Every flop of the kit has a reset pin, so a flop without a reset
+takes a tie cell on it (4,125 at the floorplan, shared by neighbours after
+the tree). The first synthesis (run 001) gave 69,066 placed cells at
+``CANDIDATES`` 8, and the shared datapath of runs 003 and 004 brought that
+to 54,673 before the tree. ``CANDIDATES``, the candidate paths kept per
+user, is 6 because the requirements accept 6 to 8 with unchanged throughput
+and 6 is the value of that range nearest the estimate; it was set after run
+004 and saved only 61 cells in run 005, since the candidate match is a small
+part of the path manager. It stays at 6: the smallest accepted value costs
+nothing in throughput and ends the filter 8 cycles sooner (cycle 60 against
+68, see the profile schedule above).
+
 Floorplan
 ---------
 

@@ -229,5 +229,15 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - not counted
      - not read
      - 024-scan-leaf-order-clock-latency.rst
+   * - 025
+     - release 1.1: clean checkout of 342a321, both revisions to GDS and sign-off with --record, then the release bars of each; SIGNOFF PASS and own checks PASS in both; views, check-views, pin comparison, integration tables
+     - base +0.065, strip +0.062 (func, routed, sign-off)
+     - 0 in both (sign-off)
+     - base +0.050, strip +0.049 (fast, sign-off)
+     - 0 in both (route gate)
+     - 0 router violations; drc, lvs and antenna PASS in both
+     - base 58,969, strip 59,468 placed
+     - base 1.000, strip 1.007
+     - 025-release.rst
 
-The RTL is frozen from commit 4f2bfbc; runs 013 to 024 use it.
+The RTL is frozen from commit 4f2bfbc; runs 013 to 025 use it.

@@ -20,16 +20,16 @@ ul_track_pc-strip,bench_command_latency_cycles,14
 ul_track_pc-strip,bench_cycles,30132
 ul_track_pc-strip,bench_report_interval_cycles,3
 ul_track_pc-strip,bench_search_stall_cycles,0
-ul_track_pc-strip,cell_area_um2,1.06237e+06
+ul_track_pc-strip,cell_area_um2,1.00695e+06
 ul_track_pc-strip,core_area_um2,3.07114e+06
 ul_track_pc-strip,die_area_um2,3.15872e+06
-ul_track_pc-strip,excepted_endpoints,9392
+ul_track_pc-strip,excepted_endpoints,9404
 ul_track_pc-strip,exceptions,11
-ul_track_pc-strip,hold_slack_ns,-0.133664
+ul_track_pc-strip,hold_slack_ns,0.049127
 ul_track_pc-strip,max_delays_ns,69.645
 ul_track_pc-strip,period_ns,9.645
-ul_track_pc-strip,power_mw,44.0454
-ul_track_pc-strip,setup_slack_ns,0.055104
+ul_track_pc-strip,power_mw,40.8515
+ul_track_pc-strip,setup_slack_ns,0.061569
 ul_track_pc-strip,synth_cells,90976
-ul_track_pc-strip,timed_endpoints,42716
-ul_track_pc-strip,wire_length_um,4.67293e+06
+ul_track_pc-strip,timed_endpoints,42722
+ul_track_pc-strip,wire_length_um,4.65485e+06

@@ -10,98 +10,91 @@ built in IHP SG13G2 with OpenROAD-flow-scripts at 103.68 MHz, with six SRAMs,
 in two revisions from one netlist: `base`, and `strip`, which gives the north
 twelfth of the outline to the searcher.
 
-![Floorplan view of the routed base revision, run 023: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/023-base-floorplan.png)
+![Floorplan view of the routed base revision, run 025: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/025-base-floorplan.png)
 
-The **base revision is signed off: SIGNOFF PASS**, with every own check
-passing, in run 023. Run 023 built both revisions from a clean checkout of
-commit e2002e9 with an empty build folder and HOME; the base's sign-off
-was run again in the same checkout brought forward to commit 89f63c2,
-whose changes are only the open items (`signoff/pending`) and the clock
-report (which now reads sign-off's extraction), so that no flow stage
-reran (`runs/023-clean-run.rst`). 89f63c2 is merged into the main line.
-The **strip revision is not signed off**: its third ECO round stopped on
-an error of the tool's resizer (RSZ-0074), so run 023 made no final
-database of it. The ECO reports such a stop and goes on from commit
-72946a1; with it, the strip's third round was run again in a development
-variant, and the sign-off command was run on it as a trial: every one of its 29 checks
-passed, and its verdict, SIGNOFF FAIL, comes from the record check alone,
-as a development variant has no recorded figures. That trial is not a
-build from committed files. The main line's other commits after e2002e9
-(the ECO's error handling, a clock-tree step that orders scan chains by
-leaves and is switched off, scripts shared by the scan and clock steps)
-have not been through a full run; the shared scan-order script changes
-the placement stage's inputs, so the next full run rebuilds from
-placement.
+**Release 1.1 is commit 342a321 (tag `v1.1`): both revisions SIGNOFF
+PASS** from one clean checkout of that commit, with every own check
+passing in both. Run 025 cloned 342a321 into a new folder with an empty
+build folder (a link to a new cache folder) and an empty HOME, and ran
+`make signoff VARIANT=base NUM_CORES=7` and `make signoff VARIANT=strip
+NUM_CORES=7` side by side on cores 0 to 6 and 7 to 13, each with
+`--record`; then the release bars, `signoff run ... --release`, for each
+revision in a run of its own (`runs/025-release.rst`). The verdicts:
 
-The base also passes the release bars (`signoff run ... --release` in the
-same checkout, with run 023's recorded figures: SIGNOFF PASS, 30 passed).
-No release is tagged while the strip is open; release 1.0 is commit
-943584b (run 019, SIGNOFF OPEN).
+    SIGNOFF PASS ul_track_pc-base: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS ul_track_pc-strip: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS ul_track_pc-base: 31 passed; not applicable: frozen, rebuilt, levels      (--release)
+    SIGNOFF PASS ul_track_pc-strip: 31 passed; not applicable: rebuilt, levels, faults     (--release)
+
+Both revisions' hand-off views were written from run 025's final
+databases and `make check-views` passed on each (11 of 11 items), and the
+pin comparison of the two final databases passed (463 kept pins unmoved,
+33 north pins in order at their offsets). Commits after 342a321 change
+only documents, records, report scripts and the integration-table
+target, and move the utilization check's OpenROAD call into a function
+that the cell counter shares (that check, run from the later commit on
+run 025's final databases, gives the same 44.15% and 50.98%); no flow
+stage's inputs changed.
+Release 1.0 was commit 943584b (run 019, SIGNOFF OPEN in both revisions).
 
 ## Targets and results
 
-Base figures come from run 023 (clean checkout of e2002e9, sign-off at
-89f63c2). Strip figures come from run 023 up to its second ECO round and,
-for the routed design, from the trial of its third round (development
-variant `strip_e23` of commit 72946a1's ECO, on run 023's second-round
-database); run 022 (commit b8b7c5a) is named where it is the latest.
-"Routed" figures use the final database and sign-off's extraction.
+Every figure comes from run 025 (clean checkout of 342a321); "routed"
+figures use the final database and sign-off's extraction.
 
-| target | requirement | base (run 023) | strip (run 023 and trial) |
+| target | requirement | base (run 025) | strip (run 025) |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.065 ns; met (run 022: +0.006 ns) | setup +0.062 ns in the trial; met (run 022: +0.055 ns) |
-| hold, both modes | no violation at any corner | +0.050 ns at fast; met (run 022: -0.0007 ns) | +0.049 ns in the trial; met (run 022: -0.134 ns) |
-| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.215 ns against 0.5 (clk, slow); rake less searcher -21 ps (`make clock-report`) | clocks check PASS in the trial; rake less searcher -24 ps |
-| clock slew | 150 ps at typical | 69.9 ps worst of 6,783 register pins; met | 60.4 ps worst in the trial; met |
-| insertion delay | at most 2.7 ns | 2.690 ns at slow on sign-off's extraction; met | 2.678 ns in the trial; met (run 022: 2.763 ns on the flow's own extraction) |
+| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.065 ns; met | setup +0.062 ns; met |
+| hold, both modes | no violation at any corner | +0.050 ns at fast; met | +0.049 ns at fast; met |
+| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.215 ns against 0.5 (clk, slow); rake less searcher -21 ps (`make clock-report`) | clocks check PASS; port skew 0.274 ns against 0.5 (clk, slow); rake less searcher -24 ps |
+| clock slew | 150 ps at typical | 69.9 ps worst of 6,783 register pins; met | 60.4 ps worst; met |
+| insertion delay | at most 2.7 ns | 2.690 ns at slow on sign-off's extraction; met | 2.678 ns at slow on sign-off's extraction; met |
 | report interval, latency, stalls | 3 cycles, at most 15, none | 3, 14, 0 cycles (bench) | same netlist |
 | outline | 1.6:1; strip the base less its north twelfth | 2,348.16 x 1,467.48 um (3,445,878 um2, goal at most 3,446,000) | 2,348.16 x 1,345.19 um |
-| utilization | 45% base, at most 54% strip | 44.15% routed (`make utilization` PASS; run 022: 46.68%) | 50.98% routed in the trial (run 022: 53.79%) |
-| kept pins | no west, south or east pin moves; north order and offsets kept | - | frozen logic and pin order PASS in the trial, against run 023's base; `compare_pins.py` on the two final databases PASS (463 kept pins unmoved, 33 north pins in order at their offsets) |
+| utilization | 45% base, at most 54% strip | 44.15% routed (`make utilization` PASS) | 50.98% routed (`make utilization` PASS) |
+| kept pins | no west, south or east pin moves; north order and offsets kept | - | frozen logic and pin order PASS against the base's final database; `make pin-comparison` on the two final databases PASS (463 kept pins unmoved, 33 north pins in order at their offsets, `runs/025-pin-comparison.txt`) |
 | global route of the strip on the shared floorplan | no overflow | 0 overflow, setup -0.025 ns at the route gate | 0 overflow, setup -0.224 ns at the route gate |
-| static IR drop | at most 2.5% per rail | 0.070% VDD, 0.061% VSS at 39.43 mW | 0.102% VDD, 0.104% VSS at 40.85 mW in the trial |
-| electrical | Liberty limits, port buffers | every item met | every item met in the trial |
-| signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routing check PASS | routing check PASS in the trial |
-| DRC, LVS, antenna | clean | PASS (SRAMs as black boxes) | PASS in the trial (SRAMs as black boxes) |
-| cells | about 31,000 placed (estimate) | 90,976 synthesised (bound 93,000), 58,969 placed after repair and the tree | same netlist |
+| static IR drop | at most 2.5% per rail | 0.070% VDD, 0.061% VSS at 39.43 mW | 0.102% VDD, 0.104% VSS at 40.85 mW |
+| electrical | Liberty limits, port buffers | every item met | every item met |
+| signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routing check PASS | routing check PASS |
+| DRC, LVS, antenna | clean | PASS (SRAMs as black boxes) | PASS (SRAMs as black boxes) |
+| cells | about 31,000 placed (estimate; ceiling 62,000) | 90,976 synthesised, 58,969 placed after repair, the tree and the ECO (`doc/plan.rst`, section Size) | 59,468 placed, same netlist |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | 99.7% lines, 99.4% branches; 96.7% and 100% of mutants caught | same RTL |
-| register skew (the plan's budget) | 0.4 ns at slow | 0.847 ns at slow, 0.404 ns at fast; not met | 0.833 ns at slow in the trial; not met |
+| register skew (the plan's budget) | 0.4 ns at slow | 0.847 ns at slow, 0.404 ns at fast; not met | 0.833 ns at slow, 0.439 ns at fast; not met |
 
 ## Closed and open
 
-Closed (run 023 unless named): the base revision's sign-off, SIGNOFF
-PASS, and all its own checks (clock insertion on sign-off's extraction,
-utilization, scan shift, reset simulation); setup and hold in both modes
-at every corner, every electrical item, the clock tree's sign-off checks,
-routing on Metal2 to Metal5, DRC, LVS, antenna and IR drop in the base;
-the strip's global route with no overflow on the shared floorplan; the
-two surviving mutants (one killed by a directed control-bench run, one
-proven to change no port: `make proof-fold-loaded`). The route gate takes
-the overflow from the router's own table and fails on a missing or
-unreadable one (`make route-gate-fault`). The base's hand-off views were
-written again from run 023's final database (`make views` in its checkout
-at 89f63c2) and `make check-views` passed on them (11 of 11 items); the
-strip's views are run 019's. The integration notes (`doc/integration.rst`)
-give run 023's status, clock and IR figures; their tables of pins, straps,
-macros and scan chains are from earlier placements, as they say.
+Closed (run 025): both revisions' sign-off, SIGNOFF PASS, with the
+lock compared, and all their own checks (clock insertion on sign-off's
+extraction, utilization, scan shift, reset simulation, and for the strip
+the pin comparison); setup and hold in both modes at every corner, every
+electrical item, the clock tree's sign-off checks, routing on Metal2 to
+Metal5, DRC, LVS, antenna and IR drop in both; the strip's global route
+with no overflow on the shared floorplan; the frozen logic and pin order
+of the strip against the base. Earlier runs closed the two surviving
+mutants (one killed by a directed control-bench run, one proven to change
+no port: `make proof-fold-loaded`). The route gate takes the overflow from
+the router's own table and fails on a missing or unreadable one (`make
+route-gate-fault`). The hand-off views of both revisions are run 025's,
+and the integration notes (`doc/integration.rst`) give run 025's status,
+clock, IR and power figures, with the tables of pins, straps, macros and
+scan chains generated from its final databases.
 
 Open:
-- The strip revision's sign-off: run 023 stopped in its third ECO round
-  (RSZ-0074 in the design repair after three delay cells, on a net the
-  round had not touched). From 72946a1 the ECO goes on after such a stop;
-  a trial of that round and its sign-off in a development variant is
-  above. A full run of the strip from committed files is next.
-- Register skew: 0.847 ns (base) and 0.833 ns (strip, trial) at slow on
+- Register skew: 0.847 ns (base) and 0.833 ns (strip) at slow on
   sign-off's extraction, against the plan's 0.4 ns budget; hold repair
   covers it, and no sign-off check fails on it. The tree is balanced on
   placement estimates, which see neither the detours of trunk nets around
   the SRAMs nor the cost of long nets that carry several clock gates;
   global-route parasitics predicted each gate's routed latency within a
   34 ps spread after a common offset, against 117 ps for the estimates
-  (`runs/024-scan-leaf-order-clock-latency.rst`). A balancing step on the
-  global routes is the next attempt; the earlier ones were the gate moves
-  that balance gated branches (run 016), the far-register buffers and the
-  clock rule (run 017) and the leaf buffers (run 021).
+  (`runs/024-scan-leaf-order-clock-latency.rst`). Three attempts missed
+  it: the gate moves that balance gated branches (run 016), the
+  far-register buffers and the clock rule (run 017) and the leaf buffers
+  (run 021). A balancing step on the global routes is written up as the
+  next one and has not been run.
+- Insertion has little room: 10 ps (base) and 22 ps (strip) under 2.7 ns.
+  A change to the placement or the tree can take either over.
 - Scan chains stay in placement's order by location. Ordering them by the
   tree's leaves was tried (run 024) and not taken: it saved no hold cell
   (the APB chain's hold cells come from the specification's 0.6 ns APB
@@ -110,6 +103,9 @@ Open:
   `SCAN_LEAF_ORDER = 0`.
 - Metal density is not checked (no metal fill in the flow) and the SRAMs
   are black boxes to drc and lvs.
+- The strip's third ECO round still meets RSZ-0074 in the design repair
+  after its delay cells; the ECO reports it and goes on (commit 72946a1),
+  and sign-off passed, but that repair did not run in that round.
 
 ## RTL freeze
 
@@ -130,7 +126,7 @@ It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench,coverage,
 flow through placement (`make place`), the floorplan check and the early
 sign-off on the placed database. In a fresh clone with an empty HOME it
 passed in 11 minutes on this machine (commit d1f494c), and in 22 minutes
-on one core (commit f7f2aad); CI passed it in 615 s for commit 6b4a8e6. `make place VARIANT=strip` builds the strip
+on one core (commit f7f2aad); CI passed it in 623 s for commit fcdc082. `make place VARIANT=strip` builds the strip
 revision from the base netlist.
 
     make views
@@ -169,10 +165,12 @@ configuration (`signoff/ul_track_pc.toml`, or `signoff/ul_track_pc_strip.toml`,
 which compares the strip with the base's final database) with `--record`,
 and then `make own-checks`. The strip revision takes the base's netlist and
 scan order, so it builds the base's placement first, and the base's final
-database before its sign-off. In run 023 (clean checkout of e2002e9, 7
+database before its sign-off. In run 025 (clean checkout of 342a321, 7
 threads for each revision side by side) the base reached its GDS in 2
-hours 25 minutes (detailed routing 1 hour, the ECO's three rounds 50
-minutes), and its sign-off took 37 minutes, of which drc took 35. Each stage
+hours 16 minutes (detailed routing 55 minutes, the ECO's three rounds 54
+minutes) and the strip in 2 hours 49 minutes (it starts after the base's
+placement); each sign-off took 41 to 42 minutes, of which drc took 39 to
+40. Each stage
 reruns when the content of its inputs changes. Build results go to
 `build/`, which may be a link to a cache folder. The release bars are then
 applied by `signoff run signoff/ul_track_pc.toml --release` (and the strip's
@@ -180,7 +178,15 @@ file) in a run of its own. `make clock-report` reads a final database with sign-
 each corner when sign-off has judged that very file, and otherwise with
 the flow's own (it names the files it read). `make layout-picture` draws the floorplan view
 of a final database (SRAMs, channel blockages and cells, without routing
-or fill).
+or fill). Three report scripts serve the run records and documents:
+`scripts/cell_counts.py LABEL=ODB ...` counts each database's cells by
+kind, `scripts/power_groups.py build/signoff/ul_track_pc-VARIANT` sums
+sign-off's per-instance power by group, and `scripts/report_excerpts.py`
+copies the worst paths, the check items, the clock report and the last
+congestion table of a sign-off. `make integration-tables
+INTEGRATION_DOC=doc/integration.rst` writes the integration notes' pin,
+strap, macro and scan-chain tables from both final databases into the
+notes.
 
 Tools the project needs, all on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
@@ -197,6 +203,6 @@ KLayout with its Python module, Python 3 and the IHP SG13G2 kit.
 | `tb/`, `tests/cases/` | the main and control benches and their generated case files |
 | `constraints/` | the SDC by clock and interface, with the `func` and `shift` modes |
 | `flow/` | the ORFS configuration and the floorplan, pin, power-grid, scan and repair scripts |
-| `scripts/` | the project's own checks and the layout picture |
+| `scripts/` | the project's own checks, the layout picture and the report scripts |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
