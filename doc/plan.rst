@@ -875,14 +875,17 @@ low neither unit takes a fold, strobe, CRC result or indirect access.
 Size
 ----
 
-The requirements estimate the block at about 31,000 placed cells, and the
-specification's cell ceiling is twice that, 62,000. The block as built is
-near 59,000 placed cells (58,969 base, 59,468 strip, run 025), so the
-planned size is about 59,000 cells, not 31,000; the ceiling still holds. The
-counts below are by ``scripts/cell_counts.py``, which sorts every instance
-of a database by its master (flops, clock gates, clock-tree buffers, other
-buffers, inverters, delay cells, ties, logic, antenna cells, fill); placed
-cells are all standard cells but fill.
+The requirements estimate the block at about 31,000 placed cells. The
+specification's limits give 62,000 cells, twice the estimate, which the
+sign-off command takes as the planned size: its size check bounds the
+synthesized cells, buffers and ties aside, at 93,000 (run 025: 43,651,
+PASS). The block as built is near 59,000 placed cells (58,969 base, 59,468
+strip, run 025), so the planned size is about 59,000 cells, not 31,000, and
+it stays under the 62,000 of the limits. The counts below are by
+``scripts/cell_counts.py``, which sorts every instance of a database by its
+master (flops, clock gates, clock-tree buffers, other buffers, inverters,
+delay cells, ties, logic, antenna cells, fill); placed cells are all
+standard cells but fill.
 
 .. list-table:: Cell counts (base revision unless named)
    :header-rows: 1
