@@ -80,6 +80,10 @@ and the integration notes (`doc/integration.rst`) give run 025's status,
 clock, IR and power figures, with the tables of pins, straps, macros and
 scan chains generated from its final databases.
 
+`signoff/pending` holds no open item: the strip's insertion row was
+taken out in 342a321, ahead of run 025, and run 025 measured 2.678 ns.
+The items below are open outside the sign-off command's checks.
+
 Open:
 - Register skew: 0.847 ns (base) and 0.833 ns (strip) at slow on
   sign-off's extraction, against the plan's 0.4 ns budget; hold repair
