@@ -129,8 +129,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (`make place`), the floorplan check and the early
 sign-off on the placed database. In a fresh clone with an empty HOME it
-passed in 11 minutes on this machine (commit d1f494c), and in 22 minutes
-on one core (commit f7f2aad); CI passed it in 623 s for commit fcdc082. `make place VARIANT=strip` builds the strip
+passed in 11 minutes 51 seconds on 8 cores of this machine (commit
+e8ec8ca), and in 22 minutes on one core (commit f7f2aad); CI passed it in 623 s for commit fcdc082. `make place VARIANT=strip` builds the strip
 revision from the base netlist.
 
     make views
