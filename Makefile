@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = constraints/ul_track_pc.sdc flow/die_size.py flow/layout_plan
 	flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/layer_rc.tcl $(if $(filter strip,$(VARIANT)),flow/north_pins.tsv)
 PLACE_INPUTS = flow/scan_chains.tcl flow/scan_order.tcl flow/repair.tcl flow/connect.tcl flow/check_place.tcl constraints/ul_track_pc.sdc
-CTS_INPUTS = flow/clock_tree.tcl flow/scan_leaf_order.tcl flow/scan_order.tcl constraints/ul_track_pc.sdc
+CTS_INPUTS = flow/clock_tree.tcl flow/clock_tree_own.tcl flow/clock_tree_builder.tcl flow/clock_balance.tcl flow/scan_leaf_order.tcl flow/scan_order.tcl constraints/ul_track_pc.sdc
 ROUTE_INPUTS = flow/route_layers.tcl flow/route_repair.tcl flow/route_gate.tcl flow/fastroute.tcl scripts/route_gate.py
 
 SYNTH_HASH := $(shell echo $(call hash,$(SYNTH_INPUTS)) $(call settings_to,Floorplan) | sha256sum | cut -c1-16)
@@ -40,7 +40,7 @@ ROUTE_HASH := $(shell echo $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(call setti
 ECO_HASH := $(shell echo $(ROUTE_HASH) $(call hash,flow/eco.tcl flow/eco_extract.tcl flow/eco_common.tcl constraints/ul_track_pc.sdc) $(call settings_to,Final) | sha256sum | cut -c1-16)
 FINAL_HASH := $(shell echo $(ECO_HASH) $(call hash,flow/config.mk) | sha256sum | cut -c1-16)
 
-.PHONY: synth floorplan place cts route eco final gds check-floorplan clock-report early north-pins place-hash clean-flow
+.PHONY: synth floorplan place cts route eco final gds check-floorplan clock-report clock-power early north-pins place-hash clean-flow
 
 synth: $(STAMPS)/synth.$(SYNTH_HASH)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
@@ -155,10 +155,22 @@ SIGNOFF_SPEF = $(if $(and $(wildcard $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.s
 	slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef)
 CLOCK_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
 CLOCK_SPEF ?= $(if $(filter %6_final.odb,$(CLOCK_ODB)),$(or $(SIGNOFF_SPEF),$(wildcard $(RESULTS)/6_final.spef)))
+# CLOCK_STAGE=grt: the global-routed database on its global-route parasitics
+ifeq ($(CLOCK_STAGE),grt)
+CLOCK_ODB = $(RESULTS)/5_1_grt.odb
+CLOCK_SPEF = slow=$(RESULTS)/5_1_grt_slow.spef --spef fast=$(RESULTS)/5_1_grt_fast.spef
+endif
 clock-report:
 	@test -n "$(CLOCK_ODB)" || { echo "clock-report: FAIL: no clock-tree, routed or final database in $(RESULTS)"; exit 1; }
 	python3 scripts/clock_report.py --odb $(CLOCK_ODB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF))
 
+# Power by group of a database, for trials: CLOCK_ODB as for clock-report,
+# activity from an earlier sign-off run of the revision
+CLOCK_ACTIVITY ?= build/signoff/ul_track_pc-$(VARIANT)/activity/activity.tcl
+clock-power:
+	@test -f "$(CLOCK_ACTIVITY)" || { echo "clock-power: FAIL: no activity file $(CLOCK_ACTIVITY)"; exit 1; }
+	CP_ODB=$(CLOCK_ODB) CP_ACTIVITY=$(CLOCK_ACTIVITY) CP_LAYER_RC=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	openroad -no_splash -exit -threads 1 scripts/clock_power.tcl
 early:
 	signoff run signoff/ul_track_pc.toml -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb
 

@@ -88,6 +88,27 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree.tcl
 export BLOCK_SDC_FILE         = $(PROJECT_DIR)/constraints/ul_track_pc.sdc
 export CTS_HOLD_MARGIN        = 0.03
+# The tree: "own" builds the project's tree (flow/clock_tree_own.tcl, the
+# plan's Clock tree section) in place of the tree builder's; "builder"
+# keeps the builder's tree with the steps of releases up to 1.1
+# (flow/clock_tree_builder.tcl)
+export CLOCK_TREE_STYLE      ?= own
+# Cells of the own tree, by level from the registers up
+export CLOCK_OWN_LEAF         = sg13g2_buf_4
+export CLOCK_OWN_BRANCH       = sg13g2_buf_8
+export CLOCK_OWN_UNGATED      = sg13g2_buf_2
+export CLOCK_OWN_SRAM         = sg13g2_buf_8
+export CLOCK_OWN_TRUNK        = sg13g2_buf_16
+# Largest half perimeter of a leaf cluster and of a branch (um)
+export CLOCK_LEAF_SPAN_UM     = 150
+export CLOCK_BRANCH_SPAN_UM   = 400
+# Balancing by sizing, at the tree and at each round of the route stage's
+# repair: a cell whose registers arrive this much early or late against
+# their clock's mean takes the next size, in this many passes over the levels
+export CLOCK_BALANCE_NS       = 0.03
+export CLOCK_BALANCE_PASSES   = 3
+# 1: balance once more on a global route at the tree
+export CLOCK_BALANCE_GRT      = 1
 # The SRAMs take their clock this much ahead of the registers' mean arrival
 export SRAM_CLOCK_ADVANCE_NS  = 0.35
 # Registers farther than this from their clock buffer get a buffer of

@@ -36,3 +36,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/route_gate.tcl
+
+# Parasitics of the final global routes, one file for each corner, for the
+# clock report on global-route parasitics (make clock-report CLOCK_STAGE=grt)
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef

@@ -3,9 +3,9 @@
 
 Reads power/instances.tsv of a sign-off folder (instance, cell and total
 power in watts) and sums it in four groups: the SRAMs (RM_* cells), the
-clock network (instances named clkbuf*, delaybuf* or clkload*, which the
-tree builder and the flow's clock steps name so, and the clock-gate cells
-*lgcp*), the flops and latches (sdf*, dfrbp*, dll* cells) and the rest. A
+clock network (instances named clkbuf*, delaybuf*, clkload*, clkfar* or
+clksplit*, which the tree builder and the flow's clock steps name so, and
+the clock-gate cells *lgcp*, copies included), the flops and latches (sdf*, dfrbp*, dll* cells) and the rest. A
 missing table or column fails.
 """
 
@@ -13,6 +13,13 @@ import argparse
 import csv
 import os
 import sys
+
+# Names of the clock network's cells: the tree builder's (clkbuf, delaybuf,
+# clkload), the 1.1 flow's far-register and fanout buffers (clkfar,
+# clksplit) and the own tree's (clkbuf_own_*). Up to commit a9e2b20 the
+# script left clkfar and clksplit out of the group (0.31 mW of run 025's
+# base).
+CLOCK_PREFIXES = ("clkbuf", "delaybuf", "clkload", "clkfar", "clksplit")
 
 
 def main():
@@ -35,7 +42,7 @@ def main():
             name, cell, watts = row["instance"], row["cell"], float(row["total_w"])
             if cell.startswith("RM_"):
                 group = "SRAMs"
-            elif name.startswith(("clkbuf", "delaybuf", "clkload")) or "lgcp" in cell:
+            elif name.startswith(CLOCK_PREFIXES) or "lgcp" in cell:
                 group = "clock network"
             elif any(kind in cell for kind in ("sdf", "dfrbp", "dll")):
                 group = "flops"

@@ -1,0 +1,199 @@
+# Balancing of the own clock tree by sizing (CLOCK_TREE_STYLE = own),
+# sourced by flow/clock_tree_own.tcl on placement parasitics. The procedure
+# takes the parasitics' kind, but the route stage does not call it: on the
+# global routes its sizes stopped the repair that followed with EST-0104
+# (run 026), and with both corners loaded its arrivals mix them.
+
+proc ::ot_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "clock tree: no cell $name"
+  }
+  return $master
+}
+proc ::ot_is_gate {inst} {
+  return [string match "*lgcp*" [[$inst getMaster] getName]]
+}
+
+# Balance by sizing. Every register passes the same kinds of cells, but
+# their loads differ (a leaf with 2 registers is faster than one with 8),
+# so each cell of the tree is sized, one level at a time from the root
+# down, towards the mean arrival of its clock's registers: a cell whose
+# registers arrive early by more than CLOCK_BALANCE_NS takes the next
+# smaller size of its level, one that arrives late the next larger.
+# The late arrival only: with both corners loaded the early arrival is
+# the fast corner's.
+proc ::ot_level {inst} {
+  set name [$inst getName]
+  if {[regexp {^clkbuf_own_(leaf|branch|ungated)_} $name -> kind]} {
+    return $kind
+  }
+  if {[regexp {^clkbuf_own_(p?clk)_L([0-9]+)_} $name -> clock level]} {
+    return "trunk$level"
+  }
+  return ""
+}
+# Sizes of each level, slowest first. A gated branch buffer stays at most
+# buf_8, since a larger input slows the gate copy that drives it by more
+# than the larger buffer gains (run 026).
+set ::ot_sizes [dict create \
+  leaf    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  branch  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  gated   {sg13g2_buf_4 sg13g2_buf_8} \
+  ungated {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} \
+  trunk   {sg13g2_buf_8 sg13g2_buf_16}]
+# A leaf drives at most this many registers from its smallest size
+set ::ot_small_leaf_loads 3
+proc ::ot_register_arrivals {clock} {
+  set result {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [::ot_is_gate $inst]} {
+      continue
+    }
+    lappend result [list $inst [get_property $pin arrival_max_rise]]
+  }
+  return $result
+}
+# {cell {sum count}} over the registers below each tree cell
+proc ::ot_cell_means {arrivals} {
+  set sums [dict create]
+  foreach item $arrivals {
+    lassign $item inst mid
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      set key [$cell getName]
+      if {[dict exists $sums $key]} {
+        lassign [dict get $sums $key] s n
+        dict set sums $key [list [expr {$s + $mid}] [expr {$n + 1}]]
+      } else {
+        dict set sums $key [list $mid 1]
+      }
+      set input [$cell findITerm A]
+      if {$input eq "NULL"} {
+        set input [$cell findITerm CLK]
+      }
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return $sums
+}
+proc ::ot_skew {arrivals} {
+  set mids [lmap item $arrivals {lindex $item 1}]
+  return [list [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}] \
+               [expr {[tcl::mathop::+ 0 {*}$mids] / [llength $mids]}]]
+}
+
+proc ::ot_balance {parasitics} {
+  set block [ord::get_db_block]
+  set threshold $::env(CLOCK_BALANCE_NS)
+  set levels {}
+  foreach inst [$block getInsts] {
+    set level [::ot_level $inst]
+    if {$level ne "" && $level ni $levels} {
+      lappend levels $level
+    }
+  }
+  set trunks [lsort -decreasing [lsearch -all -inline $levels trunk*]]
+  set order [concat $trunks [lsearch -all -inline -not $levels trunk*]]
+  # ungated heads before the branch buffers, then the leaves
+  set order [concat $trunks [lsearch -all -inline $order ungated] \
+                    [lsearch -all -inline $order branch] [lsearch -all -inline $order leaf]]
+  for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
+    foreach level $order {
+      estimate_parasitics -$parasitics
+      set means [dict create]
+      set targets [dict create]
+      foreach clock {clk pclk} {
+        set arrivals [::ot_register_arrivals $clock]
+        lassign [::ot_skew $arrivals] skew target
+        if {$level eq [lindex $order 0]} {
+          puts [format "Own clock tree: balance pass %d, %s: register skew %.3f ns, mean %.3f ns" $pass $clock $skew $target]
+        }
+        dict for {cell sum} [::ot_cell_means $arrivals] {
+          dict set means $cell $sum
+          dict set targets $cell $target
+        }
+      }
+      set kind [regsub {[0-9]+$} $level {}]
+      set up 0
+      set down 0
+      foreach inst [$block getInsts] {
+        if {[::ot_level $inst] ne $level || ![dict exists $means [$inst getName]]} {
+          continue
+        }
+        lassign [dict get $means [$inst getName]] sum count
+        set error [expr {$sum / $count - [dict get $targets [$inst getName]]}]
+        set sizes [dict get $::ot_sizes $kind]
+        if {$kind eq "branch"} {
+          set head [[[$inst findITerm A] getNet] getFirstOutput]
+          if {$head ne "NULL" && [::ot_is_gate [$head getInst]]} {
+            set sizes [dict get $::ot_sizes gated]
+          }
+        }
+        if {$kind eq "leaf" && [llength [[[$inst findITerm X] getNet] getITerms]] - 1 > $::ot_small_leaf_loads} {
+          set sizes [lrange $sizes 1 end]
+        }
+        set index [lsearch $sizes [[$inst getMaster] getName]]
+        if {$index < 0} {
+          continue
+        }
+        if {$error < -$threshold && $index > 0} {
+          $inst swapMaster [::ot_master [lindex $sizes [expr {$index - 1}]]]
+          incr down
+        } elseif {$error > $threshold && $index < [llength $sizes] - 1} {
+          $inst swapMaster [::ot_master [lindex $sizes [expr {$index + 1}]]]
+          incr up
+        }
+      }
+      puts "Own clock tree: balance pass $pass, $level: $down cells smaller, $up larger"
+    }
+    ::ot_balance_srams $parasitics
+  }
+  estimate_parasitics -$parasitics
+  foreach clock {clk pclk} {
+    lassign [::ot_skew [::ot_register_arrivals $clock]] skew target
+    puts [format "Own clock tree: balanced, %s: register skew %.3f ns, mean %.3f ns" $clock $skew $target]
+  }
+}
+
+# Each SRAM's buffer is sized towards SRAM_CLOCK_ADVANCE_NS ahead of the
+# mean late arrival of the registers of clk
+proc ::ot_balance_srams {parasitics} {
+  estimate_parasitics -$parasitics
+  lassign [::ot_skew [::ot_register_arrivals clk]] skew mean
+  set target [expr {$mean - $::env(SRAM_CLOCK_ADVANCE_NS)}]
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "clkbuf_own_sram_*" [$inst getName]]} {
+      continue
+    }
+    set worst ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$worst eq "" || $arrival < $worst} {
+          set worst $arrival
+        }
+      }
+    }
+    set index [lsearch $sizes [[$inst getMaster] getName]]
+    set error [expr {$worst - $target}]
+    if {$error < -$::env(CLOCK_BALANCE_NS) && $index > 0} {
+      $inst swapMaster [::ot_master [lindex $sizes [expr {$index - 1}]]]
+    } elseif {$error > $::env(CLOCK_BALANCE_NS) && $index < [llength $sizes] - 1} {
+      $inst swapMaster [::ot_master [lindex $sizes [expr {$index + 1}]]]
+    }
+    puts [format "Own clock tree: %s %+.3f ns against %.3f ns ahead, now %s" [$inst getName] \
+          $error $::env(SRAM_CLOCK_ADVANCE_NS) [[$inst getMaster] getName]]
+  }
+}
