@@ -1100,44 +1100,144 @@ clock, and no chain ends on a synchronizer's first stage.
 Clock tree
 ----------
 
-The tree is built by the flow's tree builder with leaf clusters of 8 sinks,
-because the kit's fanout limit of 8 holds on clock nets too, and a trunk
-buffer every 200 um, which keeps the register insertion under 2.7 ns at the
-slow corner. The builder puts the six SRAMs and the clock gates on one tree
-and the registers on another and balances them. ``flow/clock_tree.tcl`` then
-moves each SRAM's clock pin up its branch to the last tree net that arrives
-at least 0.35 ns (``SRAM_CLOCK_ADVANCE_NS``) before the registers' mean
-arrival. A 1,024-word read takes up to 7.6 ns of the 9.645 ns period, while
-the address and data inputs have about 5 ns to spare, so the early clock goes
-to the read paths. The branch steps are about 0.1 ns, so each SRAM ends 0.35
-to 0.45 ns early at the slow corner, inside the 0.5 ns that the inputs allow.
-Tree buffers left without a load are removed.
+From release 1.2 the flow builds its own tree (``CLOCK_TREE_STYLE = own``,
+``flow/clock_tree_own.tcl``). The tree builder still runs in the flow's
+clock-tree step; the hook takes its tree out again (every buffer, inverter
+and dummy load that it put below ``clk`` and ``pclk``), puts every clock pin
+back on its port's net or its gate's output, and builds the tree below.
+Releases up to 1.1 kept the builder's tree with the steps described at the
+end of this section (``CLOCK_TREE_STYLE = builder``).
 
-Registers that stand more than 120 um (``CLOCK_FAR_UM``) from the buffer that
-clocks them are moved behind a buffer of their own, in groups of at most 8
-that span at most 100 um (``CLOCK_GROUP_UM``). In sparse regions, such as the
-pocket beside the outer-loop SRAM, the builder's upper tree nets drive
-registers up to 380 um away, and on routed wires those pins missed the 150 ps
-clock slew limit at the typical corner by up to 172 ps (run 016).
+Why a tree of its own
+~~~~~~~~~~~~~~~~~~~~~
 
-A double-width, double-spacing rule on the tree's upper nets was tried and
-is not kept. It is the wire doubling of "Performance-Driven Dual-Rail Routing
-Architecture for Structured ASIC Design Style" (Chen and Liu, IEEE TCAD 2010),
-section IV, which halves a long net's resistance and lowers its coupling. In
-run 017 the base revision routed with the rule on 875 upper nets, but the
-strip revision's global route did not clear the logic pocket beside the
-outer-loop SRAM in 40 minutes, even with the rule on the 302 ungated trunk
-nets alone, and the router turned the rule off net by net (GRT-0273). On the
-base, the routed trunk nets into that pocket still took up to 0.76 ns at the
-fast corner, and hold before the ECO was -1.37 ns. The strip has no routing
-room for the rule, and the two revisions share the tree script, so the tree
-is routed with the builder's own rule on its root nets only. Sign-off of run
-017 then found the rule's nets broken although the detailed router reported
-no violation: 103 opens and 154 minimum-area misses on Metal3 to Metal5, all
-on nets that carried the rule. Routing every
-clock net on Metal3 to Metal5 alone was tried at global route as well: it
-doubled the global route time and took 1.1 ns from the worst data path
-before repair, since it pushed signal wires off those layers.
+Run 025's sign-off power table put 12.89 mW of the base's 39.43 mW in the
+clock network (``scripts/power_groups.py``, every tree cell and gate), and
+the activity of sign-off's workload shows where: 10.1 mW sits in cells that
+toggle on every ``clk`` edge, 1.6 mW behind the clock gates, whose outputs
+toggle in 1 to 20% of the cycles, and 1.1 mW on ``pclk``. The builder's
+register tree was an H-tree with a buffer every 200 um and eleven
+``sg13g2_buf_16`` from the pin to a leaf; every gated branch got an H-tree
+of its own over the area of its registers (the memory test's capture
+registers spread over 990 um), and 69 delay buffers and 431 dummy loads
+balanced the gated branches against the register tree. Run 026 measured
+the builder's tree with other spacings on run 025's placement: 600 um
+between buffers took 1.7 mW and 0.3 ns of insertion off but left the skew
+at 0.6 ns on placement estimates; multi-level sink clustering changed
+nothing.
+
+Levels
+~~~~~~
+
+Each register passes the same kinds of cells in the same order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level (from the port)
+     - cell
+     - fanout
+     - placed
+   * - root
+     - ``sg13g2_buf_16``
+     - 1
+     - beside the clock pin
+   * - H-tree, levels 0 to 3 (``clk``; ``pclk`` has none)
+     - ``sg13g2_buf_16``, or ``buf_8`` by balancing
+     - 2
+     - at the centres of the regions of an H-tree over the bounding box of
+       the trunk sinks; each level halves the longer side, so both ends of
+       one net lie at the same distance from its driver
+   * - L0
+     - ``sg13g2_buf_16``, or ``buf_8``
+     - at most 8 trunk sinks
+     - at the centre of its trunk sinks; each trunk sink hangs on the
+       nearest H-tree tap, at most 8 L0 buffers to a tap (the H-tree takes
+       a level more until every tap has room)
+   * - head (trunk sink)
+     - a copy of the register group's clock gate (``sg13g2_slgcp_1``), or for
+       ungated registers ``sg13g2_buf_2`` (``buf_1`` to ``buf_4`` by
+       balancing); SRAMs: ``sg13g2_buf_8`` beside the SRAM's clock pins
+     - 1 (the branch buffer)
+     - at the branch's centre
+   * - branch buffer
+     - ``sg13g2_buf_8`` (``buf_4`` to ``buf_16``; at most ``buf_8`` behind a
+       gate copy, since a larger input slows the copy more than it gains)
+     - at most 8 leaves within 400 um (half perimeter,
+       ``CLOCK_BRANCH_SPAN_UM``)
+     - at the centre of its leaves
+   * - leaf
+     - ``sg13g2_buf_4`` (``buf_1`` to ``buf_8``; ``buf_1`` only for at most
+       three registers)
+     - at most 8 registers within 150 um (``CLOCK_LEAF_SPAN_UM``), the
+       Liberty fanout limit
+     - at the centre of its registers
+
+Clock gates and their registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers behind one gate are not kept together by placement; the gate
+goes to them instead. The registers of each gate (and the ungated
+registers of each clock) are cut by location, by halves along the longer
+side, into leaf clusters of at most 8 that span at most 150 um, and the
+leaves into branches of at most 8 that span at most 400 um. Each branch
+gets its own copy of the gate, with the original's enable and test enable
+(``GATE``, ``SCE``) and its clock from the trunk, placed at the branch's
+centre; the first branch takes the original gate. No gated net then
+crosses the floor, and every branch has the same three stages below the
+trunk. The copies are cloned gates to the sign-off command's frozen and
+equivalence checks (the names of the registers do not change), and the
+enable nets, which now drive several copies, are buffered by the repairs
+that follow. Registers are not moved.
+
+SRAM clocks
+~~~~~~~~~~~
+
+An SRAM's clock pins hang on one ``sg13g2_buf_8`` beside them, which is a
+trunk sink like a branch head. The SRAM then sees the trunk's arrival and
+one buffer, while a register sees the trunk, a head, a branch buffer and a
+leaf: the SRAM is ahead of the registers by about a head and a leaf less
+one buffer, 0.35 to 0.45 ns at the slow corner, inside the 0.5 ns that its
+address and data inputs allow (a 1,024-word read takes up to 7.6 ns of
+the 9.645 ns period, while the inputs have about 5 ns to spare).
+
+Balancing
+~~~~~~~~~
+
+The levels are alike but their loads are not: a leaf with two registers is
+faster than one with eight, and a trunk net near an SRAM routes around it.
+``flow/clock_balance.tcl`` therefore sizes the tree level by level from the
+root down: a cell whose registers arrive more than 30 ps
+(``CLOCK_BALANCE_NS``) before their clock's mean takes the next smaller
+size of its level, one that arrives later the next larger, in two passes.
+It runs at the tree on placement parasitics, and again at the start of each
+round of the route stage's repair on the global routes' parasitics, which
+see the detours (run 024 found that they predict each branch's routed
+latency within 34 ps after a common offset, against 117 ps for placement
+estimates).
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+FIGURES
+
+The builder's tree of releases up to 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``CLOCK_TREE_STYLE = builder`` the flow keeps the builder's tree, with
+leaf clusters of 8 sinks and a trunk buffer every 200 um, and
+``flow/clock_tree_builder.tcl`` bypasses the delay buffers above the
+register tree, splits nets above a fanout of 8, moves clock gates to
+balance their branches (within 600 um), moves each SRAM's clock pin up its
+branch to arrive 0.35 ns before the registers' mean, puts registers more
+than 120 um from their buffer behind a buffer of their own and makes the
+leaf buffers ``sg13g2_buf_8``. A double-width, double-spacing rule on the
+tree's upper nets (the wire doubling of "Performance-Driven Dual-Rail
+Routing Architecture for Structured ASIC Design Style", Chen and Liu, IEEE
+TCAD 2010, section IV) was tried in run 017 and not kept: the strip had no
+routing room for it, and sign-off found its nets broken. Release 1.1's
+register skew was 0.847 ns (base) at slow; three attempts to bring it
+under 0.4 ns on that tree missed (runs 016, 017 and 021).
 
 The hook then reads the SDC again with the tree marked built, so that every
 port budget counts from the registers' mean arrival, and repairs setup and

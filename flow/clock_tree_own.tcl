@@ -361,11 +361,9 @@ foreach {master count} [array get ::ot_count] {
 }
 puts "Own clock tree: $::ot_leaf_n leaves, $::ot_branch_n branches, $::ot_clone_n gate copies"
 
-# legalize the new cells, and buffer the enables that now drive several
-# gate copies
-detailed_placement
-estimate_parasitics -placement
-repair_design
+# Legalize the new cells. The enables that now drive several gate copies
+# are buffered by the route stage's design repair: repair_design in this
+# session, after the edits above, crashed in OpenSTA's network (run 026).
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
