@@ -1142,18 +1142,13 @@ Each register passes the same kinds of cells in the same order:
      - ``sg13g2_buf_16``
      - 1
      - beside the clock pin
-   * - H-tree, levels 0 to 3 (``clk``; ``pclk`` has none)
+   * - trunk, 2 or 3 levels (``clk``), 1 or 2 (``pclk``)
      - ``sg13g2_buf_16``, or ``buf_8`` by balancing
-     - 2
-     - at the centres of the regions of an H-tree over the bounding box of
-       the trunk sinks; each level halves the longer side, so both ends of
-       one net lie at the same distance from its driver
-   * - L0
-     - ``sg13g2_buf_16``, or ``buf_8``
-     - at most 8 trunk sinks
-     - at the centre of its trunk sinks; each trunk sink hangs on the
-       nearest H-tree tap, at most 8 L0 buffers to a tap (the H-tree takes
-       a level more until every tap has room)
+     - at most 8
+     - at the centre of its loads; the trunk sinks are cut by location into
+       groups of at most 8, each behind one buffer, and so on level by
+       level until one buffer is left, so that every sink has the same
+       depth
    * - head (trunk sink)
      - a copy of the register group's clock gate (``sg13g2_slgcp_1``), or for
        ungated registers ``sg13g2_buf_2`` (``buf_1`` to ``buf_4`` by
@@ -1207,14 +1202,21 @@ Balancing
 The levels are alike but their loads are not: a leaf with two registers is
 faster than one with eight, and a trunk net near an SRAM routes around it.
 ``flow/clock_balance.tcl`` therefore sizes the tree level by level from the
-root down: a cell whose registers arrive more than 30 ps
+root down. A cell whose registers' late arrival is more than 30 ps
 (``CLOCK_BALANCE_NS``) before their clock's mean takes the next smaller
-size of its level, one that arrives later the next larger, in two passes.
-It runs at the tree on placement parasitics, and again at the start of each
-round of the route stage's repair on the global routes' parasitics, which
-see the detours (run 024 found that they predict each branch's routed
+size of its level, and one that is later takes the next larger, in three
+passes. Each SRAM's buffer is sized towards 0.35 ns
+(``SRAM_CLOCK_ADVANCE_NS``) ahead of that mean. The balance runs first on
+placement parasitics and then, in the same step, on a global route of the
+whole design with the route stage's settings (``CLOCK_BALANCE_GRT``),
+because the detours around the SRAMs are what placement estimates miss.
+Run 024 found that global-route parasitics predict each branch's routed
 latency within 34 ps after a common offset, against 117 ps for placement
-estimates).
+estimates, and run 026 measured release 1.1's tree on a global route of
+its clock-tree database at 2.734 ns of insertion and 0.787 ns of skew,
+against 2.690 and 0.847 ns on sign-off's extraction of the routed block.
+The late arrival alone is balanced, since with both corners loaded the
+early arrival is the fast corner's.
 
 Expected figures
 ~~~~~~~~~~~~~~~~

@@ -21,11 +21,14 @@ proc ::ot_output {inst} {
 
 # Keep-out boxes (um): every macro grown by its halo and a margin
 set ::ot_keepout {}
+set ::ot_macros {}
 set ::ot_units [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
     set grow [expr {$::env(MACRO_HALO) + 3.0}]
+    lappend ::ot_macros [list [expr {[$box xMin] / double($::ot_units)}] [expr {[$box yMin] / double($::ot_units)}] \
+                              [expr {[$box xMax] / double($::ot_units)}] [expr {[$box yMax] / double($::ot_units)}]]
     lappend ::ot_keepout [list [expr {[$box xMin] / double($::ot_units) - $grow}] \
                                [expr {[$box yMin] / double($::ot_units) - $grow}] \
                                [expr {[$box xMax] / double($::ot_units) + $grow}] \
@@ -87,10 +90,22 @@ proc ::ot_net {name} {
   return $net
 }
 
+# A box that overlaps an SRAM
+proc ::ot_crosses_macro {x0 y0 x1 y1} {
+  foreach box $::ot_macros {
+    lassign $box mx0 my0 mx1 my1
+    if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Split items {x y payload} into groups of at most maxn that span at most
-# span um (half perimeter). A group above maxn is cut into ceil(n / maxn)
-# groups of nearly equal size, by halves along its longer side.
-proc ::ot_split {items span maxn} {
+# span um (half perimeter) and, with avoid, whose box overlaps no SRAM. A
+# group above maxn is cut into ceil(n / maxn) groups of nearly equal size,
+# by halves along its longer side.
+proc ::ot_split {items span maxn {avoid 1}} {
   set n [llength $items]
   if {$n == 0} {
     return {}
@@ -99,7 +114,9 @@ proc ::ot_split {items span maxn} {
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$n <= $maxn && ($width + $height <= $span || $n == 1)} {
+  set crosses [expr {$avoid && $n > 1 && [::ot_crosses_macro [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                                          [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]}]
+  if {$n <= $maxn && ($width + $height <= $span || $n == 1) && !$crosses} {
     return [list $items]
   }
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
@@ -110,8 +127,8 @@ proc ::ot_split {items span maxn} {
     set first [expr {$n / 2}]
   }
   set first [expr {max(1, min($n - 1, $first))}]
-  return [concat [::ot_split [lrange $sorted 0 [expr {$first - 1}]] $span $maxn] \
-                 [::ot_split [lrange $sorted $first end] $span $maxn]]
+  return [concat [::ot_split [lrange $sorted 0 [expr {$first - 1}]] $span $maxn $avoid] \
+                 [::ot_split [lrange $sorted $first end] $span $maxn $avoid]]
 }
 proc ::ot_centre {items} {
   set sx 0.0
@@ -326,7 +343,8 @@ foreach name {clk pclk} {
   set nodes $trunk_sinks
   set level 0
   while {1} {
-    set groups [::ot_split $nodes 1e9 $fanout]
+    # the first level keeps its groups on one side of every SRAM
+    set groups [::ot_split $nodes 1e9 $fanout [expr {$level == 0}]]
     set next {}
     set index 0
     foreach group $groups {
@@ -375,6 +393,8 @@ report_worst_slack -max
 detailed_placement
 if {$::env(CLOCK_BALANCE_GRT)} {
   set hold_margin $::env(HOLD_SLACK_MARGIN)
+  # the flow keeps the routing layers from this stage
+  lassign [split $::env(CLOCK_ROUTING_LAYERS) -] ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER)
   source $::env(FLOW_DIR)/fastroute.tcl
   source $::env(FLOW_DIR)/route_layers.tcl
   set ::env(HOLD_SLACK_MARGIN) $hold_margin

@@ -109,6 +109,7 @@ export CLOCK_BALANCE_NS       = 0.03
 export CLOCK_BALANCE_PASSES   = 3
 # 1: balance once more on a global route at the tree
 export CLOCK_BALANCE_GRT      = 1
+export CLOCK_ROUTING_LAYERS   = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # The SRAMs take their clock this much ahead of the registers' mean arrival
 export SRAM_CLOCK_ADVANCE_NS  = 0.35
 # Registers farther than this from their clock buffer get a buffer of
