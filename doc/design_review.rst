@@ -141,3 +141,99 @@ Checked and found to close: the SRAM read path (1.1 to 1.4 ns left after a
 derated 1,024-word read), SRAM input setup and hold, pin counts on every
 edge, the 15-cycle command bound, static IR drop on the planned grid, and clock
 insertion (about 2.0 to 2.3 ns estimated with strong trunk buffers).
+
+Clock tree of release 1.2
+-------------------------
+
+The plan's Clock tree and Skew budget sections for the own tree were read
+against the requirements, and the cases below were measured on run 026's
+trial databases (the H-tree variant, placement estimates and a global route
+of its clock-tree databases). Rows C1 to C10 give what was found and what
+the plan and the flow now carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The H-tree variant passes on placement estimates (2.049 ns of
+       insertion, 0.280 ns of skew, base) and fails on global-route
+       parasitics: 3.032 ns and 1.156 ns (base), 2.848 and 1.034 ns (strip).
+     - high
+     - The H-tree is not kept. The tree is balanced a second time on a
+       global route inside the tree stage, and judged with ``make
+       clock-report CLOCK_STAGE=grt`` on the route stage's own SPEFs.
+     - run 026, trials own3 and own4
+   * - C2
+     - Net ``clknet_own_clk_H1_1`` reaches ``H2_2`` at 0.866 ns and
+       ``H2_3`` at 1.060 ns on the global routes (0.361 pF, against about
+       0.15 pF for two 350 um wires). Equal distance on the floor is not
+       equal delay once a net routes around an SRAM.
+     - high
+     - No H-tree. Leaf clusters, branches and the first trunk level are cut
+       until their box overlaps no SRAM, since a routed branch that
+       straddled the slot-accumulator SRAM took 0.3 ns on each of its nets.
+     - run 026, routed trial own1 and trial own4
+   * - C3
+     - Strip, global routes: the rake registers' mean is 0.252 ns before
+       the searcher registers' (limit 0.193 ns); 25 of the 33 searcher
+       registers sit behind the late ``H2_3`` fork.
+     - high
+     - The fork is gone with the H-tree. The balance has no term for the
+       two port groups; the clock report checks them at every stage.
+     - ``make clock-report`` (tree, global route, sign-off)
+   * - C4
+     - The plan said that the balance runs again in the route stage's
+       repair, and nothing called it there (the call stopped the repair
+       with EST-0104).
+     - medium
+     - The second balance runs in the tree stage on a global route of its
+       own, and the plan says so.
+     - tree-stage log, run 026
+   * - C5
+     - With both corners loaded the balance targeted the mean of the slow
+       late and the fast early arrival (1.347 ns against a slow mean of
+       1.835 ns).
+     - medium
+     - The balance uses the late arrival alone.
+     - tree-stage log against ``make clock-report``, run 026
+   * - C6
+     - On the global routes four SRAMs were more than 0.5 ns ahead of the
+       register mean (``u_pilot_ant0`` 0.647 ns), while the clock report
+       checks only the SRAMs' mean.
+     - medium
+     - Each SRAM's buffer is sized towards 0.35 ns ahead. The report's check
+       of the mean is unchanged; the per-SRAM figures are in the tree-stage
+       log. Open: no check fails a single SRAM above 0.5 ns.
+     - tree-stage log, run 026
+   * - C7
+     - The 0.19 ns neighbour budget leaves out the 5% derate on the part of
+       two clock paths that is not shared (about 0.08 ns at fast). On the
+       global routes 156 (base) and 207 (strip) scan neighbours exceeded it.
+     - medium
+     - The Skew budget section states the derate. The pairs take hold cells
+       from the repairs, as before.
+     - hold slack at sign-off
+   * - C8
+     - After the copies, 12 ``SCE`` nets and 4 ``GATE`` nets drive more than
+       8 loads (``net9824`` 35).
+     - low
+     - ``repair_design`` in the tree stage crashed after the tree's edits,
+       so the route stage's design repair buffers them.
+     - electrical check at sign-off
+   * - C9
+     - The plan's expected figures were a placeholder.
+     - low
+     - Filled from run 026.
+     - plan, Clock tree
+   * - C10
+     - 28 L0 nets of the H-tree variant spanned more than 300 um after
+       legalization.
+     - low
+     - The span limit belonged to the H-tree variant and went with it.
+     - none

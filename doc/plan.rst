@@ -1221,7 +1221,33 @@ early arrival is the fast corner's.
 Expected figures
 ~~~~~~~~~~~~~~~~
 
-FIGURES
+The stage delays at the slow corner, from Liberty at a 0.1 ns input slew,
+are about 0.15 to 0.2 ns for a ``buf_16`` trunk buffer with up to 0.3 pF,
+0.19 ns for a gate copy into one ``buf_8`` input, 0.13 to 0.23 ns for a
+branch buffer and 0.13 to 0.2 ns for a leaf. With a root buffer, three
+trunk levels, head, branch buffer and leaf, that gives about 1.3 ns of
+cells, and the long trunk nets add 0.2 to 0.5 ns of wire, so the register
+insertion should lie near 2.0 to 2.2 ns at slow, 0.4 to 0.6 ns below
+release 1.1's 2.69 ns and under the 2.6 ns that leaves 100 ps of margin.
+Equal stages and sizing leave about 0.3 ns of skew on placement estimates;
+on the global routes run 026's kept tree read 0.434 ns (strip).
+
+Power follows from the cells that toggle on every edge: about 75 trunk
+buffers, 60 ungated heads and branch buffers, 250 ungated leaves and the
+clock pins of the gate copies, where release 1.1 had 433 buffers, 55 delay
+buffers and 431 dummy loads. Sign-off's power check of run 026's routed
+trial own1 (base) read 6.87 mW of clock network and 33.32 mW in all,
+against 12.89 and 39.43 mW for release 1.1. The tree's cells take about
+38,000 um2 (strip, own4), against about 78,000 um2 of release 1.1's tree, and the
+tree stage's hold repair put in 469 buffers (base, own4) against 1,718.
+
+.. code-block:: text
+
+   figure (slow)                 release 1.1 (run 025)     own tree (run 026)
+   insertion, global route       2.734 ns (base)           2.164 ns (strip, own4)
+   skew, global route            0.787 ns (base)           0.434 ns (strip, own4)
+   clock network power           12.89 / 13.54 mW          6.87 mW (base, own1 routed, sign-off)
+   cell area at global route     995,380 um2 (strip)       951,727 um2 (strip, own4)
 
 The builder's tree of releases up to 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1254,7 +1280,10 @@ register's output straight into its neighbour's scan input. At the fast
 corner the register's clock-to-output is 0.14 ns, its hold requirement is
 -0.10 ns and the hold uncertainty is 0.05 ns, so two neighbours may be clocked
 at most 0.19 ns apart before a delay cell is needed, which scales to about
-0.4 ns at the slow corner. The longest paths, in the pilot statistics, leave
+0.4 ns at the slow corner. The SDC's 5% derate applies on the part of the
+two clock paths that is not shared, which is most of the 0.9 to 1.2 ns of
+fast-corner insertion below the trunk's first fork, so it takes about 0.08
+ns of the 0.19 ns. The longest paths, in the pilot statistics, leave
 no setup margin to give away. The budget is therefore 0.4 ns of register skew
 at the slow corner and 0.19 ns between neighbouring registers at the fast
 corner. What is left above it is repaired with hold buffers, which cost area
@@ -1266,7 +1295,12 @@ mean arrival at the rake-port registers less that at the searcher-port
 registers, at the slow and fast corners, on sign-off's extraction once
 sign-off has judged the final database. It fails above 2.7 ns of register
 insertion, above 2% of the period between the two port groups, or with the
-SRAMs more than 0.5 ns early.
+SRAMs more than 0.5 ns early. ``make clock-report CLOCK_STAGE=grt`` reads
+the global-routed database on the route stage's own global-route SPEFs,
+the figure to judge a tree change by. ``make clock-power`` estimates the
+power by group of a database on placement parasitics with the activity of
+an earlier sign-off run (``CLOCK_ACTIVITY``); it read release 1.1's tree
+1.6% above sign-off's power check.
 
 Checks of the netlist and layout
 --------------------------------

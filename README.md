@@ -37,6 +37,28 @@ run 025's final databases, gives the same 44.15% and 50.98%); no flow
 stage's inputs changed.
 Release 1.0 was commit 943584b (run 019, SIGNOFF OPEN in both revisions).
 
+**Release 1.2 is not made yet.** From commit cf53ca0 the flow builds its
+own clock tree (`CLOCK_TREE_STYLE = own`, the plan's Clock tree section):
+the tree builder's tree is taken out, every register passes a trunk, a
+copy of its clock gate (or a buffer), a branch buffer and a leaf, and the
+tree is sized for balance on placement parasitics and on a global route.
+Release 1.1's tree stays available as `CLOCK_TREE_STYLE = builder`. Run
+026 (`runs/026-own-clock-tree.rst`) tried it on run 025's placements; no
+clean-checkout run of it has been made, and the targets table below is
+still release 1.1's.
+
+| figure (slow corner) | release 1.1, run 025 | own tree, run 026 trials |
+|---|---|---|
+| clock network power, sign-off | 12.89 mW base, 13.54 mW strip | 6.87 mW base (trial own1, routed, sign-off's power check) |
+| total power, sign-off | 39.43 mW base | 33.32 mW base (own1) |
+| register insertion | 2.690 ns base (sign-off extraction) | 2.164 ns strip at global route (own4) |
+| register skew | 0.847 ns base (sign-off extraction) | 0.434 ns strip at global route (own4) |
+| cell area at global route | 995,380 um2 strip | 951,727 um2 strip (own4) |
+
+`scripts/power_groups.py` now counts the 1.1 flow's far-register and
+fanout buffers as clock network, so run 025's clock network reads 12.89
+and 13.54 mW, where the run's record gave 12.56 and 13.23 mW without them.
+
 ## Targets and results
 
 Every figure comes from run 025 (clean checkout of 342a321); "routed"
