@@ -120,8 +120,101 @@ Not kept, and why
   forks (o3a, o3b): deeper, with more insertion and no less skew on the
   global route.
 
+Routed trial own1 (base)
+------------------------
+
+Own1's base (no balancing, clusters across SRAMs allowed) went on from its
+global route through detailed routing, the three ECO rounds, the final
+database and ``make signoff`` in its trial worktree (7 threads):
+
+.. code-block:: text
+
+   SIGNOFF FAIL ul_track_pc-base (not signed off): 29 passed; failed: rtl; not applicable: frozen, rebuilt, levels, record
+   OWN CHECKS PASS   (clock_insertion, utilization 42.32%, scan_shift, reset_sim)
+
+   figure                         release 1.1 (run 025)   own1
+   setup WNS (func, slow)         +0.065 ns               +0.082 ns
+   hold WNS (fast)                +0.050 ns               +0.050 ns
+   register insertion, slow       2.690 ns                2.495 ns
+   register skew, slow / fast     0.847 / 0.404 ns        0.938 / 0.556 ns
+   clock network power            12.89 mW                6.87 mW
+   power                          39.43 mW                33.32 mW
+   cell area                      1,000,206 um2           958,783 um2
+   placed cells                   58,969                  58,060
+   clock slew (typ)               69.9 ps                 89.8 ps
+
+Equivalence with the synthesised netlist, structure, crossings,
+electrical, clocks, slack, gatesim, power, IR, DRC, LVS and antenna passed
+with the gate copies. The ``rtl`` check failed: it paired 17 registers of
+``u_path_manager`` (``pair_power[1][*]`` of the RTL with the netlist's ``pair_power[1][*]``,
+while the netlist's ``pair_power[0][16..31]`` found no partner), so their next states differ and five inputs of
+the slot-accumulator SRAM with them; 30 points stayed undecided. The final
+netlist's register names are the same as release 1.1's, whose ``rtl``
+check passed, and ``equiv`` proved this netlist equal to the synthesised
+one. The check was run again on the same database (below).
+
+The ``rtl`` check run again alone on the same database
+(``signoff run ... --only rtl``) failed the same way, so the pairing does
+not change from run to run on one netlist. The registers that it pairs
+wrongly are elements of the unpacked arrays ``pair_power`` and
+``pair_index`` (``logic [15:0] pair_power [4]``), whose 48 flip-flops the
+synthesised netlist names ``pair_power[0][0..31]`` and
+``pair_power[1][0..15]`` where the RTL has ``pair_power[0..3][0..15]``, and
+constant bits of ``pair_index`` that synthesis ties off. On release 1.1's
+netlist the check paired them; the netlist of the own tree differs only in
+the clock network and the repairs, not in these registers or their gates
+(``u_path_manager.u_pair_gate`` in both). The command's guide says proofs
+are surer when flip-flops keep the RTL's names; that synthesis change, not
+a setting of the check, is the next step. Until it is made, a run of the
+own tree cannot be signed off, and release 1.2 is not made.
+
+Kept tree at global route (own4, commit 2873405)
+------------------------------------------------
+
+Own4 adds the SRAM rule, the SRAM buffers' sizing and three balance
+passes. The strip went through the tree stage and the route stage's
+global route and repair (route gate PASS: overflow 0, setup -0.100 ns),
+then was stopped for the clean-checkout run 027:
+
+.. code-block:: text
+
+   make clock-report VARIANT=strip CLOCK_STAGE=grt
+   figure (ns)                 slow      fast
+   register insertion         2.164     1.057
+   SRAM insertion             1.627     0.886
+   register skew              0.434     0.208
+   register mean              1.905     0.934
+   SRAM mean offset          -0.387    -0.156
+   rake - searcher            0.022     0.033
+   CLOCK REPORT PASS
+
+   make clock-power (strip, global-routed database, run 025's activity)
+   clock network     6.994 mW
+   total            34.323 mW
+
+   cell area at global route: 951,727 um2 (run 025's strip: 995,380 um2),
+   1,353 delay cells (1,633)
+
+The tree stage's log read, on its own global route, 0.443 ns (base) and
+0.376 ns (strip) of late-arrival skew after balancing.
+
+Checks of the new targets
+-------------------------
+
+``make clock-power`` with a missing activity file fails (``clock-power:
+FAIL: no activity file``), and with a gate's output left out of the
+activity it stops (``clock power: no activity for gate
+u_finger_tracker.u_state_gate.u_cell_clone_8``). ``make clock-report
+CLOCK_STAGE=grt`` without a global-routed database fails (``clock_report:
+FAIL: no database``).
+
 Open
 ----
 
-- The full flow and sign-off of the kept tree (own4, commit 2873405) are
-  in the section below once they end.
+- Run 027, a clean-checkout release run of 570408d (the own tree of
+  2873405 with documents), was started at 20:26 UTC; its results are not
+  in this record.
+- The ``rtl`` check's pairing of renamed array registers (above).
+- Register skew on the global route is 0.434 ns (strip), against the
+  plan's 0.4 ns budget; on sign-off's extraction it is not yet measured
+  for the kept tree.

@@ -239,5 +239,15 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - base 58,969, strip 59,468 placed
      - base 1.000, strip 1.007
      - 025-release.rst
+   * - 026
+     - trials of an own clock tree on run 025's placements (tree stage, global route), and one routed trial (own1, base) to sign-off: SIGNOFF FAIL on ``rtl`` (pairing of renamed array registers), every other check PASS, own checks PASS
+     - own1 base +0.082 (func, routed, sign-off)
+     - 0 (sign-off)
+     - own1 base +0.050 (fast, sign-off)
+     - 0 in both (route gate, own1 and own4)
+     - own1: drc, lvs and antenna PASS
+     - own1 base 58,060 placed
+     - own1 base 0.959
+     - 026-own-clock-tree.rst
 
 The RTL is frozen from commit 4f2bfbc; runs 013 to 025 use it.

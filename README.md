@@ -107,6 +107,15 @@ taken out in 342a321, ahead of run 025, and run 025 measured 2.678 ns.
 The items below are open outside the sign-off command's checks.
 
 Open:
+- Release 1.2 (own clock tree): no clean-checkout run has finished. Run
+  026's routed trial of the own tree (base) passed every sign-off check
+  but `rtl`, which paired the renamed elements of
+  `u_path_manager.pair_power` and `pair_index` with the wrong registers of
+  the netlist (17 registers and 5 SRAM inputs "differ"; `equiv` proved the
+  netlist equal to the synthesised one, and release 1.1's netlist, with the
+  same register names, passed `rtl`). Keeping the RTL's register names
+  through synthesis is the next step. Run 027, a clean-checkout run of
+  570408d, was started; its results are not in this commit.
 - Register skew: 0.847 ns (base) and 0.833 ns (strip) at slow on
   sign-off's extraction, against the plan's 0.4 ns budget; hold repair
   covers it, and no sign-off check fails on it. The tree is balanced on
