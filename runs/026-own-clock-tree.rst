@@ -163,10 +163,17 @@ synthesised netlist names ``pair_power[0][0..31]`` and
 constant bits of ``pair_index`` that synthesis ties off. On release 1.1's
 netlist the check paired them; the netlist of the own tree differs only in
 the clock network and the repairs, not in these registers or their gates
-(``u_path_manager.u_pair_gate`` in both). The command's guide says proofs
-are surer when flip-flops keep the RTL's names; that synthesis change, not
-a setting of the check, is the next step. Until it is made, a run of the
-own tree cannot be signed off, and release 1.2 is not made.
+(``u_path_manager.u_pair_gate`` in both). The same check, run alone on the
+tree-stage databases (``4_cts.odb``) of release 1.1 and of own1, passed on
+both: the gate copies do not make it fail, and own1's netlist loses the
+pairing somewhere between the tree and the final database (route repair
+and ECO), as release 1.1's did not. ``equiv`` proved own1's final netlist
+equal to the synthesised one, and the synthesised netlist's registers
+passed ``rtl`` at the tree stage, so the failure is in the pairing, not in
+the logic. The command's guide says proofs are surer when flip-flops keep
+the RTL's names; that synthesis change is the next step. Until the check
+passes, a run of the own tree cannot be signed off, and release 1.2 is not
+made.
 
 Kept tree at global route (own4, commit 2873405)
 ------------------------------------------------

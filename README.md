@@ -113,8 +113,10 @@ Open:
   `u_path_manager.pair_power` and `pair_index` with the wrong registers of
   the netlist (17 registers and 5 SRAM inputs "differ"; `equiv` proved the
   netlist equal to the synthesised one, and release 1.1's netlist, with the
-  same register names, passed `rtl`). Keeping the RTL's register names
-  through synthesis is the next step. Run 027, a clean-checkout run of
+  same register names, passed `rtl`). Run alone on the tree-stage
+  databases of both trees, `rtl` passed, so the gate copies are not the
+  cause; the pairing is lost between the tree and the final netlist.
+  Keeping the RTL's register names through synthesis is the next step. Run 027, a clean-checkout run of
   570408d, was started; its results are not in this commit.
 - Register skew: 0.847 ns (base) and 0.833 ns (strip) at slow on
   sign-off's extraction, against the plan's 0.4 ns budget; hold repair
