@@ -165,9 +165,12 @@ netlist the check paired them; the netlist of the own tree differs only in
 the clock network and the repairs, not in these registers or their gates
 (``u_path_manager.u_pair_gate`` in both). The same check, run alone on the
 tree-stage databases (``4_cts.odb``) of release 1.1 and of own1, passed on
-both: the gate copies do not make it fail, and own1's netlist loses the
-pairing somewhere between the tree and the final database (route repair
-and ECO), as release 1.1's did not. ``equiv`` proved own1's final netlist
+both: the gate copies do not make it fail. On own1's later databases it
+failed the same way from the global route on (``5_1_grt``,
+``5_3_fillcell`` and the first ECO round), so the pairing is lost in the
+route stage's repair (design repair, which buffers the gate copies'
+enables, and setup repair on the global routes), as release 1.1's netlist
+did not lose it. ``equiv`` proved own1's final netlist
 equal to the synthesised one, and the synthesised netlist's registers
 passed ``rtl`` at the tree stage, so the failure is in the pairing, not in
 the logic. The command's guide says proofs are surer when flip-flops keep
