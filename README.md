@@ -116,10 +116,20 @@ Open:
   same register names, passed `rtl`). Run alone on the tree-stage
   databases of both trees, `rtl` passed, so the gate copies are not the
   cause; the pairing is lost between the tree and the final netlist.
-  Keeping the RTL's register names through synthesis is the next step. Run 027, a clean-checkout run of
-  570408d, was started; its results are not in this commit.
+  Keeping the RTL's register names through synthesis is the next step.
+  Run 027, a clean-checkout run of 570408d, passed `rtl` on the base
+  (`runs/027-release-candidate.rst`), so the failure depends on the
+  netlist.
+- Run 027's base failed sign-off's clock slew (160 ps against 150 ps at
+  typical on two pins of a leaf that the balance sized down to `buf_1`
+  over 145 um); the balance needs a bound on a small leaf's wire. Its other
+  figures met the 1.2 targets but skew: insertion 2.135 ns, skew 0.655 ns,
+  clock network 6.81 mW, power 33.26 mW, cell area 956,256 um2. The
+  strip's sign-off and the release bars had not ended at this commit.
 - Register skew: 0.847 ns (base) and 0.833 ns (strip) at slow on
-  sign-off's extraction, against the plan's 0.4 ns budget; hold repair
+  sign-off's extraction for release 1.1, and 0.655 ns for the own tree's
+  base in run 027 (0.434 ns for its strip at global route), against the
+  plan's 0.4 ns budget; hold repair
   covers it, and no sign-off check fails on it. The tree is balanced on
   placement estimates, which see neither the detours of trunk nets around
   the SRAMs nor the cost of long nets that carry several clock gates;
