@@ -42,8 +42,11 @@ set ::ot_sizes [dict create \
   gated   {sg13g2_buf_4 sg13g2_buf_8} \
   ungated {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} \
   trunk   {sg13g2_buf_8 sg13g2_buf_16}]
-# A leaf drives at most this many registers from its smallest size
+# A leaf takes its smallest size only with at most this many registers
+# within this half perimeter (um): run 027's buf_1 leaf with two registers
+# 145 um apart gave 160 ps of clock slew at typical, against 150 ps
 set ::ot_small_leaf_loads 3
+set ::ot_small_leaf_span_um 40.0
 proc ::ot_register_arrivals {clock} {
   set result {}
   foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
@@ -139,8 +142,16 @@ proc ::ot_balance {parasitics} {
             set sizes [dict get $::ot_sizes gated]
           }
         }
-        if {$kind eq "leaf" && [llength [[[$inst findITerm X] getNet] getITerms]] - 1 > $::ot_small_leaf_loads} {
+        set leaf_net [[$inst findITerm X] getNet]
+        set leaf_box [$leaf_net getTermBBox]
+        set leaf_span [expr {([$leaf_box dx] + [$leaf_box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+        if {$kind eq "leaf" && ([llength [$leaf_net getITerms]] - 1 > $::ot_small_leaf_loads
+                                 || $leaf_span > $::ot_small_leaf_span_um)} {
           set sizes [lrange $sizes 1 end]
+          # a leaf that legalization has spread leaves the smallest size
+          if {[[$inst getMaster] getName] eq [lindex [dict get $::ot_sizes leaf] 0]} {
+            $inst swapMaster [::ot_master [lindex $sizes 0]]
+          }
         }
         set index [lsearch $sizes [[$inst getMaster] getName]]
         if {$index < 0} {
