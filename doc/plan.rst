@@ -1163,7 +1163,7 @@ Each register passes the same kinds of cells in the same order:
      - at the centre of its leaves
    * - leaf
      - ``sg13g2_buf_4`` (``buf_1`` to ``buf_8``; ``buf_1`` only for at most
-       three registers)
+       three registers within 40 um)
      - at most 8 registers within 150 um (``CLOCK_LEAF_SPAN_UM``), the
        Liberty fanout limit
      - at the centre of its registers

@@ -102,9 +102,9 @@ export CLOCK_OWN_TRUNK        = sg13g2_buf_16
 # Largest half perimeter of a leaf cluster and of a branch (um)
 export CLOCK_LEAF_SPAN_UM     = 150
 export CLOCK_BRANCH_SPAN_UM   = 400
-# Balancing by sizing, at the tree and at each round of the route stage's
-# repair: a cell whose registers arrive this much early or late against
-# their clock's mean takes the next size, in this many passes over the levels
+# Balancing by sizing in the tree stage, on placement parasitics and then
+# on a global route: a cell whose registers arrive this much early or late
+# against their clock's mean takes the next size, in this many passes
 export CLOCK_BALANCE_NS       = 0.03
 export CLOCK_BALANCE_PASSES   = 3
 # 1: balance once more on a global route at the tree
