@@ -7,8 +7,9 @@ folder) and an empty HOME, started at 20:26 UTC with the release script of
 run 025: ``make signoff VARIANT=base NUM_CORES=7`` on cores 0 to 6, ``make
 gds VARIANT=strip`` on cores 7 to 13 once the base's placement was
 stamped, then the strip's ``make signoff`` and the release bars of each.
-The figures below are what had ended when this record was written (22:45
-UTC); the strip's sign-off and both release-bar runs had not.
+The figures below are what had ended when this record was written (22:55
+UTC); the strip's sign-off (its ``frozen`` check against the base's final
+database had passed) and both release-bar runs had not.
 
 Flow
 ----
@@ -25,10 +26,17 @@ Flow
    ECO round 2                           setup +0.080, hold -0.034     setup -0.239, hold +0.039
    ECO round 3                           setup +0.080, hold +0.050     setup -0.024, hold +0.050
 
-Base sign-off (check lines as printed; the run had not ended): every check
-that had reported passed, among them ``equiv``, ``rtl`` (6 of 6),
-``slack`` (42 of 42), ``electrical``, ``power``, ``ir``, ``routing``,
-``lvs`` and ``gatesim``, except
+Base sign-off ended at 22:45 UTC:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ul_track_pc-base (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, levels, record
+   OWN CHECKS PASS   (clock_insertion, utilization 42.21%, scan_shift, reset_sim)
+   setup +0.080 ns, hold +0.050 ns, IR 0.086%, clock slew 160.3 ps
+
+Every check passed (``equiv``, ``rtl`` 6 of 6, ``slack`` 42 of 42,
+``electrical``, ``power``, ``ir``, ``routing``, ``drc``, ``lvs``,
+``gatesim`` among them) but
 
 .. code-block:: text
 
@@ -39,7 +47,9 @@ The two pins hang on ``clkbuf_own_leaf_1266``, which the balance had sized
 down to ``sg13g2_buf_1``: it drives two registers 145 um apart (half
 perimeter). The balance allows ``buf_1`` for a leaf of up to three
 registers whatever its span; it needs a bound on the leaf's wire as well.
-So run 027 is not a release.
+So run 027 is not a release. Commit afb9050 gives a leaf ``buf_1`` only
+with at most three registers within 40 um; it has not been through the
+flow.
 
 Base figures on sign-off's extraction and power table
 -----------------------------------------------------

@@ -250,12 +250,12 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - own1 base 0.959
      - 026-own-clock-tree.rst
    * - 027
-     - clean checkout of 570408d (own clock tree), both revisions; base sign-off: clocks FAIL (clock slew 160 ps on 2 pins), the checks that had ended otherwise PASS, rtl PASS; strip sign-off and release bars not ended at the record
-     - base +0.080, strip -0.024 (ECO's own extraction)
+     - clean checkout of 570408d (own clock tree), both revisions; base: SIGNOFF FAIL on clocks alone (clock slew 160 ps on 2 pins), 29 checks and own checks PASS; strip sign-off and release bars not ended at the record
+     - base +0.080 (sign-off), strip -0.024 (ECO's own extraction)
      - 0 (ECO's own extraction, base)
      - base +0.050, strip +0.050 (ECO's own extraction)
      - 0 in both (route gate)
-     - base: lvs and routing PASS, drc not ended
+     - base: drc, lvs and antenna PASS
      - base 57,803 placed
      - base 0.956
      - 027-release-candidate.rst

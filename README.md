@@ -120,9 +120,11 @@ Open:
   Run 027, a clean-checkout run of 570408d, passed `rtl` on the base
   (`runs/027-release-candidate.rst`), so the failure depends on the
   netlist.
-- Run 027's base failed sign-off's clock slew (160 ps against 150 ps at
+- Run 027's base: SIGNOFF FAIL on `clocks` alone (29 checks passed, own
+  checks PASS): sign-off's clock slew (160 ps against 150 ps at
   typical on two pins of a leaf that the balance sized down to `buf_1`
-  over 145 um); the balance needs a bound on a small leaf's wire. Its other
+  over 145 um); afb9050 bounds such a leaf to 40 um, not yet run through
+  the flow. Its other
   figures met the 1.2 targets but skew: insertion 2.135 ns, skew 0.655 ns,
   clock network 6.81 mW, power 33.26 mW, cell area 956,256 um2. The
   strip's sign-off and the release bars had not ended at this commit.
