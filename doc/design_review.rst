@@ -237,3 +237,11 @@ the plan and the flow now carry.
      - low
      - The span limit belonged to the H-tree variant and went with it.
      - none
+
+Run 028 (release 1.2) ran the rows' checks on the signed-off databases:
+the rake registers' mean less the searcher registers' was +51 ps (base)
+and -57 ps (strip) at slow on sign-off's extraction (C3), hold met at every
+corner in both modes with +0.050 ns in both revisions (C7), the electrical
+check passed in both (C8), and the plan's expected figures now give the
+release's measurements (C9). The per-SRAM offsets of C6 were not read on
+that run; the SRAMs' mean was 0.384 ns (base) and 0.381 ns (strip) ahead.

@@ -878,10 +878,11 @@ Size
 The requirements estimate the block at about 31,000 placed cells. The
 specification's limits give 62,000 cells, twice the estimate, which the
 sign-off command takes as the planned size: its size check bounds the
-synthesized cells, buffers and ties aside, at 93,000 (run 025: 43,651,
-PASS). The block as built is near 59,000 placed cells (58,969 base, 59,468
-strip, run 025), so the planned size is about 59,000 cells, not 31,000, and
-it stays under the 62,000 of the limits. The counts below are by
+synthesized cells, buffers and ties aside, at 93,000 (run 028: 43,651,
+PASS). The block as built is near 58,000 placed cells (57,936 base, 58,270
+strip, run 028, release 1.2; 58,969 and 59,468 in run 025, release 1.1),
+so the planned size is about 58,000 cells, not 31,000, and it stays under
+the 62,000 of the limits. The counts below are by
 ``scripts/cell_counts.py``, which sorts every instance of a database by its
 master (flops, clock gates, clock-tree buffers, other buffers, inverters,
 delay cells, ties, logic, antenna cells, fill); placed cells are all
@@ -900,37 +901,45 @@ standard cells but fill.
      - 115,587 synthesized, 56,038 without ABC's buffers and ties
      - 8,310 flops, 81 clock gates; 69,066 placed once 5,700 tie cells for
        flops without reset were added
-   * - synthesis, release run (run 025)
+   * - synthesis, release runs (runs 025 and 028)
      - 90,976
      - 47,316 of them buffers that ABC leaves and the floorplan removes
        (``REMOVE_ABC_BUFFERS``)
-   * - after the floorplan, release run
+   * - after the floorplan, release runs
      - 47,776
      - 32,095 logic cells, 6,783 scan flops, 83 clock gates, 4,690
        inverters, 4,125 tie cells on the reset pins of flops without one
-   * - placed after repair, release run
+   * - placed after repair, release runs (the same placement)
      - 54,899
      - 7,131 buffers of the placement's design and timing repair
-   * - after the clock tree, release run
+   * - after the clock tree, release 1.1 (run 025)
      - 56,199
      - 2,199 clock-tree buffers, 1,718 hold delay cells, ties shared by
        neighbours (4,117 down to 886)
-   * - final, release run
+   * - final, release 1.1
      - 58,969
      - 9,360 buffers, 2,319 delay cells after the routed repair and the ECO,
        189 antenna cells
-   * - final, strip revision, release run
-     - 59,468
-     - the same netlist placed in the strip's smaller core: 9,985 buffers,
-       2,175 clock-tree buffers, 2,210 delay cells, 872 ties, 235 antenna
-       cells
+   * - after the clock tree, release 1.2 (run 028)
+     - 55,344
+     - the own tree: 1,803 clock-tree buffers and 163 copies of clock gates
+       (246 gates), 1,513 hold delay cells, 886 ties
+   * - final, release 1.2
+     - 57,936
+     - 9,364 buffers, 1,903 delay cells after the routed repair and the
+       ECO, 166 antenna cells
+   * - final, strip revision, release 1.2
+     - 58,270
+     - the same netlist placed in the strip's smaller core: 9,687 buffers,
+       1,828 clock-tree buffers, 257 clock gates, 1,791 delay cells, 872
+       ties, 267 antenna cells (release 1.1: 59,468)
 
-The count is nearly twice the estimate. Of the final 58,969 placed cells,
-32,095 logic cells and 4,690 inverters come from synthesis, with 6,783 scan
-flops and 83 clock gates; the other 15,318 are what the floorplan,
-placement, tree, routed repair and ECO add: 9,360 buffers, 2,199 clock-tree
-buffers, 2,319 delay cells, 886 tie cells, 365 inverters and 189 antenna
-cells. Every flop of the kit has a reset pin, so a flop without a reset
+The count is nearly twice the estimate. Of the final 57,936 placed cells
+of release 1.2, 32,095 logic cells and 4,690 inverters come from
+synthesis, with 6,783 scan flops and 83 clock gates; the other 14,285 are
+what the floorplan, placement, tree, routed repair and ECO add: 9,364
+buffers, 1,803 clock-tree buffers, 163 gate copies, 1,903 delay cells, 886
+tie cells and 166 antenna cells. Every flop of the kit has a reset pin, so a flop without a reset
 takes a tie cell on it (4,125 at the floorplan, shared by neighbours after
 the tree). The first synthesis (run 001) gave 69,066 placed cells at
 ``CANDIDATES`` 8, and the shared datapath of runs 003 and 004 brought that
@@ -1241,13 +1250,28 @@ against 12.89 and 39.43 mW for release 1.1. The tree's cells take about
 38,000 um2 (strip, own4), against about 78,000 um2 of release 1.1's tree, and the
 tree stage's hold repair put in 469 buffers (base, own4) against 1,718.
 
+Release 1.2 (run 028) measured, on sign-off's extraction and power table
+of the final databases:
+
 .. code-block:: text
 
-   figure (slow)                 release 1.1 (run 025)     own tree (run 026)
-   insertion, global route       2.734 ns (base)           2.164 ns (strip, own4)
-   skew, global route            0.787 ns (base)           0.434 ns (strip, own4)
-   clock network power           12.89 / 13.54 mW          6.87 mW (base, own1 routed, sign-off)
-   cell area at global route     995,380 um2 (strip)       951,727 um2 (strip, own4)
+   figure (slow)                 release 1.1 (run 025)     release 1.2 (run 028)
+                                 base        strip         base        strip
+   register insertion            2.690 ns    2.678 ns      1.998 ns    2.058 ns
+   register skew                 0.847 ns    0.833 ns      0.433 ns    0.408 ns
+   SRAM mean offset              -0.330 ns   -0.341 ns     -0.384 ns   -0.381 ns
+   clock network power           12.89 mW    13.54 mW      6.75 mW     6.98 mW
+   clock-tree cells              2,199       2,175         1,803       1,828
+   clock gates (with copies)     83          83            246         257
+   delay cells, final            2,319       2,210         1,903       1,791
+   cell area                     1,000,221   1,006,948     957,820     960,645 um2
+
+The insertion came out at the low end of the estimate, and the skew above
+the 0.3 ns that equal stages promised: at the base's global route 95% of
+the registers lay within 0.2 ns, and the spread came from a few lone
+registers with a chain of their own, whose lightly loaded cells are as
+fast at every size (run 028's record), so the skew budget below is still
+missed by 33 ps (base) and 8 ps (strip).
 
 The builder's tree of releases up to 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

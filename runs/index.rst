@@ -250,7 +250,7 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - own1 base 0.959
      - 026-own-clock-tree.rst
    * - 027
-     - clean checkout of 570408d (own clock tree), both revisions; base: SIGNOFF FAIL on clocks alone (clock slew 160 ps on 2 pins), 29 checks and own checks PASS; strip sign-off and release bars not ended at the record
+     - clean checkout of 570408d (own clock tree), both revisions; base: SIGNOFF FAIL on clocks alone (clock slew 160 ps on 2 pins), 29 checks and own checks PASS; the strip's sign-off and the release bars were stopped with that session and not run again
      - base +0.080 (sign-off), strip -0.024 (ECO's own extraction)
      - 0 (ECO's own extraction, base)
      - base +0.050, strip +0.050 (ECO's own extraction)
@@ -259,5 +259,15 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - base 57,803 placed
      - base 0.956
      - 027-release-candidate.rst
+   * - 028
+     - release 1.2: clean checkout of 90bd474 (own clock tree with the leaf bound), both revisions to GDS and sign-off with --record, then the release bars of each; SIGNOFF PASS and own checks PASS in both; views, check-views, pin comparison, integration tables; trials own5 to own7 of the tree alongside
+     - base +0.067, strip +0.067 (func, routed, sign-off)
+     - 0 in both (sign-off)
+     - base +0.050, strip +0.050 (fast, sign-off)
+     - 0 in both (route gate)
+     - 0 router violations; drc, lvs and antenna PASS in both
+     - base 57,936, strip 58,270 placed
+     - base 0.958, strip 0.961
+     - 028-release-1.2.rst
 
-The RTL is frozen from commit 4f2bfbc; runs 013 to 025 use it.
+The RTL is frozen from commit 4f2bfbc; runs 013 to 028 use it.

@@ -10,140 +10,137 @@ built in IHP SG13G2 with OpenROAD-flow-scripts at 103.68 MHz, with six SRAMs,
 in two revisions from one netlist: `base`, and `strip`, which gives the north
 twelfth of the outline to the searcher.
 
-![Floorplan view of the routed base revision, run 025: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/025-base-floorplan.png)
+![Floorplan view of the routed base revision, run 028: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/028-base-floorplan.png)
 
-**Release 1.1 is commit 342a321 (tag `v1.1`): both revisions SIGNOFF
-PASS** from one clean checkout of that commit, with every own check
-passing in both. Run 025 cloned 342a321 into a new folder with an empty
+**Release 1.2 is the commit tagged `v1.2`: both revisions SIGNOFF
+PASS** from one clean checkout of commit 90bd474, with every own check
+passing in both. Run 028 cloned 90bd474 into a new folder with an empty
 build folder (a link to a new cache folder) and an empty HOME, and ran
 `make signoff VARIANT=base NUM_CORES=7` and `make signoff VARIANT=strip
-NUM_CORES=7` side by side on cores 0 to 6 and 7 to 13, each with
-`--record`; then the release bars, `signoff run ... --release`, for each
-revision in a run of its own (`runs/025-release.rst`). The verdicts:
+NUM_CORES=7` on cores 0 to 6 and 7 to 13, each with `--record`; then the
+release bars, `signoff run ... --release`, for each revision in a run of
+its own (`runs/028-release-1.2.rst`). The verdicts:
 
     SIGNOFF PASS ul_track_pc-base: 30 passed; not applicable: frozen, rebuilt, levels, record
     SIGNOFF PASS ul_track_pc-strip: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS ul_track_pc-base: 31 passed; not applicable: frozen, rebuilt, levels      (--release)
     SIGNOFF PASS ul_track_pc-strip: 31 passed; not applicable: rebuilt, levels, faults     (--release)
 
-Both revisions' hand-off views were written from run 025's final
+Both revisions' hand-off views were written from run 028's final
 databases and `make check-views` passed on each (11 of 11 items), and the
 pin comparison of the two final databases passed (463 kept pins unmoved,
-33 north pins in order at their offsets). Commits after 342a321 change
-only documents, records, report scripts and the integration-table
-target, and move the utilization check's OpenROAD call into a function
-that the cell counter shares (that check, run from the later commit on
-run 025's final databases, gives the same 44.15% and 50.98%); no flow
-stage's inputs changed.
-Release 1.0 was commit 943584b (run 019, SIGNOFF OPEN in both revisions).
+33 north pins in order at their offsets, `runs/028-pin-comparison.txt`).
+The tagged commit differs from 90bd474 only in records and documents:
+`runs/signoff.csv` as run 028's `--record` wrote it, the run records, the
+layout pictures, this README, the plan and the integration notes. Release 1.1 is commit 342a321 (tag `v1.1`, run 025) and builds from
+its tag; release 1.0 was commit 943584b (run 019, SIGNOFF OPEN in both
+revisions).
 
-**Release 1.2 is not made yet.** From commit cf53ca0 the flow builds its
-own clock tree (`CLOCK_TREE_STYLE = own`, the plan's Clock tree section):
-the tree builder's tree is taken out, every register passes a trunk, a
-copy of its clock gate (or a buffer), a branch buffer and a leaf, and the
-tree is sized for balance on placement parasitics and on a global route.
-Release 1.1's tree stays available as `CLOCK_TREE_STYLE = builder`. Run
-026 (`runs/026-own-clock-tree.rst`) tried it on run 025's placements; no
-clean-checkout run of it has been made, and the targets table below is
-still release 1.1's.
+Release 1.2 builds its own clock tree (`CLOCK_TREE_STYLE = own`, the
+plan's Clock tree section): the tree builder's tree is taken out, every
+register passes a trunk, a copy of its clock gate (or a buffer), a branch
+buffer and a leaf, and the tree is sized for balance on placement
+parasitics and on a global route. The RTL and the netlist are release
+1.1's. Release 1.1's tree stays available as `CLOCK_TREE_STYLE = builder`.
+Release 1.1 against 1.2, on sign-off's reports and extraction (slow corner
+unless named; clock network by `scripts/power_groups.py`):
 
-| figure (slow corner) | release 1.1, run 025 | own tree, run 026 trials |
-|---|---|---|
-| clock network power, sign-off | 12.89 mW base, 13.54 mW strip | 6.87 mW base (trial own1, routed, sign-off's power check) |
-| total power, sign-off | 39.43 mW base | 33.32 mW base (own1) |
-| register insertion | 2.690 ns base (sign-off extraction) | 2.164 ns strip at global route (own4) |
-| register skew | 0.847 ns base (sign-off extraction) | 0.434 ns strip at global route (own4) |
-| cell area at global route | 995,380 um2 strip | 951,727 um2 strip (own4) |
+| figure | base 1.1 (run 025) | base 1.2 (run 028) | strip 1.1 (run 025) | strip 1.2 (run 028) |
+|---|---|---|---|---|
+| clock network power | 12.89 mW | 6.75 mW | 13.54 mW | 6.98 mW |
+| total power (typical, workload) | 39.43 mW | 33.25 mW | 40.85 mW | 34.03 mW |
+| cell area | 1,000,221 um2 | 957,820 um2 | 1,006,948 um2 | 960,645 um2 |
+| register insertion | 2.690 ns | 1.998 ns | 2.678 ns | 2.058 ns |
+| register skew | 0.847 ns | 0.433 ns | 0.833 ns | 0.408 ns |
+| rake less searcher mean arrival | -21 ps | +51 ps | -24 ps | -57 ps |
+| setup WNS | +0.065 ns | +0.067 ns | +0.062 ns | +0.067 ns |
+| hold WNS (fast) | +0.050 ns | +0.050 ns | +0.049 ns | +0.050 ns |
+| clock-tree cells, clock gates | 2,199, 83 | 1,803, 246 | 2,175, 83 | 1,828, 257 |
+| delay cells | 2,319 | 1,903 | 2,210 | 1,791 |
+| placed cells | 58,969 | 57,936 | 59,468 | 58,270 |
 
-`scripts/power_groups.py` now counts the 1.1 flow's far-register and
-fanout buffers as clock network, so run 025's clock network reads 12.89
-and 13.54 mW, where the run's record gave 12.56 and 13.23 mW without them.
+The release's targets for these figures were: clock network at most
+9.42 mW (base) and 9.92 mW (strip) and total power below 1.1's, cell area
+at most 970,200 and 976,700 um2, insertion at most 2.60 ns with the rake
+and searcher registers within 2% of the period, register skew at most
+0.4 ns, setup at least 1.1's +0.065 and +0.062 ns, hold met. All are met
+but register skew, which misses by 33 ps (base) and 8 ps (strip) after
+three different attempts on the own tree (see Open below).
 
 ## Targets and results
 
-Every figure comes from run 025 (clean checkout of 342a321); "routed"
+Every figure comes from run 028 (clean checkout of 90bd474); "routed"
 figures use the final database and sign-off's extraction.
 
-| target | requirement | base (run 025) | strip (run 025) |
+| target | requirement | base (run 028) | strip (run 028) |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.065 ns; met | setup +0.062 ns; met |
-| hold, both modes | no violation at any corner | +0.050 ns at fast; met | +0.049 ns at fast; met |
-| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.215 ns against 0.5 (clk, slow); rake less searcher -21 ps (`make clock-report`) | clocks check PASS; port skew 0.274 ns against 0.5 (clk, slow); rake less searcher -24 ps |
-| clock slew | 150 ps at typical | 69.9 ps worst of 6,783 register pins; met | 60.4 ps worst; met |
-| insertion delay | at most 2.7 ns | 2.690 ns at slow on sign-off's extraction; met | 2.678 ns at slow on sign-off's extraction; met |
+| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.067 ns; met | setup +0.067 ns; met |
+| hold, both modes | no violation at any corner | +0.050 ns at fast; met | +0.050 ns at fast; met |
+| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.214 ns against 0.5 (clk, slow); rake less searcher +51 ps (`make clock-report`) | clocks check PASS; port skew 0.172 ns against 0.5 (clk, slow); rake less searcher -57 ps |
+| clock slew | 150 ps at typical | 134.5 ps worst of 6,783 register pins; met | 124.1 ps worst; met |
+| insertion delay | at most 2.7 ns | 1.998 ns at slow on sign-off's extraction; met | 2.058 ns at slow on sign-off's extraction; met |
 | report interval, latency, stalls | 3 cycles, at most 15, none | 3, 14, 0 cycles (bench) | same netlist |
 | outline | 1.6:1; strip the base less its north twelfth | 2,348.16 x 1,467.48 um (3,445,878 um2, goal at most 3,446,000) | 2,348.16 x 1,345.19 um |
-| utilization | 45% base, at most 54% strip | 44.15% routed (`make utilization` PASS) | 50.98% routed (`make utilization` PASS) |
-| kept pins | no west, south or east pin moves; north order and offsets kept | - | frozen logic and pin order PASS against the base's final database; `make pin-comparison` on the two final databases PASS (463 kept pins unmoved, 33 north pins in order at their offsets, `runs/025-pin-comparison.txt`) |
-| global route of the strip on the shared floorplan | no overflow | 0 overflow, setup -0.025 ns at the route gate | 0 overflow, setup -0.224 ns at the route gate |
-| static IR drop | at most 2.5% per rail | 0.070% VDD, 0.061% VSS at 39.43 mW | 0.102% VDD, 0.104% VSS at 40.85 mW |
+| utilization | 45% base, at most 54% strip | 42.28% routed (`make utilization` PASS) | 48.64% routed (`make utilization` PASS) |
+| kept pins | no west, south or east pin moves; north order and offsets kept | - | frozen logic and pin order PASS against the base's final database; `make pin-comparison` on the two final databases PASS (463 kept pins unmoved, 33 north pins in order at their offsets, `runs/028-pin-comparison.txt`) |
+| global route of the strip on the shared floorplan | no overflow | 0 overflow, setup +0.025 ns at the route gate | 0 overflow, setup -0.036 ns at the route gate |
+| static IR drop | at most 2.5% per rail | 0.081% VDD, 0.084% VSS at 33.25 mW | 0.060% VDD, 0.054% VSS at 34.03 mW |
 | electrical | Liberty limits, port buffers | every item met | every item met |
 | signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routing check PASS | routing check PASS |
 | DRC, LVS, antenna | clean | PASS (SRAMs as black boxes) | PASS (SRAMs as black boxes) |
-| cells | about 31,000 placed (estimate); the limits' 62,000, which sign-off takes as planned and bounds at 93,000 | size check PASS: 43,651 synthesised cells, buffers and ties aside (90,976 with them); 58,969 placed after repair, the tree and the ECO (`doc/plan.rst`, section Size) | 59,468 placed, same netlist |
+| cells | about 31,000 placed (estimate); the limits' 62,000, which sign-off takes as planned and bounds at 93,000 | size check PASS: 43,651 synthesised cells, buffers and ties aside (90,976 with them); 57,936 placed after repair, the tree and the ECO (`doc/plan.rst`, section Size) | 58,270 placed, same netlist |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | 99.7% lines, 99.4% branches; 96.7% and 100% of mutants caught | same RTL |
-| register skew (the plan's budget) | 0.4 ns at slow | 0.847 ns at slow, 0.404 ns at fast; not met | 0.833 ns at slow, 0.439 ns at fast; not met |
+| register skew (the plan's budget) | 0.4 ns at slow | 0.433 ns at slow, 0.216 ns at fast; not met | 0.408 ns at slow, 0.193 ns at fast; not met |
 
 ## Closed and open
 
-Closed (run 025): both revisions' sign-off, SIGNOFF PASS, with the
+Closed (run 028): both revisions' sign-off, SIGNOFF PASS, with the
 lock compared, and all their own checks (clock insertion on sign-off's
 extraction, utilization, scan shift, reset simulation, and for the strip
 the pin comparison); setup and hold in both modes at every corner, every
-electrical item, the clock tree's sign-off checks, routing on Metal2 to
-Metal5, DRC, LVS, antenna and IR drop in both; the strip's global route
-with no overflow on the shared floorplan; the frozen logic and pin order
-of the strip against the base. Earlier runs closed the two surviving
-mutants (one killed by a directed control-bench run, one proven to change
-no port: `make proof-fold-loaded`). The route gate takes the overflow from
-the router's own table and fails on a missing or unreadable one (`make
-route-gate-fault`). The hand-off views of both revisions are run 025's,
-and the integration notes (`doc/integration.rst`) give run 025's status,
-clock, IR and power figures, with the tables of pins, straps, macros and
-scan chains generated from its final databases.
+electrical item, the clock tree's sign-off checks (clock slew, port skew),
+routing on Metal2 to Metal5, DRC, LVS, antenna and IR drop in both; the
+strip's global route with no overflow on the shared floorplan; the frozen
+logic and pin order of the strip against the base; the clock-network
+power, total power, cell area, insertion and setup targets of release
+1.2. Earlier runs closed the two surviving mutants (one killed by a
+directed control-bench run, one proven to change no port: `make
+proof-fold-loaded`). The route gate takes the overflow from the router's
+own table and fails on a missing or unreadable one (`make
+route-gate-fault`). The hand-off views of both revisions are run 028's,
+and the integration notes (`doc/integration.rst`) give run 028's clock,
+IR and power figures, with the tables of pins, straps, macros and scan
+chains generated from its final databases.
 
-`signoff/pending` holds no open item: the strip's insertion row was
-taken out in 342a321, ahead of run 025, and run 025 measured 2.678 ns.
-The items below are open outside the sign-off command's checks.
+`signoff/pending` holds no open item. The items below are open outside
+the sign-off command's checks.
 
 Open:
-- Release 1.2 (own clock tree): no clean-checkout run has finished. Run
-  026's routed trial of the own tree (base) passed every sign-off check
-  but `rtl`, which paired the renamed elements of
-  `u_path_manager.pair_power` and `pair_index` with the wrong registers of
-  the netlist (17 registers and 5 SRAM inputs "differ"; `equiv` proved the
-  netlist equal to the synthesised one, and release 1.1's netlist, with the
-  same register names, passed `rtl`). Run alone on the tree-stage
-  databases of both trees, `rtl` passed, so the gate copies are not the
-  cause; the pairing is lost between the tree and the final netlist.
-  Keeping the RTL's register names through synthesis is the next step.
-  Run 027, a clean-checkout run of 570408d, passed `rtl` on the base
-  (`runs/027-release-candidate.rst`), so the failure depends on the
-  netlist.
-- Run 027's base: SIGNOFF FAIL on `clocks` alone (29 checks passed, own
-  checks PASS): sign-off's clock slew (160 ps against 150 ps at
-  typical on two pins of a leaf that the balance sized down to `buf_1`
-  over 145 um); afb9050 bounds such a leaf to 40 um, not yet run through
-  the flow. Its other
-  figures met the 1.2 targets but skew: insertion 2.135 ns, skew 0.655 ns,
-  clock network 6.81 mW, power 33.26 mW, cell area 956,256 um2. The
-  strip's sign-off and the release bars had not ended at this commit.
-- Register skew: 0.847 ns (base) and 0.833 ns (strip) at slow on
-  sign-off's extraction for release 1.1, and 0.655 ns for the own tree's
-  base in run 027 (0.434 ns for its strip at global route), against the
-  plan's 0.4 ns budget; hold repair
-  covers it, and no sign-off check fails on it. The tree is balanced on
-  placement estimates, which see neither the detours of trunk nets around
-  the SRAMs nor the cost of long nets that carry several clock gates;
-  global-route parasitics predicted each gate's routed latency within a
-  34 ps spread after a common offset, against 117 ps for the estimates
-  (`runs/024-scan-leaf-order-clock-latency.rst`). Three attempts missed
-  it: the gate moves that balance gated branches (run 016), the
-  far-register buffers and the clock rule (run 017) and the leaf buffers
-  (run 021). A balancing step on the global routes is written up as the
-  next one and has not been run.
-- Insertion has little room: 10 ps (base) and 22 ps (strip) under 2.7 ns.
-  A change to the placement or the tree can take either over.
+- Register skew: 0.433 ns (base) and 0.408 ns (strip) at slow on
+  sign-off's extraction, against the plan's 0.4 ns budget (release 1.1:
+  0.847 and 0.833 ns); hold repair covers it, and no sign-off check fails
+  on it. Three attempts on the own tree missed it: run 027 (0.655 ns on
+  the base), run 028 (the leaf bound of afb9050) and trial own7 (delay
+  cells for the earliest registers: 0.208 ns on placement parasitics, but
+  0.473 ns at the route stage's global route, so not taken; run 028's
+  record). 95% of the registers lie within 0.2 ns; the spread comes from
+  a few lone registers with a chain of their own, whose lightly loaded
+  cells are as fast at every size, and from the gap between the
+  parasitics that the tree is sized on and the route stage's own routes.
+  Before the own tree, runs 016, 017 and 021 tried three ways on the
+  builder's tree.
+- The `rtl` check passed on both revisions of run 028 and on run 027's
+  base, but failed on run 026's routed trial own1 (the base with an early
+  tree), where it paired the renamed elements of `u_path_manager.pair_power`
+  and `pair_index` with the wrong registers of the netlist (`equiv` proved
+  the netlist equal to the synthesised one). Whether it passes depends on
+  the netlist that the route stage's repair leaves; keeping the RTL's
+  register names through synthesis is the step written up for it, not
+  yet taken.
+- The report excerpts script (`scripts/report_excerpts.py`) stopped on
+  run 028: the base's worst hold path ends on an SRAM, whose Endpoint line
+  carries the check's kind after the name. The record gives the worst
+  paths from the timing reports instead.
 - Scan chains stay in placement's order by location. Ordering them by the
   tree's leaves was tried (run 024) and not taken: it saved no hold cell
   (the APB chain's hold cells come from the specification's 0.6 ns APB
@@ -152,9 +149,11 @@ Open:
   `SCAN_LEAF_ORDER = 0`.
 - Metal density is not checked (no metal fill in the flow) and the SRAMs
   are black boxes to drc and lvs.
-- The strip's third ECO round still meets RSZ-0074 in the design repair
-  after its delay cells; the ECO reports it and goes on (commit 72946a1),
-  and sign-off passed, but that repair did not run in that round.
+- The flow's SDC times `scan_en` and `test_mode` at a quarter of the
+  period, where sign-off holds them in the functional mode. Run 028's
+  record traced their nets: every buffer on them comes from the
+  electrical repair (fanout, wire length, slew), none from timing repair,
+  so the SDC was left as it is.
 
 ## RTL freeze
 
@@ -214,12 +213,12 @@ configuration (`signoff/ul_track_pc.toml`, or `signoff/ul_track_pc_strip.toml`,
 which compares the strip with the base's final database) with `--record`,
 and then `make own-checks`. The strip revision takes the base's netlist and
 scan order, so it builds the base's placement first, and the base's final
-database before its sign-off. In run 025 (clean checkout of 342a321, 7
-threads for each revision side by side) the base reached its GDS in 2
-hours 16 minutes (detailed routing 55 minutes, the ECO's three rounds 54
-minutes) and the strip in 2 hours 49 minutes (it starts after the base's
-placement); each sign-off took 41 to 42 minutes, of which drc took 39 to
-40. Each stage
+database before its sign-off. In run 028 (clean checkout of 90bd474, 7
+threads for each revision side by side) the base reached its GDS in 1
+hour 46 minutes (detailed routing 30 minutes, the ECO's three rounds 42
+minutes) and the strip in 2 hours 11 minutes (it starts after the base's
+placement; its ECO took 60 minutes); each sign-off took 33 to 34 minutes,
+of which drc took 31 to 33. Each stage
 reruns when the content of its inputs changes. Build results go to
 `build/`, which may be a link to a cache folder. The release bars are then
 applied by `signoff run signoff/ul_track_pc.toml --release` (and the strip's
