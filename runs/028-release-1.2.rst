@@ -133,8 +133,9 @@ items passed``).
    wire length                           4.186e6 um                    4.593e6 um
    drc, lvs, antenna, routing            PASS                          PASS
 
-Worst paths (sign-off, extracted parasitics, from the timing reports of
-each run's ``timing/`` folder):
+Worst paths (sign-off, extracted parasitics; whole paths in
+``028-report-excerpts-base.txt`` and ``028-report-excerpts-strip.txt``,
+written after the tag, see Open):
 
 - Base setup, +0.067 ns at slow: the finger-state SRAM read
   ``u_finger_state.u_macro`` to ``u_memory_test.fs_capture[8]``, as in
@@ -308,7 +309,8 @@ Open
 
 - Register skew above the plan's 0.4 ns budget (target 5 above).
 - The report excerpts (``scripts/report_excerpts.py``) stopped on this
-  run: the worst hold path of the base ends on an SRAM, whose Endpoint
-  line in the hold report carries the check's kind after the name, and
-  the script compared the whole line. The worst paths above were read
-  from the timing reports with a short script run by hand instead.
+  run at first: the worst hold path of the base ends on an SRAM, whose
+  Endpoint line in the hold report carries the check's kind after the
+  name, and the script compared the whole line. The commit after the tag
+  compares the name alone and wrote ``028-report-excerpts-base.txt`` and
+  ``028-report-excerpts-strip.txt`` from this run's sign-off folders.

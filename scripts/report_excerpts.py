@@ -35,7 +35,9 @@ def path_of(report, endpoint):
     for block in blocks:
         lines = block.split("\n")
         for line in lines[:6]:
-            if line.startswith("Endpoint: ") and line[len("Endpoint: "):].strip() in (instance, endpoint):
+            # the name may be followed by the check's kind on the same line,
+            # as for an SRAM: "Endpoint: u_pilot_ant0.u_macro (rising edge-...)"
+            if line.startswith("Endpoint: ") and line[len("Endpoint: "):].split(" ", 1)[0].strip() in (instance, endpoint):
                 end = next((i for i, text in enumerate(lines) if "slack (" in text), None)
                 if end is None:
                     fail(f"the path to {endpoint} has no slack line")

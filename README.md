@@ -32,7 +32,10 @@ pin comparison of the two final databases passed (463 kept pins unmoved,
 33 north pins in order at their offsets, `runs/028-pin-comparison.txt`).
 The tagged commit differs from 90bd474 only in records and documents:
 `runs/signoff.csv` as run 028's `--record` wrote it, the run records, the
-layout pictures, this README, the plan and the integration notes. Release 1.1 is commit 342a321 (tag `v1.1`, run 025) and builds from
+layout pictures, this README, the plan and the integration notes. The
+commit after the tag changes the report-excerpts script (it now finds a
+worst path that ends on an SRAM) and adds run 028's excerpts; no flow
+stage's inputs changed since 90bd474. Release 1.1 is commit 342a321 (tag `v1.1`, run 025) and builds from
 its tag; release 1.0 was commit 943584b (run 019, SIGNOFF OPEN in both
 revisions).
 
@@ -137,10 +140,6 @@ Open:
   the netlist that the route stage's repair leaves; keeping the RTL's
   register names through synthesis is the step written up for it, not
   yet taken.
-- The report excerpts script (`scripts/report_excerpts.py`) stopped on
-  run 028: the base's worst hold path ends on an SRAM, whose Endpoint line
-  carries the check's kind after the name. The record gives the worst
-  paths from the timing reports instead.
 - Scan chains stay in placement's order by location. Ordering them by the
   tree's leaves was tried (run 024) and not taken: it saved no hold cell
   (the APB chain's hold cells come from the specification's 0.6 ns APB
