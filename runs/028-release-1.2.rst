@@ -87,8 +87,11 @@ route stage's SPEF in the functional mode the strip's global route had
 +0.103 ns (trial own5). The strip repeated trial own5's route gate figures
 (-0.036 ns, hold -0.267 ns); the base did not (+0.025 ns against own5's
 -0.087 ns, hold -0.857 against -0.499 ns), although both ran the same
-commit at 7 threads from the same placement, so the base's tree or global
-route is not repeatable run to run. The ECO's first
+commit at 7 threads from the same placement. The two tree-stage logs of
+the base are the same line for line but for run times; the route stage's
+design repair after the global route put in 1,769 buffers in own5 and
+1,771 in this run, and the runs part from there. So the base's route
+stage did not repeat at a fixed thread count here. The ECO's first
 round put in 8 (base) and 10 (strip) port buffers, 11 and 18 SRAM pin
 buffers and 11 and 33 delay cells; the later rounds 2 SRAM pin buffers and
 3 delay cells in all. The strip's worst path before the ECO, -0.235 ns,
