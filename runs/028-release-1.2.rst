@@ -310,7 +310,11 @@ that differ from the route stage's own global route by more than the
 Open
 ----
 
-- Register skew above the plan's 0.4 ns budget (target 5 above).
+- Register skew above the plan's 0.4 ns budget (target 5 above). The
+  final base database has 80 leaves with one register, 261 with two, 23
+  with three and 993 with four or more, and 12 of the 56 first-level trunk
+  buffers drive a single head (counted by the clock-tree cells' loads);
+  merging such clusters into their neighbours was not tried.
 - The report excerpts (``scripts/report_excerpts.py``) stopped on this
   run at first: the worst hold path of the base ends on an SRAM, whose
   Endpoint line in the hold report carries the check's kind after the

@@ -130,8 +130,10 @@ Open:
   a few lone registers with a chain of their own, whose lightly loaded
   cells are as fast at every size, and from the gap between the
   parasitics that the tree is sized on and the route stage's own routes.
-  Before the own tree, runs 016, 017 and 021 tried three ways on the
-  builder's tree.
+  Run 028's base has 80 leaves with one register, 261 with two, and 12
+  first-level trunk buffers with a single head; merging such clusters into
+  their neighbours is the next step, not tried. Before the own tree, runs
+  016, 017 and 021 tried three ways on the builder's tree.
 - The `rtl` check passed on both revisions of run 028 and on run 027's
   base, but failed on run 026's routed trial own1 (the base with an early
   tree), where it paired the renamed elements of `u_path_manager.pair_power`
