@@ -1177,6 +1177,13 @@ Each register passes the same kinds of cells in the same order:
        Liberty fanout limit
      - at the centre of its registers
 
+After release 1.2 the flow merges, at each level, a group of at most two
+items that the cutting leaves (``CLOCK_MERGE_MAX``) into the nearest group
+with which it stays within 8 items, the level's span and clear of the
+SRAMs (run 029): release 1.2's base had 80 leaves with one register and 12
+first-level trunk buffers with one head, the earliest registers of the
+block.
+
 Clock gates and their registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1225,7 +1232,11 @@ estimates, and run 026 measured release 1.1's tree on a global route of
 its clock-tree database at 2.734 ns of insertion and 0.787 ns of skew,
 against 2.690 and 0.847 ns on sign-off's extraction of the routed block.
 The late arrival alone is balanced, since with both corners loaded the
-early arrival is the fast corner's.
+early arrival is the fast corner's. After release 1.2 a cell is not made smaller
+where the slew at its loads would pass 0.12 ns at slow
+(``CLOCK_BALANCE_SLEW_NS``): a weak cell on a long or loaded net follows
+the wire estimate, and three such cells, sized down on the tree's own
+global route, came 0.3 ns late on the route stage's (run 029).
 
 Expected figures
 ~~~~~~~~~~~~~~~~

@@ -95,6 +95,19 @@ proc ::ot_skew {arrivals} {
                [expr {[tcl::mathop::+ 0 {*}$mids] / [llength $mids]}]]
 }
 
+# worst slew (slow corner) at the loads of a tree cell
+proc ::ot_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
 proc ::ot_balance {parasitics} {
   set block [ord::get_db_block]
   set threshold $::env(CLOCK_BALANCE_NS)
@@ -158,8 +171,17 @@ proc ::ot_balance {parasitics} {
           continue
         }
         if {$error < -$threshold && $index > 0} {
+          # a smaller cell only while the slew at its loads stays at most
+          # CLOCK_BALANCE_SLEW_NS: a weak cell on a long or loaded net makes
+          # its delay follow the wire estimate (trial own8: a buf_1 head, a
+          # buf_4 branch over 211 um and a buf_2 leaf with 8 registers were
+          # 0.3 ns late at the route stage's global route)
           $inst swapMaster [::ot_master [lindex $sizes [expr {$index - 1}]]]
-          incr down
+          if {[::ot_load_slew $inst] > $::env(CLOCK_BALANCE_SLEW_NS)} {
+            $inst swapMaster [::ot_master [lindex $sizes $index]]
+          } else {
+            incr down
+          }
         } elseif {$error > $threshold && $index < [llength $sizes] - 1} {
           $inst swapMaster [::ot_master [lindex $sizes [expr {$index + 1}]]]
           incr up

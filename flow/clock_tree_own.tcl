@@ -130,6 +130,58 @@ proc ::ot_split {items span maxn {avoid 1}} {
   return [concat [::ot_split [lrange $sorted 0 [expr {$first - 1}]] $span $maxn $avoid] \
                  [::ot_split [lrange $sorted $first end] $span $maxn $avoid]]
 }
+# Merge each group of at most CLOCK_MERGE_MAX items into the nearest other
+# group (centres) with which it stays within maxn items and span um and,
+# with avoid, overlaps no SRAM. The halving in ot_split leaves groups of one
+# or two registers, whose lightly loaded chains were the earliest of run
+# 028 (80 one-register leaves and 12 single-head trunk buffers in its base).
+proc ::ot_box_ok {items span avoid} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  if {$x1 - $x0 + $y1 - $y0 > $span} {
+    return 0
+  }
+  return [expr {!$avoid || ![::ot_crosses_macro $x0 $y0 $x1 $y1]}]
+}
+proc ::ot_merge {groups span maxn {avoid 1}} {
+  set small $::env(CLOCK_MERGE_MAX)
+  set merged 1
+  while {$merged} {
+    set merged 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      set group [lindex $groups $i]
+      if {[llength $group] > $small} {
+        continue
+      }
+      lassign [::ot_centre $group] gx gy
+      set best -1
+      set best_d 0
+      for {set j 0} {$j < [llength $groups]} {incr j} {
+        set other [lindex $groups $j]
+        if {$j == $i || [llength $group] + [llength $other] > $maxn} {
+          continue
+        }
+        lassign [::ot_centre $other] ox oy
+        set d [expr {abs($gx - $ox) + abs($gy - $oy)}]
+        if {($best < 0 || $d < $best_d) && [::ot_box_ok [concat $group $other] $span $avoid]} {
+          set best $j
+          set best_d $d
+        }
+      }
+      if {$best >= 0} {
+        set groups [lreplace $groups $best $best [concat [lindex $groups $best] $group]]
+        set groups [lreplace $groups $i $i]
+        set merged 1
+        break
+      }
+    }
+  }
+  return $groups
+}
 proc ::ot_centre {items} {
   set sx 0.0
   set sy 0.0
@@ -240,7 +292,7 @@ proc ::ot_branches {registers gate tag} {
   set branch_span $::env(CLOCK_BRANCH_SPAN_UM)
   set fanout 8
   set leaves {}
-  foreach group [::ot_split [::ot_items $registers] $leaf_span $fanout] {
+  foreach group [::ot_merge [::ot_split [::ot_items $registers] $leaf_span $fanout] $leaf_span $fanout] {
     lassign [::ot_centre $group] x y
     set leaf [::ot_create $::env(CLOCK_OWN_LEAF) "clkbuf_own_leaf_$::ot_leaf_n" $x $y]
     ::ot_drive [$leaf findITerm X] $group "clknet_own_leaf_$::ot_leaf_n"
@@ -249,7 +301,7 @@ proc ::ot_branches {registers gate tag} {
   }
   set inputs {}
   set copies 0
-  foreach group [::ot_split $leaves $branch_span $fanout] {
+  foreach group [::ot_merge [::ot_split $leaves $branch_span $fanout] $branch_span $fanout] {
     lassign [::ot_centre $group] x y
     set bbuf [::ot_create $::env(CLOCK_OWN_BRANCH) "clkbuf_own_branch_$::ot_branch_n" $x $y]
     ::ot_drive [$bbuf findITerm X] $group "clknet_own_branch_$::ot_branch_n"
@@ -344,7 +396,7 @@ foreach name {clk pclk} {
   set level 0
   while {1} {
     # the first level keeps its groups on one side of every SRAM
-    set groups [::ot_split $nodes 1e9 $fanout [expr {$level == 0}]]
+    set groups [::ot_merge [::ot_split $nodes 1e9 $fanout [expr {$level == 0}]] 1e9 $fanout [expr {$level == 0}]]
     set next {}
     set index 0
     foreach group $groups {

@@ -102,11 +102,15 @@ export CLOCK_OWN_TRUNK        = sg13g2_buf_16
 # Largest half perimeter of a leaf cluster and of a branch (um)
 export CLOCK_LEAF_SPAN_UM     = 150
 export CLOCK_BRANCH_SPAN_UM   = 400
+# Groups of at most this many that ot_split leaves are merged into a neighbour
+export CLOCK_MERGE_MAX        = 2
 # Balancing by sizing in the tree stage, on placement parasitics and then
 # on a global route: a cell whose registers arrive this much early or late
 # against their clock's mean takes the next size, in this many passes
 export CLOCK_BALANCE_NS       = 0.03
 export CLOCK_BALANCE_PASSES   = 3
+# The balance takes no smaller cell where the slew at its loads would pass this (slow, ns)
+export CLOCK_BALANCE_SLEW_NS  = 0.12
 # 1: balance once more on a global route at the tree
 export CLOCK_BALANCE_GRT      = 1
 export CLOCK_ROUTING_LAYERS   = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)

@@ -39,6 +39,16 @@ stage's inputs changed since 90bd474. Release 1.1 is commit 342a321 (tag `v1.1`,
 its tag; release 1.0 was commit 943584b (run 019, SIGNOFF OPEN in both
 revisions).
 
+After the tag, the flow's tree changed (run 029,
+`runs/029-small-clusters.rst`): groups of one or two registers,
+leaves or heads that the splitting leaves are merged into a neighbour,
+and the balance takes no smaller cell where the slew at its loads would
+exceed 0.12 ns. At global route this took the register skew to 0.363 ns
+(base) and 0.310 ns (strip), against 0.452 and 0.369 ns for release 1.2's
+tree; it has not been routed or signed off, so every figure below is
+still release 1.2's, and building from the current commit gives a tree
+that differs from release 1.2's.
+
 Release 1.2 builds its own clock tree (`CLOCK_TREE_STYLE = own`, the
 plan's Clock tree section): the tree builder's tree is taken out, every
 register passes a trunk, a copy of its clock gate (or a buffer), a branch
@@ -131,8 +141,10 @@ Open:
   cells are as fast at every size, and from the gap between the
   parasitics that the tree is sized on and the route stage's own routes.
   Run 028's base has 80 leaves with one register, 261 with two, and 12
-  first-level trunk buffers with a single head; merging such clusters into
-  their neighbours is the next step, not tried. Before the own tree, runs
+  first-level trunk buffers with a single head. Merging such clusters into
+  their neighbours, with a slew floor for the balance, gave 0.363 ns
+  (base) and 0.310 ns (strip) at global route (run 029); it is in the
+  flow but not yet routed or signed off. Before the own tree, runs
   016, 017 and 021 tried three ways on the builder's tree.
 - The `rtl` check passed on both revisions of run 028 and on run 027's
   base, but failed on run 026's routed trial own1 (the base with an early
@@ -173,9 +185,10 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench,coverage,mutants`, the
 flow through placement (`make place`), the floorplan check and the early
-sign-off on the placed database. In a fresh clone with an empty HOME it
-passed in 11 minutes 51 seconds on 8 cores of this machine (commit
-e8ec8ca), and in 22 minutes on one core (commit f7f2aad); CI passed it in 623 s for commit fcdc082. `make place VARIANT=strip` builds the strip
+sign-off on the placed database. In a fresh clone with an empty HOME,
+`.ci/run` passed in 9 minutes 52 seconds on 8 cores of this machine
+(commit bbfe66f), and `make ci` in 22 minutes on one core (commit
+f7f2aad); CI passed it in 623 s for commit fcdc082. `make place VARIANT=strip` builds the strip
 revision from the base netlist.
 
     make views
