@@ -68,3 +68,28 @@ and 90 ps (strip), with less clock-network power than run 028's tree.
 own9's change is taken into the flow with this record. It has not been routed or signed off; a release run of it
 is the next step, and target 5 of release 1.2 stays missed until one
 passes.
+
+Detailed route of own9
+----------------------
+
+own9's global routes of both revisions were then routed in detail (7
+threads each) and the ECO's extraction of the filled database was read,
+ahead of the ECO's repair:
+
+.. code-block:: text
+
+   figure (slow, ECO's extraction before repair)   base      strip
+   register skew                                    0.370     0.371
+   register insertion                               2.008     1.942
+   rake - searcher                                  +0.029    +0.029
+   SRAM mean offset                                 -0.386    -0.373
+   setup WNS / hold WNS                             +0.173 / -0.322   +0.056 / -0.272
+
+``make clock-report`` with ``CLOCK_ODB`` on the filled database and
+``CLOCK_SPEF`` on the ECO's extraction. Run 028 read -0.235 ns of setup on
+the strip at this point, and its skew rose from 0.452 / 0.369 ns at
+global route to 0.433 / 0.408 ns on sign-off's extraction. The strip's
+first ECO round left setup at -0.474 ns on its own extraction (hold
++0.032 ns); its later rounds and the base's ECO were stopped unfinished
+when the session ended, so no routed setup after the ECO, and no sign-off,
+exists for this tree.

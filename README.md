@@ -45,9 +45,10 @@ leaves or heads that the splitting leaves are merged into a neighbour,
 and the balance takes no smaller cell where the slew at its loads would
 exceed 0.12 ns. At global route this took the register skew to 0.363 ns
 (base) and 0.310 ns (strip), against 0.452 and 0.369 ns for release 1.2's
-tree; it has not been routed or signed off, so every figure below is
-still release 1.2's, and building from the current commit gives a tree
-that differs from release 1.2's.
+tree, and 0.370 ns and 0.371 ns on the ECO's extraction of its detailed
+routes before repair; it has not been through the ECO or signed off, so
+every figure below is still release 1.2's, and building from the current
+commit gives a tree that differs from release 1.2's.
 
 Release 1.2 builds its own clock tree (`CLOCK_TREE_STYLE = own`, the
 plan's Clock tree section): the tree builder's tree is taken out, every
@@ -143,8 +144,9 @@ Open:
   Run 028's base has 80 leaves with one register, 261 with two, and 12
   first-level trunk buffers with a single head. Merging such clusters into
   their neighbours, with a slew floor for the balance, gave 0.363 ns
-  (base) and 0.310 ns (strip) at global route (run 029); it is in the
-  flow but not yet routed or signed off. Before the own tree, runs
+  (base) and 0.310 ns (strip) at global route, and 0.370 and 0.371 ns
+  after detailed routing (run 029); it is in the flow but has not been
+  through the ECO or signed off. Before the own tree, runs
   016, 017 and 021 tried three ways on the builder's tree.
 - The `rtl` check passed on both revisions of run 028 and on run 027's
   base, but failed on run 026's routed trial own1 (the base with an early
