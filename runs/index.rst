@@ -270,12 +270,12 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - base 0.958, strip 0.961
      - 028-release-1.2.rst
    * - 029
-     - trials after release 1.2 on run 025's placements (tree stage and global route): small clusters merged into neighbours (own8), and a slew floor for the balance (own9, taken); register skew at global route 0.363 (base) and 0.310 ns (strip)
+     - trials after release 1.2 on run 025's placements (tree stage and global route): small clusters merged into neighbours (own8), and a slew floor for the balance (own9, taken); register skew at global route 0.363 (base) and 0.310 ns (strip), 0.370 and 0.371 ns after own9's detailed route (ECO not finished)
      - base -0.081, strip -0.026 (route gate, own9)
      - -0.4, -0.0 (route gate)
      - base -0.300, strip -0.228 (route gate, before the ECO)
      - 0 in both (route gate)
-     - not routed
+     - own9 routed in detail in both; no sign-off
      - own9 base 57,025, strip 57,307 at global route
      - not read
      - 029-small-clusters.rst
