@@ -46,7 +46,23 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
 set setup_report [sta::redirect_string_end]
 puts $setup_report
-if {[string trim $setup_report] ne ""} {
+
+# Set aside the spare flip-flops' clock pins, which are tied on purpose
+set spare_clocks 0
+set problems {}
+foreach line [split $setup_report "\n"] {
+  if {[regexp {^\s*spare_g[0-9]+_flop_[0-9]+/CLK$} $line]} {
+    incr spare_clocks
+  } elseif {![regexp {^Warning: There are [0-9]+ unclocked register/latch pins\.$} $line] && [string trim $line] ne ""} {
+    lappend problems $line
+  }
+}
+regexp {There are ([0-9]+) unclocked register/latch pins} $setup_report -> unclocked
+if {[info exists unclocked] && $unclocked != $spare_clocks} {
+  lappend problems "$unclocked unclocked register pins, $spare_clocks of them spare flip-flops"
+}
+puts "check: $spare_clocks tied clock pins of spare flip-flops set aside"
+if {[llength $problems] > 0} {
   lappend failures "check_setup reports problems"
 }
 

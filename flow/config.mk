@@ -31,6 +31,9 @@ export REMOVE_ABC_BUFFERS    = 1
 export ABC_CLOCK_PERIOD_IN_PS = 9645
 export SYNTH_HIERARCHICAL    = 0
 export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_memories.tcl
+export SYNTH_REPEATABLE_BUILD = 1
+export POST_SYNTH_TCL = $(FLOW_DIR)/synth_names.tcl
 
 # Floorplan
 # Wire parasitics for every stage's estimates, fitted to the sign-off
@@ -67,9 +70,16 @@ export GPL_TIMING_DRIVEN   = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN   = 0.05
 export TNS_END_PERCENT     = 100
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL     = $(FLOW_DIR)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+# Spare groups after global placement (flow/spares.tcl, the plan's Late
+# changes section): this many groups in both revisions, each placed so
+# that it covers the registers within this distance (Manhattan, um)
+export SPARE_GROUPS        = 100
+export SPARE_PLACE_RADIUS_UM = 128
+# Registers placed beside the SRAM outputs that feed them (flow/sram_registers.tcl)
+export SRAM_CAPTURE_REGISTERS = u_memory_test.*_capture*
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -5,10 +5,12 @@ name = "ul_track_pc-$variant"
 
 [vars]
 variant = "strip"
+# Database that the checks read: -D stage=4_cts gives the tree stage, with --only rtl,equiv
+stage = "6_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/ul_track_pc/$variant/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/ul_track_pc/$variant/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/ul_track_pc/$variant/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/ul_track_pc/$variant/6_final.gds"
 
 # The start is the base revision's final database, not its netlist, because

@@ -1,0 +1,5 @@
+# After global placement
+
+source $::env(FLOW_DIR)/sram_registers.tcl
+source $::env(FLOW_DIR)/scan_chains.tcl
+source $::env(FLOW_DIR)/spares.tcl
