@@ -18,6 +18,9 @@ CHECKS = [
     ("scan_shift", "scan-shift", "SCAN SHIFT", (), ()),
     ("reset_sim", "reset-sim", "RESET SIM", (), ()),
     ("pin_comparison", "compare-pins", "compare_pins:", ("strip",), ("PIN_STAGE=6_final",)),
+    ("spare_cells", "spare-check", "SPARE CHECK", ("base",), ()),
+    ("spare_cells", "spare-check", "SPARE CHECK", ("strip",),
+     ("SPARE_SAME_AS=build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.odb",)),
 ]
 
 
@@ -108,11 +111,13 @@ def main():
             rows.setdefault(f"/{revision}", None)
     pending = {key: reason for key, reason in rows.items() if not key.startswith("/")}
 
-    # Run every check of this revision, even after a failure
+    # Run every check of this revision, even after a failure. A check with
+    # other settings for each revision has one entry for each.
     results = []
     for key, target, name, revisions, settings in CHECKS:
         if revisions and args.variant not in revisions:
-            print(f"own_checks: {key} is not a check of the {args.variant} revision", flush=True)
+            if not any(check[0] == key and args.variant in check[3] for check in CHECKS):
+                print(f"own_checks: {key} is not a check of the {args.variant} revision", flush=True)
             continue
         log = os.path.join(args.logs, f"{key}.log")
         print(f"own_checks: running make {target} into {log}", flush=True)

@@ -1,0 +1,336 @@
+#!/usr/bin/env python3
+# Spare cell check
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import odb_python  # noqa: E402
+import spares  # noqa: E402
+
+REACH_UM = 150.0
+SHARE_LIMITS_PCT = (1.0, 3.0)
+
+READ_PYTHON = r"""
+import json
+import os
+
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, os.environ["SPARE_ODB"])
+block = database.getChip().getBlock()
+units = block.getDbUnitsPerMicron()
+prefix = os.environ["SPARE_PREFIX"]
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return [(box.xMin() + box.xMax()) / 2 / units, (box.yMin() + box.yMax()) / 2 / units]
+
+
+def area(inst):
+    box = inst.getBBox()
+    return (box.xMax() - box.xMin()) * (box.yMax() - box.yMin()) / units / units
+
+
+# Sign-off's cell area takes every instance of a CORE class master that has
+# a signal pin, which leaves out fill and decap cells and keeps antenna cells
+counted = {}
+
+
+def is_counted(master):
+    name = master.getName()
+    if name not in counted:
+        counted[name] = master.getType().startswith("CORE") and any(
+            mterm.getSigType() not in ("POWER", "GROUND") for mterm in master.getMTerms())
+    return counted[name]
+
+
+def pin_of(iterm):
+    return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+
+
+def connection(iterm):
+    net = iterm.getNet()
+    entry = {"pin": iterm.getMTerm().getName(), "direction": iterm.getIoType(),
+             "net": net.getName() if net else "", "drivers": [], "others": []}
+    if net is None:
+        return entry
+    for other in net.getITerms():
+        if other.getInst().getId() == iterm.getInst().getId() and other.getMTerm().getName() == entry["pin"]:
+            continue
+        entry["others"].append(pin_of(other))
+        if other.isOutputSignal():
+            entry["drivers"].append([pin_of(other), other.getInst().getMaster().getName()])
+    for port in net.getBTerms():
+        entry["others"].append(f"port {port.getName()}")
+        if port.getIoType() == "INPUT":
+            entry["drivers"].append([f"port {port.getName()}", ""])
+    return entry
+
+
+spare_cells = []
+registers = []
+cell_area = 0.0
+cell_count = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    name = inst.getName()
+    if is_counted(master):
+        cell_area += area(inst)
+        cell_count += 1
+    if name.startswith(prefix):
+        pins = [connection(iterm) for iterm in inst.getITerms()
+                if iterm.getSigType() not in ("POWER", "GROUND")]
+        spare_cells.append({"name": name, "master": master.getName(), "placed": inst.isPlaced(),
+                            "status": inst.getPlacementStatus(), "centre": centre(inst), "area": area(inst),
+                            "counted": is_counted(master), "dont_touch": inst.isDoNotTouch(), "pins": pins})
+    elif master.getName().startswith(("sg13g2_sdf", "sg13g2_df")):
+        registers.append([name] + centre(inst))
+
+with open(os.environ["RESULT_JSON"], "w") as stream:
+    json.dump({"units": units, "spares": spare_cells, "registers": registers,
+               "cell_area": cell_area, "cell_count": cell_count}, stream)
+"""
+
+
+def read(odb):
+    if not os.path.isfile(odb):
+        raise odb_python.DatabaseError(f"no database {odb}")
+    print(f"spare_check: reading {odb}", flush=True)
+    design = odb_python.run(READ_PYTHON, {"SPARE_ODB": os.path.abspath(odb), "SPARE_PREFIX": spares.PREFIX})
+    for key in ("spares", "registers", "cell_area", "cell_count"):
+        if key not in design:
+            raise odb_python.DatabaseError(f"no {key} in what openroad read from {odb}")
+    return design
+
+
+def some(names, count=3):
+    names = list(names)
+    more = f" and {len(names) - count} more" if len(names) > count else ""
+    return ", ".join(names[:count]) + more
+
+
+def sort_groups(cells, failures):
+    """Spares by group, each a dict of slot to cell."""
+    groups = {}
+    for cell in cells:
+        found = spares.slot_of(cell["name"])
+        if found is None:
+            failures.append(f"{cell['name']} is named as a spare but fits no slot")
+            continue
+        group, slot = found
+        groups.setdefault(group, {})[slot] = cell
+
+    # Number the groups from 0 without a gap
+    numbers = sorted(int(group) for group in groups)
+    if len(set(numbers)) != len(numbers):
+        failures.append("two groups share a number")
+    missing = sorted(set(range(len(numbers))) - set(numbers))
+    if missing:
+        failures.append(f"no group {some(str(number) for number in missing)} among {len(groups)} groups")
+    return groups
+
+
+def check_groups(groups, failures):
+    """Names of the complete groups, whose every cell is placed with its master."""
+    complete = []
+    for group, cells in sorted(groups.items()):
+        problems = []
+        absent = [slot for slot in spares.SLOTS if slot not in cells]
+        if absent:
+            problems.append(f"lacks {some(absent)}")
+        wrong = [f"{slot} is {cell['master']}" for slot, cell in cells.items() if cell["master"] != spares.SLOTS[slot]]
+        if wrong:
+            problems.append(f"has {some(wrong)}")
+        loose = [slot for slot, cell in cells.items() if not cell["placed"]]
+        if loose:
+            problems.append(f"has {some(loose)} not placed")
+        if problems:
+            failures.append(f"group spare_g{group} " + " and ".join(problems))
+        else:
+            complete.append(group)
+    print(f"spare_check: {len(groups)} groups, {len(complete)} complete and placed", flush=True)
+    return complete
+
+
+def check_reach(groups, complete, registers, failures):
+    """Distance from each register to its nearest complete group."""
+    # The farthest of a set of points in Manhattan distance is found from
+    # the extremes of x + y and x - y, so each group keeps four numbers.
+    extremes = []
+    for group in complete:
+        sums = [cell["centre"][0] + cell["centre"][1] for cell in groups[group].values()]
+        differences = [cell["centre"][0] - cell["centre"][1] for cell in groups[group].values()]
+        extremes.append((group, min(sums), max(sums), min(differences), max(differences)))
+    if not registers:
+        failures.append("no register found in the database")
+        return
+    if not extremes:
+        failures.append(f"no complete group, so none of the {len(registers)} registers has a spare group")
+        return
+
+    worst = (-1.0, None, None)
+    covered = 0
+    for name, x, y in registers:
+        total, difference = x + y, x - y
+        nearest = min((max(total - low_sum, high_sum - total, difference - low_difference,
+                           high_difference - difference), group)
+                      for group, low_sum, high_sum, low_difference, high_difference in extremes)
+        if nearest[0] <= REACH_UM:
+            covered += 1
+        if nearest[0] > worst[0]:
+            worst = (nearest[0], name, nearest[1])
+    distance, name, group = worst
+    print(f"spare_check: {covered} of {len(registers)} registers have a complete group within {REACH_UM:.0f} um",
+          flush=True)
+    print(f"spare_check: worst register {name}, {distance:.1f} um from the farthest cell of spare_g{group}",
+          flush=True)
+    if covered < len(registers):
+        failures.append(f"{len(registers) - covered} of {len(registers)} registers have no complete group within "
+                        f"{REACH_UM:.0f} um (worst {name} at {distance:.1f} um)")
+
+
+def is_tie(master):
+    return master.startswith("sg13g2_tie")
+
+
+def is_untied(pin):
+    drivers = pin["drivers"]
+    return pin["direction"] == "INPUT" and (not drivers or any(not is_tie(master) for _, master in drivers))
+
+
+def check_connections(cells, failures):
+    """Inputs tied, outputs unloaded, dont_touch where the names call for it."""
+    untied = []
+    loaded = []
+    tie_loads = []
+    for cell in cells:
+        found = spares.slot_of(cell["name"])
+        for pin in cell["pins"]:
+            where = f"{cell['name']}/{pin['pin']}"
+            if pin["direction"] == "INPUT":
+                if is_untied(pin):
+                    source = some(driver for driver, _ in pin["drivers"]) if pin["drivers"] else "nothing"
+                    untied.append(f"{where} (net {pin['net'] or 'none'}, driven by {source})")
+            elif found and found[1] == spares.TIE_SLOT:
+                if pin["net"] != spares.tie_net(found[0]):
+                    tie_loads.append(f"{where} drives net {pin['net'] or 'none'}, not {spares.tie_net(found[0])}")
+                strangers = [other for other in pin["others"] if not other.startswith(spares.PREFIX)]
+                if strangers:
+                    tie_loads.append(f"{where} also drives {some(strangers)}")
+            elif pin["others"]:
+                loaded.append(f"{where} drives {some(pin['others'])}")
+    spare_pins = sum(1 for cell in cells for pin in cell["pins"] if pin["direction"] == "INPUT")
+    print(f"spare_check: {spare_pins - len(untied)} of {spare_pins} spare inputs on nets driven by tie cells only",
+          flush=True)
+    if untied:
+        failures.append(f"{len(untied)} spare inputs are not tied: {some(untied)}")
+    if loaded:
+        failures.append(f"{len(loaded)} spare outputs drive loads: {some(loaded)}")
+    if tie_loads:
+        failures.append(f"{len(tie_loads)} spare tie outputs reach beyond their group's net or the spares: "
+                        f"{some(tie_loads)}")
+
+    # Scan and clock pins of the flops
+    flops = [cell for cell in cells if (spares.slot_of(cell["name"]) or ("", ""))[1] in spares.FLOP_SLOTS]
+    on_chain = [cell["name"] for cell in flops
+                if any(pin["pin"] in ("SCD", "SCE") and is_untied(pin) for pin in cell["pins"])]
+    on_tree = [cell["name"] for cell in flops if any(pin["pin"] == "CLK" and is_untied(pin) for pin in cell["pins"])]
+    driving = [cell["name"] for cell in flops if any(pin["pin"] == "Q" and pin["others"] for pin in cell["pins"])]
+    print(f"spare_check: {len(flops)} spare flops, {len(on_chain)} with SCD or SCE untied, "
+          f"{len(driving)} with Q loaded, {len(on_tree)} with CLK untied", flush=True)
+    if on_chain or driving:
+        failures.append(f"spare flops on a scan chain: {some(sorted(set(on_chain + driving)))}")
+    if on_tree:
+        failures.append(f"spare flops on the clock tree: {some(on_tree)}")
+
+    # The flops go without dont_touch, since one on a flop stops the clock-tree builder
+    bare = [cell["name"] for cell in cells
+            if (spares.slot_of(cell["name"]) or ("", ""))[1] not in spares.FLOP_SLOTS and not cell["dont_touch"]]
+    held = [cell["name"] for cell in flops if cell["dont_touch"]]
+    print(f"spare_check: {len(cells) - len(flops) - len(bare)} of {len(cells) - len(flops)} other spares and ties "
+          f"carry dont_touch, {len(held)} of {len(flops)} flops do", flush=True)
+    if bare:
+        failures.append(f"{len(bare)} spares without dont_touch: {some(bare)}")
+
+
+def check_area(design, limit, failures):
+    cell_area = design["cell_area"]
+    spare_area = sum(cell["area"] for cell in design["spares"] if cell["counted"])
+    if cell_area <= 0.0:
+        failures.append("no cell area in the database")
+        return
+    share = 100.0 * spare_area / cell_area
+    print(f"spare_check: cell area {cell_area:,.0f} um2 in {design['cell_count']} cells as sign-off counts it, "
+          f"spares {spare_area:,.0f} um2 ({share:.2f}%)", flush=True)
+    print(f"spare_check: cell area without the spares {cell_area - spare_area:,.0f} um2"
+          + (f", limit {limit:,.0f} um2" if limit else ""), flush=True)
+    low, high = SHARE_LIMITS_PCT
+    if not low <= share <= high:
+        failures.append(f"spares are {share:.2f}% of the cell area, outside {low:.0f}% to {high:.0f}%")
+    if limit and cell_area - spare_area > limit:
+        failures.append(f"cell area without the spares is {cell_area - spare_area:,.0f} um2, above {limit:,.0f} um2")
+
+
+def check_same(design, other, other_odb, failures):
+    mine = {cell["name"]: cell["master"] for cell in design["spares"]}
+    theirs = {cell["name"]: cell["master"] for cell in other["spares"]}
+    only_mine = sorted(mine.keys() - theirs.keys())
+    only_theirs = sorted(theirs.keys() - mine.keys())
+    changed = sorted(f"{name} ({theirs[name]} there)" for name in mine.keys() & theirs.keys()
+                     if mine[name] != theirs[name])
+    print(f"spare_check: {len(mine)} spares here, {len(theirs)} in {other_odb}", flush=True)
+    if only_mine:
+        failures.append(f"{len(only_mine)} spares not in {other_odb}: {some(only_mine)}")
+    if only_theirs:
+        failures.append(f"{len(only_theirs)} spares of {other_odb} missing: {some(only_theirs)}")
+    if changed:
+        failures.append(f"{len(changed)} spares with another master in {other_odb}: {some(changed)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the spare cell groups of a database")
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--same-as", help="database that must hold the same spares, by name and master")
+    parser.add_argument("--area-limit", type=float, help="largest cell area without the spares, in um2")
+    args = parser.parse_args()
+
+    failures = []
+    try:
+        design = read(args.odb)
+        other = read(args.same_as) if args.same_as else None
+    except odb_python.DatabaseError as error:
+        print(f"spare_check: {error}", flush=True)
+        print(f"SPARE CHECK FAIL: could not read the databases ({str(error).splitlines()[0]})")
+        return 1
+
+    # Groups
+    cells = design["spares"]
+    print(f"spare_check: {len(cells)} spare cells, {len(design['registers'])} registers besides them", flush=True)
+    if not cells:
+        failures.append("no spare cell in the database")
+    groups = sort_groups(cells, failures)
+    complete = check_groups(groups, failures)
+
+    # Reach, connections, area
+    check_reach(groups, complete, design["registers"], failures)
+    check_connections(cells, failures)
+    check_area(design, args.area_limit, failures)
+    if other is not None:
+        check_same(design, other, args.same_as, failures)
+
+    for failure in failures:
+        print(f"spare_check: {failure}")
+    if failures:
+        print(f"SPARE CHECK FAIL: {failures[0]}" + (f" (and {len(failures) - 1} more)" if len(failures) > 1 else ""))
+        return 1
+    print(f"SPARE CHECK PASS: {len(complete)} groups, {len(design['registers'])} registers within "
+          f"{REACH_UM:.0f} um of one")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

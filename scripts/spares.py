@@ -1,0 +1,48 @@
+# Spare cell names
+
+import re
+
+# Slot of each spare in a group, and its master
+SLOTS = {
+    "inv_0": "sg13g2_inv_1",
+    "inv_1": "sg13g2_inv_1",
+    "nand2_0": "sg13g2_nand2_1",
+    "nand2_1": "sg13g2_nand2_1",
+    "nor2_0": "sg13g2_nor2_1",
+    "nor2_1": "sg13g2_nor2_1",
+    "aoi21": "sg13g2_a21oi_1",
+    "oai21": "sg13g2_o21ai_1",
+    "mux2": "sg13g2_mux2_1",
+    "xor2": "sg13g2_xor2_1",
+    "buf4": "sg13g2_buf_4",
+    "flop_0": "sg13g2_sdfrbpq_1",
+    "flop_1": "sg13g2_sdfrbpq_1",
+    "tie": "sg13g2_tielo",
+}
+FLOP_SLOTS = ("flop_0", "flop_1")
+TIE_SLOT = "tie"
+
+PREFIX = "spare_"
+NAME = re.compile(r"^spare_g(\d{2,})_(" + "|".join(SLOTS) + r")$")
+
+# The flop pattern for Tcl's regexp
+TCL_FLOP_NAME = r"^spare_g[0-9][0-9]+_flop_[01]$"
+FLOP_MASTER = SLOTS["flop_0"]
+
+
+def slot_of(name):
+    """Group number as written and slot of a spare's instance name, or None."""
+    match = NAME.match(name)
+    if match is None:
+        return None
+    return match.group(1), match.group(2)
+
+
+def tie_net(group):
+    return f"spare_g{group}_lo"
+
+
+def is_spare_flop(name, master):
+    """True for a spare flop by both its name and its master."""
+    found = slot_of(name)
+    return found is not None and found[1] in FLOP_SLOTS and master == FLOP_MASTER
