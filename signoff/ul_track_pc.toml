@@ -17,3 +17,17 @@ patch = "tests/faults/routing_above_metal5.patch"
 command = "make check-floorplan"
 says = "routing layers are Metal2 to TopMetal1, not Metal2 to Metal5"
 needs = ["build/flow/results/ihp-sg13g2/ul_track_pc/base/3_place.odb"]
+
+[[fault]]
+name = "spare_removed"
+build = "openroad -no_splash -exit -threads 1 tests/faults/spare_removed.tcl"
+command = "make spare-check SPARE_ODB=build/faults/spare_removed.odb"
+says = "lacks nand2_1"
+needs = ["build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.odb"]
+
+[[fault]]
+name = "cell_moved"
+build = "make layout-digest DIGEST_RECORD=build/faults/layout-digest.txt DIGEST_LISTING=build/faults/digest && openroad -no_splash -exit -threads 1 tests/faults/cell_moved.tcl"
+command = "make check-digest DIGEST_ODB=build/faults/cell_moved.odb DIGEST_RECORD=build/faults/layout-digest.txt DIGEST_LISTING=build/faults/digest"
+says = "LAYOUT DIGEST FAIL: base instances differ from the record"
+needs = ["build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.odb", "build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.gds"]
