@@ -22,9 +22,11 @@ own-checks:
 SIGNOFF_CONFIG = $(if $(filter strip,$(VARIANT)),signoff/ul_track_pc_strip.toml,signoff/ul_track_pc.toml)
 
 # Run the sign-off command and the own checks even when the first one fails,
-# so that one run lists every miss.
+# so that one run lists every miss. The layout digest of what is signed off
+# is written first, since the cell_moved fault checks against it.
 signoff: gds
 	$(if $(filter strip,$(VARIANT)),$(MAKE) --no-print-directory VARIANT=base final)
+	$(MAKE) --no-print-directory layout-digest
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --record -j $(NUM_CORES) || status=1; \
 	python3 scripts/own_checks.py --variant $(VARIANT) --pending signoff/pending --logs $(OWN_LOGS) || status=1; \

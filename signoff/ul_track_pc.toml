@@ -18,16 +18,19 @@ command = "make check-floorplan"
 says = "routing layers are Metal2 to TopMetal1, not Metal2 to Metal5"
 needs = ["build/flow/results/ihp-sg13g2/ul_track_pc/base/3_place.odb"]
 
+# Both faults damage the final database in place, and the digest is checked
+# against the record that make signoff writes before the sign-off run
 [[fault]]
 name = "spare_removed"
 build = "openroad -no_splash -exit -threads 1 tests/faults/spare_removed.tcl"
-command = "make spare-check SPARE_ODB=build/faults/spare_removed.odb"
+command = "make spare-check"
 says = "lacks nand2_1"
 needs = ["build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.odb"]
 
 [[fault]]
 name = "cell_moved"
-build = "make layout-digest DIGEST_RECORD=build/faults/layout-digest.txt DIGEST_LISTING=build/faults/digest && openroad -no_splash -exit -threads 1 tests/faults/cell_moved.tcl"
-command = "make check-digest DIGEST_ODB=build/faults/cell_moved.odb DIGEST_RECORD=build/faults/layout-digest.txt DIGEST_LISTING=build/faults/digest"
+build = "openroad -no_splash -exit -threads 1 tests/faults/cell_moved.tcl"
+command = "make check-digest"
 says = "LAYOUT DIGEST FAIL: base instances differ from the record"
-needs = ["build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.odb", "build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.gds"]
+needs = ["build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.odb", "build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.gds",
+         "build/digest/layout-digest.txt", "build/digest/base/instances.tsv", "build/digest/base/wires.tsv", "build/digest/base/gds.tsv"]

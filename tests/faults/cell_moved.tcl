@@ -1,7 +1,6 @@
-# Final database with one cell moved by one site
+# Final database with one cell moved by one site, written over itself
 
 set source build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.odb
-set target build/faults/cell_moved.odb
 read_db $source
 set block [ord::get_db_block]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -15,6 +14,5 @@ foreach inst [$block getInsts] {
     break
   }
 }
-file mkdir [file dirname $target]
-write_db $target
-puts "cell_moved: $target written"
+write_db $source
+puts "cell_moved: $source written"

@@ -1,7 +1,6 @@
-# Final database less one spare cell
+# Final database less one spare cell, written over itself
 
 set source build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.odb
-set target build/faults/spare_removed.odb
 read_db $source
 set block [ord::get_db_block]
 
@@ -21,6 +20,5 @@ if {$spare eq ""} {
 set name [$spare getName]
 $spare setDoNotTouch 0
 odb::dbInst_destroy $spare
-file mkdir [file dirname $target]
-write_db $target
-puts "spare_removed: $target written without $name"
+write_db $source
+puts "spare_removed: $source written without $name"
