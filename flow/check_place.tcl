@@ -45,8 +45,43 @@ puts "check: timing setup"
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
 set setup_report [sta::redirect_string_end]
-puts $setup_report
-if {[string trim $setup_report] ne ""} {
+
+# Drop the listed pins of spare cells, whose inputs and clock pins are tied
+# low, and a heading whose every pin was a spare's
+set spare_pin {^\s+spare_g[0-9][0-9]+_(inv_[01]|nand2_[01]|nor2_[01]|aoi21|oai21|mux2|xor2|buf4|flop_[01]|tie)/}
+set kept {}
+set spare_lines 0
+proc keep_section {heading items spares} {
+  if {$heading ne "" && ([llength $items] || $spares == 0)} {
+    lappend ::kept $heading
+  }
+  lappend ::kept {*}$items
+}
+set heading ""
+set items {}
+set spares 0
+foreach line [split $setup_report "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp $spare_pin $line]} {
+    incr spares
+    incr spare_lines
+  } elseif {[string is space [string index $line 0]]} {
+    lappend items $line
+  } else {
+    keep_section $heading $items $spares
+    set heading $line
+    set items {}
+    set spares 0
+  }
+}
+keep_section $heading $items $spares
+if {[llength $kept]} {
+  puts [join $kept "\n"]
+}
+puts "check: $spare_lines lines of check_setup that name a spare cell's pin set aside"
+if {[llength $kept]} {
   lappend failures "check_setup reports problems"
 }
 

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Cell counts of ul_track_pc databases by kind, one column a database.
 
-Each database is read by OpenROAD. Every instance falls in exactly one kind,
-by its master: SRAM macros, flip-flops and latches, clock gates, buffers,
-inverters, delay cells, tie cells, well taps, antenna cells, filler and
-decap cells, and the rest as logic. Buffers and inverters that drive a clock
-net are counted apart as the clock tree. "Placed cells" are all standard
-cells less taps and fill (antenna cells count). An unknown master class fails.
+Each database is read by OpenROAD. Every instance falls in exactly one kind:
+the spare cells by their names, and the rest by their masters: SRAM macros,
+flip-flops and latches, clock gates, buffers, inverters, delay cells, tie
+cells, well taps, antenna cells, filler and decap cells, and the rest as
+logic. Buffers and inverters that drive a clock net are counted apart as the
+clock tree. "Placed cells" are all standard cells less taps and fill (antenna
+cells and spares count). An unknown master class fails.
 """
 
 import argparse
@@ -15,9 +16,10 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
 from utilization import openroad_json  # noqa: E402
 
-KINDS = ["macro", "flop", "clock_gate", "clock_tree", "buffer", "inverter", "delay", "tie", "logic",
+KINDS = ["macro", "spare", "flop", "clock_gate", "clock_tree", "buffer", "inverter", "delay", "tie", "logic",
          "tap", "antenna", "fill"]
 
 MEASURE_TCL = r"""
@@ -45,7 +47,9 @@ foreach inst [$block getInsts] {
       set clock_out 1
     }
   }
-  if {$type eq "CORE_SPACER" || [string match "*fill*" $name] || [string match "*decap*" $name]} {
+  if {[regexp {%SPARE%} [$inst getName]]} {
+    set kind spare
+  } elseif {$type eq "CORE_SPACER" || [string match "*fill*" $name] || [string match "*decap*" $name]} {
     set kind fill
   } elseif {$type eq "CORE_WELLTAP" || [string match "ENDCAP*" $type]} {
     set kind tap
@@ -74,7 +78,7 @@ set out [open $::env(COUNT_JSON) w]
 puts $out "{\"unknown\": \[[join [lmap u [lsort -unique $unknown] {string cat \" $u \"}] ,]\],"
 puts $out "\"counts\": {[join [lmap {key value} $counts {string cat \"$key\": $value}] ,]}}"
 close $out
-""".replace("%KINDS%", " ".join(KINDS))
+""".replace("%KINDS%", " ".join(KINDS)).replace("%SPARE%", spares.PATTERN)
 
 
 def fail(message):

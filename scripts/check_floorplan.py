@@ -12,6 +12,9 @@ import tempfile
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import die_size  # noqa: E402
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
+
 # Macros whose pins face down to the logic below them are R0, those whose pins
 # face up are mirrored (MX). No macro is rotated.
 FACING_DOWN = {"u_finger_state", "u_candidates", "u_outer_loop_state", "u_slot_accumulators"}
@@ -111,13 +114,21 @@ foreach bterm [$block getBTerms] {
   set last [expr {[llength $flops] ? [lindex $flops end] : ""}]
   lappend chains "{\"port\": \"[$bterm getName]\", \"length\": [llength $flops], \"end\": \"$end\", \"last\": \"[js $last]\"}"
 }
+# Count the flops, with the spares apart, since they are tied off and on no chain
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match "sg13g2_sdf*" $master]} { incr scan_flops } elseif {[string match "sg13g2_df*" $master]} { incr plain_flops }
+  if {[regexp $::env(CHECK_SPARE_FLOP) [$inst getName]] && $master eq $::env(CHECK_SPARE_MASTER)} {
+    incr spare_flops
+  } elseif {[string match "sg13g2_sdf*" $master]} {
+    incr scan_flops
+  } elseif {[string match "sg13g2_df*" $master]} {
+    incr plain_flops
+  }
 }
-puts $out "\"chains\": \[[join $chains ,]\], \"scan_flops\": $scan_flops, \"plain_flops\": $plain_flops}"
+puts $out "\"chains\": \[[join $chains ,]\], \"scan_flops\": $scan_flops, \"plain_flops\": $plain_flops, \"spare_flops\": $spare_flops}"
 close $out
 """
 
@@ -138,7 +149,8 @@ def dump(odb):
         result = os.path.join(folder, "dump.json")
         with open(script, "w") as stream:
             stream.write(DUMP_TCL)
-        environment = dict(os.environ, CHECK_ODB=odb, CHECK_JSON=result)
+        environment = dict(os.environ, CHECK_ODB=odb, CHECK_JSON=result, CHECK_SPARE_FLOP=spares.FLOP_PATTERN,
+                           CHECK_SPARE_MASTER=spares.FLOP_MASTER)
         run = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
                              env=environment, capture_output=True, text=True)
         if run.returncode != 0 or not os.path.exists(result):
@@ -293,7 +305,8 @@ def main():
 
     # Scan
     chains = [chain for chain in design["chains"] if chain["end"] and chain["length"] > 0]
-    print(f"check_floorplan: {design['scan_flops']} scan flops, {design['plain_flops']} plain flops, {len(chains)} chains")
+    print(f"check_floorplan: {design['scan_flops']} scan flops, {design['plain_flops']} plain flops, {len(chains)} chains; "
+          f"{design['spare_flops']} spare flops set aside")
     check(design["plain_flops"] == 0, f"{design['plain_flops']} flops are not scan flops")
     check(len(chains) == 8, f"{len(chains)} scan chains run from scan_in to scan_out, expected 8")
     for chain in chains:

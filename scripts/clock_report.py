@@ -8,6 +8,9 @@ import subprocess
 import sys
 import tempfile
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
+
 PROJECT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 INSERTION_LIMIT_NS = 2.7
 BALANCE_LIMIT_FRACTION = 0.02
@@ -45,10 +48,18 @@ proc midway {pin} {
   set late [get_property $pin arrival_max_rise]
   return [list [expr {($early + $late) / 2.0}] $late]
 }
+proc is_spare_flop {inst} {
+  return [expr {[regexp $::env(CLOCK_SPARE_FLOP) [$inst getName]] && [[$inst getMaster] getName] eq $::env(CLOCK_SPARE_MASTER)}]
+}
 set registers [dict create]
 set srams [dict create]
+set clocked_spares 0
 foreach pin [all_registers -clock_pins -clock clk] {
   set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[is_spare_flop $inst]} {
+    incr clocked_spares
+    continue
+  }
   if {[string match "*lgcp*" [[$inst getMaster] getName]]} {
     continue
   }
@@ -72,6 +83,15 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock_report: [dict size $registers] register clock pins and [dict size $srams] SRAM clock pins on clk"
+
+# Count the spare flops set aside, whose clock pins are tied
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[is_spare_flop $inst]} {
+    incr spare_flops
+  }
+}
+puts "clock_report: $spare_flops spare flops set aside, $clocked_spares of them on clk"
 
 # Follow each port through buffers and logic to its registers
 proc port_registers {block pattern registers} {
@@ -174,6 +194,8 @@ def measure(corner, args):
             CLOCK_SETRC=os.path.join(PROJECT, "flow", "layer_rc.tcl"),
             CLOCK_GATES_TCL=os.path.join(PROJECT, "flow", "clock_gates.tcl"),
             CLOCK_GROUPS=groups,
+            CLOCK_SPARE_FLOP=spares.FLOP_PATTERN,
+            CLOCK_SPARE_MASTER=spares.FLOP_MASTER,
             CLOCK_JSON=result,
         )
         print(f"clock_report: measuring {args.odb} at the {corner} corner", flush=True)

@@ -11,6 +11,7 @@ import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import block_pins  # noqa: E402
+import spares  # noqa: E402
 
 # Interfaces by port name, in the order of the integration notes
 INTERFACES = [
@@ -32,6 +33,7 @@ SCAN_CHAINS = 8
 LAYOUT_PYTHON = r"""
 import json
 import os
+import re
 
 import odb
 
@@ -107,6 +109,16 @@ for index in range(int(os.environ["LAYOUT_CHAINS"])):
     clock = clock_port(flops[0]) if flops else ""
     chains.append({"index": index, "flops": len(flops), "clock": clock, "problem": problem})
 
+# Count the scan flops, with the spares apart, since they are tied off
+spare_flop = re.compile(os.environ["LAYOUT_SPARE_FLOP"])
+spare_flops = 0
+scan_flops = 0
+for inst in block.getInsts():
+    if spare_flop.match(inst.getName()) and inst.getMaster().getName() == os.environ["LAYOUT_SPARE_MASTER"]:
+        spare_flops += 1
+    elif is_scan_flop(inst):
+        scan_flops += 1
+
 macros = []
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
@@ -116,7 +128,7 @@ for inst in block.getInsts():
                        "box": [box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units]})
 
 with open(os.environ["LAYOUT_JSON"], "w") as stream:
-    json.dump({"chains": chains, "macros": macros}, stream)
+    json.dump({"chains": chains, "macros": macros, "scan_flops": scan_flops, "spare_flops": spare_flops}, stream)
 """
 
 
@@ -127,7 +139,8 @@ def read_layout(odb):
         with open(script, "w") as stream:
             stream.write(LAYOUT_PYTHON)
         environment = dict(os.environ, LAYOUT_ODB=os.path.abspath(odb), LAYOUT_JSON=result,
-                           LAYOUT_CHAINS=str(SCAN_CHAINS))
+                           LAYOUT_CHAINS=str(SCAN_CHAINS), LAYOUT_SPARE_FLOP=spares.FLOP_PATTERN,
+                           LAYOUT_SPARE_MASTER=spares.FLOP_MASTER)
         run = subprocess.run(["openroad", "-python", "-no_splash", "-threads", "1", script],
                              env=environment, capture_output=True, text=True, timeout=900)
         if run.returncode != 0 or not os.path.exists(result):
@@ -298,6 +311,8 @@ def main():
             designs[revision] = block_pins.read(path)
             print(f"integration_tables: reading the macros and tracing the scan chains of {path}", flush=True)
             layouts[revision] = read_layout(path)
+            print(f"integration_tables: {revision}: {layouts[revision]['scan_flops']} scan flops, "
+                  f"{layouts[revision]['spare_flops']} spare flops set aside", flush=True)
     except block_pins.PinsError as error:
         sys.exit(f"integration_tables: FAIL: {error}")
     base, strip = designs["base"], designs["strip"]
@@ -309,6 +324,10 @@ def main():
         for chain in layouts[revision]["chains"]:
             if chain["problem"]:
                 problems.append(f"{revision} chain {chain['index']}: {chain['problem']}")
+        chained = sum(chain["flops"] for chain in layouts[revision]["chains"])
+        if chained != layouts[revision]["scan_flops"]:
+            problems.append(f"{revision}: {chained} flops on the chains, but {layouts[revision]['scan_flops']} "
+                            f"scan flops besides the spares")
     if {pin["name"] for pin in base["pins"]} != {pin["name"] for pin in strip["pins"]}:
         problems.append("the two revisions have different ports")
     if sorted(map(str, layouts["base"]["macros"])) != sorted(map(str, layouts["strip"]["macros"])):

@@ -8,6 +8,9 @@ import sys
 import tempfile
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spares  # noqa: E402
+
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "Z", "GCLK", "L_HI", "L_LO", "A_DOUT"}
 CLOCK_GATES = {"sg13g2_slgcp_1", "sg13g2_lgcp_1"}
 
@@ -40,6 +43,10 @@ def is_flop(cell):
 
 def is_scan_flop(cell):
     return cell.startswith("sg13g2_sdf")
+
+
+def is_spare_flop(instance):
+    return spares.is_spare_flop(instance.name, instance.cell)
 
 
 class Instance:

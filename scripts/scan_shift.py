@@ -126,9 +126,13 @@ def main():
         source = gates.netlist_path(arguments.netlist, arguments.build)
         print(f"reading {source}", flush=True)
         netlist = gates.Netlist(source)
+        # Set the spare flops aside, since they are tied off and on no chain
         flops = [instance for instance in netlist.instances.values() if gates.is_flop(instance.cell)]
+        spare_flops = [instance for instance in flops if gates.is_spare_flop(instance)]
+        flops = [instance for instance in flops if not gates.is_spare_flop(instance)]
         scan_flops = [instance for instance in flops if gates.is_scan_flop(instance.cell)]
-        print(f"{len(netlist.instances)} instances, {len(flops)} flops, {len(scan_flops)} scan flops", flush=True)
+        print(f"{len(netlist.instances)} instances, {len(flops)} flops, {len(scan_flops)} scan flops, "
+              f"{len(spare_flops)} spare flops set aside", flush=True)
         for port in [f"scan_in[{chain}]" for chain in range(len(CHAIN_CLOCKS))] + ["scan_en", "test_mode"]:
             if port not in netlist.inputs:
                 raise gates.NetlistError(f"no input port {port}")
@@ -206,9 +210,13 @@ def main():
           f"{'balanced' if balanced else 'not balanced'}; pclk chain {len(traced[-1][0])} flops")
     if not balanced:
         failed = True
-    print(f"{len(covered)} of {len(flops)} flops on the chains")
+    print(f"{len(flops) - len(off_chain)} of {len(flops)} flops on the chains")
     if off_chain:
         print(f"    not on a chain: {', '.join(off_chain[:5])}{' ...' if len(off_chain) > 5 else ''}")
+        failed = True
+    spare_on_chain = [instance.name for instance in spare_flops if instance.name in covered]
+    if spare_on_chain:
+        print(f"    spare flops on a chain: {', '.join(spare_on_chain[:5])}{' ...' if len(spare_on_chain) > 5 else ''}")
         failed = True
     print(f"runtime {time.monotonic() - started:.0f} s")
     print(f"SCAN SHIFT {'FAIL' if failed else 'PASS'}", flush=True)

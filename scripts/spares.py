@@ -23,10 +23,11 @@ FLOP_SLOTS = ("flop_0", "flop_1")
 TIE_SLOT = "tie"
 
 PREFIX = "spare_"
-NAME = re.compile(r"^spare_g(\d{2,})_(" + "|".join(SLOTS) + r")$")
 
-# The flop pattern for Tcl's regexp
-TCL_FLOP_NAME = r"^spare_g[0-9][0-9]+_flop_[01]$"
+# The names as patterns that Tcl and Python read alike
+PATTERN = r"^spare_g([0-9][0-9]+)_(" + "|".join(SLOTS) + r")$"
+FLOP_PATTERN = r"^spare_g[0-9][0-9]+_flop_[01]$"
+NAME = re.compile(PATTERN)
 FLOP_MASTER = SLOTS["flop_0"]
 
 
