@@ -167,10 +167,10 @@ def check_reach(groups, complete, registers, failures):
         extremes.append((group, min(sums), max(sums), min(differences), max(differences)))
     if not registers:
         failures.append("no register found in the database")
-        return
+        return None
     if not extremes:
         failures.append(f"no complete group, so none of the {len(registers)} registers has a spare group")
-        return
+        return None
 
     worst = (-1.0, None, None)
     covered = 0
@@ -191,6 +191,12 @@ def check_reach(groups, complete, registers, failures):
     if covered < len(registers):
         failures.append(f"{len(registers) - covered} of {len(registers)} registers have no complete group within "
                         f"{REACH_UM:.0f} um (worst {name} at {distance:.1f} um)")
+    return distance
+
+
+def slot(cell):
+    found = spares.slot_of(cell["name"])
+    return found[1] if found else ""
 
 
 def is_tie(master):
@@ -235,7 +241,7 @@ def check_connections(cells, failures):
                         f"{some(tie_loads)}")
 
     # Scan and clock pins of the flops
-    flops = [cell for cell in cells if (spares.slot_of(cell["name"]) or ("", ""))[1] in spares.FLOP_SLOTS]
+    flops = [cell for cell in cells if slot(cell) in spares.FLOP_SLOTS]
     on_chain = [cell["name"] for cell in flops
                 if any(pin["pin"] in ("SCD", "SCE") and is_untied(pin) for pin in cell["pins"])]
     on_tree = [cell["name"] for cell in flops if any(pin["pin"] == "CLK" and is_untied(pin) for pin in cell["pins"])]
@@ -248,8 +254,7 @@ def check_connections(cells, failures):
         failures.append(f"spare flops on the clock tree: {some(on_tree)}")
 
     # The flops go without dont_touch, since one on a flop stops the clock-tree builder
-    bare = [cell["name"] for cell in cells
-            if (spares.slot_of(cell["name"]) or ("", ""))[1] not in spares.FLOP_SLOTS and not cell["dont_touch"]]
+    bare = [cell["name"] for cell in cells if slot(cell) not in spares.FLOP_SLOTS and not cell["dont_touch"]]
     held = [cell["name"] for cell in flops if cell["dont_touch"]]
     print(f"spare_check: {len(cells) - len(flops) - len(bare)} of {len(cells) - len(flops)} other spares and ties "
           f"carry dont_touch, {len(held)} of {len(flops)} flops do", flush=True)
@@ -262,7 +267,7 @@ def check_area(design, limit, failures):
     spare_area = sum(cell["area"] for cell in design["spares"] if cell["counted"])
     if cell_area <= 0.0:
         failures.append("no cell area in the database")
-        return
+        return None
     share = 100.0 * spare_area / cell_area
     print(f"spare_check: cell area {cell_area:,.0f} um2 in {design['cell_count']} cells as sign-off counts it, "
           f"spares {spare_area:,.0f} um2 ({share:.2f}%)", flush=True)
@@ -273,6 +278,7 @@ def check_area(design, limit, failures):
         failures.append(f"spares are {share:.2f}% of the cell area, outside {low:.0f}% to {high:.0f}%")
     if limit and cell_area - spare_area > limit:
         failures.append(f"cell area without the spares is {cell_area - spare_area:,.0f} um2, above {limit:,.0f} um2")
+    return share
 
 
 def check_same(design, other, other_odb, failures):
@@ -316,9 +322,9 @@ def main():
     complete = check_groups(groups, failures)
 
     # Reach, connections, area
-    check_reach(groups, complete, design["registers"], failures)
+    worst = check_reach(groups, complete, design["registers"], failures)
     check_connections(cells, failures)
-    check_area(design, args.area_limit, failures)
+    share = check_area(design, args.area_limit, failures)
     if other is not None:
         check_same(design, other, args.same_as, failures)
 
@@ -327,8 +333,8 @@ def main():
     if failures:
         print(f"SPARE CHECK FAIL: {failures[0]}" + (f" (and {len(failures) - 1} more)" if len(failures) > 1 else ""))
         return 1
-    print(f"SPARE CHECK PASS: {len(complete)} groups, {len(design['registers'])} registers within "
-          f"{REACH_UM:.0f} um of one")
+    print(f"SPARE CHECK PASS: {len(complete)} groups, {len(design['registers'])} registers within {REACH_UM:.0f} um "
+          f"of one (worst {worst:.1f} um), spares {share:.2f}% of the cell area")
     return 0
 
 
