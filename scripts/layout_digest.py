@@ -125,7 +125,7 @@ def gds_digest(path, folder):
         length = int.from_bytes(data[offset:offset + 2], "big")
         kind = data[offset + 2]
         if length < 4 or length % 2 or offset + length > len(data):
-            raise DigestError(f"{path}: record of length {length} at byte {offset}")
+            raise DigestError(f"{path}: a record of length {length} at byte {offset} does not fit the stream")
         if kind in (BGNLIB, BGNSTR):
             if length != 28:
                 raise DigestError(f"{path}: time stamp record of length {length} at byte {offset}")

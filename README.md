@@ -220,6 +220,21 @@ final databases and writes `build/views/pin_comparison_6_final.txt`, and
 `make compare-pins-fault` shows it failing on a west pin moved by one
 database unit.
 
+`make spare-check` checks the spare groups of the revision's newest
+database (or `SPARE_ODB`). Every group must be complete and placed, every
+register must have a complete group within 150 um (Manhattan, to the
+group's farthest cell), and every spare input must be tied while its
+outputs stay unloaded. The spares must take 1% to 3% of the cell area,
+counted as sign-off counts it (every cell with a signal pin, so fill and
+decap are left out). `SPARE_SAME_AS` names a database that must hold the
+same spares, and the strip's own check gives the base's final database.
+`make layout-digest` writes the SHA-256 digests of a revision's final
+instances, routed wires and GDS (time stamps zeroed) into
+`DIGEST_RECORD`, and `make check-digest DIGEST_RECORD=...` recomputes them
+and names the first instance, net or GDS structure that differs. `make
+signoff` writes the digest before the sign-off run, whose faults
+`spare_removed` and `cell_moved` show both checks failing.
+
     make signoff
     make signoff VARIANT=strip
 
