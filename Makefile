@@ -21,7 +21,7 @@ hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 settings_to = $(shell sed -n '1,/^\# $(1)/p' flow/config.mk | sha256sum | cut -c1-16)
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_INPUTS = design.json $(RTL_FILES) flow/synth_memories.tcl flow/synth_names.tcl
+SYNTH_INPUTS = design.json $(RTL_FILES) flow/synth_memories.tcl
 FLOORPLAN_INPUTS = constraints/ul_track_pc.sdc flow/die_size.py flow/layout_plan.tcl flow/pins.tcl \
 	flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/layer_rc.tcl $(if $(filter strip,$(VARIANT)),flow/north_pins.tsv)

@@ -33,7 +33,6 @@ export SYNTH_HIERARCHICAL    = 0
 export SYNTH_HDL_FRONTEND    = slang
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_memories.tcl
 export SYNTH_REPEATABLE_BUILD = 1
-export POST_SYNTH_TCL = $(FLOW_DIR)/synth_names.tcl
 
 # Floorplan
 # Wire parasitics for every stage's estimates, fitted to the sign-off
