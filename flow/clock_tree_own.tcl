@@ -259,7 +259,13 @@ foreach source $::ot_sources {
 foreach inst $::ot_removed {
   odb::dbInst_destroy $inst
 }
-foreach net [lsort -unique $removed_nets] {
+# Destroy the nets in the order of the walk. Sorted, their handles went by
+# address, and the new tree's nets took other ids from run to run.
+set unique_nets [dict create]
+foreach net $removed_nets {
+  dict set unique_nets $net 1
+}
+foreach net [dict keys $unique_nets] {
   odb::dbNet_destroy $net
 }
 # dummy loads left without an input net
