@@ -25,7 +25,7 @@ SYNTH_INPUTS = design.json $(RTL_FILES) flow/synth_memories.tcl
 FLOORPLAN_INPUTS = constraints/ul_track_pc.sdc flow/die_size.py flow/layout_plan.tcl flow/pins.tcl \
 	flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/layer_rc.tcl $(if $(filter strip,$(VARIANT)),flow/north_pins.tsv)
-PLACE_INPUTS = flow/global_place.tcl flow/sram_registers.tcl flow/spares.tcl flow/spare_sites.py flow/scan_chains.tcl flow/scan_order.tcl flow/repair.tcl flow/connect.tcl flow/check_place.tcl constraints/ul_track_pc.sdc
+PLACE_INPUTS = flow/global_place.tcl flow/sram_registers.tcl flow/spares.tcl flow/spare_sites.py flow/detail_place.tcl flow/spare_reach.tcl flow/scan_chains.tcl flow/scan_order.tcl flow/repair.tcl flow/connect.tcl flow/check_place.tcl constraints/ul_track_pc.sdc
 CTS_INPUTS = flow/clock_tree.tcl flow/clock_tree_own.tcl flow/clock_tree_builder.tcl flow/clock_balance.tcl flow/scan_leaf_order.tcl flow/scan_order.tcl constraints/ul_track_pc.sdc
 ROUTE_INPUTS = flow/route_layers.tcl flow/route_repair.tcl flow/route_gate.tcl flow/fastroute.tcl scripts/route_gate.py
 

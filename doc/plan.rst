@@ -951,6 +951,58 @@ part of the path manager. It stays at 6: the smallest accepted value costs
 nothing in throughput and ends the filter 8 cycles sooner (cycle 60 against
 68, see the profile schedule above).
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the block carries spare cells for a late functional fix
+in metal only (see Late changes below). They come in groups of 17 cells,
+and the mix covers a fix of a few gates and a register or two:
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - slot
+     - cell
+     - area (um2)
+   * - ``inv_0``, ``inv_1``
+     - ``sg13g2_inv_1``
+     - 2 x 5.44
+   * - ``nand2_0``, ``nand2_1``
+     - ``sg13g2_nand2_1``
+     - 2 x 7.26
+   * - ``nor2_0``, ``nor2_1``
+     - ``sg13g2_nor2_1``
+     - 2 x 7.26
+   * - ``aoi21``, ``oai21``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 x 9.07
+   * - ``mux2``, ``xor2``
+     - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 18.14, 14.52
+   * - ``buf4``
+     - ``sg13g2_buf_4``
+     - 14.52
+   * - ``flop_0``, ``flop_1``
+     - ``sg13g2_sdfrbpq_1``, the design's scan flip-flop with reset
+     - 2 x 63.50
+   * - ``tie_0`` to ``tie_3``
+     - ``sg13g2_tielo``
+     - 4 x 7.26
+
+A group takes 261.3 um2. Its 32 inputs are tied low by four tie cells,
+because a tie cell may drive no more than the Liberty fanout limit of 8.
+A register may lie at most 150 um (Manhattan) from a complete group, so
+that a new gate's wires stay shorter than the block's usual nets. The
+standard-cell area of about 2.27 mm2 (base) then needs about 100 groups:
+the diamond of 150 um around one group covers 0.045 mm2, but the
+registers fill an irregular band between the SRAMs, and a greedy cover
+of run 030's placed registers needed 97 groups at 128 um, the radius that
+leaves room for the group's own extent (14 um) and for legalisation. The
+flow places 100 groups (``SPARE_GROUPS``) in both revisions, 1,700 cells
+and 26,127 um2, 2.7% of the cell area, within the 1% to 3% that the
+release allows. The cell counts and areas above and in the README count
+the spares apart.
+
 Floorplan
 ---------
 
@@ -1042,6 +1094,33 @@ the region at legalisation, and was not kept. The route stage therefore
 takes Metal3 at 0.30 in both revisions (``flow/route_layers.tcl``); the
 strip's global route then ends with no overflow at the base's placement
 density of 0.60 (run 018). Placement is unchanged.
+
+Spares and capture registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory test's 336 capture registers (``fs_capture`` to
+``ol_capture``) take their SRAM's outputs with no logic in front. Placed
+by their other loads, those of the finger-state SRAM sat far from it,
+and the worst setup path of release 1.2 ran from its ``A_DOUT[8]``
+through 1.30 ns of wire and five wire buffers to ``fs_capture[8]``. After
+global placement ``flow/sram_registers.tcl`` moves each capture register
+beside the output pin that feeds it, just outside the macro's halo, with
+odd and even bits in two rows because the pins stand 11.24 um apart and a
+register is 16.8 um wide. Legalisation then puts them on the nearest free
+sites.
+
+``flow/spares.tcl`` places the spare groups right after the scan chains
+are stitched, so that no spare flip-flop joins a chain. ``flow/spare_sites.py``
+takes the registers' placed centres and every site where a group's four
+rows fit inside the rows and outside the channel blockages, and picks
+sites greedily, each covering the most registers not yet within 128 um of
+a group, until every register is covered; the groups left of the 100 go
+where they lie farthest from the others. Each group's cells are then put
+on their sites with FIRM status, so that no later legalisation moves
+them, and the net of each tie cell and every spare but the flip-flops get
+dont_touch. The same register set in the strip revision gives other sites
+but the same names and cells, so its frozen-logic check compares like with
+like.
 
 Power grid
 ----------
@@ -1337,6 +1416,39 @@ power by group of a database on placement parasitics with the activity of
 an earlier sign-off run (``CLOCK_ACTIVITY``); it read release 1.1's tree
 1.6% above sign-off's power check.
 
+Late changes
+------------
+
+A late fix is made in metal only on the released layout: no cell of the
+base layers is added, removed or moved, and the change is wired from the
+spares. Two things let a fix be copied into the layout register by
+register. The netlist's registers carry the RTL's names, because the
+flow maps the RTL's small arrays to registers word by word before
+synthesis (``flow/synth_memories.tcl``); Yosys's memory pass otherwise
+merges words, and ``pair_power``'s four 16-bit words came out as
+``pair_power[0][0..31]`` and ``pair_power[1][0..15]``. Two flip-flops are
+left unnamed by synthesis (a bit of the recoded memory-test state machine
+and a merged flag), and the sign-off command's rtl check pairs them by
+structure. And the build repeats exactly, so that the released layout
+can be made again from its commit: the release record gives a digest of
+each revision's final layout (``make layout-digest``), and ``make
+check-digest`` recomputes it from a database.
+
+To make a fix, you find the spares nearest to the logic that changes. The
+groups are named ``spare_gNN_SLOT`` with the slots of the table above, and
+``make spare-check`` lists the worst distance from any register to a
+complete group. A spare that a fix has used has an input off its tie net
+or a loaded output, so the check shows which groups are still free. The
+metal-only ECO (``make metal-eco``) takes its edits from a table in
+``eco/``, reconnects the spares on the released final database, routes
+the touched nets again and writes the report and GDS of a new flow
+variant. Its sign-off configuration holds a ``[frozen]`` table against
+the released final database, which keeps the base layers (every cell and
+fill in its place, which makes the change metal-only) and the pins; it
+keeps the logic too where the fix keeps the function, as the trial with
+two spare inverters in series does. A functional fix leaves logic out of
+the list and is compared with its new RTL by the rtl and equiv checks.
+
 Checks of the netlist and layout
 --------------------------------
 
@@ -1356,6 +1468,8 @@ scripts on the newest database and netlist.
      - traces every chain from ``scan_in`` to ``scan_out`` in the final netlist and shifts a marker and 128 random bits through each in Icarus, with ``scan_en`` and ``test_mode`` high and both clocks at 25 MHz
    * - ``reset-sim``
      - four-state Icarus run of the final netlist with the kit's cell and SRAM models: no control output is unknown during or after both resets, and ``srch_ready`` rises after initialization
+   * - ``spare-check``
+     - every spare group complete and placed, every register within 150 um of one, spare inputs tied and outputs unloaded, dont_touch on all but the flip-flops, the spares at 1% to 3% of the cell area, and the cell area without them under the release's limit; the strip revision holds the base's spare set
 
 A check that fails and is listed in ``signoff/pending`` is reported as open.
 ``make scan-shift-fault`` and ``make reset-sim-fault`` run the two

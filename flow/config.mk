@@ -71,12 +71,17 @@ export HOLD_SLACK_MARGIN   = 0.05
 export TNS_END_PERCENT     = 100
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_RESIZE_TCL     = $(FLOW_DIR)/repair.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 # Spare groups after global placement (flow/spares.tcl, the plan's Late
-# changes section): this many groups in both revisions, each placed so
-# that it covers the registers within this distance (Manhattan, um)
-export SPARE_GROUPS        = 100
-export SPARE_PLACE_RADIUS_UM = 128
+# changes section): this many groups in both revisions, placed so that
+# every register lies within this distance (Manhattan, um) of a group's
+# farthest cell. The 13 um below the required 150 um allow for legalisation,
+# which moved a strip register 9.5 um in run 030.
+export SPARE_GROUPS        = 105
+export SPARE_PLACE_RADIUS_UM = 137
+# Registers that legalisation leaves farther than this from a group are
+# pulled in (flow/spare_reach.tcl), with room for the later stages' moves
+export SPARE_REACH_UM      = 140
 # Registers placed beside the SRAM outputs that feed them (flow/sram_registers.tcl)
 export SRAM_CAPTURE_REGISTERS = u_memory_test.*_capture*
 

@@ -57,6 +57,9 @@ def main():
     buckets = {}
     for index, (x, y) in enumerate(registers):
         buckets.setdefault((int(x // bucket), int(y // bucket)), []).append(index)
+    # A register counts as covered when the group's farthest cell centre
+    # lies within the radius
+    offsets = data["cell_offsets"]
     masks = []
     for box in sites:
         cx = (box[0] + box[2]) / 2
@@ -67,7 +70,7 @@ def main():
             for j in (by - 1, by, by + 1):
                 for index in buckets.get((i, j), ()):
                     x, y = registers[index]
-                    if abs(x - cx) + abs(y - cy) <= radius:
+                    if max(abs(x - box[0] - ox) + abs(y - box[1] - oy) for ox, oy in offsets) <= radius:
                         mask |= 1 << index
         masks.append(mask)
 

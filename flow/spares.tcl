@@ -26,12 +26,16 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 
-# Measure the widest row of a group
+# Measure the group and its cell centres from its corner
 set row_widths {0 0 0 0}
+set offsets {}
 foreach slot $spare_slots {
   lassign $slot name master_name row
-  set width [[$db findMaster $master_name] getWidth]
-  lset row_widths $row [expr {[lindex $row_widths $row] + $width}]
+  set master [$db findMaster $master_name]
+  set x [expr {([lindex $row_widths $row] + [$master getWidth] / 2.0) / $units}]
+  set y [expr {($row + 0.5) * [$master getHeight] / double($units)}]
+  lappend offsets "\[$x, $y\]"
+  lset row_widths $row [expr {[lindex $row_widths $row] + [$master getWidth]}]
 }
 set group_width [tcl::mathfunc::max {*}$row_widths]
 
@@ -58,7 +62,7 @@ foreach inst [$block getInsts] {
 set site_file $::env(RESULTS_DIR)/spare_sites
 set stream [open $site_file.in.json w]
 puts $stream "{\"groups\": $::env(SPARE_GROUPS), \"radius\": $::env(SPARE_PLACE_RADIUS_UM), \"gap\": 5.0,"
-puts $stream " \"group_width\": [expr {$group_width / double($units)}], \"group_rows\": 4, \"step_x\": 9.6, \"step_rows\": 2,"
+puts $stream " \"group_width\": [expr {$group_width / double($units)}], \"group_rows\": 4, \"cell_offsets\": \[[join $offsets ,]\], \"step_x\": 9.6, \"step_rows\": 2,"
 puts $stream " \"rows\": \[[join $rows ,]\], \"blockages\": \[[join $blockages ,]\], \"registers\": \[[join $registers ,]\]}"
 close $stream
 exec python3 $::env(FLOW_DIR)/spare_sites.py $site_file.in.json $site_file.json >@ stdout 2>@ stderr
