@@ -312,7 +312,7 @@ foreach name [dict keys $touched_nets] {
   }
 }
 if {$faults > 0} {
-  ::eco_fail "$faults faults in the edited netlist"
+  ::eco_fail "the edited netlist has $faults faults, listed above"
 }
 ::eco_check_base_layers $base_layers "after the edits"
 
