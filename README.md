@@ -252,6 +252,27 @@ INTEGRATION_DOC=doc/integration.rst` writes the integration notes' pin,
 strap, macro and scan-chain tables from both final databases into the
 notes.
 
+    make metal-eco VARIANT=base ECO_NAME=NAME ECO_RELEASED=PATH NUM_CORES=2
+
+changes a released final database in metal only, on the spare cells that
+the base layers carry for a late functional fix. The edits come from
+`eco/NAME.tsv` (or `ECO_EDITS`), one a line, in the format given in
+`mk/metal_eco.mk`. The stage (`flow/metal_eco.tcl`) copies the database
+and the `.sdc` beside it into a flow variant of its own, `VARIANT_NAME`,
+applies the edits inside an incremental global route, rips up every net
+whose pins changed, routes them in detail and writes `6_1_fill.odb`, from
+which the flow's final report and GDS follow. It stops on an edit that it
+can't apply (a missing instance, pin or net, a spare that is not free, a
+second driver, an input left floating), on a routing or antenna
+violation, and when any cell was added, removed, moved, flipped or given
+another master. Note that the detailed router may also reroute nets that
+the edits did not touch; the stage's log counts them. `make
+metal-eco-timing` prints the worst slack of the start and of the result,
+and the slack at each moved load, on sign-off's extraction.
+`signoff/ul_track_pc_eco.toml` judges the result against the released
+database, with `[frozen]` keeping the base layers, the logic and the pins
+(`-D eco_variant=VARIANT_NAME -D released=PATH`).
+
 Tools the project needs, all on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
 OpenROAD-flow-scripts, Yosys with `read_slang`, Verilator, Icarus Verilog,
