@@ -154,7 +154,7 @@ proc ::eco_drivers {net} {
   return $drivers
 }
 
-# A spare is free when its inputs are on its group's tie net and its
+# A spare is free when its inputs are on its group's tie nets and its
 # outputs on no net. It is checked the first time an edit takes it.
 proc ::eco_spare_group {inst} {
   if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
@@ -162,20 +162,37 @@ proc ::eco_spare_group {inst} {
   }
   return ""
 }
-proc ::eco_tie_net {inst where} {
+# A group's four tie cells each drive at most eight inputs, the Liberty
+# fanout limit, so a freed input goes back onto the least loaded one
+proc ::eco_tie_nets {inst} {
   set group [::eco_spare_group $inst]
-  set net [[ord::get_db_block] findNet ${group}_lo]
-  if {$net eq "NULL"} {
-    ::eco_fail "$where: spare [$inst getName] has no tie net ${group}_lo"
+  set nets {}
+  foreach index {0 1 2 3} {
+    set net [[ord::get_db_block] findNet ${group}_lo_$index]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
   }
-  return $net
+  return $nets
+}
+proc ::eco_tie_net {inst where} {
+  set best NULL
+  foreach net [::eco_tie_nets $inst] {
+    if {$best eq "NULL" || [llength [$net getITerms]] < [llength [$best getITerms]]} {
+      set best $net
+    }
+  }
+  if {$best eq "NULL" || [llength [$best getITerms]] > 8} {
+    ::eco_fail "$where: spare [$inst getName] has no tie net with room ([::eco_spare_group $inst]_lo_0 to _lo_3)"
+  }
+  return $best
 }
 set taken [dict create]
 proc ::eco_take {inst where} {
   if {[::eco_spare_group $inst] eq "" || [dict exists $::taken [$inst getName]]} {
     return
   }
-  set tie [::eco_tie_net $inst $where]
+  set ties [lmap net [::eco_tie_nets $inst] {$net getName}]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
@@ -184,8 +201,8 @@ proc ::eco_take {inst where} {
     if {[$iterm isOutputSignal] && $net ne "NULL"} {
       ::eco_fail "$where: spare [$inst getName] is not free, its [[$iterm getMTerm] getName] drives [$net getName]"
     }
-    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne [$tie getName])} {
-      ::eco_fail "$where: spare [$inst getName] is not free, its [[$iterm getMTerm] getName] is not on [$tie getName]"
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ni $ties)} {
+      ::eco_fail "$where: spare [$inst getName] is not free, its [[$iterm getMTerm] getName] is not on a tie net of its group"
     }
   }
   dict set ::taken [$inst getName] 1

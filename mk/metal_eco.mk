@@ -11,10 +11,10 @@
 # ECO_EDITS holds one edit a line, fields apart by tabs or spaces, and # starts a comment:
 #   net NAME                              a new net
 #   connect INSTANCE PIN NET              the pin onto NET, off its old net
-#   disconnect INSTANCE PIN               a spare's input back onto its group's tie net, any other pin off its net
+#   disconnect INSTANCE PIN               a spare's input back onto its group's least loaded tie net, any other pin off its net
 #   move_load INSTANCE PIN SPARE OUTPUT   the load onto the net that the spare's output drives (a new net SPARE_OUTPUT if none)
-# A spare (spare_gNN_SLOT) must be free, its inputs on spare_gNN_lo and its
-# outputs on no net, when an edit first takes it.
+# A spare (spare_gNN_SLOT) must be free, its inputs on its group's tie nets
+# spare_gNN_lo_0 to _lo_3 and its outputs on no net, when an edit first takes it.
 ECO_NAME ?= inverter_pair
 ECO_EDITS ?= eco/$(ECO_NAME).tsv
 ECO_RELEASED ?= $(RESULTS)/6_final.odb

@@ -279,7 +279,7 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - own9 base 57,025, strip 57,307 at global route
      - not read
      - 029-small-clusters.rst
-   * - 030
+   * - 032
      - trial of the metal-only ECO stage (make metal-eco) on a scratch copy of run 028's base with two added spare groups: an inverter pair on a two-pin net, to GDS; frozen (base layers, logic, pins) PASS
      - +0.067 before and after (slow, extracted as sign-off does)
      - 0
@@ -288,6 +288,6 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - 0 router violations, 0 antenna violations; sign-off drc PASS (0)
      - 57,942 placed (run 028's 57,936 and 6 spares), unchanged
      - not read
-     - 030-metal-eco-trial.rst
+     - 032-metal-eco-scratch.rst
 
 The RTL is frozen from commit 4f2bfbc; runs 013 to 028 use it.

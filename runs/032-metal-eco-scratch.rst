@@ -1,5 +1,5 @@
-Run 030: trial of the metal-only ECO stage on scratch spares
-============================================================
+Run 032: trial of the metal-only ECO stage on scratch spares
+=============================================================
 
 Release 1.3 carries spare cells in the base layers, so that a late
 functional fix can be made in metal only. This run tried the stage that
