@@ -208,8 +208,8 @@ proc ::eco_take {inst where} {
   dict set ::taken [$inst getName] 1
 }
 
-# Move a pin to a net; a spare keeps dont_touch, which odb would refuse
-# the move on, so it is lifted for the move only
+# Move a pin to a net; a spare and its tie nets keep dont_touch, which odb
+# would refuse the move on, so it is lifted for the move only
 set touched_nets [dict create]
 set touched_insts [dict create]
 proc ::eco_move {iterm net} {
@@ -224,11 +224,21 @@ proc ::eco_move {iterm net} {
   dict set ::touched_insts [$inst getName] 1
   set keep [$inst isDoNotTouch]
   $inst setDoNotTouch 0
+  set nets {}
+  foreach item [list $old $net] {
+    if {$item ne "NULL"} {
+      lappend nets [list $item [$item isDoNotTouch]]
+      $item setDoNotTouch 0
+    }
+  }
   if {$old ne "NULL"} {
     $iterm disconnect
   }
   if {$net ne "NULL"} {
     $iterm connect $net
+  }
+  foreach item $nets {
+    [lindex $item 0] setDoNotTouch [lindex $item 1]
   }
   $inst setDoNotTouch $keep
 }
