@@ -5,7 +5,8 @@ read_db $source
 set block [ord::get_db_block]
 
 # Remove the second NAND2 of group 0, whose number may have any width.
-# Its dont_touch goes first, since odb refuses to destroy it otherwise.
+# Its dont_touch and that of its tie nets go first, since odb refuses to
+# destroy it otherwise.
 set spare ""
 foreach inst [$block getInsts] {
   if {[regexp {^spare_g0+_nand2_1$} [$inst getName]]} {
@@ -19,6 +20,11 @@ if {$spare eq ""} {
 }
 set name [$spare getName]
 $spare setDoNotTouch 0
+foreach iterm [$spare getITerms] {
+  if {[$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
+  }
+}
 odb::dbInst_destroy $spare
 write_db $source
 puts "spare_removed: $source written without $name"
