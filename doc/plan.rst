@@ -991,17 +991,19 @@ and the mix covers a fix of a few gates and a register or two:
 
 A group takes 261.3 um2. Its 32 inputs are tied low by four tie cells,
 because a tie cell may drive no more than the Liberty fanout limit of 8.
-A register may lie at most 150 um (Manhattan) from a complete group, so
-that a new gate's wires stay shorter than the block's usual nets. The
-standard-cell area of about 2.27 mm2 (base) then needs about 100 groups:
-the diamond of 150 um around one group covers 0.045 mm2, but the
-registers fill an irregular band between the SRAMs, and a greedy cover
-of run 030's placed registers needed 97 groups at 128 um, the radius that
-leaves room for the group's own extent (14 um) and for legalisation. The
-flow places 100 groups (``SPARE_GROUPS``) in both revisions, 1,700 cells
-and 26,127 um2, 2.7% of the cell area, within the 1% to 3% that the
-release allows. The cell counts and areas above and in the README count
-the spares apart.
+A register may lie at most 150 um (Manhattan) from the farthest cell of a
+complete group, so that a new gate's wires stay shorter than the block's
+usual nets. The diamond of 150 um around one group covers 0.045 mm2 of
+the 2.27 mm2 of standard-cell area (base), but the registers fill an
+irregular band between the SRAMs, and a greedy cover of run 030's placed
+registers at 137 um, the radius that leaves 13 um for legalisation,
+needed 102 groups (base) and 95 (strip). The flow places 105 groups
+(``SPARE_GROUPS``) in both revisions, 1,785 cells and 27,434 um2, 2.83% of
+run 031's base cell area, within the 1% to 3% that the release allows.
+Legalisation still moved some registers by up to 40 um from their global
+placement, so after detailed placement the registers left beyond 140 um
+of every group are pulled towards the nearest one (7 in run 031's base).
+The cell counts and areas of the README count the spares apart.
 
 Floorplan
 ---------
@@ -1113,9 +1115,11 @@ sites.
 are stitched, so that no spare flip-flop joins a chain. ``flow/spare_sites.py``
 takes the registers' placed centres and every site where a group's four
 rows fit inside the rows and outside the channel blockages, and picks
-sites greedily, each covering the most registers not yet within 128 um of
-a group, until every register is covered; the groups left of the 100 go
-where they lie farthest from the others. Each group's cells are then put
+sites greedily, each covering the most registers not yet within 137 um of
+the group's farthest cell, until every register is covered; the groups
+left of the 105 go where they lie farthest from the others.
+``flow/spare_reach.tcl`` pulls in the registers that detailed placement
+leaves beyond 140 um. Each group's cells are then put
 on their sites with FIRM status, so that no later legalisation moves
 them, and the net of each tie cell and every spare but the flip-flops get
 dont_touch. The same register set in the strip revision gives other sites

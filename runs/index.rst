@@ -279,6 +279,26 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - own9 base 57,025, strip 57,307 at global route
      - not read
      - 029-small-clusters.rst
+   * - 030
+     - trial of the spare groups (100, from 128 um of a group's centre), the capture registers beside their SRAMs and the RTL's register names, both revisions to global route; the strip's spare check failed (one register 151.5 um from its group), so the picker was changed to 137 um from a group's farthest cell and 105 groups
+     - base +0.013, strip -0.093 (route gate)
+     - 0.0, -0.9 (route gate)
+     - base -0.311, strip -0.264 (route gate)
+     - 0 in both (route gate)
+     - not routed
+     - base 57,593, strip 57,919 at global route (1,700 spares each)
+     - not read
+     - 030-spares-trial.rst
+   * - 031
+     - release candidate 1.3: clean checkout of 74afcc1, both revisions to GDS and sign-off with --record; base SIGNOFF FAIL (rtl pairing, the spare_removed fault's build), own checks PASS; register skew 0.528 ns (base); second build of the same commit for the layout digests
+     - base +0.120 (func, routed, sign-off)
+     - 0 (sign-off)
+     - base +0.051 (fast, sign-off)
+     - 0 in both (route gate)
+     - 0 router violations; base drc, lvs and antenna PASS
+     - base 58,283 placed (1,785 spares)
+     - base 0.969 (0.941 without the spares)
+     - 031-release-candidate-1.3.rst
    * - 032
      - trial of the metal-only ECO stage (make metal-eco) on a scratch copy of run 028's base with two added spare groups: an inverter pair on a two-pin net, to GDS; frozen (base layers, logic, pins) PASS
      - +0.067 before and after (slow, extracted as sign-off does)

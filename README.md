@@ -39,16 +39,38 @@ stage's inputs changed since 90bd474. Release 1.1 is commit 342a321 (tag `v1.1`,
 its tag; release 1.0 was commit 943584b (run 019, SIGNOFF OPEN in both
 revisions).
 
-After the tag, the flow's tree changed (run 029,
-`runs/029-small-clusters.rst`): groups of one or two registers,
-leaves or heads that the splitting leaves are merged into a neighbour,
-and the balance takes no smaller cell where the slew at its loads would
-exceed 0.12 ns. At global route this took the register skew to 0.363 ns
-(base) and 0.310 ns (strip), against 0.452 and 0.369 ns for release 1.2's
-tree, and 0.370 ns and 0.371 ns on the ECO's extraction of its detailed
-routes before repair; it has not been through the ECO or signed off, so
-every figure below is still release 1.2's, and building from the current
-commit gives a tree that differs from release 1.2's.
+**Release 1.3 was not made in run 031, so release 1.2 stands.** The
+current commit adds what a metal-only late change needs, and run 031
+built commit 74afcc1 from a clean checkout for release 1.3
+(`runs/031-release-candidate-1.3.rst`):
+
+- 105 spare groups of 17 cells (two inverters, two NAND2, two NOR2, an
+  AOI21, an OAI21, a 2:1 mux, an XOR2, a `buf_4`, two scan flip-flops with
+  reset and four tie cells) placed after global placement, so that every
+  register lies within 150 um of a complete group (the plan's Spare cells
+  and Late changes sections, `make spare-check`);
+- the memory-test capture registers beside their SRAM outputs;
+- registers that keep the RTL's names through synthesis (the small arrays
+  are mapped word by word, so `pair_power[2][5]` is `pair_power[2][5]` in
+  the netlist);
+- a tree stage that repeats exactly: its result was byte for byte the same
+  in two folders and at 1 and 7 threads (run 031), once the builder's nets
+  were no longer destroyed in the order of their memory addresses, which
+  had made the base's route stage put in 1,769 buffers in one run and
+  1,771 in another;
+- a layout digest of each final database and GDS (`make layout-digest`,
+  `make check-digest`) and a metal-only ECO stage (`make metal-eco`),
+  tried on run 031's base with two spare inverters put in series on one
+  net (run 033).
+
+Run 031's base met setup (+0.120 ns), hold (+0.051 ns), clock-network
+power (6.42 mW), cell area without the spares (941,283 um2), the spares'
+share (2.83%) and the 150 um reach (worst 140.0 um), but signed off
+FAIL: the `rtl` check paired 664 registers wrongly (every output was
+proved equal to the RTL, and `equiv` passed), and the faults check could
+not build the `spare_removed` fault, which is fixed since (8f298bb). Its
+register skew was 0.528 ns at slow, above the 0.4 ns budget. The figures
+in the tables below are still release 1.2's.
 
 Release 1.2 builds its own clock tree (`CLOCK_TREE_STYLE = own`, the
 plan's Clock tree section): the tree builder's tree is taken out, every
@@ -130,32 +152,31 @@ chains generated from its final databases.
 the sign-off command's checks.
 
 Open:
-- Register skew: 0.433 ns (base) and 0.408 ns (strip) at slow on
-  sign-off's extraction, against the plan's 0.4 ns budget (release 1.1:
-  0.847 and 0.833 ns); hold repair covers it, and no sign-off check fails
-  on it. Three attempts on the own tree missed it: run 027 (0.655 ns on
-  the base), run 028 (the leaf bound of afb9050) and trial own7 (delay
-  cells for the earliest registers: 0.208 ns on placement parasitics, but
-  0.473 ns at the route stage's global route, so not taken; run 028's
-  record). 95% of the registers lie within 0.2 ns; the spread comes from
-  a few lone registers with a chain of their own, whose lightly loaded
-  cells are as fast at every size, and from the gap between the
-  parasitics that the tree is sized on and the route stage's own routes.
-  Run 028's base has 80 leaves with one register, 261 with two, and 12
-  first-level trunk buffers with a single head. Merging such clusters into
-  their neighbours, with a slew floor for the balance, gave 0.363 ns
-  (base) and 0.310 ns (strip) at global route, and 0.370 and 0.371 ns
-  after detailed routing (run 029); it is in the flow but has not been
-  through the ECO or signed off. Before the own tree, runs
-  016, 017 and 021 tried three ways on the builder's tree.
-- The `rtl` check passed on both revisions of run 028 and on run 027's
-  base, but failed on run 026's routed trial own1 (the base with an early
-  tree), where it paired the renamed elements of `u_path_manager.pair_power`
-  and `pair_index` with the wrong registers of the netlist (`equiv` proved
-  the netlist equal to the synthesised one). Whether it passes depends on
-  the netlist that the route stage's repair leaves; keeping the RTL's
-  register names through synthesis is the step written up for it, not
-  yet taken.
+- Release 1.3 (spares, repeatable build, metal-only ECO, skew budget):
+  run 031's base signed off FAIL on the `rtl` check (below) and on the
+  faults check's `spare_removed` build, which 8f298bb fixes. No 1.3 tag
+  was made.
+- The `rtl` check's pairing of registers depends on the netlist that
+  repair leaves. On run 031's base it passed on the synthesised and the
+  placed databases and after the own tree, and failed from the tree
+  stage's first setup repair on, to the final database (664 registers
+  paired wrongly, every output proved equal to the RTL, `equiv` PASS). The
+  strip's tree-stage database passed. Release 1.2's names failed the
+  same way on run 026's trial own1. The repair move that does it is not
+  yet found (`runs/031-release-candidate-1.3.rst`).
+- Register skew: 0.528 ns (base) at slow on sign-off's extraction in run
+  031, against the plan's 0.4 ns budget and 0.302 ns at run 030's global
+  route; the latest registers sit behind gate copies
+  (`u_config_crossing.u_core_config_gate.u_cell_clone_3`, 1.002 ns at
+  fast against a mean of 0.757 ns). Release 1.2: 0.433 ns (base) and
+  0.408 ns (strip). Release 1.2's attempts: run 027 (0.655 ns on the
+  base), run 028 (the leaf bound of afb9050) and trial own7 (delay cells
+  for the earliest registers, 0.473 ns at the route stage's global
+  route), then run 029's merging of small clusters (0.370 ns and 0.371 ns
+  on the ECO's extraction before repair). Hold repair covers the skew,
+  and no sign-off check fails on it.
+- The second build of run 031's commit, for the layout digests, had not
+  ended when this was written.
 - Scan chains stay in placement's order by location. Ordering them by the
   tree's leaves was tried (run 024) and not taken: it saved no hold cell
   (the APB chain's hold cells come from the specification's 0.6 ns APB
