@@ -99,6 +99,12 @@ export SKIP_REPORT_METRICS = 0
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
+# No pin swaps in timing repair from the tree stage on (the route stage's
+# and the ECO's repair pass -skip_pin_swap themselves). On run 031's base
+# the tree stage's setup repair swapped pins on 134 cells, and the sign-off
+# command's rtl check then paired 664 registers wrongly; the same repair
+# without swaps passed it.
+export SKIP_PIN_SWAP          = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree.tcl
 export BLOCK_SDC_FILE         = $(PROJECT_DIR)/constraints/ul_track_pc.sdc
 export CTS_HOLD_MARGIN        = 0.03

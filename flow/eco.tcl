@@ -304,7 +304,7 @@ if {$::eco_macro_odb > 0} {
 ::eco_report "after $macro_buffers SRAM pin buffers (estimates for changed nets)"
 
 # Repair setup; a stop is reported and what it changed up to then stays
-if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose} message]} {
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -verbose} message]} {
   puts "ECO: setup repair stopped: $message"
 }
 ::eco_report "after setup repair (estimates for changed nets)"

@@ -111,7 +111,24 @@ equal to this run's, written at 7 threads):
    strip, tree stage result (4_cts)                  PASS 6 of 6         PASS
 
 So the tree stage's first setup repair (146 buffers, resizes and pin
-swaps) turns the check from pass to fail. The first registers that it
+swaps) turns the check from pass to fail. That repair was then run again
+on the database before it (after the shared tie cells) with one kind of
+move left out at a time, and the check run on each result:
+
+.. code-block:: text
+
+   setup repair of the tree stage (base)          moves                                     rtl
+   as in the flow (control)                       15 buffers removed, 146 in, 134 pin swaps FAIL 4 of 6
+   -skip_gate_cloning                             as the control                            FAIL 4 of 6
+   -skip_buffer_removal                           146 in, 127 pin swaps                     FAIL 4 of 6
+   -skip_pin_swap                                 15 removed, 161 in, no swaps              PASS 6 of 6
+
+Pin swaps exchange logically equivalent inputs of a cell, so they change
+no function, yet the check's pairing of registers follows them. The
+flow now repairs without pin swaps from the tree stage on
+(``SKIP_PIN_SWAP = 1`` for the tree stage's repair, ``-skip_pin_swap`` in
+the route stage's and the ECO's repair, commit after this run); this has
+not yet been through a full run. The first registers that it
 reports as different, ``u_outer_loop.stage_forward[1]``,
 ``u_outer_loop.debug_busy`` and ``u_path_manager.peak_count[0]``, have the
 same fan-in cone seven cells deep before and after that repair, every
@@ -121,10 +138,8 @@ synthesised netlist. The four registers ``u_path_manager.peak_count[0..3]``
 are listed both as only in the RTL and only in the netlist, with the same
 names in both. The check's pairing of registers therefore changes with
 the repair of logic that it does not compare. The same kind of failure
-was seen on run 026's own1 (release 1.2's names, no spares). Not yet
-traced further; the next step is to find the repair move that does it
-(``repair_timing -sequence`` with one move left out at a time, on this
-run's placement) or to report the pairing as the check's fault.
+was seen on run 026's own1 (release 1.2's names, no spares), whose route
+stage's repair also swapped pins.
 
 Second build
 ------------
