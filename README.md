@@ -66,11 +66,13 @@ built commit 74afcc1 from a clean checkout for release 1.3
 Run 031's base met setup (+0.120 ns), hold (+0.051 ns), clock-network
 power (6.42 mW), cell area without the spares (941,283 um2), the spares'
 share (2.83%) and the 150 um reach (worst 140.0 um), but signed off
-FAIL: the `rtl` check paired 664 registers wrongly (every output was
-proved equal to the RTL, and `equiv` passed), and the faults check could
-not build the `spare_removed` fault, which is fixed since (8f298bb). Its
-register skew was 0.528 ns at slow, above the 0.4 ns budget. The figures
-in the tables below are still release 1.2's.
+FAIL: the `rtl` check paired 664 registers wrongly after the tree stage's
+pin swaps (every output was proved equal to the RTL, and `equiv` passed;
+the flow repairs without pin swaps since 90e81da), and the faults check
+could not build the `spare_removed` fault, which is fixed since (8f298bb).
+Its register skew was 0.528 ns at slow, above the 0.4 ns budget. The
+strip's sign-off failed on setup by 3 ps at one endpoint. The figures in
+the tables below are still release 1.2's.
 
 Release 1.2 builds its own clock tree (`CLOCK_TREE_STYLE = own`, the
 plan's Clock tree section): the tree builder's tree is taken out, every
@@ -156,14 +158,17 @@ Open:
   run 031's base signed off FAIL on the `rtl` check (below) and on the
   faults check's `spare_removed` build, which 8f298bb fixes. No 1.3 tag
   was made.
-- The `rtl` check's pairing of registers depends on the netlist that
-  repair leaves. On run 031's base it passed on the synthesised and the
-  placed databases and after the own tree, and failed from the tree
-  stage's first setup repair on, to the final database (664 registers
-  paired wrongly, every output proved equal to the RTL, `equiv` PASS). The
-  strip's tree-stage database passed. Release 1.2's names failed the
-  same way on run 026's trial own1. The repair move that does it is not
-  yet found (`runs/031-release-candidate-1.3.rst`).
+- The `rtl` check's pairing of registers followed the pin swaps of timing
+  repair. On run 031's base it passed on the synthesised and the placed
+  databases and after the own tree, and failed from the tree stage's first
+  setup repair on, to the final database (664 registers paired wrongly,
+  every output proved equal to the RTL, `equiv` PASS). The same repair run
+  again without pin swaps passed it, while leaving out gate cloning or
+  buffer removal did not, so the flow now repairs without pin swaps from
+  the tree stage on (90e81da). That has not been through a full run.
+- Run 031's strip missed setup by 3 ps at one endpoint
+  (`u_peak_picker.beat_power[1]` to `u_peak_picker.peaks_bin[43]`, -0.003
+  ns against the strip's +0.062 ns floor); its `rtl` check passed.
 - Register skew: 0.528 ns (base) at slow on sign-off's extraction in run
   031, against the plan's 0.4 ns budget and 0.302 ns at run 030's global
   route; the latest registers sit behind gate copies
