@@ -144,9 +144,84 @@ stage's repair also swapped pins.
 Second build
 ------------
 
-(to be completed)
+A second clean clone of 74afcc1 in another folder (``/work/rel14b``,
+build folder in its own cache folder, empty HOME) ran ``make gds`` for
+the base from 08:14 on cores 0 to 6 and for the strip once its base was
+placed and the first build's strip GDS was written, both at 7 threads,
+as in the first build. The first build's sign-off and the second build
+shared the cores. Byte comparison (``cmp``) of the databases against the
+first build's, as far as the second build had come at 09:43:
+
+.. code-block:: text
+
+   database        base                           strip
+   1_synth.odb     same                           same
+   2_floorplan.odb same                           same
+   3_place.odb     same                           same
+   4_cts.odb       same                           same
+   5_1_grt.odb     differs (see below)            not yet built
+   5_2_route.odb   same                           not yet built
+   5_3_fillcell    same                           not yet built
+
+The global-routed database differs only in the bytes of OpenROAD's
+pin-access bookkeeping (the list of pins kept under an access point), as
+a separate study of two route-stage runs from one tree-stage database
+found; detailed routing builds pin access again, and its databases came
+out the same. The base's ECO rounds started from the same figures (setup
++0.167 ns, hold -0.313 ns, hold TNS -9.582 ns). The comparison of the
+final layout digests (``make check-digest`` against the first build's
+record) had not run when this was written.
 
 Strip revision
 --------------
 
-(to be completed)
+.. code-block:: text
+
+   stage (strip)                     finished   figures (flow's SDC)
+   route stage's global route        07:45      overflow 0, setup -0.001 ns (route gate PASS)
+   ECO rounds 1, 2, 3                08:55      before +0.040 / -0.273 ns; after 1: -0.025 / +0.041;
+                                                after 2: -0.001 / +0.049
+   final database and GDS            08:58      2 h 13 min after its placement began (06:45)
+   make signoff (exit 2)             09:38
+
+.. code-block:: text
+
+   SIGNOFF FAIL ul_track_pc-strip (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+   FAIL  slack   setup/func/slow_1p08V_125C: -0.00304 ns, u_peak_picker.beat_power[1]$_DFF_PN0_/Q to
+                 u_peak_picker.peaks_bin[43]$_DFFE_PN0P_/D; 1 of 14658 endpoints miss
+   PASS  rtl, equiv, frozen (logic and pin order against the base's final database)
+   OWN CHECKS PASS  (clock_insertion, utilization 49.31%, scan_shift, reset_sim, pin_comparison,
+                     spare_cells: 105 groups, worst 139.9 um, spares 2.82%, the base's 1,785 spares)
+
+.. code-block:: text
+
+   figure (strip, slow unless named)       target 1.3          release 1.2 (run 028)   run 031
+   setup WNS (func)                        at least +0.062 ns  +0.067 ns               -0.003 ns
+   hold WNS (fast, both modes)             met                 +0.050 ns               +0.052 ns
+   register skew (make clock-report)       at most 0.4 ns      0.408 ns                0.586 ns (0.365 ns at fast)
+   register insertion                      at most 2.60 ns     2.058 ns                2.179 ns
+   rake less searcher mean                 within 193 ps       -57 ps                  -60 ps
+   clock network (power_groups.py)         at most 7.19 mW     6.98 mW                 6.71 mW
+   total power (typical, workload)                             34.03 mW                32.97 mW
+   cell area                                                   960,645 um2             973,957 um2
+   cell area without the spares            at most 970,250     960,645 um2             946,523 um2
+   utilization                             at most 54%         48.64%                  49.31%
+   IR drop                                                     0.054% to 0.060%        0.065%
+   placed cells                                                58,270                  58,566 (1,785 spares)
+
+The strip's route stage and ECO read its worst setup path near zero on
+the flow's SDC (-0.001 ns after the second round), and the third round
+found nothing it could repair within its margin; sign-off's extraction
+put the same path 2 ps lower.
+
+Register skew
+-------------
+
+The skew rose from 0.302 ns (base) and 0.333 ns (strip) at run 030's
+global route to 0.528 and 0.586 ns on sign-off's extraction of the final
+databases. ``make clock-report --by-gate`` on the base (fast corner) puts
+the latest registers behind copies of clock gates, such as
+``u_config_crossing.u_core_config_gate.u_cell_clone_3`` (45 registers,
+1.002 ns against a mean of 0.757 ns), ``u_path_manager.u_pair_gate`` and
+``u_memory_test.u_capture_gate.u_cell_clone_11``. Not traced further in
+this run.
