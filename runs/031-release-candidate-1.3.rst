@@ -80,6 +80,12 @@ spare_g00 lacks nand2_1".
    placed cells                                                57,936                  58,283 (1,785 spares)
    delay cells                                                 1,903                   1,808
 
+The release bars (``--release``) of each revision were stopped a few
+minutes after they started (exit 143 in the status file, 09:00 for the
+base and 09:55 for the strip), since both revisions had already failed
+their sign-off; views, check-views, clock report, power groups, layout
+picture and spare check then ran (exit 0 for the base).
+
 The worst setup path is now ``u_peak_picker.beat_power[2]`` to
 ``u_peak_picker.peaks_power[4]`` (+0.120 ns). The capture registers no
 longer appear among the worst paths: release 1.2's worst path, from the
@@ -127,8 +133,11 @@ Pin swaps exchange logically equivalent inputs of a cell, so they change
 no function, yet the check's pairing of registers follows them. The
 flow now repairs without pin swaps from the tree stage on
 (``SKIP_PIN_SWAP = 1`` for the tree stage's repair, ``-skip_pin_swap`` in
-the route stage's and the ECO's repair, commit after this run); this has
-not yet been through a full run. The first registers that it
+the route stage's and the ECO's repair, 90e81da). The whole tree stage
+of 90e81da, run again from this run's base placement at one thread, made
+no pin swap, ended at -0.15 ns of setup on the flow's SDC (this run's:
+-0.09 ns) and passed ``rtl`` (6 of 6, 174 s) and ``equiv``. The route
+stage and the ECO with the change have not yet been run. The first registers that it
 reports as different, ``u_outer_loop.stage_forward[1]``,
 ``u_outer_loop.debug_busy`` and ``u_path_manager.peak_count[0]``, have the
 same fan-in cone seven cells deep before and after that repair, every

@@ -165,7 +165,9 @@ Open:
   every output proved equal to the RTL, `equiv` PASS). The same repair run
   again without pin swaps passed it, while leaving out gate cloning or
   buffer removal did not, so the flow now repairs without pin swaps from
-  the tree stage on (90e81da). That has not been through a full run.
+  the tree stage on (90e81da). The tree stage of 90e81da then passed
+  `rtl` and `equiv` on the base; the route stage and the ECO with the
+  change have not yet been run.
 - Run 031's strip missed setup by 3 ps at one endpoint
   (`u_peak_picker.beat_power[1]` to `u_peak_picker.peaks_bin[43]`, -0.003
   ns against the strip's +0.062 ns floor); its `rtl` check passed.
