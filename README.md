@@ -182,8 +182,12 @@ Open:
   route), then run 029's merging of small clusters (0.370 ns and 0.371 ns
   on the ECO's extraction before repair). Hold repair covers the skew,
   and no sign-off check fails on it.
-- The second build of run 031's commit, for the layout digests, had not
-  ended when this was written.
+- The second build of run 031's commit in another folder (same thread
+  count) gave byte-identical databases from synthesis to the tree stage in
+  both revisions and after the base's detailed route; its global-routed
+  database differed only in OpenROAD's pin-access bookkeeping, which the
+  detailed router rebuilds. Its final layout digests had not been compared
+  when this was written (`runs/031-release-candidate-1.3.rst`).
 - Scan chains stay in placement's order by location. Ordering them by the
   tree's leaves was tried (run 024) and not taken: it saved no hold cell
   (the APB chain's hold cells come from the specification's 0.6 ns APB
