@@ -176,10 +176,16 @@ The global-routed database differs only in the bytes of OpenROAD's
 pin-access bookkeeping (the list of pins kept under an access point), as
 a separate study of two route-stage runs from one tree-stage database
 found; detailed routing builds pin access again, and its databases came
-out the same. The base's ECO rounds started from the same figures (setup
-+0.167 ns, hold -0.313 ns, hold TNS -9.582 ns). The comparison of the
-final layout digests (``make check-digest`` against the first build's
-record) had not run when this was written.
+out the same. The base's ECO rounds read the same figures in both
+builds. The second build's base GDS was written at 10:09, and ``make
+check-digest`` against the first build's record (``make signoff`` writes
+it, ``runs/031-layout-digest.txt``) passed:
+
+.. code-block:: text
+
+   LAYOUT DIGEST PASS: base matches .../rel14/build/digest/layout-digest.txt (164333 instances, 57391 nets with their wires, 378 GDS structures)
+
+The strip's second build had not reached its GDS when this was written.
 
 Strip revision
 --------------

@@ -186,8 +186,10 @@ Open:
   count) gave byte-identical databases from synthesis to the tree stage in
   both revisions and after the base's detailed route; its global-routed
   database differed only in OpenROAD's pin-access bookkeeping, which the
-  detailed router rebuilds. Its final layout digests had not been compared
-  when this was written (`runs/031-release-candidate-1.3.rst`).
+  detailed router rebuilds. The base's final layout digest (instances,
+  wires and GDS, `runs/031-layout-digest.txt`) matched: `LAYOUT DIGEST
+  PASS`. The strip's second build had not reached its GDS when this was
+  written (`runs/031-release-candidate-1.3.rst`).
 - Scan chains stay in placement's order by location. Ordering them by the
   tree's leaves was tried (run 024) and not taken: it saved no hold cell
   (the APB chain's hold cells come from the specification's 0.6 ns APB
