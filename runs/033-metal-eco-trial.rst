@@ -52,6 +52,19 @@ Sign-off of the trial
 with ``[frozen]`` keeping base_layers, logic and pins against run 031's
 final base database:
 
+The checks that had ended by 10:12 UTC (drc and faults were still
+running):
+
 .. code-block:: text
 
-   (to be completed)
+   PASS  frozen       3 of 3 items passed (base_layers, logic, pins against run 031's base)
+   PASS  equiv, slack (42 of 42), clocks, electrical, lvs, antenna, routing, grid, ir, power, gatesim, mutants, ...
+   FAIL  rtl          664 of 6953 registers' next states differ from the RTL (as run 031's base)
+
+The frozen check found the base layers, the logic and the pins of the
+released database kept: the two inverters in series count as an inverter
+pair, which the logic item allows. The rtl failure is the one of the
+layout that the trial started from (run 031's record); it is not the
+ECO's. Sign-off's slack check passed all 42 items; its figures are in
+the run's report, which is written when the run ends, and were not read
+here.

@@ -309,5 +309,15 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - 57,942 placed (run 028's 57,936 and 6 spares), unchanged
      - not read
      - 032-metal-eco-scratch.rst
+   * - 033
+     - metal-only ECO trial on a copy of run 031's final base: two spare inverters of spare_g07 in series on _040585_, to GDS; sign-off with [frozen] base layers, logic and pins against run 031's base: frozen PASS, rtl FAIL as run 031's base, drc still running when recorded
+     - +0.063 before and after (flow's SDC, the ECO's extraction)
+     - 0
+     - +0.051 before and after (fast, the ECO's extraction)
+     - not run (incremental route)
+     - 0 router violations, 0 antenna violations
+     - 58,283 placed, unchanged (two spares used)
+     - not read
+     - 033-metal-eco-trial.rst
 
 The RTL is frozen from commit 4f2bfbc; runs 013 to 028 use it.
