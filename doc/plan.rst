@@ -1241,6 +1241,11 @@ Each register passes the same kinds of cells in the same order:
        groups of at most 8, each behind one buffer, and so on level by
        level until one buffer is left, so that every sink has the same
        depth
+   * - trunk pads (from release 1.3), none to three in front of a trunk
+       buffer whose subtree would be early (Trunk pads below)
+     - ``sg13g2_buf_2`` (``buf_1`` to ``buf_8`` by balancing)
+     - 1
+     - beside the trunk buffer that it feeds
    * - head (trunk sink)
      - a copy of the register group's clock gate (``sg13g2_slgcp_1``), or for
        ungated registers ``sg13g2_buf_2`` (``buf_1`` to ``buf_4`` by
@@ -1320,6 +1325,36 @@ where the slew at its loads would pass 0.12 ns at slow
 (``CLOCK_BALANCE_SLEW_NS``): a weak cell on a long or loaded net follows
 the wire estimate, and three such cells, sized down on the tree's own
 global route, came 0.3 ns late on the route stage's (run 029).
+
+Trunk pads
+~~~~~~~~~~
+
+The trunk's nets are long. A first-level trunk net of run 031's base
+spanned 1,293 um (half perimeter) from the south of an SRAM to buffers
+north and west of it, and on sign-off's extraction its far loads took the
+clock 0.23 ns after its near ones. A wire's delay grows with the square of
+its length, and sizing can't speed a trunk buffer that is already
+``buf_16``, so the outputs of the lowest trunk level spread over 0.38 ns
+(1.123 to 1.507 ns at slow) and the registers below the late ones set the
+skew (0.528 ns).
+
+From release 1.3 the tree stage evens out the trunk on its own global
+route (``ot_pad_trunk`` in ``flow/clock_balance.tcl``). Each cell of the
+lowest trunk level lags the latest one by some time. From the level below
+the top down, a trunk cell takes as many pads, in series in front of its
+input, as the least lag of the lowest-level cells below it allows, and
+that delay comes off their lags; a lowest-level cell then takes one pad
+for each ``CLOCK_PAD_NS`` (0.12 ns) of what is left, where that is more
+than ``CLOCK_PAD_MIN_NS`` (0.06 ns). No cell takes more than
+``CLOCK_PAD_MAX`` (3). A pad is a ``sg13g2_buf_2`` (``CLOCK_PAD_CELL``)
+beside the cell, and the balance sizes it with the rest of the tree
+(``buf_1`` to ``buf_8``). The late subtrees keep their time and the early
+ones come up to them, so the insertion moves little. Every legalisation
+after the first balance runs inside an incremental global route, which
+routes the moved cells' nets and the pads' new nets again before the
+balance reads the tree; a second full global route in the same session
+left them unrouted. Run 034 records the trials (a rule that kept the upper
+trunk levels clear of the SRAMs made the strip worse and was dropped).
 
 Expected figures
 ~~~~~~~~~~~~~~~~

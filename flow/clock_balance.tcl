@@ -25,7 +25,7 @@ proc ::ot_is_gate {inst} {
 # the fast corner's.
 proc ::ot_level {inst} {
   set name [$inst getName]
-  if {[regexp {^clkbuf_own_(leaf|branch|ungated)_} $name -> kind]} {
+  if {[regexp {^clkbuf_own_(leaf|branch|ungated|pad)_} $name -> kind]} {
     return $kind
   }
   if {[regexp {^clkbuf_own_(p?clk)_L([0-9]+)_} $name -> clock level]} {
@@ -41,7 +41,8 @@ set ::ot_sizes [dict create \
   branch  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   gated   {sg13g2_buf_4 sg13g2_buf_8} \
   ungated {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} \
-  trunk   {sg13g2_buf_8 sg13g2_buf_16}]
+  trunk   {sg13g2_buf_8 sg13g2_buf_16} \
+  pad     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}]
 # A leaf takes its smallest size only with at most this many registers
 # within this half perimeter (um): run 027's buf_1 leaf with two registers
 # 145 um apart gave 160 ps of clock slew at typical, against 150 ps
@@ -120,8 +121,9 @@ proc ::ot_balance {parasitics} {
   }
   set trunks [lsort -decreasing [lsearch -all -inline $levels trunk*]]
   set order [concat $trunks [lsearch -all -inline -not $levels trunk*]]
-  # ungated heads before the branch buffers, then the leaves
-  set order [concat $trunks [lsearch -all -inline $order ungated] \
+  # trunk pads after the trunk, ungated heads before the branch buffers,
+  # then the leaves
+  set order [concat $trunks [lsearch -all -inline $order pad] [lsearch -all -inline $order ungated] \
                     [lsearch -all -inline $order branch] [lsearch -all -inline $order leaf]]
   for {set pass 1} {$pass <= $::env(CLOCK_BALANCE_PASSES)} {incr pass} {
     foreach level $order {
@@ -229,4 +231,109 @@ proc ::ot_balance_srams {parasitics} {
     puts [format "Own clock tree: %s %+.3f ns against %.3f ns ahead, now %s" [$inst getName] \
           $error $::env(SRAM_CLOCK_ADVANCE_NS) [[$inst getMaster] getName]]
   }
+}
+
+# The lowest-level trunk cells of clk below a trunk cell
+proc ::ot_trunk_below {inst} {
+  set found {}
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst || ![regexp {^clkbuf_own_clk_L([0-9]+)_} [$load getName] -> level]} {
+      continue
+    }
+    if {$level == 0} {
+      lappend found [$load getName]
+    } else {
+      lappend found {*}[::ot_trunk_below $load]
+    }
+  }
+  return $found
+}
+
+# Pads in the trunk of clk, on the global routes. The trunk's long nets
+# reach their far loads late: on a global route of run 031's base tree the
+# lowest trunk level's outputs spread over 0.38 ns (sign-off's extraction:
+# 1.123 to 1.507 ns at slow), more than sizing below them can take up,
+# since a wire's delay grows with the square of its length and the far
+# loads sit up to 750 um from their driver. Each lowest-level trunk cell
+# lags the latest one by some time. From the level below the top down, a
+# cell takes as many pads (CLOCK_PAD_CELL, about CLOCK_PAD_NS each) in
+# series in front of its input as the least lag of the lowest-level cells
+# below it allows, and that delay is taken off their lags; a lowest-level
+# cell then takes round(lag / CLOCK_PAD_NS) pads for what is left, where
+# that is more than CLOCK_PAD_MIN_NS. No cell takes more than
+# CLOCK_PAD_MAX. The balance that follows sizes the pads with the rest of
+# the tree. Returns the number of pads.
+proc ::ot_pad_trunk {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  estimate_parasitics -global_routing
+  set pad_ns $::env(CLOCK_PAD_NS)
+  set levels [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_own_clk_L([0-9]+)_} [$inst getName] -> level]} {
+      dict lappend levels $level $inst
+    }
+  }
+  if {![dict exists $levels 0]} {
+    return 0
+  }
+  # the lowest level's output arrivals, read before any pad goes in: a net
+  # that a pad joins loses its global route's parasitics
+  set lag [dict create]
+  foreach inst [dict get $levels 0] {
+    dict set lag [$inst getName] [get_property [get_pins "[$inst getName]/X"] arrival_max_rise]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $lag]]
+  dict for {name arrival} $lag {
+    dict set lag $name [expr {$latest - $arrival}]
+  }
+  set count 0
+  foreach level [lsort -integer -decreasing [dict keys $levels]] {
+    set cells [dict get $levels $level]
+    if {[llength $cells] < 2} {
+      continue
+    }
+    set padded 0
+    foreach inst $cells {
+      set name [$inst getName]
+      if {$level == 0} {
+        set n [expr {[dict get $lag $name] > $::env(CLOCK_PAD_MIN_NS) ? round([dict get $lag $name] / $pad_ns) : 0}]
+      } else {
+        set below [::ot_trunk_below $inst]
+        if {[llength $below] == 0} {
+          continue
+        }
+        set least [tcl::mathfunc::min {*}[lmap cell $below {dict get $lag $cell}]]
+        set n [expr {int(floor($least / $pad_ns))}]
+        foreach cell $below {
+          dict set lag $cell [expr {[dict get $lag $cell] - min($n, $::env(CLOCK_PAD_MAX)) * $pad_ns}]
+        }
+      }
+      set n [expr {min($n, $::env(CLOCK_PAD_MAX))}]
+      if {$n < 1} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set input [$inst findITerm A]
+      set net [$input getNet]
+      $input disconnect
+      for {set k 0} {$k < $n} {incr k} {
+        set pad [odb::dbInst_create $block [::ot_master $::env(CLOCK_PAD_CELL)] "clkbuf_own_pad_${name}_$k"]
+        $pad setLocation [expr {$x - round(($k + 1) * 4.0 * $units)}] $y
+        $pad setPlacementStatus PLACED
+        [$pad findITerm A] connect $net
+        set net [odb::dbNet_create $block "clknet_own_pad_${name}_$k"]
+        $net setSigType CLOCK
+        [$pad findITerm X] connect $net
+        incr count
+      }
+      $input connect $net
+      incr padded
+    }
+    puts [format "Own clock tree: trunk level %d of clk: %d of %d cells padded" $level $padded [llength $cells]]
+  }
+  global_connect
+  puts [format "Own clock tree: %d trunk pads, lowest trunk level's latest output %.3f ns" $count $latest]
+  return $count
 }

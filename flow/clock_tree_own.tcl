@@ -458,6 +458,24 @@ if {$::env(CLOCK_BALANCE_GRT)} {
   set ::env(HOLD_SLACK_MARGIN) $hold_margin
   global_route -congestion_iterations 100 -allow_congestion
   ::ot_balance global_routing
+  # Pads where the trunk's long nets leave some of its cells late, then the
+  # balance again. Each legalisation runs inside an incremental global
+  # route, which routes again the nets whose pins moved and the pads' new
+  # nets: a second full global_route in this session left them unrouted
+  # (EST-0026, trial tk4), and the balance then read the strip's tree 0.3 ns
+  # wider than a global route of its result did.
+  if {$::env(CLOCK_PAD_MAX) > 0} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+    set pads [::ot_pad_trunk]
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    if {$pads > 0} {
+      ::ot_balance global_routing
+    }
+  }
   detailed_placement
 }
 estimate_parasitics -placement

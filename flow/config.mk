@@ -133,6 +133,14 @@ export CLOCK_BALANCE_PASSES   = 3
 export CLOCK_BALANCE_SLEW_NS  = 0.12
 # 1: balance once more on a global route at the tree
 export CLOCK_BALANCE_GRT      = 1
+# Pads in the trunk on the global routes (flow/clock_balance.tcl,
+# ot_pad_trunk): a trunk cell whose output lags its level's latest by more
+# than CLOCK_PAD_MIN_NS gets round(lag / CLOCK_PAD_NS) pads of
+# CLOCK_PAD_CELL in front, at most CLOCK_PAD_MAX (0: none)
+export CLOCK_PAD_CELL         = sg13g2_buf_2
+export CLOCK_PAD_NS           = 0.12
+export CLOCK_PAD_MIN_NS       = 0.06
+export CLOCK_PAD_MAX          = 3
 export CLOCK_ROUTING_LAYERS   = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # The SRAMs take their clock this much ahead of the registers' mean arrival
 export SRAM_CLOCK_ADVANCE_NS  = 0.35
@@ -191,8 +199,11 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Margins over the repair's estimates for the nets that it changes: the
 # reroute then moved slack by up to 0.05 ns (base, setup and hold) and
 # 0.1 ns (strip, setup) in run 019, and 0.03 ns (hold) in the post-release
-# trial, where a margin of 0.02 ns left hold -0.009 ns
-export ECO_SETUP_MARGIN = 0.05
+# trial, where a margin of 0.02 ns left hold -0.009 ns. The setup margin
+# is the release's setup target (+0.065 ns) and the reroute's loss: with
+# 0.05 the strip's third round of run 031 ended at +0.057 ns on its
+# estimates and +0.002 ns on its extraction (sign-off -0.003 ns)
+export ECO_SETUP_MARGIN = 0.12
 export ECO_HOLD_MARGIN  = 0.05
 # Setup slack that hold repair leaves on the estimates: in run 020 the
 # extraction of a rerouted APB read path read 0.6 ns below the placement
