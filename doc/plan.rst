@@ -933,8 +933,24 @@ standard cells but fill.
      - the same netlist placed in the strip's smaller core: 9,687 buffers,
        1,828 clock-tree buffers, 257 clock gates, 1,791 delay cells, 872
        ties, 267 antenna cells (release 1.1: 59,468)
+   * - after the clock tree, release 1.3 (run 035)
+     - 55,542
+     - 1,785 spare cells, 1,575 clock-tree buffers (31 of them trunk
+       pads) and 202 clock gates with their copies, 1,473 hold delay
+       cells, 907 ties; 31,239 logic cells and 4,565 inverters from the
+       netlist that maps the small arrays word by word
+   * - final, release 1.3
+     - 58,226
+     - 9,256 buffers, 1,712 delay cells, 202 antenna cells; 56,441
+       without the spares
+   * - final, strip revision, release 1.3
+     - 58,654
+     - 9,440 buffers, 1,582 clock-tree buffers, 218 clock gates, 1,842
+       delay cells, 920 ties, 280 antenna cells, the base's 1,785 spares
 
-The count is nearly twice the estimate. Of the final 57,936 placed cells
+Release 1.3's synthesis gives 89,014 cells (buffers and ties included),
+and its final base holds 58,226 placed cells, 1,785 of them spares (run
+035). The count is nearly twice the estimate. Of the final 57,936 placed cells
 of release 1.2, 32,095 logic cells and 4,690 inverters come from
 synthesis, with 6,783 scan flops and 83 clock gates; the other 14,285 are
 what the floorplan, placement, tree, routed repair and ECO add: 9,364
@@ -1379,28 +1395,31 @@ against 12.89 and 39.43 mW for release 1.1. The tree's cells take about
 38,000 um2 (strip, own4), against about 78,000 um2 of release 1.1's tree, and the
 tree stage's hold repair put in 469 buffers (base, own4) against 1,718.
 
-Release 1.2 (run 028) measured, on sign-off's extraction and power table
-of the final databases:
+Release 1.2 (run 028) and release 1.3 (run 035) measured, on sign-off's
+extraction and power table of the final databases:
 
 .. code-block:: text
 
-   figure (slow)                 release 1.1 (run 025)     release 1.2 (run 028)
-                                 base        strip         base        strip
-   register insertion            2.690 ns    2.678 ns      1.998 ns    2.058 ns
-   register skew                 0.847 ns    0.833 ns      0.433 ns    0.408 ns
-   SRAM mean offset              -0.330 ns   -0.341 ns     -0.384 ns   -0.381 ns
-   clock network power           12.89 mW    13.54 mW      6.75 mW     6.98 mW
-   clock-tree cells              2,199       2,175         1,803       1,828
-   clock gates (with copies)     83          83            246         257
-   delay cells, final            2,319       2,210         1,903       1,791
-   cell area                     1,000,221   1,006,948     957,820     960,645 um2
+   figure (slow)                 release 1.1 (run 025)     release 1.2 (run 028)     release 1.3 (run 035)
+                                 base        strip         base        strip         base        strip
+   register insertion            2.690 ns    2.678 ns      1.998 ns    2.058 ns      2.148 ns    2.159 ns
+   register skew                 0.847 ns    0.833 ns      0.433 ns    0.408 ns      0.297 ns    0.306 ns
+   SRAM mean offset              -0.330 ns   -0.341 ns     -0.384 ns   -0.381 ns     -0.362 ns   -0.367 ns
+   clock network power           12.89 mW    13.54 mW      6.75 mW     6.98 mW       6.85 mW     6.89 mW
+   clock-tree cells              2,199       2,175         1,803       1,828         1,575       1,582
+   clock gates (with copies)     83          83            246         257           202         218
+   delay cells, final            2,319       2,210         1,903       1,791         1,712       1,842
+   cell area                     1,000,221   1,006,948     957,820     960,645       969,367     975,899 um2
 
 The insertion came out at the low end of the estimate, and the skew above
 the 0.3 ns that equal stages promised: at the base's global route 95% of
 the registers lay within 0.2 ns, and the spread came from a few lone
 registers with a chain of their own, whose lightly loaded cells are as
-fast at every size (run 028's record), so the skew budget below is still
-missed by 33 ps (base) and 8 ps (strip).
+fast at every size (run 028's record), so release 1.2 missed the skew
+budget below by 33 ps (base) and 8 ps (strip). Release 1.3 meets it with
+the trunk pads (0.297 and 0.306 ns): its insertion is 0.15 ns above 1.2's,
+since the early subtrees were brought up to the late ones, and its clock
+network took 6.85 mW (base) against 1.2's 6.75 mW.
 
 The builder's tree of releases up to 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

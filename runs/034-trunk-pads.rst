@@ -79,7 +79,13 @@ Trials
   missing parasitics.
 - tk5 runs each legalisation after the first balance and after the pads
   inside ``global_route -start_incremental`` and ``-end_incremental``,
-  which routes those nets again (no EST-0026 left).
+  which routes those nets again (no EST-0026 left). Its strip was stopped
+  after the tree stage, when the release run of the same commit started.
+  The release run (run 035) placed both revisions byte for byte as run
+  031 did, and its base tree-stage database was the same file as tk5's;
+  its route stage's global route read the strip at 0.381 ns of register
+  skew (0.375 ns at fast), 2.265 ns of insertion, rake less searcher
+  +0.044 ns, route gate setup -0.130 ns, hold -0.263 ns, no overflow.
 
 .. code-block:: text
 
