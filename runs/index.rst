@@ -319,5 +319,35 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - 58,283 placed, unchanged (two spares used)
      - not read
      - 033-metal-eco-trial.rst
+   * - 034
+     - trials of the clock trunk from run 031's placements (tree stage and the route stage's global route, 7 threads): SRAM-clear upper trunk groups (tk1, dropped), then pads in the trunk on the tree stage's global route (tk2 to tk5); base register skew 0.512 to 0.357 ns at global route
+     - base -0.035 (route gate, tk5)
+     - -0.1 (route gate)
+     - base -0.327 (route gate)
+     - 0 (route gate)
+     - not routed
+     - base 55,542 after the tree stage (tk5)
+     - not read
+     - 034-trunk-pads.rst
+   * - 035
+     - release 1.3: clean checkout of 0e4be47, both revisions to GDS and sign-off with --record, release bars, views, pin comparison; SIGNOFF PASS in both (and under --release), own checks PASS; register skew 0.297 / 0.306 ns
+     - base +0.234, strip +0.127 (func, routed, sign-off)
+     - 0 (sign-off)
+     - base +0.051, strip +0.051 (fast, sign-off)
+     - 0 in both (route gate)
+     - 0 router violations; drc, lvs and antenna PASS in both
+     - base 58,226, strip 58,654 placed (1,785 spares each)
+     - base 0.969, strip 0.976 (0.942 and 0.948 without the spares)
+     - 035-release-1.3.rst
+   * - 036
+     - metal-only ECO trial on a copy of run 035's final base: two spare inverters of spare_g07 in series on _040585_, to GDS; sign-off with [frozen] base layers, logic and pins against run 035's base: frozen, rtl and equiv PASS, drc and faults still running when recorded
+     - +0.234 before and after (flow's SDC, the ECO's extraction)
+     - 0
+     - +0.050 before and after (fast, the ECO's extraction)
+     - not run (incremental route)
+     - 0 router violations, 0 antenna violations
+     - 58,226 placed, unchanged (two spares used)
+     - not read
+     - 036-metal-eco-trial-1.3.rst
 
-The RTL is frozen from commit 4f2bfbc; runs 013 to 028 use it.
+The RTL is frozen from commit 4f2bfbc; runs 013 to 036 use it.

@@ -10,186 +10,153 @@ built in IHP SG13G2 with OpenROAD-flow-scripts at 103.68 MHz, with six SRAMs,
 in two revisions from one netlist: `base`, and `strip`, which gives the north
 twelfth of the outline to the searcher.
 
-![Floorplan view of the routed base revision, run 028: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/028-base-floorplan.png)
+![Floorplan view of the routed base revision, run 035: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/035-base-floorplan.png)
 
-**Release 1.2 is the commit tagged `v1.2`: both revisions SIGNOFF
-PASS** from one clean checkout of commit 90bd474, with every own check
-passing in both. Run 028 cloned 90bd474 into a new folder with an empty
-build folder (a link to a new cache folder) and an empty HOME, and ran
-`make signoff VARIANT=base NUM_CORES=7` and `make signoff VARIANT=strip
-NUM_CORES=7` on cores 0 to 6 and 7 to 13, each with `--record`; then the
-release bars, `signoff run ... --release`, for each revision in a run of
-its own (`runs/028-release-1.2.rst`). The verdicts:
+**Release 1.3 is commit 0e4be47 with the records of run 035 (tag
+`v1.3`): both revisions SIGNOFF PASS** from one clean checkout of
+0e4be47, with every own check passing in both. Run 035 cloned 0e4be47
+into a new folder with an empty build folder (a link to a new cache
+folder) and an empty HOME, and ran `make signoff VARIANT=base
+NUM_CORES=7` and `make signoff VARIANT=strip NUM_CORES=7` on cores 0 to
+6 and 7 to 13, each with `--record`; then the release bars, `signoff run
+... --release`, for each revision in a run of its own
+(`runs/035-release-1.3.rst`, which keeps every command's exit status).
+The verdicts:
 
     SIGNOFF PASS ul_track_pc-base: 30 passed; not applicable: frozen, rebuilt, levels, record
     SIGNOFF PASS ul_track_pc-strip: 30 passed; not applicable: rebuilt, levels, faults, record
     SIGNOFF PASS ul_track_pc-base: 31 passed; not applicable: frozen, rebuilt, levels      (--release)
     SIGNOFF PASS ul_track_pc-strip: 31 passed; not applicable: rebuilt, levels, faults     (--release)
 
-Both revisions' hand-off views were written from run 028's final
-databases and `make check-views` passed on each (11 of 11 items), and the
-pin comparison of the two final databases passed (463 kept pins unmoved,
-33 north pins in order at their offsets, `runs/028-pin-comparison.txt`).
-The tagged commit differs from 90bd474 only in records and documents:
-`runs/signoff.csv` as run 028's `--record` wrote it, the run records, the
-layout pictures, this README, the plan and the integration notes. The
-commit after the tag changes the report-excerpts script (it now finds a
-worst path that ends on an SRAM) and adds run 028's excerpts; no flow
-stage's inputs changed since 90bd474. Release 1.1 is commit 342a321 (tag `v1.1`, run 025) and builds from
-its tag; release 1.0 was commit 943584b (run 019, SIGNOFF OPEN in both
-revisions).
+The tagged commit differs from 0e4be47 only in records and documents:
+`runs/signoff.csv` as run 035's `--record` wrote it, the run records, the
+report excerpts, the layout pictures, this README, the plan and the
+integration notes. Release 1.2 is commit f3fb21a (tag `v1.2`, run 028)
+and release 1.1 commit 342a321 (tag `v1.1`, run 025); both build from
+their tags.
 
-**Release 1.3 was not made in run 031, so release 1.2 stands.** The
-current commit adds what a metal-only late change needs, and run 031
-built commit 74afcc1 from a clean checkout for release 1.3
-(`runs/031-release-candidate-1.3.rst`):
+Release 1.3 adds what a metal-only late change needs, on release 1.2's
+RTL:
 
 - 105 spare groups of 17 cells (two inverters, two NAND2, two NOR2, an
   AOI21, an OAI21, a 2:1 mux, an XOR2, a `buf_4`, two scan flip-flops with
   reset and four tie cells) placed after global placement, so that every
-  register lies within 150 um of a complete group (the plan's Spare cells
-  and Late changes sections, `make spare-check`);
+  register lies within 150 um of a complete group; the same set in both
+  revisions (the plan's Spare cells and Late changes sections, `make
+  spare-check`);
 - the memory-test capture registers beside their SRAM outputs;
 - registers that keep the RTL's names through synthesis (the small arrays
   are mapped word by word, so `pair_power[2][5]` is `pair_power[2][5]` in
-  the netlist);
-- a tree stage that repeats exactly: its result was byte for byte the same
-  in two folders and at 1 and 7 threads (run 031), once the builder's nets
-  were no longer destroyed in the order of their memory addresses, which
-  had made the base's route stage put in 1,769 buffers in one run and
-  1,771 in another;
-- a layout digest of each final database and GDS (`make layout-digest`,
-  `make check-digest`) and a metal-only ECO stage (`make metal-eco`),
-  tried on run 031's base with two spare inverters put in series on one
-  net (run 033).
+  the netlist; `pair_index[k][0]` likewise), and timing repair without pin
+  swaps from the tree stage on, after which sign-off's `rtl` check pairs
+  every register (it had not after release 1.2's repair);
+- a build that repeats exactly: the tree stage destroys the builder's nets
+  in the walk's order, not in the order of their memory addresses, which
+  had made two runs of one commit part (1,769 against 1,771 route-stage
+  buffers); a layout digest of each final database and GDS (`make
+  layout-digest`, `make check-digest`), recorded by `make signoff`
+  (`runs/035-layout-digest.txt`); a second clean build of 0e4be47 in
+  another folder at the same thread count gave byte-identical databases
+  from synthesis to the tree stage in both revisions, and the base's
+  detailed route too, as far as it had come when this was written (the
+  comparison of its final digests is open below);
+- pads in the clock trunk, put in on the tree stage's own global route
+  where the trunk's long nets leave some subtrees early (run 034), which
+  brought the register skew under the plan's 0.4 ns budget;
+- a metal-only ECO stage (`make metal-eco`), tried on a copy of run 035's
+  base with two spare inverters put in series on one net and judged by
+  `signoff run` with `[frozen]` base layers, logic and pins against the
+  released database (run 036: 0 routing violations, base layers
+  unchanged; the checks of its sign-off that had ended when this was
+  written passed, frozen, `rtl` and `equiv` among them).
 
-Run 031's base met setup (+0.120 ns), hold (+0.051 ns), clock-network
-power (6.42 mW), cell area without the spares (941,283 um2), the spares'
-share (2.83%) and the 150 um reach (worst 140.0 um), but signed off
-FAIL: the `rtl` check paired 664 registers wrongly after the tree stage's
-pin swaps (every output was proved equal to the RTL, and `equiv` passed;
-the flow repairs without pin swaps since 90e81da), and the faults check
-could not build the `spare_removed` fault, which is fixed since (8f298bb).
-Its register skew was 0.528 ns at slow, above the 0.4 ns budget. The
-strip's sign-off failed on setup by 3 ps at one endpoint. The figures in
-the tables below are still release 1.2's.
-
-Release 1.2 builds its own clock tree (`CLOCK_TREE_STYLE = own`, the
-plan's Clock tree section): the tree builder's tree is taken out, every
-register passes a trunk, a copy of its clock gate (or a buffer), a branch
-buffer and a leaf, and the tree is sized for balance on placement
-parasitics and on a global route. The RTL and the netlist are release
-1.1's. Release 1.1's tree stays available as `CLOCK_TREE_STYLE = builder`.
-Release 1.1 against 1.2, on sign-off's reports and extraction (slow corner
+Release 1.2 against 1.3, on sign-off's reports and extraction (slow corner
 unless named; clock network by `scripts/power_groups.py`):
 
-| figure | base 1.1 (run 025) | base 1.2 (run 028) | strip 1.1 (run 025) | strip 1.2 (run 028) |
+| figure | base 1.2 (run 028) | base 1.3 (run 035) | strip 1.2 (run 028) | strip 1.3 (run 035) |
 |---|---|---|---|---|
-| clock network power | 12.89 mW | 6.75 mW | 13.54 mW | 6.98 mW |
-| total power (typical, workload) | 39.43 mW | 33.25 mW | 40.85 mW | 34.03 mW |
-| cell area | 1,000,221 um2 | 957,820 um2 | 1,006,948 um2 | 960,645 um2 |
-| register insertion | 2.690 ns | 1.998 ns | 2.678 ns | 2.058 ns |
-| register skew | 0.847 ns | 0.433 ns | 0.833 ns | 0.408 ns |
-| rake less searcher mean arrival | -21 ps | +51 ps | -24 ps | -57 ps |
-| setup WNS | +0.065 ns | +0.067 ns | +0.062 ns | +0.067 ns |
-| hold WNS (fast) | +0.050 ns | +0.050 ns | +0.049 ns | +0.050 ns |
-| clock-tree cells, clock gates | 2,199, 83 | 1,803, 246 | 2,175, 83 | 1,828, 257 |
-| delay cells | 2,319 | 1,903 | 2,210 | 1,791 |
-| placed cells | 58,969 | 57,936 | 59,468 | 58,270 |
+| setup WNS | +0.067 ns | +0.234 ns | +0.067 ns | +0.127 ns |
+| hold WNS (fast) | +0.050 ns | +0.051 ns | +0.050 ns | +0.051 ns |
+| register skew | 0.433 ns | 0.297 ns | 0.408 ns | 0.306 ns |
+| register insertion | 1.998 ns | 2.148 ns | 2.058 ns | 2.159 ns |
+| rake less searcher mean arrival | +51 ps | +44 ps | -57 ps | +31 ps |
+| clock network power | 6.75 mW | 6.85 mW | 6.98 mW | 6.89 mW |
+| total power (typical, workload) | 33.25 mW | 32.76 mW | 34.03 mW | 33.24 mW |
+| cell area | 957,820 um2 | 969,367 um2 | 960,645 um2 | 975,899 um2 |
+| cell area without the spares | 957,820 um2 | 941,933 um2 | 960,645 um2 | 948,465 um2 |
+| spares | none | 1,785 cells, 2.83% | none | 1,785 cells, 2.81% |
+| utilization | 42.28% | 42.79% | 48.64% | 49.41% |
+| placed cells | 57,936 | 58,226 | 58,270 | 58,654 |
+| clock-tree cells | 1,803 | 1,575 | 1,828 | 1,582 |
+| delay cells | 1,903 | 1,712 | 1,791 | 1,842 |
 
-The release's targets for these figures were: clock network at most
-9.42 mW (base) and 9.92 mW (strip) and total power below 1.1's, cell area
-at most 970,200 and 976,700 um2, insertion at most 2.60 ns with the rake
-and searcher registers within 2% of the period, register skew at most
-0.4 ns, setup at least 1.1's +0.065 and +0.062 ns, hold met. All are met
-but register skew, which misses by 33 ps (base) and 8 ps (strip) after
-three different attempts on the own tree (see Open below).
+Release 1.3's targets for these figures were: setup at least +0.065 ns
+(base) and +0.062 ns (strip), hold met, register skew at most 0.4 ns,
+insertion at most 2.60 ns with the rake and searcher registers within 2%
+of the period, clock network at most 6.95 mW and 7.19 mW (1.2's plus
+3%), cell area without the spares at most 967,400 and 970,250 um2 (1.2's
+plus 1%), spares 1% to 3% of the cell area with every register within
+150 um of a complete group. All are met in both revisions.
 
 ## Targets and results
 
-Every figure comes from run 028 (clean checkout of 90bd474); "routed"
+Every figure comes from run 035 (clean checkout of 0e4be47); "routed"
 figures use the final database and sign-off's extraction.
 
-| target | requirement | base (run 028) | strip (run 028) |
+| target | requirement | base (run 035) | strip (run 035) |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.067 ns; met | setup +0.067 ns; met |
-| hold, both modes | no violation at any corner | +0.050 ns at fast; met | +0.050 ns at fast; met |
-| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.214 ns against 0.5 (clk, slow); rake less searcher +51 ps (`make clock-report`) | clocks check PASS; port skew 0.172 ns against 0.5 (clk, slow); rake less searcher -57 ps |
-| clock slew | 150 ps at typical | 134.5 ps worst of 6,783 register pins; met | 124.1 ps worst; met |
-| insertion delay | at most 2.7 ns | 1.998 ns at slow on sign-off's extraction; met | 2.058 ns at slow on sign-off's extraction; met |
+| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.234 ns; met | setup +0.127 ns; met |
+| hold, both modes | no violation at any corner | +0.051 ns at fast; met | +0.051 ns at fast; met |
+| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.110 ns against 0.5 (clk, slow); rake less searcher +44 ps (`make clock-report`) | clocks check PASS; rake less searcher +31 ps |
+| clock slew | 150 ps at typical | 101.7 ps worst of 6,783 register pins; met | 83.3 ps worst; met |
+| insertion delay | at most 2.7 ns | 2.148 ns at slow on sign-off's extraction; met | 2.159 ns at slow on sign-off's extraction; met |
 | report interval, latency, stalls | 3 cycles, at most 15, none | 3, 14, 0 cycles (bench) | same netlist |
 | outline | 1.6:1; strip the base less its north twelfth | 2,348.16 x 1,467.48 um (3,445,878 um2, goal at most 3,446,000) | 2,348.16 x 1,345.19 um |
-| utilization | 45% base, at most 54% strip | 42.28% routed (`make utilization` PASS) | 48.64% routed (`make utilization` PASS) |
-| kept pins | no west, south or east pin moves; north order and offsets kept | - | frozen logic and pin order PASS against the base's final database; `make pin-comparison` on the two final databases PASS (463 kept pins unmoved, 33 north pins in order at their offsets, `runs/028-pin-comparison.txt`) |
-| global route of the strip on the shared floorplan | no overflow | 0 overflow, setup +0.025 ns at the route gate | 0 overflow, setup -0.036 ns at the route gate |
-| static IR drop | at most 2.5% per rail | 0.081% VDD, 0.084% VSS at 33.25 mW | 0.060% VDD, 0.054% VSS at 34.03 mW |
+| utilization | 45% base, at most 54% strip | 42.79% routed (`make utilization` PASS) | 49.41% routed (`make utilization` PASS) |
+| kept pins | no west, south or east pin moves; north order and offsets kept | - | frozen logic and pin order PASS against the base's final database; pin comparison of the own checks PASS (463 kept pins unmoved, 33 north pins in order at their offsets) (`runs/035-pin-comparison.txt`) |
+| global route of the strip on the shared floorplan | no overflow | 0 overflow, setup -0.035 ns at the route gate | 0 overflow, setup -0.130 ns at the route gate |
+| static IR drop | at most 2.5% per rail | 0.055% VDD, 0.054% VSS at 32.76 mW | 0.066% VDD, 0.056% VSS at 33.24 mW |
 | electrical | Liberty limits, port buffers | every item met | every item met |
 | signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routing check PASS | routing check PASS |
 | DRC, LVS, antenna | clean | PASS (SRAMs as black boxes) | PASS (SRAMs as black boxes) |
-| cells | about 31,000 placed (estimate); the limits' 62,000, which sign-off takes as planned and bounds at 93,000 | size check PASS: 43,651 synthesised cells, buffers and ties aside (90,976 with them); 57,936 placed after repair, the tree and the ECO (`doc/plan.rst`, section Size) | 58,270 placed, same netlist |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | 99.7% lines, 99.4% branches; 96.7% and 100% of mutants caught | same RTL |
-| register skew (the plan's budget) | 0.4 ns at slow | 0.433 ns at slow, 0.216 ns at fast; not met | 0.408 ns at slow, 0.193 ns at fast; not met |
+| cells | about 31,000 placed (estimate); the limits' 62,000, which sign-off takes as planned and bounds at 93,000 | size check PASS: 89,014 synthesised cells with buffers and ties; 58,226 placed after repair, the tree and the ECO, 1,785 of them spares (`doc/plan.rst`, section Size) | 58,654 placed, same netlist |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | 99.5% lines, 99.0% branches by the design's own bench; 96.7% and 95.0% of mutants caught | same RTL |
+| register skew (the plan's budget) | 0.4 ns at slow | 0.297 ns at slow, 0.134 ns at fast; met | 0.306 ns at slow, 0.210 ns at fast; met |
+| spare cells | a complete group within 150 um of every register, 1% to 3% of the cell area | worst 140.0 um, 2.83% (`make spare-check` PASS) | worst 139.9 um, 2.81%, the base's set |
 
 ## Closed and open
 
-Closed (run 028): both revisions' sign-off, SIGNOFF PASS, with the
-lock compared, and all their own checks (clock insertion on sign-off's
-extraction, utilization, scan shift, reset simulation, and for the strip
-the pin comparison); setup and hold in both modes at every corner, every
-electrical item, the clock tree's sign-off checks (clock slew, port skew),
-routing on Metal2 to Metal5, DRC, LVS, antenna and IR drop in both; the
-strip's global route with no overflow on the shared floorplan; the frozen
-logic and pin order of the strip against the base; the clock-network
-power, total power, cell area, insertion and setup targets of release
-1.2. Earlier runs closed the two surviving mutants (one killed by a
-directed control-bench run, one proven to change no port: `make
-proof-fold-loaded`). The route gate takes the overflow from the router's
-own table and fails on a missing or unreadable one (`make
-route-gate-fault`). The hand-off views of both revisions are run 028's,
-and the integration notes (`doc/integration.rst`) give run 028's clock,
+Closed (run 035): both revisions' sign-off, SIGNOFF PASS, with the lock
+compared, and all their own checks (clock insertion on sign-off's
+extraction, utilization, scan shift, reset simulation, spare cells, and
+for the strip the pin comparison); the release bars of both revisions;
+setup and hold in both modes at every corner, every electrical item, the
+clock tree's sign-off checks (clock slew, port skew), the `rtl` and
+`equiv` checks, routing on Metal2 to Metal5, DRC, LVS, antenna and IR
+drop in both; the strip's global route with no overflow on the shared
+floorplan; the frozen logic and pin order of the strip against the base;
+the register skew budget and every target of release 1.3. Earlier runs
+closed the two surviving mutants (one killed by a directed control-bench
+run, one proven to change no port: `make proof-fold-loaded`). The route
+gate takes the overflow from the router's own table and fails on a
+missing or unreadable one (`make route-gate-fault`).The hand-off views of both revisions are
+run 035's (`make views`, then `make check-views`: 11 of 11 items in each),
+and the integration notes (`doc/integration.rst`) give run 035's clock,
 IR and power figures, with the tables of pins, straps, macros and scan
-chains generated from its final databases.
+chains generated from its final databases (unchanged from release 1.2).
 
 `signoff/pending` holds no open item. The items below are open outside
 the sign-off command's checks.
 
 Open:
-- Release 1.3 (spares, repeatable build, metal-only ECO, skew budget):
-  run 031's base signed off FAIL on the `rtl` check (below) and on the
-  faults check's `spare_removed` build, which 8f298bb fixes. No 1.3 tag
-  was made.
-- The `rtl` check's pairing of registers followed the pin swaps of timing
-  repair. On run 031's base it passed on the synthesised and the placed
-  databases and after the own tree, and failed from the tree stage's first
-  setup repair on, to the final database (664 registers paired wrongly,
-  every output proved equal to the RTL, `equiv` PASS). The same repair run
-  again without pin swaps passed it, while leaving out gate cloning or
-  buffer removal did not, so the flow now repairs without pin swaps from
-  the tree stage on (90e81da). The tree stage of 90e81da then passed
-  `rtl` and `equiv` on the base; the route stage and the ECO with the
-  change have not yet been run.
-- Run 031's strip missed setup by 3 ps at one endpoint
-  (`u_peak_picker.beat_power[1]` to `u_peak_picker.peaks_bin[43]`, -0.003
-  ns against the strip's +0.062 ns floor); its `rtl` check passed.
-- Register skew: 0.528 ns (base) at slow on sign-off's extraction in run
-  031, against the plan's 0.4 ns budget and 0.302 ns at run 030's global
-  route; the latest registers sit behind gate copies
-  (`u_config_crossing.u_core_config_gate.u_cell_clone_3`, 1.002 ns at
-  fast against a mean of 0.757 ns). Release 1.2: 0.433 ns (base) and
-  0.408 ns (strip). Release 1.2's attempts: run 027 (0.655 ns on the
-  base), run 028 (the leaf bound of afb9050) and trial own7 (delay cells
-  for the earliest registers, 0.473 ns at the route stage's global
-  route), then run 029's merging of small clusters (0.370 ns and 0.371 ns
-  on the ECO's extraction before repair). Hold repair covers the skew,
-  and no sign-off check fails on it.
-- The second build of run 031's commit in another folder (same thread
-  count) gave byte-identical databases from synthesis to the tree stage in
-  both revisions and after the base's detailed route; its global-routed
-  database differed only in OpenROAD's pin-access bookkeeping, which the
-  detailed router rebuilds. The base's final layout digest (instances,
-  wires and GDS, `runs/031-layout-digest.txt`) matched: `LAYOUT DIGEST
-  PASS`. The strip's second build had not reached its GDS when this was
-  written (`runs/031-release-candidate-1.3.rst`).
+- The second build of 0e4be47 (target 4 of release 1.3): its databases
+  from synthesis to the tree stage were byte for byte the first build's in
+  both revisions, and the base's detailed route as well; the global-routed
+  database differs only in OpenROAD's pin-access bookkeeping, as in run
+  031. Its final layout digests had not been compared when this was
+  written (`runs/035-release-1.3.rst`).
+- The metal-only ECO trial's sign-off (run 036) had not ended when this
+  was written: drc and faults were still running.
 - Scan chains stay in placement's order by location. Ordering them by the
   tree's leaves was tried (run 024) and not taken: it saved no hold cell
   (the APB chain's hold cells come from the specification's 0.6 ns APB
@@ -199,10 +166,11 @@ Open:
 - Metal density is not checked (no metal fill in the flow) and the SRAMs
   are black boxes to drc and lvs.
 - The flow's SDC times `scan_en` and `test_mode` at a quarter of the
-  period, where sign-off holds them in the functional mode. Run 028's
-  record traced their nets: every buffer on them comes from the
-  electrical repair (fanout, wire length, slew), none from timing repair,
-  so the SDC was left as it is.
+  period, where sign-off holds them in the functional mode. In run 035
+  the ECO's first round read -0.409 ns (base) and -0.614 ns (strip) on
+  such paths into the clock-gate copies' enables, and its second round
+  repaired them; run 028's record traced these nets to the electrical
+  repair. The SDC was left as it is.
 
 ## RTL freeze
 
@@ -278,12 +246,12 @@ configuration (`signoff/ul_track_pc.toml`, or `signoff/ul_track_pc_strip.toml`,
 which compares the strip with the base's final database) with `--record`,
 and then `make own-checks`. The strip revision takes the base's netlist and
 scan order, so it builds the base's placement first, and the base's final
-database before its sign-off. In run 028 (clean checkout of 90bd474, 7
+database before its sign-off. In run 035 (clean checkout of 0e4be47, 7
 threads for each revision side by side) the base reached its GDS in 1
-hour 46 minutes (detailed routing 30 minutes, the ECO's three rounds 42
-minutes) and the strip in 2 hours 11 minutes (it starts after the base's
-placement; its ECO took 60 minutes); each sign-off took 33 to 34 minutes,
-of which drc took 31 to 33. Each stage
+hour 56 minutes (detailed routing 29 minutes, the ECO's three rounds 41
+minutes) and the strip in 2 hours 36 minutes (it starts after the base's
+placement; its ECO took 49 minutes); the sign-offs took 39 minutes
+(base) and 39 minutes (strip), of which drc took 37 and 36. Each stage
 reruns when the content of its inputs changes. Build results go to
 `build/`, which may be a link to a cache folder. The release bars are then
 applied by `signoff run signoff/ul_track_pc.toml --release` (and the strip's
