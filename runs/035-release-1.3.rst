@@ -98,6 +98,11 @@ constant. The second round repaired it.
    clock-tree cells                                            1,803                   1,575 (31 pads)
    delay cells                                                 1,903                   1,712
 
+The ``rtl`` and ``equiv`` checks passed on the tree-stage databases of
+both revisions as well (``signoff run ... -D stage=4_cts --only
+rtl,equiv``, 17:00 to 17:05: base rtl 6 of 6 in 163 s, equiv 6 of 6;
+strip rtl 6 of 6 in 149 s, equiv 6 of 6).
+
 The worst setup path is ``u_finger_tracker.phase[0]`` to
 ``u_pilot_stats.sum_square_reg[27]`` (+0.234 ns,
 ``runs/035-report-excerpts-base.txt``).

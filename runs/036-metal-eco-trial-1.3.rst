@@ -18,7 +18,7 @@ sign-off and second build, started once run 035's base GDS was written
 .. code-block:: text
 
    make metal-eco VARIANT=base ECO_NAME=inverter_pair NUM_CORES=2         exit 0, 15:38
-   signoff run signoff/ul_track_pc_eco.toml -j 2 --out build/signoff/eco_trial   still running when recorded
+   signoff run signoff/ul_track_pc_eco.toml -j 2 --out build/signoff/eco_trial   exit 1, 17:15
 
 The stage's log:
 
@@ -44,12 +44,22 @@ pins against run 035's final base database:
 
 .. code-block:: text
 
+   PASS  frozen       3 of 3 items passed (base_layers, logic, pins against run 035's base)
    PASS  lock, design, size, structure, crossings, placement, electrical, parasitics,
-         slack (42 of 42), corners, frozen (3 of 3), routing, equiv, bench, lvs,
-         antenna, grid, exceptions, clocks, constrained, sdc, power, coverage, ir,
-         macros, gatesim, rtl, mutants
-   (drc and faults still running at 17:00 UTC, when this was recorded)
+         slack (42 of 42), corners, routing, equiv, bench, lvs, antenna, grid,
+         exceptions, clocks, constrained, sdc, power, coverage, ir, macros, gatesim,
+         rtl, mutants, drc (5,453 s at 2 threads on shared cores), goals
+   ERROR record       0 of 1 items passed: runs/signoff.csv has no row for
+                      ul_track_pc-base_inverter_pair: run once with --record, and commit it
+   SIGNOFF FAIL ul_track_pc-base_inverter_pair (not signed off): 30 passed; failed: record;
+                not applicable: rebuilt, levels, faults
 
 The frozen check found the base layers, the logic and the pins of the
 released database kept. Unlike run 033, whose starting layout failed the
-``rtl`` check, this trial passed ``rtl`` and ``equiv`` as well.
+``rtl`` check, this trial passed ``rtl`` and ``equiv`` as well, and drc.
+The one failure is the ``record`` check: the trial's design name has no
+row in ``runs/signoff.csv``, since the trial was run without
+``--record``. It is a trial and is not released, so its figures were not
+recorded; a real metal-only release would be run with ``--record`` and
+its row committed. The worst setup and hold slacks that sign-off read
+(+0.234 ns, +0.051 ns) are the released base's.

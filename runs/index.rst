@@ -340,12 +340,12 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - base 0.969, strip 0.976 (0.942 and 0.948 without the spares)
      - 035-release-1.3.rst
    * - 036
-     - metal-only ECO trial on a copy of run 035's final base: two spare inverters of spare_g07 in series on _040585_, to GDS; sign-off with [frozen] base layers, logic and pins against run 035's base: frozen, rtl and equiv PASS, drc and faults still running when recorded
+     - metal-only ECO trial on a copy of run 035's final base: two spare inverters of spare_g07 in series on _040585_, to GDS; sign-off with [frozen] base layers, logic and pins against run 035's base: every check PASS (frozen, rtl, equiv, drc among them) but record, since the unreleased trial has no row in runs/signoff.csv
      - +0.234 before and after (flow's SDC, the ECO's extraction)
      - 0
      - +0.050 before and after (fast, the ECO's extraction)
      - not run (incremental route)
-     - 0 router violations, 0 antenna violations
+     - 0 router violations, 0 antenna violations; sign-off drc PASS
      - 58,226 placed, unchanged (two spares used)
      - not read
      - 036-metal-eco-trial-1.3.rst

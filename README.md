@@ -67,8 +67,10 @@ RTL:
   base with two spare inverters put in series on one net and judged by
   `signoff run` with `[frozen]` base layers, logic and pins against the
   released database (run 036: 0 routing violations, base layers
-  unchanged; the checks of its sign-off that had ended when this was
-  written passed, frozen, `rtl` and `equiv` among them).
+  unchanged; every check of its sign-off passed, frozen, `rtl`, `equiv`
+  and drc among them, but `record`, since the trial, which is not
+  released, was run without `--record` and has no row in
+  `runs/signoff.csv`).
 
 Release 1.2 against 1.3, on sign-off's reports and extraction (slow corner
 unless named; clock network by `scripts/power_groups.py`):
@@ -155,8 +157,10 @@ Open:
   database differs only in OpenROAD's pin-access bookkeeping, as in run
   031. Its final layout digests had not been compared when this was
   written (`runs/035-release-1.3.rst`).
-- The metal-only ECO trial's sign-off (run 036) had not ended when this
-  was written: drc and faults were still running.
+- The metal-only ECO trial's sign-off (run 036) ended SIGNOFF FAIL on
+  the `record` check alone (no row for the trial's design name in
+  `runs/signoff.csv`; the trial is not released and was run without
+  `--record`).
 - Scan chains stay in placement's order by location. Ordering them by the
   tree's leaves was tried (run 024) and not taken: it saved no hold cell
   (the APB chain's hold cells come from the specification's 0.6 ns APB
