@@ -198,6 +198,13 @@ build's databases at 16:50:
    5_2_route.odb   same                           not yet built
    5_3_fillcell    same                           not yet built
 
-The second build had not reached its final databases when this record was
-committed, so its layout digests were not yet compared with the first
-build's record (``make check-digest``).
+The second build's base GDS was written at 17:22, and ``make
+check-digest`` against the first build's record passed:
+
+.. code-block:: text
+
+   LAYOUT DIGEST PASS: base matches /var/cache/ul_track_pc/rel15/build/digest/layout-digest.txt (164163 instances, 57351 nets with their wires, 378 GDS structures)
+
+The strip's second build had reached its global route (17:04) and was
+in detailed routing when this was written, so its digest is not yet
+compared.

@@ -28,7 +28,8 @@ The verdicts:
     SIGNOFF PASS ul_track_pc-base: 31 passed; not applicable: frozen, rebuilt, levels      (--release)
     SIGNOFF PASS ul_track_pc-strip: 31 passed; not applicable: rebuilt, levels, faults     (--release)
 
-The tagged commit differs from 0e4be47 only in records and documents:
+The tag stands on bd444bf, which differs from 0e4be47 only in records
+and documents, as do the commits after it:
 `runs/signoff.csv` as run 035's `--record` wrote it, the run records, the
 report excerpts, the layout pictures, this README, the plan and the
 integration notes. Release 1.2 is commit f3fb21a (tag `v1.2`, run 028)
@@ -57,9 +58,10 @@ RTL:
   layout-digest`, `make check-digest`), recorded by `make signoff`
   (`runs/035-layout-digest.txt`); a second clean build of 0e4be47 in
   another folder at the same thread count gave byte-identical databases
-  from synthesis to the tree stage in both revisions, and the base's
-  detailed route too, as far as it had come when this was written (the
-  comparison of its final digests is open below);
+  from synthesis to the tree stage in both revisions and the base's
+  final layout digest (`LAYOUT DIGEST PASS`, 164,163 instances, 57,351
+  nets with their wires, 378 GDS structures); the strip's comparison is
+  open below;
 - pads in the clock trunk, put in on the tree stage's own global route
   where the trunk's long nets leave some subtrees early (run 034), which
   brought the register skew under the plan's 0.4 ns budget;
@@ -153,10 +155,11 @@ the sign-off command's checks.
 Open:
 - The second build of 0e4be47 (target 4 of release 1.3): its databases
   from synthesis to the tree stage were byte for byte the first build's in
-  both revisions, and the base's detailed route as well; the global-routed
-  database differs only in OpenROAD's pin-access bookkeeping, as in run
-  031. Its final layout digests had not been compared when this was
-  written (`runs/035-release-1.3.rst`).
+  both revisions, the base's global-routed database differs only in
+  OpenROAD's pin-access bookkeeping (as in run 031), and the base's final
+  layout digest matched the release record (`LAYOUT DIGEST PASS`). The
+  strip's second build was still routing when this was written, so its
+  final digest has not been compared (`runs/035-release-1.3.rst`).
 - The metal-only ECO trial's sign-off (run 036) ended SIGNOFF FAIL on
   the `record` check alone (no row for the trial's design name in
   `runs/signoff.csv`; the trial is not released and was run without
