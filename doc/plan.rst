@@ -1506,6 +1506,13 @@ fill in its place, which makes the change metal-only) and the pins; it
 keeps the logic too where the fix keeps the function, as the trial with
 two spare inverters in series does. A functional fix leaves logic out of
 the list and is compared with its new RTL by the rtl and equiv checks.
+Run 036 tried the stage on a copy of release 1.3's base (two inverters of
+``spare_g07`` in series on one net): 16 minutes at 2 threads to the
+routed database, no routing violation, the base layers unchanged, and
+every sign-off check passed against the released database, frozen among
+them, except ``record``, which asks for a row in ``runs/signoff.csv``
+that the unreleased trial does not have. A released change is signed off
+with ``--record`` and its row committed.
 
 Checks of the netlist and layout
 --------------------------------
