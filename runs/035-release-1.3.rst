@@ -205,6 +205,8 @@ check-digest`` against the first build's record passed:
 
    LAYOUT DIGEST PASS: base matches /var/cache/ul_track_pc/rel15/build/digest/layout-digest.txt (164163 instances, 57351 nets with their wires, 378 GDS structures)
 
-The strip's second build had reached its global route (17:04) and was
-in detailed routing when this was written, so its digest is not yet
-compared.
+The strip's second build wrote its detailed route at 17:46. Compared
+then with the first build: ``5_1_grt.odb`` differs (the pin-access
+bookkeeping, as for the base), ``5_2_route.odb`` and
+``5_3_fillcell.odb`` are the same. Its ECO was running when this was
+written, so the strip's final digest is not yet compared.

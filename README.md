@@ -158,8 +158,9 @@ Open:
   both revisions, the base's global-routed database differs only in
   OpenROAD's pin-access bookkeeping (as in run 031), and the base's final
   layout digest matched the release record (`LAYOUT DIGEST PASS`). The
-  strip's second build was still routing when this was written, so its
-  final digest has not been compared (`runs/035-release-1.3.rst`).
+  strip's second build gave the same detailed route and was in its ECO
+  when this was written, so its final digest has not been compared
+  (`runs/035-release-1.3.rst`).
 - The metal-only ECO trial's sign-off (run 036) ended SIGNOFF FAIL on
   the `record` check alone (no row for the trial's design name in
   `runs/signoff.csv`; the trial is not released and was run without
