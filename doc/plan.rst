@@ -1490,7 +1490,9 @@ and a merged flag), and the sign-off command's rtl check pairs them by
 structure. And the build repeats exactly, so that the released layout
 can be made again from its commit: the release record gives a digest of
 each revision's final layout (``make layout-digest``), and ``make
-check-digest`` recomputes it from a database.
+check-digest`` recomputes it from a database. A second clean build of
+release 1.3's commit in another folder at the same thread count gave the
+recorded digests in both revisions (run 035, Second build).
 
 To make a fix, you find the spares nearest to the logic that changes. The
 groups are named ``spare_gNN_SLOT`` with the slots of the table above, and

@@ -198,6 +198,8 @@ build's databases at 16:50:
    5_2_route.odb   same                           not yet built
    5_3_fillcell    same                           not yet built
 
+(The strip's columns were filled in later, below.)
+
 The second build's base GDS was written at 17:22, and ``make
 check-digest`` against the first build's record passed:
 
@@ -208,5 +210,38 @@ check-digest`` against the first build's record passed:
 The strip's second build wrote its detailed route at 17:46. Compared
 then with the first build: ``5_1_grt.odb`` differs (the pin-access
 bookkeeping, as for the base), ``5_2_route.odb`` and
-``5_3_fillcell.odb`` are the same. Its ECO was running when this was
-written, so the strip's final digest is not yet compared.
+``5_3_fillcell.odb`` are the same. Its ECO was still running when that
+session ended, which stopped it.
+
+In the next session (26 December, from 18:05 UTC) the same clone and
+build folder ran ``make gds VARIANT=strip NUM_CORES=7`` again, on cores 0
+to 6 with an empty HOME and nothing else running. The stages from
+synthesis to the fill before the ECO were current by their content
+hashes and did not rerun; the ECO's three rounds ran from their start, as
+the flow does when its stamp is missing. Then ``make check-digest``
+against the first build's record, which is the same file as
+``runs/035-layout-digest.txt`` (``cmp``). Exit statuses:
+
+.. code-block:: text
+
+   start 18:05:38
+   make gds strip: 0  18:51:23
+   check-digest strip: 0  18:51:33
+
+.. code-block:: text
+
+   layout_digest: strip instances as recorded
+   layout_digest: strip nets with their wires as recorded
+   layout_digest: strip GDS structures as recorded
+   LAYOUT DIGEST PASS: strip matches /var/cache/ul_track_pc/rel15/build/digest/layout-digest.txt (146262 instances, 57701 nets with their wires, 378 GDS structures)
+
+Every ``ECO`` line of the second build's strip log (105 lines, three
+rounds) is the same as the first build's, and ``cmp`` finds
+``5_eco_round3.odb`` and ``6_final.odb`` the same in both builds. The two
+GDS files differ in 2,274 bytes, which are the time stamps of the library
+and of its 378 structures; the digest sets those to zero, and the rest of
+the streams agree. The base's GDS files differ in the same way, and its
+``6_final.odb`` files are the same.
+
+So the second build gave the release record's digests in both revisions
+(target 4 of release 1.3). No released database needs to be committed.

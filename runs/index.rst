@@ -330,7 +330,7 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - not read
      - 034-trunk-pads.rst
    * - 035
-     - release 1.3: clean checkout of 0e4be47, both revisions to GDS and sign-off with --record, release bars, views, pin comparison; SIGNOFF PASS in both (and under --release), own checks PASS; register skew 0.297 / 0.306 ns
+     - release 1.3: clean checkout of 0e4be47, both revisions to GDS and sign-off with --record, release bars, views, pin comparison; SIGNOFF PASS in both (and under --release), own checks PASS; register skew 0.297 / 0.306 ns; a second clean build of the same commit at 7 threads gave the recorded layout digests in both revisions (LAYOUT DIGEST PASS)
      - base +0.234, strip +0.127 (func, routed, sign-off)
      - 0 (sign-off)
      - base +0.051, strip +0.051 (fast, sign-off)

@@ -58,10 +58,12 @@ RTL:
   layout-digest`, `make check-digest`), recorded by `make signoff`
   (`runs/035-layout-digest.txt`); a second clean build of 0e4be47 in
   another folder at the same thread count gave byte-identical databases
-  from synthesis to the tree stage in both revisions and the base's
-  final layout digest (`LAYOUT DIGEST PASS`, 164,163 instances, 57,351
-  nets with their wires, 378 GDS structures); the strip's comparison is
-  open below;
+  from synthesis to the tree stage in both revisions and each revision's
+  final layout digest (`LAYOUT DIGEST PASS`: base 164,163 instances,
+  57,351 nets with their wires, 378 GDS structures; strip 146,262
+  instances, 57,701 nets, 378 structures), with the final databases the
+  same byte for byte and the GDS files the same but for their time
+  stamps (`runs/035-release-1.3.rst`, Second build);
 - pads in the clock trunk, put in on the tree stage's own global route
   where the trunk's long nets leave some subtrees early (run 034), which
   brought the register skew under the plan's 0.4 ns budget;
@@ -139,11 +141,12 @@ clock tree's sign-off checks (clock slew, port skew), the `rtl` and
 `equiv` checks, routing on Metal2 to Metal5, DRC, LVS, antenna and IR
 drop in both; the strip's global route with no overflow on the shared
 floorplan; the frozen logic and pin order of the strip against the base;
-the register skew budget and every target of release 1.3. Earlier runs
+the register skew budget and every target of release 1.3, the second
+build's layout digests of both revisions among them. Earlier runs
 closed the two surviving mutants (one killed by a directed control-bench
 run, one proven to change no port: `make proof-fold-loaded`). The route
 gate takes the overflow from the router's own table and fails on a
-missing or unreadable one (`make route-gate-fault`).The hand-off views of both revisions are
+missing or unreadable one (`make route-gate-fault`). The hand-off views of both revisions are
 run 035's (`make views`, then `make check-views`: 11 of 11 items in each),
 and the integration notes (`doc/integration.rst`) give run 035's clock,
 IR and power figures, with the tables of pins, straps, macros and scan
@@ -153,14 +156,6 @@ chains generated from its final databases (unchanged from release 1.2).
 the sign-off command's checks.
 
 Open:
-- The second build of 0e4be47 (target 4 of release 1.3): its databases
-  from synthesis to the tree stage were byte for byte the first build's in
-  both revisions, the base's global-routed database differs only in
-  OpenROAD's pin-access bookkeeping (as in run 031), and the base's final
-  layout digest matched the release record (`LAYOUT DIGEST PASS`). The
-  strip's second build gave the same detailed route and was in its ECO
-  when this was written, so its final digest has not been compared
-  (`runs/035-release-1.3.rst`).
 - The metal-only ECO trial's sign-off (run 036) ended SIGNOFF FAIL on
   the `record` check alone (no row for the trial's design name in
   `runs/signoff.csv`; the trial is not released and was run without
