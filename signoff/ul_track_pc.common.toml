@@ -1,6 +1,5 @@
-# Sign-off settings of both revisions
+# Sign-off settings of both revisions and their late changes
 
-design = "design.json"
 # 60,000 cells and six SRAMs: every tool's time-out is tripled
 patience = 3
 
@@ -81,14 +80,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into chains in the layout flow"
-
-# The mutant at rtl/pilot_stats.sv:338, fold_loaded inverted, changes no port
-# and survives every run. make proof-fold-loaded proves it equal at the ports.
-# The command has no key that excuses a single mutant.
-[[extra_bench]]
-top = "ul_track_pc_ctl_tb"
-files = ["tb/ul_track_pc_ctl_tb.sv"]
-plusargs = ["+test=registers", "+test=resets", "+test=core_sweep", "+test=apb_sweep", "+test=read_sweep", "+test=memtest"]
 
 # Port bits that the interface leaves without a function
 [[allow]]

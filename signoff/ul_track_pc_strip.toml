@@ -3,6 +3,19 @@
 include = ["signoff/ul_track_pc.limits.toml", "signoff/ul_track_pc.common.toml"]
 name = "ul_track_pc-$variant"
 
+# Design and control bench of the released RTL. A late change names its
+# patched copy's instead, and an included file cannot be overridden, so
+# they stand in each configuration.
+design = "design.json"
+
+# The mutant at rtl/pilot_stats.sv:338, fold_loaded inverted, changes no port
+# and survives every run. make proof-fold-loaded proves it equal at the ports.
+# The command has no key that excuses a single mutant.
+[[extra_bench]]
+top = "ul_track_pc_ctl_tb"
+files = ["tb/ul_track_pc_ctl_tb.sv"]
+plusargs = ["+test=registers", "+test=resets", "+test=core_sweep", "+test=apb_sweep", "+test=read_sweep", "+test=memtest"]
+
 [vars]
 variant = "strip"
 # Database that the checks read: -D stage=4_cts gives the tree stage, with --only rtl,equiv
