@@ -245,3 +245,89 @@ corner in both modes with +0.050 ns in both revisions (C7), the electrical
 check passed in both (C8), and the plan's expected figures now give the
 release's measurements (C9). The per-SRAM offsets of C6 were not read on
 that run; the SRAMs' mean was 0.384 ns (base) and 0.381 ns (strip) ahead.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``TPC_ALTERNATE`` (``GUARD`` bit 16), which makes a user
+without an estimate alternate its TPC commands instead of asking for more
+power in every slot. It is built as a metal-only ECO on release 1.3's final
+layout of each revision, with the RTL change as a patch on a copy. The plan's
+section on the change was read against the requirements, the RTL, the
+interface and the sign-off configuration that it touches. The TPC rule, the
+bank parity, the read-back, the crossing, a reset of either domain alone, a
+memory test during a walk, and a write during a walk or during initialization
+were worked through and close as the plan states. Rows E1 to E4 are the faults
+that were found, and the plan now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``pclk`` has 0.6 ns of hold uncertainty, and release 1.3 needed a
+       0.339 ns ``dlygate4sd3_1`` on its worst hold path (``pwdata[3]`` into
+       ``GUARD`` bit 3). The new bit's hold multiplexer back into itself, the
+       bit into the held configuration, and the bit into ``prdata[16]`` get
+       about 0.2 ns each from spare cells. Each is about 0.3 ns short at the
+       fast corner, and no spare group holds a delay cell.
+     - high
+     - ``pwdata[16]`` is taken behind its existing hold delay. The patched
+       RTL loads the bit on the ``GUARD`` word's gated clock without a hold
+       multiplexer, because that gate opens only on a write in functional
+       mode, and the interface states that the bit follows ``pwdata[16]``
+       while ``test_mode`` is high. The bit is clocked early from the gate
+       output, since ``pclk`` has about 19 ns of setup to spare. Spare chains
+       timed at the fast corner before routing make up the rest. Failing
+       that, delay cells go in free sites with placement frozen, and the
+       release says that it is not metal-only.
+     - the ECO record's fast-corner hold of each new ``pclk`` path, and
+       sign-off's hold slack in both modes
+   * - E2
+     - The two clock leaves of the ``GUARD`` word
+       (``clkbuf_own_leaf_1191`` and its twin under
+       ``clkbuf_own_branch_247``) drive 8 registers each. A ninth sink
+       breaks IHP's fanout limit of 8, which binds clock nets, and the
+       electrical check fails.
+     - medium
+     - Each new register gets a spare ``buf_4`` as a leaf of its own, driven
+       from the branch net or the gate output of its gated clock. The leaves
+       of the held and core configuration gates are checked in each revision
+       before one is chosen.
+     - electrical and clocks checks of the ECO's sign-off, and the clock
+       report on its extraction
+   * - E3
+     - The design file and the control bench were set in the configuration
+       that every revision includes, where a setting cannot be overridden.
+       The ECO's layout would be judged against release 1.3's RTL, in which
+       ``GUARD`` bits 31:16 are constant zero. A read of 0x014 after a write
+       of 0x00010100 then differs at ``prdata[16]``, and the control bench's
+       ``registers`` run expects those bits to read zero.
+     - high
+     - The design file and the control bench move into each revision's own
+       configuration. The ECO's configuration names the patched copy's
+       design file, bench and cases, so that rtl, equiv, bench, gate
+       simulation, coverage and mutants judge the new function.
+     - the ECO's sign-off configuration, which names the patched copy's
+       design file, bench and cases, and a run of it against the unpatched
+       RTL, which must fail rtl once
+   * - E4
+     - ``flow/metal_eco.tcl`` and the frozen base-layer comparison match
+       cells by instance name, so a renamed spare reads as one cell removed
+       and another added. ``scripts/spare_check.py`` then finds the spare's
+       group incomplete and fails every used spare, so it can no longer
+       count them.
+     - medium
+     - Used spares keep their instance names, and each output net takes the
+       name of its RTL register. A trial must show that the crossing, rtl
+       and equiv checks pair the new registers before the edit tables are
+       final. The spare check reads the used spares from the edit table and
+       counts the coverage that remains.
+     - a trial sign-off ``--only logic`` on the changed base layout, and the
+       spare check on the changed layout, which must be seen to fail once on
+       a used spare left out of the edit table

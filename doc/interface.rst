@@ -437,7 +437,9 @@ bits below it (zero-filled where ``e < 4``).
 
 .. code-block:: text
 
-   if terms = 0 or signal = 0:   tpc_up = 1
+   if terms = 0 or signal = 0:
+       tpc_up = 1       if TPC_ALTERNATE = 0
+       tpc_up = bank    if TPC_ALTERNATE = 1
    elif interference = 0:        tpc_up = 0
    else:
        sir = Lg(signal) - Lg(interference) + Lg(terms)
@@ -447,6 +449,18 @@ Adding ``Lg(terms)`` divides the summed interference by the number of terms,
 so the estimate is the sum of the fingers' signal over the mean interference.
 With interference common to the fingers, this is the SIR after maximal-ratio
 combining, and a new finger raises it.
+
+The first rule covers every user for whom the walk finds no estimate: a word
+with no terms or with zero signal, which includes a word that reads as zero
+because no fold has reached it since it was last cleared. ``bank`` is the number of the closed bank being
+walked, and ``TPC_ALTERNATE`` is bit 16 of ``GUARD``. With the bit at 0 such a
+user asks for more power in every slot. A user whose fingers have all been
+lost is then driven to full power and raises the interference of every other
+user in the cell. With the bit at 1 the user gets up in a walk of bank 1 and
+down in a walk of bank 0. The closed bank changes at every slot in normal
+operation, so the user's commands alternate and its power holds on average.
+Users with an estimate get the same command with the bit at either value, and
+with the bit at 0 the block behaves exactly as release 1.3.
 
 Outer loop
 ----------
@@ -661,7 +675,7 @@ reset is used by the initialization sweep.
    * - 0x014
      - ``GUARD``
      - RW
-     - 15:0 GUARD, cycles from slot strobe to walk (0x0100)
+     - 15:0 GUARD, cycles from slot strobe to walk (0x0100), 16 TPC_ALTERNATE (0)
    * - 0x018
      - ``DEFAULT_TARGET``
      - RW
@@ -729,6 +743,52 @@ reset is used by the initialization sweep.
 
 The counters saturate at 0xFFFF and clear on a core reset. Reads of unused
 bits return zero.
+
+Alternating TPC
+~~~~~~~~~~~~~~~
+
+``GUARD.TPC_ALTERNATE`` selects the TPC command of users without an estimate,
+as defined in Slot accumulators and the SIR estimate. The bit exists from release 1.4.
+In release 1.3 bits 31:16 of ``GUARD`` read zero and writes to them are
+ignored. Bits 31:17 still read zero. Software written for release 1.3 keeps
+the release 1.3 behaviour as long as it writes 0 to bit 16. Because the guard
+time and the bit share one word, you must write both in the same access.
+
+A write of the bit reaches the core like any configuration write, within 100
+``pclk`` cycles after the write completes. A walk in progress uses the value
+that the core holds when it forms each user's command. In the walk during
+which a change arrives, the users before some point therefore follow the old
+value and the users after it the new one. Where that point falls depends on
+the crossing and is defined only by the 100-cycle bound.
+
+A reset of one domain alone acts on the bit as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect on ``TPC_ALTERNATE``
+   * - ``presetn``
+     - The bit is cleared at once and reads 0. The core keeps the value that
+       it holds, and its walks go on using it, until the APB side sends the
+       configuration again after ``presetn`` rises. The core then holds 0, at
+       the latest 100 ``pclk`` cycles after the release. If ``presetn`` is
+       asserted while the core is still taking a configuration that was sent
+       just before, the core can take either the bit of that configuration or
+       0, and holds it until the load after the release.
+   * - ``rst_n``
+     - The core's copy is cleared with the rest of its configuration, and the
+       bit in ``GUARD`` keeps its value. The core takes the bit again with the
+       whole configuration before the initialization sweep starts. No TPC
+       command is formed in between, so every walk after a core reset uses
+       the value in ``GUARD``.
+
+The bit has no hold multiplexer and loads at every edge of the ``GUARD``
+word's gated clock. Outside reset in functional mode, that clock runs only
+for a write to ``GUARD``. While ``test_mode`` is high the clock gates pass ``pclk``, so the
+bit takes ``pwdata[16]`` at every rising edge of ``pclk``, and the other bits
+of ``GUARD`` keep their values. After ``test_mode`` falls, write ``GUARD``
+again or apply ``presetn`` before you rely on the bit.
 
 Indirect memory access
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -855,7 +915,8 @@ its clock, from ``scan_in[n]`` to ``scan_out[n]``.
 
 ``test_mode`` is a static pin for scan test. While it is high every clock gate
 passes the clock, so core registers are not held and functional operation is
-undefined. The APB registers keep their values. After ``test_mode`` falls,
+undefined. The APB registers keep their values, except ``TPC_ALTERNATE``,
+which follows ``pwdata[16]`` (see Alternating TPC). After ``test_mode`` falls,
 apply ``rst_n``, or complete a memory test so that the initialization sweep
 runs, before the block is used. The sweep then uses the configuration held in
 the APB registers.
