@@ -10,6 +10,12 @@ FLOW_WORK = build/flow
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ul_track_pc/$(VARIANT)
 LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/ul_track_pc/$(VARIANT)
 STAMPS = build/stamps/$(VARIANT)
+
+# ECO=NAME points the checks, views and reports at a late change's layout,
+# flow variant VARIANT_NAME, which make metal-eco writes
+ECO ?=
+LAYOUT = $(VARIANT)$(if $(ECO),_$(ECO))
+LAYOUT_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ul_track_pc/$(LAYOUT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(VARIANT) VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
@@ -149,24 +155,24 @@ check-floorplan:
 # copy in the sign-off folder is the same file), since the flow's own
 # extraction (6_final.spef) read 0.13 ns less insertion at slow on run 022's
 # base (2.662 against 2.791 ns).
-SIGNOFF_DIR = build/signoff/ul_track_pc-$(VARIANT)
+SIGNOFF_DIR = build/signoff/ul_track_pc-$(LAYOUT)
 SIGNOFF_SPEF = $(if $(and $(wildcard $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef),$(wildcard $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef),\
 	$(shell cmp -s $(CLOCK_ODB) $(SIGNOFF_DIR)/layout/final.odb && echo same)),\
 	slow=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef --spef fast=$(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef)
-CLOCK_ODB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb))
-CLOCK_SPEF ?= $(if $(filter %6_final.odb,$(CLOCK_ODB)),$(or $(SIGNOFF_SPEF),$(wildcard $(RESULTS)/6_final.spef)))
+CLOCK_ODB ?= $(firstword $(wildcard $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/4_cts.odb))
+CLOCK_SPEF ?= $(if $(filter %6_final.odb,$(CLOCK_ODB)),$(or $(SIGNOFF_SPEF),$(wildcard $(LAYOUT_RESULTS)/6_final.spef)))
 # CLOCK_STAGE=grt: the global-routed database on its global-route parasitics
 ifeq ($(CLOCK_STAGE),grt)
 CLOCK_ODB = $(RESULTS)/5_1_grt.odb
 CLOCK_SPEF = slow=$(RESULTS)/5_1_grt_slow.spef --spef fast=$(RESULTS)/5_1_grt_fast.spef
 endif
 clock-report:
-	@test -n "$(CLOCK_ODB)" || { echo "clock-report: FAIL: no clock-tree, routed or final database in $(RESULTS)"; exit 1; }
+	@test -n "$(CLOCK_ODB)" || { echo "clock-report: FAIL: no clock-tree, routed or final database in $(LAYOUT_RESULTS)"; exit 1; }
 	python3 scripts/clock_report.py --odb $(CLOCK_ODB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF))
 
 # Power by group of a database, for trials: CLOCK_ODB as for clock-report,
 # activity from an earlier sign-off run of the revision
-CLOCK_ACTIVITY ?= build/signoff/ul_track_pc-$(VARIANT)/activity/activity.tcl
+CLOCK_ACTIVITY ?= build/signoff/ul_track_pc-$(LAYOUT)/activity/activity.tcl
 clock-power:
 	@test -f "$(CLOCK_ACTIVITY)" || { echo "clock-power: FAIL: no activity file $(CLOCK_ACTIVITY)"; exit 1; }
 	CP_ODB=$(CLOCK_ODB) CP_ACTIVITY=$(CLOCK_ACTIVITY) CP_LAYER_RC=flow/layer_rc.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
@@ -199,7 +205,8 @@ PIN_RESULTS = build/flow/results/ihp-sg13g2/ul_track_pc
 .PHONY: compare-pins
 
 compare-pins:
-	python3 scripts/compare_pins.py --base $(PIN_RESULTS)/base/$(PIN_STAGE).odb --strip $(PIN_RESULTS)/strip/$(PIN_STAGE).odb
+	python3 scripts/compare_pins.py --base $(PIN_RESULTS)/base$(if $(ECO),_$(ECO))/$(PIN_STAGE).odb \
+		--strip $(PIN_RESULTS)/strip$(if $(ECO),_$(ECO))/$(PIN_STAGE).odb
 
 # stage timing in a sign-off mode at the slow corner, by default the placed
 # database in the functional mode
@@ -220,11 +227,11 @@ include $(wildcard mk/*.mk)
 
 # Layout picture of the final database: cells, SRAMs and channel blockages
 # only (PICTURE_MODE=--floorplan), or every layer but the supply (empty)
-PICTURE ?= build/$(VARIANT)-layout.png
+PICTURE ?= build/$(LAYOUT)-layout.png
 PICTURE_MODE ?= --floorplan
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach m,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 .PHONY: layout-picture
 layout-picture:
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(RESULTS)/6_final.def $(foreach f,$(PICTURE_LEFS),--lef $(f)) \
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(LAYOUT_RESULTS)/6_final.def $(foreach f,$(PICTURE_LEFS),--lef $(f)) \
 		--lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --out $(PICTURE) --width 1200 $(PICTURE_MODE)

@@ -212,6 +212,7 @@ proc ::eco_take {inst where} {
 # would refuse the move on, so it is lifted for the move only
 set touched_nets [dict create]
 set touched_insts [dict create]
+set moved_pins [dict create]
 proc ::eco_move {iterm net} {
   set inst [$iterm getInst]
   set old [$iterm getNet]
@@ -222,6 +223,9 @@ proc ::eco_move {iterm net} {
     dict set ::touched_nets [$net getName] 1
   }
   dict set ::touched_insts [$inst getName] 1
+  if {[$iterm isInputSignal] && $net ne "NULL"} {
+    dict set ::moved_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+  }
   set keep [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set nets {}
@@ -356,6 +360,31 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # Estimate timing after the edits
 estimate_parasitics -placement
 ::eco_slack "after the edits, placement parasitics"
+
+# Time every pin that an edit moved, on global-route parasitics. A trial
+# with METAL_ECO_STOP=global ends here, so that its hold at the fast
+# corner is judged before any detailed routing.
+estimate_parasitics -global_routing
+::eco_slack "after the edits, global-route parasitics"
+foreach name [lsort [dict keys $moved_pins]] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "METAL ECO: $name not found for timing"
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {abs($setup) > 1e6 || abs($hold) > 1e6} {
+    puts "METAL ECO: $name not timed"
+    continue
+  }
+  puts [format "METAL ECO: %s setup slack %.3f ns, hold slack %.3f ns, global-route parasitics" $name $setup $hold]
+}
+if {[info exists ::env(METAL_ECO_STOP)] && $::env(METAL_ECO_STOP) eq "global"} {
+  write_db $::env(RESULTS_DIR)/6_0_eco_global.odb
+  puts "METAL ECO GLOBAL: stopped after global routing, 6_0_eco_global.odb written"
+  exit 0
+}
 
 # Route the touched nets. On a stop, rip up the nets that its message
 # names and route again: detailed routing of a routed block can stop on a

@@ -20,16 +20,19 @@ puts [format "METAL ECO %s: worst setup slack %.3f ns at slow, worst hold slack 
   $tag [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 ::eco_report $tag
 
-# Report the slack at each load that the edits moved
+# Report the slack at each input pin that an edit connected or moved
 set file [open $::env(METAL_ECO_EDITS)]
 while {[gets $file line] >= 0} {
   set fields [regexp -all -inline {\S+} [lindex [split $line "#"] 0]]
-  if {[lindex $fields 0] ne "move_load"} {
+  if {[lindex $fields 0] ni {connect move_load}} {
     continue
   }
   set pin [get_pins -quiet [lindex $fields 1]/[lindex $fields 2]]
   if {$pin eq ""} {
     puts "METAL ECO $tag: no pin [lindex $fields 1]/[lindex $fields 2]"
+    continue
+  }
+  if {[get_property $pin direction] ne "input"} {
     continue
   }
   set setup [get_property $pin slack_max]

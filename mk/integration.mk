@@ -9,10 +9,10 @@
 INTEGRATION_STAGE ?= 6_final
 INTEGRATION_DOC ?=
 INTEGRATION_RESULTS = build/flow/results/ihp-sg13g2/ul_track_pc
-INTEGRATION_TABLES = build/views/integration_tables_$(INTEGRATION_STAGE).rst
+INTEGRATION_TABLES = build/views/integration_tables_$(INTEGRATION_STAGE)$(if $(ECO),_$(ECO)).rst
 
 integration-tables:
 	mkdir -p build/views
-	python3 scripts/integration_tables.py --base $(INTEGRATION_RESULTS)/base/$(INTEGRATION_STAGE).odb \
-		--strip $(INTEGRATION_RESULTS)/strip/$(INTEGRATION_STAGE).odb --out $(INTEGRATION_TABLES) \
+	python3 scripts/integration_tables.py --base $(INTEGRATION_RESULTS)/base$(if $(ECO),_$(ECO))/$(INTEGRATION_STAGE).odb \
+		--strip $(INTEGRATION_RESULTS)/strip$(if $(ECO),_$(ECO))/$(INTEGRATION_STAGE).odb --out $(INTEGRATION_TABLES) \
 		$(if $(INTEGRATION_DOC),--doc $(INTEGRATION_DOC))

@@ -1,6 +1,6 @@
 # Metal-only ECO
 
-.PHONY: metal-eco metal-eco-timing
+.PHONY: metal-eco metal-eco-timing metal-eco-stage eco-edits eco-edits-check
 
 # make metal-eco VARIANT=base ECO_NAME=inverter_pair ECO_RELEASED=PATH
 # reconnects spare cells of the released final database ECO_RELEASED
@@ -15,8 +15,9 @@
 #   move_load INSTANCE PIN SPARE OUTPUT   the load onto the net that the spare's output drives (a new net SPARE_OUTPUT if none)
 # A spare (spare_gNN_SLOT) must be free, its inputs on its group's tie nets
 # spare_gNN_lo_0 to _lo_3 and its outputs on no net, when an edit first takes it.
-ECO_NAME ?= inverter_pair
-ECO_EDITS ?= eco/$(ECO_NAME).tsv
+# A change with a folder of its own keeps one edit table for each revision.
+ECO_NAME ?= $(or $(ECO),inverter_pair)
+ECO_EDITS ?= $(if $(wildcard eco/$(ECO_NAME)/),eco/$(ECO_NAME)/$(VARIANT).tsv,eco/$(ECO_NAME).tsv)
 ECO_RELEASED ?= $(RESULTS)/6_final.odb
 ECO_VARIANT = $(VARIANT)_$(ECO_NAME)
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/ul_track_pc/$(ECO_VARIANT)
@@ -52,3 +53,34 @@ metal-eco-timing:
 	    RUN_LOG_NAME_STEM=6_metal_eco_timing_$$tag > /dev/null || exit 1; \
 	  grep "^METAL ECO $$tag" $(ECO_LOGS)/6_metal_eco_timing_$$tag.log || exit 1; \
 	done
+
+# make metal-eco-stage runs make metal-eco only when its inputs' content has
+# changed: the released layout's stages, the edit table and the ECO scripts
+ECO_STAGE_HASH = $(shell echo $(FINAL_HASH) $(call hash,$(ECO_EDITS) flow/metal_eco.tcl flow/metal_eco_timing.tcl flow/eco_common.tcl mk/metal_eco.mk flow/config.mk) | sha256sum | cut -c1-16)
+ECO_STAGE_STAMP = build/stamps/$(ECO_VARIANT)/metal_eco.$(ECO_STAGE_HASH)
+
+metal-eco-stage: $(ECO_STAGE_STAMP)
+
+$(ECO_STAGE_STAMP): $(ECO_EDITS)
+	rm -f build/stamps/$(ECO_VARIANT)/metal_eco.*
+	$(MAKE) --no-print-directory metal-eco
+	mkdir -p $(dir $@) && touch $@
+
+# The TPC_ALTERNATE change's edit tables are generated from each revision's
+# release 1.3 final netlist and DEF by scripts/tpc_alternate_edits.py.
+# make eco-edits writes the revision's table into eco/tpc_alternate, and
+# make eco-edits-check fails when the committed table differs from the one
+# generated from the layout just built.
+EDITS_GENERATED = build/eco/edits/$(VARIANT).tsv
+EDITS_GENERATE = python3 scripts/tpc_alternate_edits.py --revision $(VARIANT) \
+	--verilog $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def
+
+eco-edits:
+	$(EDITS_GENERATE) --out eco/tpc_alternate/$(VARIANT).tsv
+
+eco-edits-check:
+	mkdir -p $(dir $(EDITS_GENERATED))
+	$(EDITS_GENERATE) --out $(EDITS_GENERATED)
+	diff eco/tpc_alternate/$(VARIANT).tsv $(EDITS_GENERATED) \
+		&& echo "eco-edits-check: eco/tpc_alternate/$(VARIANT).tsv as generated from the layout just built" \
+		|| { echo "eco-edits-check: FAIL: eco/tpc_alternate/$(VARIANT).tsv differs from the table generated from $(RESULTS)"; exit 1; }

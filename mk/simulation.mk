@@ -3,8 +3,8 @@
 .PHONY: scan-shift scan-shift-fault reset-sim reset-sim-fault
 
 # Netlist of any stage, as Verilog or as a database (written out with OpenROAD)
-SIM_NETLIST ?= $(RESULTS)/6_final.v
-SIM_BUILD ?= build/simulation/$(VARIANT)
+SIM_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+SIM_BUILD ?= build/simulation/$(LAYOUT)
 
 scan-shift:
 	python3 scripts/scan_shift.py --netlist $(SIM_NETLIST) --build $(SIM_BUILD)/scan_shift

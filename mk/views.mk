@@ -9,7 +9,7 @@
 
 .PHONY: views write-views check-views check-views-fault pin-comparison compare-pins-fault
 
-VIEWS = build/views/$(VARIANT)
+VIEWS = build/views/$(LAYOUT)
 VIEWS_LOGS = $(VIEWS)/logs
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
@@ -34,9 +34,9 @@ views: gds
 write-views:
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS_LOGS)
 	@echo "views: copy of the final database, layout and netlist"
-	cp $(RESULTS)/6_final.odb $(VIEWS)/ul_track_pc.odb
-	cp $(RESULTS)/6_final.gds $(VIEWS)/ul_track_pc.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/ul_track_pc.v
+	cp $(LAYOUT_RESULTS)/6_final.odb $(VIEWS)/ul_track_pc.odb
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS)/ul_track_pc.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS)/ul_track_pc.v
 	@echo "views: netlist with supply pins"
 	$(VIEWS_RUN) RUN_SCRIPT=scripts/views_netlist.tcl RUN_LOG_NAME_STEM=views_netlist
 	@echo "views: parasitics for each corner"
@@ -90,12 +90,12 @@ check-views-fault:
 # Pin comparison of the two revisions, on their final databases as they
 # stand (make final for both first), with a report for the hand-off
 PIN_COMPARISON_STAGE ?= 6_final
-PIN_COMPARISON = build/views/pin_comparison_$(PIN_COMPARISON_STAGE).txt
+PIN_COMPARISON = build/views/pin_comparison_$(PIN_COMPARISON_STAGE)$(if $(ECO),_$(ECO)).txt
 
 pin-comparison:
 	mkdir -p build/views
-	python3 scripts/compare_pins.py --base $(PIN_RESULTS)/base/$(PIN_COMPARISON_STAGE).odb \
-		--strip $(PIN_RESULTS)/strip/$(PIN_COMPARISON_STAGE).odb --report $(PIN_COMPARISON)
+	python3 scripts/compare_pins.py --base $(PIN_RESULTS)/base$(if $(ECO),_$(ECO))/$(PIN_COMPARISON_STAGE).odb \
+		--strip $(PIN_RESULTS)/strip$(if $(ECO),_$(ECO))/$(PIN_COMPARISON_STAGE).odb --report $(PIN_COMPARISON)
 
 # A copy of the strip database with one west pin moved by one database
 # unit must fail the comparison for that pin

@@ -49,13 +49,15 @@ def read_pending(path):
     return rows, errors
 
 
-def run_check(make, target, name, settings, log, variant, timeout):
+def run_check(make, target, name, settings, log, variant, eco, timeout):
     """Run one make target into its log and return its outcome and a summary.
 
     The outcome is "pass", "miss" for a check that ran and printed its own
     FAIL line, or "broken" for one that could not run.
     """
     command = [*make, "--no-print-directory", target, f"VARIANT={variant}", *settings]
+    if eco:
+        command.append(f"ECO={eco}")
     with open(log, "w") as stream:
         stream.write(f"$ {shlex.join(command)}\n")
         stream.flush()
@@ -88,6 +90,7 @@ def run_check(make, target, name, settings, log, variant, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--variant", default="base")
+    parser.add_argument("--eco", default="", help="a late change, whose layout is checked in place of the revision's")
     parser.add_argument("--pending", default=os.path.join(PROJECT, "signoff", "pending"))
     parser.add_argument("--logs", default=os.path.join(PROJECT, "build", "signoff", "own"))
     parser.add_argument("--make", default=os.environ.get("MAKE", "make"),
@@ -121,7 +124,7 @@ def main():
             continue
         log = os.path.join(args.logs, f"{key}.log")
         print(f"own_checks: running make {target} into {log}", flush=True)
-        outcome, summary = run_check(make, target, name, settings, log, args.variant, args.timeout)
+        outcome, summary = run_check(make, target, name, settings, log, args.variant, args.eco, args.timeout)
         results.append((key, target, outcome, summary))
 
     # Judge each result against the open items
