@@ -7,6 +7,7 @@ set unconstrained 6_0_eco_unconstrained.sdc
 close [open $::env(RESULTS_DIR)/$unconstrained w]
 load_design 6_0_eco_start.odb $unconstrained
 source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/metal_eco_slack.tcl
 set block [ord::get_db_block]
 set edits_file $::env(METAL_ECO_EDITS)
 puts "METAL ECO: start [file normalize $::env(RESULTS_DIR)/6_0_eco_start.odb], edits $edits_file"
@@ -372,13 +373,7 @@ foreach name [lsort [dict keys $moved_pins]] {
     puts "METAL ECO: $name not found for timing"
     continue
   }
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  if {abs($setup) > 1e6 || abs($hold) > 1e6} {
-    puts "METAL ECO: $name not timed"
-    continue
-  }
-  puts [format "METAL ECO: %s setup slack %.3f ns, hold slack %.3f ns, global-route parasitics" $name $setup $hold]
+  ::eco_pin_slack $pin "METAL ECO:" ", global-route parasitics"
 }
 if {[info exists ::env(METAL_ECO_STOP)] && $::env(METAL_ECO_STOP) eq "global"} {
   write_db $::env(RESULTS_DIR)/6_0_eco_global.odb

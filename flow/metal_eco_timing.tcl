@@ -5,6 +5,7 @@ set unconstrained 6_0_eco_unconstrained.sdc
 close [open $::env(RESULTS_DIR)/$unconstrained w]
 load_design $::env(METAL_ECO_TIMING_ODB) $unconstrained
 source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/metal_eco_slack.tcl
 set tag $::env(METAL_ECO_TIMING_TAG)
 
 # Extract each corner as sign-off does
@@ -35,12 +36,6 @@ while {[gets $file line] >= 0} {
   if {[get_property $pin direction] ne "input"} {
     continue
   }
-  set setup [get_property $pin slack_max]
-  set hold [get_property $pin slack_min]
-  if {abs($setup) > 1e6 || abs($hold) > 1e6} {
-    puts "METAL ECO $tag: [get_full_name $pin] not timed"
-    continue
-  }
-  puts [format "METAL ECO %s: %s setup slack %.3f ns, hold slack %.3f ns" $tag [get_full_name $pin] $setup $hold]
+  ::eco_pin_slack $pin "METAL ECO $tag:" ""
 }
 close $file

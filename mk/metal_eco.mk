@@ -56,7 +56,7 @@ metal-eco-timing:
 
 # make metal-eco-stage runs make metal-eco only when its inputs' content has
 # changed: the released layout's stages, the edit table and the ECO scripts
-ECO_STAGE_HASH = $(shell echo $(FINAL_HASH) $(call hash,$(ECO_EDITS) flow/metal_eco.tcl flow/metal_eco_timing.tcl flow/eco_common.tcl mk/metal_eco.mk flow/config.mk) | sha256sum | cut -c1-16)
+ECO_STAGE_HASH = $(shell echo $(FINAL_HASH) $(call hash,$(ECO_EDITS) flow/metal_eco.tcl flow/metal_eco_timing.tcl flow/metal_eco_slack.tcl flow/eco_common.tcl mk/metal_eco.mk flow/config.mk) | sha256sum | cut -c1-16)
 ECO_STAGE_STAMP = build/stamps/$(ECO_VARIANT)/metal_eco.$(ECO_STAGE_HASH)
 
 metal-eco-stage: $(ECO_STAGE_STAMP)

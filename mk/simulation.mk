@@ -7,7 +7,7 @@ SIM_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
 SIM_BUILD ?= build/simulation/$(LAYOUT)
 
 scan-shift:
-	python3 scripts/scan_shift.py --netlist $(SIM_NETLIST) --build $(SIM_BUILD)/scan_shift
+	python3 scripts/scan_shift.py --netlist $(SIM_NETLIST) --build $(SIM_BUILD)/scan_shift $(if $(ECO),--edits $(ECO_EDITS))
 
 reset-sim:
 	python3 scripts/reset_sim.py --netlist $(SIM_NETLIST) --build $(SIM_BUILD)/reset_sim

@@ -111,12 +111,32 @@ def trace_chain(netlist, chain):
     return members, inversion, errors
 
 
+def used_spare_flops(edits):
+    """Spare flops that an edit table names, and those of them whose scan input it connects."""
+    used, scanned = set(), set()
+    if not edits:
+        return used, scanned
+    with open(edits) as handle:
+        for line in handle:
+            fields = line.split("#")[0].split()
+            if len(fields) < 3 or fields[0] not in ("connect", "disconnect", "move_load"):
+                continue
+            names = [fields[1]] + ([fields[3]] if fields[0] == "move_load" and len(fields) > 3 else [])
+            for name in names:
+                if re.match(r"^spare_g\d+_flop_\d+$", name):
+                    used.add(name)
+                    if fields[0] == "connect" and name == fields[1] and fields[2] == "SCD":
+                        scanned.add(name)
+    return used, scanned
+
+
 def main():
     parser = argparse.ArgumentParser(description="Push a pattern through every scan chain of a netlist")
     parser.add_argument("--netlist", required=True, help="Verilog netlist, or a database to write one from")
     parser.add_argument("--build", required=True, help="folder for the generated files and the simulator")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for the simulation")
+    parser.add_argument("--edits", help="a metal-only change's edit table, whose spare flops are registers")
     arguments = parser.parse_args()
     started = time.monotonic()
     os.makedirs(arguments.build, exist_ok=True)
@@ -126,10 +146,18 @@ def main():
         source = gates.netlist_path(arguments.netlist, arguments.build)
         print(f"reading {source}", flush=True)
         netlist = gates.Netlist(source)
-        # Set the spare flops aside, since they are tied off and on no chain
+        # Set the free spare flops aside, since they are tied off and on no
+        # chain. A spare flop that a change uses is a register, expected on a
+        # chain where the change connects its scan input and off every chain
+        # where it does not.
+        used, scanned = used_spare_flops(arguments.edits)
         flops = [instance for instance in netlist.instances.values() if gates.is_flop(instance.cell)]
-        spare_flops = [instance for instance in flops if gates.is_spare_flop(instance)]
-        flops = [instance for instance in flops if not gates.is_spare_flop(instance)]
+        spare_flops = [instance for instance in flops if gates.is_spare_flop(instance) and instance.name not in used]
+        flops = [instance for instance in flops if not gates.is_spare_flop(instance) or instance.name in used]
+        missing = sorted(used - {instance.name for instance in flops})
+        if missing:
+            raise gates.NetlistError(f"the edit table names flops that the netlist lacks: {', '.join(missing)}")
+        left_out = sorted(used - scanned)
         scan_flops = [instance for instance in flops if gates.is_scan_flop(instance.cell)]
         print(f"{len(netlist.instances)} instances, {len(flops)} flops, {len(scan_flops)} scan flops, "
               f"{len(spare_flops)} spare flops set aside", flush=True)
@@ -211,8 +239,13 @@ def main():
     if not balanced:
         failed = True
     print(f"{len(flops) - len(off_chain)} of {len(flops)} flops on the chains")
-    if off_chain:
-        print(f"    not on a chain: {', '.join(off_chain[:5])}{' ...' if len(off_chain) > 5 else ''}")
+    for name in left_out:
+        output = netlist.instances[name].pins.get("Q", "no output")
+        state = "left out of scan as the edit table says" if name in off_chain else "on a chain, but the edit table leaves it out"
+        print(f"    {name} ({output}): {state}")
+    unexpected = [name for name in off_chain if name not in left_out] + [name for name in left_out if name not in off_chain]
+    if unexpected:
+        print(f"    not on a chain as expected: {', '.join(unexpected[:5])}{' ...' if len(unexpected) > 5 else ''}")
         failed = True
     spare_on_chain = [instance.name for instance in spare_flops if instance.name in covered]
     if spare_on_chain:
