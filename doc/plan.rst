@@ -1516,6 +1516,91 @@ them, except ``record``, which asks for a row in ``runs/signoff.csv``
 that the unreleased trial does not have. A released change is signed off
 with ``--record`` and its row committed.
 
+Release 1.4: alternating TPC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``TPC_ALTERNATE`` (bit 16 of ``GUARD``, see the
+interface document) as a metal-only change on release 1.3's layout of
+each revision. The sources of release 1.3 stay as they are, so that
+``make gds`` still builds its layout, which ``make signoff`` checks
+against the digest of run 035 before it goes on. The change itself is
+kept in ``eco/tpc_alternate``:
+
+- ``10_rtl.patch`` and ``20_bench.patch``, which ``make eco-copy`` applies
+  to a copy of the sources in ``build/eco/tpc_alternate`` (RTL, model,
+  case generator, both benches, the new case and the design file);
+- ``base.tsv`` and ``strip.tsv``, the edit tables, which
+  ``scripts/tpc_alternate_edits.py`` generates from each revision's final
+  netlist and DEF of release 1.3 (``make eco-edits``); ``make
+  eco-edits-check`` regenerates them from the layout just built and
+  fails on any difference.
+
+``make eco-synth`` maps the patched copy with the flow's own synthesis.
+Its netlist is the change's ``files.synth``, so that equiv compares the
+changed layout with the new RTL. Each revision's change has its own
+sign-off configuration (``signoff/ul_track_pc_tpc_alternate.toml`` and
+``signoff/ul_track_pc_strip_tpc_alternate.toml``) with the same limits,
+the patched copy's design file and control bench, a ``[frozen]`` table
+that keeps the base layers and the pins of the revision's release 1.3
+database, and the release's setup targets as goals.
+
+The change takes 27 spares in each revision, from five groups:
+
+.. list-table:: Spares of the change
+   :header-rows: 1
+
+   * - group (base, strip)
+     - cells used
+     - function
+   * - ``spare_g77``, ``spare_g02``
+     - flop, buf4, XOR, mux
+     - GUARD bit 16 on a leaf of its own, data from ``pwdata[16]``
+   * - ``spare_g02``, ``spare_g15``
+     - flop, buf4 and all ten logic gates
+     - held bit 160 behind a hold chain
+   * - ``spare_g54``, ``spare_g57``
+     - flop, buf4, XOR
+     - core copy ``cfg_tpc_alternate``, in a scan chain
+   * - ``spare_g67``, ``spare_g12``
+     - NAND, NOR, inverter, AOI, XOR
+     - the command rule ahead of the ``tpc_up`` register
+   * - ``spare_g06``, ``spare_g25``
+     - AOI, inverter, XOR
+     - bit 16 of the read word at 0x014
+
+Every new register keeps its spare's instance name, and its output net
+takes the RTL register's name (``u_config_crossing.configuration[160]``,
+``u_config_crossing.held_configuration[160]``, ``cfg_tpc_alternate``), by
+which the rtl, equiv and crossing checks pair it. Each new register has
+a ``buf_4`` leaf of its own. The GUARD bit's leaf hangs on the GUARD
+gate's branch net. The held bit's hangs on one of the held gate's
+leaves, because each of that gate's branches already drives eight
+leaves and a leaf on the gate's output clocked the gate's other
+registers 0.06 ns late (run 037, trial 2), which left no hold margin on
+them. The core copy's leaf hangs on a branch of the core configuration
+gate.
+
+``pclk`` holds 0.6 ns of hold uncertainty, so every new ``pclk`` path
+needs about 0.5 ns of data delay at the fast corner. The write data comes
+from ``pwdata[16]`` behind its existing hold delay and two spare gates,
+the patched RTL loads the bit on its gated clock alone (no hold
+multiplexer), and the held bit's data passes a chain of ten spare gates
+wired as buffers and inverters. The read-back enters the read word
+through its existing gates. Run 037 lists each path's hold. Every new
+net between groups ends on an XOR gate, whose input has the largest gate
+area of a group, because a long route into a small gate broke an
+antenna rule and a diode would be a new cell.
+
+The core copy joins a ``clk`` scan chain ahead of ``cfg_guard[0]``. The
+two new ``pclk`` flops stay off the chains. A ``pclk`` shift path needs
+the same 0.5 ns as a functional one, and splitting a chain to insert them
+leaves at least one link without delay, which only a second chain of
+spare gates could make up. ``make scan-shift ECO=tpc_alternate`` reads
+the edit table, counts the used spare flops as registers and lists the
+two that are left out of scan. ``make spare-check ECO=tpc_alternate``
+reads the used spares from the table, checks the rest as before and
+counts the registers that still have a complete group within 150 um.
+
 Checks of the netlist and layout
 --------------------------------
 

@@ -349,5 +349,16 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - 58,226 placed, unchanged (two spares used)
      - not read
      - 036-metal-eco-trial-1.3.rst
+   * - 037
+     - trials of the TPC_ALTERNATE change in metal on copies of run 035's final databases: hold chain of spares ahead of the held bit, leaves off the gate outputs (their load cost the GUARD word 0.06 ns of hold), XOR gates receiving long nets (a strip route failed one antenna rule at 204 against 200); the committed tables route clean in both revisions; sign-off --only logic,timing PASS in both
+     - base +0.234, strip +0.124 (func, sign-off's logic and timing groups)
+     - 0
+     - base +0.043, strip +0.051 (fast, sign-off)
+     - not run (incremental route)
+     - 0 router violations, 0 antenna violations in both (committed tables)
+     - unchanged, 27 spares used in each
+     - not read
+     - 037-tpc-alternate-trials.rst
 
-The RTL is frozen from commit 4f2bfbc; runs 013 to 036 use it.
+The RTL is frozen from commit 4f2bfbc; runs 013 to 037 use it. Run 037
+and later changes add release 1.4's patch on a copy of it.
