@@ -142,3 +142,21 @@ complete and unused, and 6,554 (base) and 6,482 (strip) of 6,783
 registers still within 150 um of one (worst 215.7 and 236.3 um). The
 scan shift of the base passed with the core copy on a ``clk`` chain and the two
 ``pclk`` flops left out of scan, as the table says.
+
+Against the unpatched RTL
+-------------------------
+
+The base trial's configuration with the design file and control bench of
+release 1.3 (``-D copy=.``), ``--only rtl``, failed as it must, since the
+layout now holds the change:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 310 s
+           fail registers: 853 of 6945 registers' next states differ from the RTL: u_outer_loop.debug_busy, ...
+           fail macros: 64 of 1516 macro inputs differ from the RTL: u_outer_loop_state.u_macro/A_ADDR[0], ...
+           note: 13 registers of the final netlist have no partner: spare_g02_flop_0, spare_g54_flop_0, spare_g77_flop_0, ...
+   SIGNOFF FAIL ul_track_pc-base_tpc_alternate (not signed off): 0 passed; failed: rtl
+
+With the patched copy's design file the same check passed (6 of 6 items,
+above).
