@@ -156,6 +156,13 @@ chains generated from its final databases (unchanged from release 1.2).
 the sign-off command's checks.
 
 Open:
+- Release 1.4, the TPC_ALTERNATE change (GUARD bit 16) made in metal on
+  release 1.3's layout of each revision, is not released yet. Its patch,
+  edit tables and sign-off configurations are committed, and run 037's
+  trials on run 035's layouts routed clean and passed sign-off's logic
+  and timing groups in both revisions (setup +0.234 and +0.124 ns, hold
+  +0.043 and +0.051 ns). Its clean-checkout release run (run 038) has not
+  finished. Until it has, release 1.3 stands.
 - The metal-only ECO trial's sign-off (run 036) ended SIGNOFF FAIL on
   the `record` check alone (no row for the trial's design name in
   `runs/signoff.csv`; the trial is not released and was run without
@@ -243,22 +250,32 @@ signoff` writes the digest before the sign-off run, whose faults
     make signoff
     make signoff VARIANT=strip
 
-rebuild a revision from a clean checkout to GDS (synthesis, floorplan,
-placement, clock tree, route, ECO, final, GDS), run `signoff run` on its
-configuration (`signoff/ul_track_pc.toml`, or `signoff/ul_track_pc_strip.toml`,
-which compares the strip with the base's final database) with `--record`,
-and then `make own-checks`. The strip revision takes the base's netlist and
-scan order, so it builds the base's placement first, and the base's final
-database before its sign-off. In run 035 (clean checkout of 0e4be47, 7
-threads for each revision side by side) the base reached its GDS in 1
-hour 56 minutes (detailed routing 29 minutes, the ECO's three rounds 41
-minutes) and the strip in 2 hours 36 minutes (it starts after the base's
+make release 1.4 of a revision from a clean checkout. Each rebuilds the
+revision's release 1.3 layout to GDS (synthesis, floorplan, placement,
+clock tree, route, ECO, final, GDS), checks its layout digest against
+run 035's record (`runs/035-layout-digest.txt`), applies the
+TPC_ALTERNATE change (`make eco-synth`, `make eco-edits-check`, `make
+metal-eco-stage`), writes the change's layout digest, runs `signoff run`
+on the change's configuration (`signoff/ul_track_pc_tpc_alternate.toml`
+or `signoff/ul_track_pc_strip_tpc_alternate.toml`) with `--record`, and
+then the own checks on the changed layout (`make own-checks
+ECO=tpc_alternate`). `make signoff-released` (and `VARIANT=strip`) is
+release 1.3's sign-off of the unchanged layout, with
+`signoff/ul_track_pc.toml` or `signoff/ul_track_pc_strip.toml`, which
+compares the strip with the base's final database. The strip revision
+takes the base's netlist and scan order, so it builds the base's
+placement first. In run 035 (clean checkout of 0e4be47, 7 threads for
+each revision side by side) the base reached its GDS in 1 hour 56
+minutes (detailed routing 29 minutes, the ECO's three rounds 41 minutes)
+and the strip in 2 hours 36 minutes (it starts after the base's
 placement; its ECO took 49 minutes); the sign-offs took 39 minutes
 (base) and 39 minutes (strip), of which drc took 37 and 36. Each stage
 reruns when the content of its inputs changes. Build results go to
-`build/`, which may be a link to a cache folder. The release bars are then
-applied by `signoff run signoff/ul_track_pc.toml --release` (and the strip's
-file) in a run of its own. `make clock-report` reads a final database with sign-off's extraction of
+`build/`, which may be a link to a cache folder. `ECO=tpc_alternate`
+points the checks, views, digests, clock report and pictures at the
+changed layout of the revision. The release bars are then
+applied by `signoff run` with `--release` on the same configuration in a
+run of its own. `make clock-report` reads a final database with sign-off's extraction of
 each corner when sign-off has judged that very file, and otherwise with
 the flow's own (it names the files it read). `make layout-picture` draws the floorplan view
 of a final database (SRAMs, channel blockages and cells, without routing
@@ -291,7 +308,15 @@ metal-eco-timing` prints the worst slack of the start and of the result,
 and the slack at each moved load, on sign-off's extraction.
 `signoff/ul_track_pc_eco.toml` judges the result against the released
 database, with `[frozen]` keeping the base layers, the logic and the pins
-(`-D eco_variant=VARIANT_NAME -D released=PATH`).
+(`-D eco_variant=VARIANT_NAME -D released=PATH`). With
+`METAL_ECO_STOP=global` the stage stops after the global route and times
+every moved pin on global-route parasitics, for a trial. A change with a
+folder of its own in `eco/` keeps its patches there (`make eco-copy`
+applies them to a copy of the sources in `build/eco/NAME`, and `make
+eco-synth` maps it with the flow's synthesis) and one edit table for each
+revision (`eco/NAME/VARIANT.tsv`). `make eco-paths ECO_NAME=NAME` reports
+the worst setup and hold path through each cell of the change on
+sign-off's extraction.
 
 Tools the project needs, all on the build machine: the `signoff` command
 (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and
