@@ -331,3 +331,17 @@ that were found, and the plan now carries each fix.
      - a trial sign-off ``--only logic`` on the changed base layout, and the
        spare check on the changed layout, which must be seen to fail once on
        a used spare left out of the edit table
+
+Run 037 tried the fixes on copies of release 1.3's layouts. E1: the
+GUARD bit's own data path met hold behind the delay of ``pwdata[16]``
+and two spare gates, and its read-back met hold through the read word's
+existing gates, but the held bit needed a chain of ten spare gates. The
+early clock was dropped, because the bit then launches early into the
+held bit, and because a leaf on a gate's output clocked the gate's other
+registers 0.06 ns late. E2: the GUARD bit's leaf hangs on the GUARD
+gate's branch net and the held bit's on a held leaf with room, since
+every branch of the held gate drives eight leaves. E3: the change's
+configuration with the patched copy passed rtl, and with release 1.3's
+design file it failed rtl (853 registers differ). E4: the change's
+trials passed crossings, rtl and equiv with the spares' names kept, and
+the spare check read the 27 used spares from each table.
