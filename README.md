@@ -173,6 +173,24 @@ Open:
   uncertainty, and the core chains needed 20 at the tree) and 0.14% of
   wire at global route. The step stays in the flow behind
   `SCAN_LEAF_ORDER = 0`.
+- Found while the release 1.4 benches were written, and left as they
+  are: with reports arriving during the walk, a fold for the open bank
+  can take the accumulator port as the walk starts, and the first command
+  then leaves `GUARD` + 12 cycles after the strobe, where the interface
+  document gives `GUARD` + 11 and allows a later command only for CRC
+  results (release 1.3's RTL; the new case sends its reports after each
+  walk). A `presetn` within about three `clk` cycles of a configuration
+  request can change the held configuration while the core captures it,
+  which the interface document's Resets section rules out. The slot
+  parity after a memory test is not specified. The control bench's walk
+  time-out does not allow for walks slowed by CRC results.
+- The sign-off command's mutant draw lands in none of release 1.4's new
+  logic. Faults put into that logic by hand in a scratch copy (the bank
+  inverted, the rule applied to users with an estimate or without
+  interference, the core reading the APB bit directly, a hold multiplexer
+  on the bit, a lost APB reset) each failed a bench run; a reset value of
+  1 on the core copy, or its reset removed, did not, since the core loads
+  the bit before the sweep and no command is formed in between.
 - Metal density is not checked (no metal fill in the flow) and the SRAMs
   are black boxes to drc and lvs.
 - The flow's SDC times `scan_en` and `test_mode` at a quarter of the
