@@ -109,15 +109,28 @@ for index in range(int(os.environ["LAYOUT_CHAINS"])):
     clock = clock_port(flops[0]) if flops else ""
     chains.append({"index": index, "flops": len(flops), "clock": clock, "problem": problem})
 
-# Count the scan flops, with the spares apart, since they are tied off
+# Count the scan flops, with the free spares apart, since they are tied
+# off. A spare flop that a metal-only change clocks is a register, and one
+# whose scan input is still tied is left out of scan.
 spare_flop = re.compile(os.environ["LAYOUT_SPARE_FLOP"])
 spare_flops = 0
 scan_flops = 0
+left_out = []
+
+
+def tied(inst, pin):
+    net = inst.findITerm(pin).getNet()
+    return net is None or re.match(r"^spare_g[0-9]+_lo_[0-9]+$", net.getName()) is not None
+
+
 for inst in block.getInsts():
-    if spare_flop.match(inst.getName()) and inst.getMaster().getName() == os.environ["LAYOUT_SPARE_MASTER"]:
+    spare = spare_flop.match(inst.getName()) and inst.getMaster().getName() == os.environ["LAYOUT_SPARE_MASTER"]
+    if spare and tied(inst, "CLK"):
         spare_flops += 1
-    elif is_scan_flop(inst):
+    elif spare or is_scan_flop(inst):
         scan_flops += 1
+        if spare and tied(inst, "SCD"):
+            left_out.append(inst.getName())
 
 macros = []
 for inst in block.getInsts():
@@ -128,7 +141,8 @@ for inst in block.getInsts():
                        "box": [box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units]})
 
 with open(os.environ["LAYOUT_JSON"], "w") as stream:
-    json.dump({"chains": chains, "macros": macros, "scan_flops": scan_flops, "spare_flops": spare_flops}, stream)
+    json.dump({"chains": chains, "macros": macros, "scan_flops": scan_flops, "spare_flops": spare_flops,
+               "left_out": left_out}, stream)
 """
 
 
@@ -325,9 +339,12 @@ def main():
             if chain["problem"]:
                 problems.append(f"{revision} chain {chain['index']}: {chain['problem']}")
         chained = sum(chain["flops"] for chain in layouts[revision]["chains"])
-        if chained != layouts[revision]["scan_flops"]:
-            problems.append(f"{revision}: {chained} flops on the chains, but {layouts[revision]['scan_flops']} "
-                            f"scan flops besides the spares")
+        left_out = layouts[revision]["left_out"]
+        if chained + len(left_out) != layouts[revision]["scan_flops"]:
+            problems.append(f"{revision}: {chained} flops on the chains and {len(left_out)} left out, but "
+                            f"{layouts[revision]['scan_flops']} scan flops besides the free spares")
+        if left_out:
+            print(f"integration_tables: {revision}: left out of scan: {', '.join(left_out)}", flush=True)
     if {pin["name"] for pin in base["pins"]} != {pin["name"] for pin in strip["pins"]}:
         problems.append("the two revisions have different ports")
     if sorted(map(str, layouts["base"]["macros"])) != sorted(map(str, layouts["strip"]["macros"])):
