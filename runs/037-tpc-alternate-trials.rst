@@ -143,6 +143,20 @@ registers still within 150 um of one (worst 215.7 and 236.3 um). The
 scan shift of the base passed with the core copy on a ``clk`` chain and the two
 ``pclk`` flops left out of scan, as the table says.
 
+The rest of the base trial's sign-off
+-------------------------------------
+
+The base trial's configuration then ran every other check but drc, at 2
+threads on one core (20:15 to 20:56): lock, design, bench (12 runs, the
+two new control runs among them), coverage (99.5% of lines and 99.0% of
+branches by the design's own bench), mutants (96.7% and 95.0%, the
+survivor at ``pilot_stats.sv:338`` that release 1.3 proves equal at the
+ports), gatesim, placement, macros, grid, routing, antenna, power, ir,
+lvs and faults (``spare_left_out``: the spare check fails on the table
+without ``spare_g67_aoi21``) passed. ``goals`` failed, because that run
+measured no timing figures. Its setup and hold goals rest on the logic and
+timing run above (+0.234 and +0.043 ns). drc was left to the release run.
+
 Against the unpatched RTL
 -------------------------
 
