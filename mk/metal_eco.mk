@@ -1,6 +1,6 @@
 # Metal-only ECO
 
-.PHONY: metal-eco metal-eco-timing metal-eco-stage eco-edits eco-edits-check eco-paths
+.PHONY: metal-eco metal-eco-timing metal-eco-stage eco-edits eco-edits-check
 
 # make metal-eco VARIANT=base ECO_NAME=inverter_pair ECO_RELEASED=PATH
 # reconnects spare cells of the released final database ECO_RELEASED
@@ -84,20 +84,3 @@ eco-edits-check:
 	diff eco/tpc_alternate/$(VARIANT).tsv $(EDITS_GENERATED) \
 		&& echo "eco-edits-check: eco/tpc_alternate/$(VARIANT).tsv as generated from the layout just built" \
 		|| { echo "eco-edits-check: FAIL: eco/tpc_alternate/$(VARIANT).tsv differs from the table generated from $(RESULTS)"; exit 1; }
-
-# Worst setup path at slow and worst hold path at fast through each cell of
-# the change, on sign-off's extraction of its final database, in each mode
-ECO_PATHS_DIR = build/signoff/ul_track_pc-$(ECO_VARIANT)
-ECO_PATHS_LOG = $(ECO_PATHS_DIR)/eco_paths.log
-
-eco-paths:
-	@test -f $(ECO_PATHS_DIR)/parasitics/slow_1p08V_125C.spef -a -f $(ECO_PATHS_DIR)/parasitics/fast_1p32V_m40C.spef \
-		|| { echo "eco-paths: FAIL: no sign-off parasitics in $(ECO_PATHS_DIR)"; exit 1; }
-	rm -f $(ECO_PATHS_LOG)
-	for mode in func shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  ECO_PATHS_CORNER=$$corner ECO_PATHS_MODE=$$mode ECO_PATHS_ODB=$(ECO_RESULTS)/6_final.odb \
-	  ECO_PATHS_SPEF=$(ECO_PATHS_DIR)/parasitics/$$corner.spef ECO_PATHS_EDITS=$(ECO_EDITS) \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 openroad -no_splash -exit -threads 2 scripts/eco_paths.tcl \
-	    >> $(ECO_PATHS_LOG) 2>&1 || exit 1; \
-	done; done
-	grep "^ECO PATHS" $(ECO_PATHS_LOG)

@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import os
+import re
 import shutil
 import sys
 import tempfile
@@ -14,6 +15,19 @@ import odb_python  # noqa: E402
 HEADER = "# layout digest written by scripts/layout_digest.py: revision, item, count, SHA-256"
 ITEMS = ("instances", "wires", "gds")
 REVISIONS = ("base", "strip")
+# A revision's layout, or a late change's layout of it (base_tpc_alternate)
+LAYOUT = re.compile(r"^(base|strip)(_[a-z0-9_]+)?$")
+
+
+def layout_name(text):
+    if not LAYOUT.match(text):
+        raise argparse.ArgumentTypeError(f"{text} is not a revision or a change of one (base, strip, base_NAME)")
+    return text
+
+
+def layout_order(name):
+    revision, _, change = name.partition("_")
+    return (change, REVISIONS.index(revision))
 WORDS = {"instances": "instances", "wires": "nets with their wires", "gds": "GDS structures"}
 
 # GDS record types
@@ -29,6 +43,7 @@ READ_PYTHON = r"""
 import hashlib
 import json
 import os
+import re
 import shutil
 
 import odb
@@ -166,7 +181,7 @@ def read_record(path):
         fields = line.split()
         if not fields or line.startswith("#"):
             continue
-        if len(fields) != 4 or fields[0] not in REVISIONS or fields[1] not in ITEMS or not fields[2].isdigit():
+        if len(fields) != 4 or not LAYOUT.match(fields[0]) or fields[1] not in ITEMS or not fields[2].isdigit():
             raise DigestError(f"{path}:{number}: unreadable line: {line}")
         entries[(fields[0], fields[1])] = (int(fields[2]), fields[3])
     return entries
@@ -178,7 +193,7 @@ def write_record(path, revision, results):
         entries[(revision, item)] = value
     with open(path, "w") as stream:
         stream.write(HEADER + "\n")
-        for key in sorted(entries, key=lambda key: (REVISIONS.index(key[0]), ITEMS.index(key[1]))):
+        for key in sorted(entries, key=lambda key: (layout_order(key[0]), ITEMS.index(key[1]))):
             count, digest = entries[key]
             stream.write(f"{key[0]} {key[1]} {count} {digest}\n")
     print(f"layout_digest: {revision} written to {path}", flush=True)
@@ -230,7 +245,7 @@ def compare(record, revision, results, listing, fresh):
 
 def main():
     parser = argparse.ArgumentParser(description="Digest of a final layout, written to or checked against a record")
-    parser.add_argument("--revision", required=True, choices=REVISIONS)
+    parser.add_argument("--revision", required=True, type=layout_name)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--gds", required=True)
     action = parser.add_mutually_exclusive_group(required=True)
