@@ -345,3 +345,13 @@ configuration with the patched copy passed rtl, and with release 1.3's
 design file it failed rtl (853 registers differ). E4: the change's
 trials passed crossings, rtl and equiv with the spares' names kept, and
 the spare check read the 27 used spares from each table.
+
+Run 038 released the change. E1: the fast-corner hold of each new
+``pclk`` path is in its record (worst +0.122 ns, the GUARD bit into the
+held bit, in the base) and sign-off's hold passed in both modes (+0.043 and
++0.051 ns). E2: the electrical and clocks checks passed in both
+revisions, no clock net over the fanout limit. E3: each revision's
+configuration named the patched copy's files, and rtl, equiv, bench,
+gate simulation, coverage and mutants passed on them. E4: crossings, rtl
+and equiv paired the spares by their output nets, and the spare check's
+fault (a used spare left out of the table) failed it in both revisions.

@@ -12,18 +12,128 @@ placed directly above it. Every west, south and east pin has the same
 coordinates in both revisions, so you can change from one to the other without
 touching the rest of the chip's floorplan.
 
+Release 1.4 (commit 1d94ec1, tag ``v1.4``) is release 1.3's layout of each
+revision with one change made in metal only, the ``TPC_ALTERNATE`` bit (see
+Release 1.4 below). Run 038, a clean checkout with an empty build folder and
+HOME, gave SIGNOFF PASS for both changed revisions, under the release bars
+too, and every one of the project's own checks passed in both. The changed
+base has setup +0.234 ns and hold +0.043 ns, the changed strip +0.124 ns and
++0.051 ns. The tables of pins, straps, macros and scan chains are generated
+from run 038's final databases. The other figures in these notes are run
+035's (release 1.3) unless another run is named, and the section on release
+1.4 gives run 038's where the change could move them.
+
 Both revisions are signed off in release 1.3 (tag ``v1.3``): run 035, a
 clean checkout of commit 0e4be47 with an empty build folder and HOME, gave
 SIGNOFF PASS for the base and the strip revision, under the release bars
 too, and every one of the project's own checks passed in both. The base
-has setup +0.234 ns and hold +0.051 ns, the strip +0.127 ns and +0.051 ns.
-Every figure in these notes is run 035's unless another run is named, and
-the tables of pins, straps, macros and scan chains are generated from its
-final databases. Release 1.3 adds spare cells for a metal-only late fix
+has setup +0.234 ns and hold +0.051 ns, the strip +0.127 ns and +0.051 ns. Release 1.3 adds spare cells for a metal-only late fix
 (see Spare cells) and pads in its own clock tree to release 1.2 (commit
 f3fb21a, tag ``v1.2``, run 028), with the same RTL, pins and outlines;
 release 1.1 (commit 342a321, tag ``v1.1``, run 025) had the tree
 builder's clock tree.
+
+Release 1.4
+-----------
+
+Release 1.4 changes one register bit and nothing that you connect: pins,
+outlines, supplies and the timing views' ports are those of release 1.3.
+
+.. list-table:: Register changed in release 1.4
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - fields (reset value)
+   * - 0x014
+     - ``GUARD``
+     - RW
+     - 15:0 GUARD (0x0100), 16 TPC_ALTERNATE (0), from release 1.4
+
+With ``TPC_ALTERNATE`` at 0 the block behaves as release 1.3 does (the
+interface document gives the command rule, writes during a walk, resets of
+either domain and test mode). The bit takes three registers from the spare
+groups, with 24 spare gates, 27 spares in each revision:
+
+.. list-table:: Spares used by release 1.4 (run 038)
+   :header-rows: 1
+
+   * - function
+     - base
+     - strip
+   * - ``GUARD`` bit 16 (``u_config_crossing.configuration[160]``)
+     - ``spare_g77``: flop, buf4, XOR, mux
+     - ``spare_g02``: flop, buf4, XOR, mux
+   * - held configuration bit 160
+     - ``spare_g02``: flop, buf4, ten logic gates
+     - ``spare_g15``: flop, buf4, ten logic gates
+   * - core copy ``cfg_tpc_alternate``
+     - ``spare_g54``: flop, buf4, XOR
+     - ``spare_g57``: flop, buf4, XOR
+   * - command rule ahead of ``tpc_up``
+     - ``spare_g67``: NAND, NOR, inverter, AOI, XOR
+     - ``spare_g12``: NAND, NOR, inverter, AOI, XOR
+   * - read-back of bit 16
+     - ``spare_g06``: AOI, inverter, XOR
+     - ``spare_g25``: AOI, inverter, XOR
+
+Each revision keeps 100 of its 105 spare groups complete and unused, and
+6,554 (base) and 6,482 (strip) of the 6,783 registers of release 1.3 still
+have one within 150 um (worst 215.7 and 236.3 um). The core copy joins
+scan chain 6, which now holds 881 flops. The two new ``pclk`` flops are on
+no chain, so chain 7 is unchanged, and your test program leaves them out.
+
+Run 038's figures of the changed layouts, on sign-off's extraction:
+
+.. list-table:: Release 1.4 against release 1.3 (runs 038 and 035)
+   :header-rows: 1
+
+   * - figure
+     - base 1.3
+     - base 1.4
+     - strip 1.3
+     - strip 1.4
+   * - register insertion of ``clk``, slow
+     - 2.148 ns
+     - 2.148 ns
+     - 2.159 ns
+     - 2.159 ns
+   * - register skew, slow
+     - 0.297 ns
+     - 0.297 ns
+     - 0.306 ns
+     - 0.306 ns
+   * - rake less searcher mean arrival
+     - +44 ps
+     - +44 ps
+     - +31 ps
+     - +31 ps
+   * - clock network power
+     - 6.85 mW
+     - 6.85 mW
+     - 6.89 mW
+     - 6.89 mW
+   * - total power (typical, workload)
+     - 32.76 mW
+     - 32.76 mW
+     - 33.24 mW
+     - 33.25 mW
+   * - static IR drop, VDD / VSS
+     - 0.055% / 0.054%
+     - 0.055% / 0.054%
+     - 0.066% / 0.056%
+     - 0.066% / 0.056%
+   * - hold WNS, fast
+     - +0.051 ns
+     - +0.043 ns
+     - +0.051 ns
+     - +0.051 ns
+
+The hand-off views of release 1.4 are written with ``make views
+ECO=tpc_alternate`` to ``build/views/base_tpc_alternate`` and
+``build/views/strip_tpc_alternate`` (run 038, ``make check-views``: 11 of
+11 items in each).
 
 Outline and revisions
 ---------------------
@@ -53,12 +163,12 @@ the base die height, from which the strip line is derived.
      - 2,348.16 x 1,467.48
      - 1.60
      - (10.08, 11.34) to (2,338.08, 1,456.14)
-     - signed off: SIGNOFF PASS in run 035 (release 1.3)
+     - signed off: SIGNOFF PASS in run 035 (release 1.3) and run 038 (release 1.4)
    * - ``strip``
      - 2,348.16 x 1,345.19
      - 1.75
      - (10.08, 11.34) to (2,338.08, 1,333.85)
-     - signed off: SIGNOFF PASS in run 035 (release 1.3)
+     - signed off: SIGNOFF PASS in run 035 (release 1.3) and run 038 (release 1.4)
 
 The strip revision keeps the west, south and east edges and moves the north
 edge down by 122.29 um, which is one twelfth of the base height. The searcher
@@ -572,8 +682,8 @@ a clock. The strip revision takes the base revision's chain order unchanged.
      - 883
    * - 6
      - clk
-     - 880
-     - 880
+     - 881
+     - 881
    * - 7
      - pclk
      - 605

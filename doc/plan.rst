@@ -1601,6 +1601,16 @@ two that are left out of scan. ``make spare-check ECO=tpc_alternate``
 reads the used spares from the table, checks the rest as before and
 counts the registers that still have a complete group within 150 um.
 
+Run 038 released the change (commit 1d94ec1): from a clean checkout,
+``make signoff`` rebuilt each revision's release 1.3 layout to run 035's
+digest and signed off the change, SIGNOFF PASS in both revisions and
+under the release bars. The change routed in 5 minutes at 7 threads with
+no violation, moved 71 (base) and 65 (strip) nets in sign-off's count,
+and left setup at +0.234 and +0.124 ns, hold at +0.043 and +0.051 ns,
+the register skew at 0.297 and 0.306 ns and the power within 0.01 mW of
+release 1.3. Every hold was met in metal, so the second attempt with
+delay cells in free sites was not needed.
+
 Checks of the netlist and layout
 --------------------------------
 

@@ -360,5 +360,16 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - not read
      - 037-tpc-alternate-trials.rst
 
-The RTL is frozen from commit 4f2bfbc; runs 013 to 037 use it. Run 037
-and later changes add release 1.4's patch on a copy of it.
+   * - 038
+     - release 1.4: clean checkout (698a43e, moved to 1d94ec1 after the base stopped at the change's layout digest), both revisions' release 1.3 layouts rebuilt to run 035's digests, the TPC_ALTERNATE change in metal from 27 spares, sign-off of the change with --record, release bars, views, pin comparison; SIGNOFF PASS in both (and under --release), own checks PASS; a second application in another folder gave the recorded digests
+     - base +0.234, strip +0.124 (func, routed, sign-off)
+     - 0 (sign-off)
+     - base +0.043, strip +0.051 (fast, sign-off)
+     - not run (incremental route)
+     - 0 router violations, 0 antenna violations; drc, lvs and antenna PASS in both
+     - base 58,226, strip 58,654 placed (unchanged; 27 spares used each)
+     - base 0.969, strip 0.976 (unchanged)
+     - 038-release-1.4.rst
+
+The RTL is frozen from commit 4f2bfbc; runs 013 to 038 use it. Runs 037
+and 038 add release 1.4's patch on a copy of it.

@@ -10,7 +10,47 @@ built in IHP SG13G2 with OpenROAD-flow-scripts at 103.68 MHz, with six SRAMs,
 in two revisions from one netlist: `base`, and `strip`, which gives the north
 twelfth of the outline to the searcher.
 
-![Floorplan view of the routed base revision, run 035: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/035-base-floorplan.png)
+![Floorplan view of the routed base revision with the TPC_ALTERNATE change, run 038: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/038-base-floorplan.png)
+
+**Release 1.4 is commit 1d94ec1 with the records of run 038 (tag
+`v1.4`): the TPC_ALTERNATE change, made in metal only on release 1.3's
+layout of each revision, SIGNOFF PASS in both revisions**, with every
+own check passing in both. The change adds bit 16 of `GUARD`
+(`TPC_ALTERNATE`, see `doc/interface.rst`): with it set, a user for whom
+the walk finds no estimate gets the walked bank's number as its command,
+so that its commands alternate. Run 038 cloned 698a43e with an empty
+build folder and HOME and ran `make signoff` for each revision at 7
+threads. Each rebuilt release 1.3's layout (`LAYOUT DIGEST PASS` against
+run 035's record in both), applied the patch and the edit table on the
+spare cells, and signed the change off with its own configuration and
+`--record`. The base's first run stopped at the changed layout's digest
+(a script that took only `base` and `strip` as names), and both clones
+were moved to 1d94ec1, which fixes that script and changes no input of
+any stage, before the base's run was repeated from the digest
+(`runs/038-release-1.4.rst` keeps every exit status). The verdicts:
+
+    SIGNOFF PASS ul_track_pc-base_tpc_alternate: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS ul_track_pc-strip_tpc_alternate: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS ul_track_pc-base_tpc_alternate: 32 passed; not applicable: rebuilt, levels     (--release)
+    SIGNOFF PASS ul_track_pc-strip_tpc_alternate: 32 passed; not applicable: rebuilt, levels    (--release)
+
+No cell was added, removed, moved or resized (sign-off's `frozen` check
+with the base layers and pins of each revision's release 1.3 database):
+27 spares in five groups carry the change in each revision, and every
+hold path was met in metal. A second application of each change in
+another folder, from copies of the rebuilt release 1.3 databases, gave
+the recorded layout digests. Release 1.3 against release 1.4, on
+sign-off's reports and extraction (slow corner unless named):
+
+| figure | base 1.3 (run 035) | base 1.4 (run 038) | strip 1.3 (run 035) | strip 1.4 (run 038) |
+|---|---|---|---|---|
+| setup WNS (target +0.065 / +0.062 ns) | +0.234 ns | +0.234 ns | +0.127 ns | +0.124 ns |
+| hold WNS (fast, both modes) | +0.051 ns | +0.043 ns | +0.051 ns | +0.051 ns |
+| register skew (at most 0.4 ns) | 0.297 ns | 0.297 ns | 0.306 ns | 0.306 ns |
+| nets rerouted (sign-off) | - | 71 | - | 65 |
+| spares used | none | 27 | none | 27 |
+| clock network power | 6.85 mW | 6.85 mW | 6.89 mW | 6.89 mW |
+| total power (typical, workload) | 32.76 mW | 32.76 mW | 33.24 mW | 33.25 mW |
 
 **Release 1.3 is commit 0e4be47 with the records of run 035 (tag
 `v1.3`): both revisions SIGNOFF PASS** from one clean checkout of
@@ -106,63 +146,90 @@ plus 1%), spares 1% to 3% of the cell area with every register within
 
 ## Targets and results
 
-Every figure comes from run 035 (clean checkout of 0e4be47); "routed"
+Every figure comes from run 038 (clean checkout, commit 1d94ec1, release
+1.4: release 1.3's layout with the TPC_ALTERNATE change); "routed"
 figures use the final database and sign-off's extraction.
 
-| target | requirement | base (run 035) | strip (run 035) |
+| target | requirement | base (run 038) | strip (run 038) |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.234 ns; met | setup +0.127 ns; met |
-| hold, both modes | no violation at any corner | +0.051 ns at fast; met | +0.051 ns at fast; met |
+| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.234 ns; met | setup +0.124 ns; met |
+| hold, both modes | no violation at any corner | +0.043 ns at fast; met | +0.051 ns at fast; met |
 | port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.110 ns against 0.5 (clk, slow); rake less searcher +44 ps (`make clock-report`) | clocks check PASS; rake less searcher +31 ps |
-| clock slew | 150 ps at typical | 101.7 ps worst of 6,783 register pins; met | 83.3 ps worst; met |
+| clock slew | 150 ps at typical | 101.7 ps worst of 6,786 register pins; met | 83.3 ps worst; met |
 | insertion delay | at most 2.7 ns | 2.148 ns at slow on sign-off's extraction; met | 2.159 ns at slow on sign-off's extraction; met |
 | report interval, latency, stalls | 3 cycles, at most 15, none | 3, 14, 0 cycles (bench) | same netlist |
 | outline | 1.6:1; strip the base less its north twelfth | 2,348.16 x 1,467.48 um (3,445,878 um2, goal at most 3,446,000) | 2,348.16 x 1,345.19 um |
 | utilization | 45% base, at most 54% strip | 42.79% routed (`make utilization` PASS) | 49.41% routed (`make utilization` PASS) |
-| kept pins | no west, south or east pin moves; north order and offsets kept | - | frozen logic and pin order PASS against the base's final database; pin comparison of the own checks PASS (463 kept pins unmoved, 33 north pins in order at their offsets) (`runs/035-pin-comparison.txt`) |
-| global route of the strip on the shared floorplan | no overflow | 0 overflow, setup -0.035 ns at the route gate | 0 overflow, setup -0.130 ns at the route gate |
-| static IR drop | at most 2.5% per rail | 0.055% VDD, 0.054% VSS at 32.76 mW | 0.066% VDD, 0.056% VSS at 33.24 mW |
-| electrical | Liberty limits, port buffers | every item met | every item met |
+| kept pins | no west, south or east pin moves; north order and offsets kept | every pin shape of release 1.3 kept (`frozen`) | the same against the strip's release 1.3 database; pin comparison with the changed base PASS (463 kept pins unmoved, 33 north pins in order at their offsets) (`runs/038-pin-comparison.txt`) |
+| static IR drop | at most 2.5% per rail | 0.055% VDD, 0.054% VSS at 32.76 mW | 0.066% VDD, 0.056% VSS at 33.25 mW |
+| electrical | Liberty limits, port buffers | every item met; no clock net over the fanout limit of 8 | every item met |
 | signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routing check PASS | routing check PASS |
 | DRC, LVS, antenna | clean | PASS (SRAMs as black boxes) | PASS (SRAMs as black boxes) |
-| cells | about 31,000 placed (estimate); the limits' 62,000, which sign-off takes as planned and bounds at 93,000 | size check PASS: 89,014 synthesised cells with buffers and ties; 58,226 placed after repair, the tree and the ECO, 1,785 of them spares (`doc/plan.rst`, section Size) | 58,654 placed, same netlist |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | 99.5% lines, 99.0% branches by the design's own bench; 96.7% and 95.0% of mutants caught | same RTL |
+| cells | about 31,000 placed (estimate); the limits' 62,000, which sign-off takes as planned and bounds at 93,000 | size check PASS: 53,630 synthesised cells of the patched RTL; 58,226 placed, unchanged from release 1.3 (`doc/plan.rst`, section Size) | 58,654 placed, unchanged |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | 99.5% lines, 99.0% branches by the design's own bench; 96.7% and 95.0% of mutants caught (patched RTL) | same RTL |
 | register skew (the plan's budget) | 0.4 ns at slow | 0.297 ns at slow, 0.134 ns at fast; met | 0.306 ns at slow, 0.210 ns at fast; met |
-| spare cells | a complete group within 150 um of every register, 1% to 3% of the cell area | worst 140.0 um, 2.83% (`make spare-check` PASS) | worst 139.9 um, 2.81%, the base's set |
+| spare cells | release 1.3: a complete group within 150 um of every register, 1% to 3% of the cell area | 27 used as the edit table says; 6,554 of 6,783 registers still within 150 um of a complete group (worst 215.7 um); 2.83% | 27 used; 6,482 of 6,783 (worst 236.3 um); 2.81% |
+
+Release 1.4's own targets, each met in both revisions by run 038:
+
+| target | result |
+|---|---|
+| 1. specification first | `doc/interface.rst`: bit 16 of `GUARD` in the register table, the TPC rule, release 1.4 named, a write during a walk, a reset of either domain alone and test mode; `doc/design_review.rst` rows E1 to E4 with their runs |
+| 2. patch on a copy | `eco/tpc_alternate/10_rtl.patch` and `20_bench.patch`, applied by `make eco-copy`; rtl/, tb/, tests/cases/ and the layout scripts unchanged (lock PASS); release 1.3's cases pass unchanged with the bit at 0; the new case and control runs cover alternation over seven slots, users with an estimate, read-back of bit 16 beside 15:0, a write within 100 `pclk` cycles, a write during a walk and each reset alone; coverage 99.5% and 99.0% |
+| 3. metal only | each revision's change starts from its rebuilt release 1.3 database (`LAYOUT DIGEST PASS` against run 035); spares only (0 cells added, removed, moved or resized); `make metal-eco` 0 routing and 0 antenna violations in both |
+| 4. sign-off | each revision's own configuration; SIGNOFF PASS with `--record` and under `--release`; rtl and equiv pair the three new registers; the configuration with release 1.3's RTL fails rtl (run 037) |
+| 5. timing | setup +0.234 / +0.124 ns; hold +0.043 / +0.051 ns; skew 0.297 / 0.306 ns; insertion 2.148 / 2.159 ns; rake less searcher +44 / +31 ps; each new `pclk` path's hold in run 038's record (worst +0.122 ns); no clock net over the fanout limit |
+| 6. scan | the core copy joins a `clk` chain (scan shift PASS, chain table counts it); the two new `pclk` flops are left out of scan, see Open |
+| 7. spare check | reads the used spares from the edit table, checks the rest and counts the registers still covered; the `spare_left_out` fault fails it on a used spare missing from the table |
+| 8. rebuild | `make signoff` rebuilds release 1.3, checks its digest, applies the patch and the table, signs off and runs the own checks; digests in `runs/038-layout-digest.txt`; a second application in another folder gave the same digests |
+| 9. hand-off | views with `make check-views` (11 of 11 items in each), the pin comparison of the two changed revisions, and the integration notes' register, clock, power, IR and spare figures |
 
 ## Closed and open
 
-Closed (run 035): both revisions' sign-off, SIGNOFF PASS, with the lock
-compared, and all their own checks (clock insertion on sign-off's
-extraction, utilization, scan shift, reset simulation, spare cells, and
-for the strip the pin comparison); the release bars of both revisions;
-setup and hold in both modes at every corner, every electrical item, the
-clock tree's sign-off checks (clock slew, port skew), the `rtl` and
-`equiv` checks, routing on Metal2 to Metal5, DRC, LVS, antenna and IR
-drop in both; the strip's global route with no overflow on the shared
-floorplan; the frozen logic and pin order of the strip against the base;
-the register skew budget and every target of release 1.3, the second
-build's layout digests of both revisions among them. Earlier runs
-closed the two surviving mutants (one killed by a directed control-bench
-run, one proven to change no port: `make proof-fold-loaded`). The route
-gate takes the overflow from the router's own table and fails on a
-missing or unreadable one (`make route-gate-fault`). The hand-off views of both revisions are
-run 035's (`make views`, then `make check-views`: 11 of 11 items in each),
-and the integration notes (`doc/integration.rst`) give run 035's clock,
-IR and power figures, with the tables of pins, straps, macros and scan
-chains generated from its final databases (unchanged from release 1.2).
+Closed (run 038, release 1.4): both changed revisions' sign-off, SIGNOFF
+PASS with the lock compared and under the release bars, and all their
+own checks (clock insertion on sign-off's extraction, utilization, scan
+shift, reset simulation, spare cells with the edit table, and for the
+strip the pin comparison with the changed base); the release 1.3 layout
+of each revision rebuilt to run 035's digest; the change made from
+spares only, with the base layers and pins of release 1.3 kept; setup and
+hold in both modes at every corner, every electrical item, the clock
+tree's sign-off checks, `rtl` and `equiv` against the patched RTL,
+routing on Metal2 to Metal5, DRC, LVS, antenna and IR drop in both; the
+register skew budget; a second application of each change in another
+folder to the recorded digests; the hand-off views (`make views
+ECO=tpc_alternate`, then `make check-views`: 11 of 11 items in each); and
+every target of release 1.4 but the scan of two flops (below). Release
+1.3's own closed items (run 035) stand for its layout, which the release
+run rebuilt. Earlier runs closed the two surviving mutants (one killed by
+a directed control-bench run, one proven to change no port: `make
+proof-fold-loaded`). The route gate takes the overflow from the router's
+own table and fails on a missing or unreadable one (`make
+route-gate-fault`). The integration notes (`doc/integration.rst`) give
+run 038's clock, IR and power figures, the change's register and spares,
+and the tables of pins, straps, macros and scan chains generated from its
+final databases.
 
 `signoff/pending` holds no open item. The items below are open outside
 the sign-off command's checks.
 
 Open:
-- Release 1.4, the TPC_ALTERNATE change (GUARD bit 16) made in metal on
-  release 1.3's layout of each revision, is not released yet. Its patch,
-  edit tables and sign-off configurations are committed, and run 037's
-  trials on run 035's layouts routed clean and passed sign-off's logic
-  and timing groups in both revisions (setup +0.234 and +0.124 ns, hold
-  +0.043 and +0.051 ns). Its clean-checkout release run (run 038) has not
-  finished. Until it has, release 1.3 stands.
+- Two flops of release 1.4 are left out of scan in each revision: GUARD
+  bit 16 (`spare_g77_flop_0` in the base, `spare_g02_flop_0` in the
+  strip, output `u_config_crossing.configuration[160]`) and held
+  configuration bit 160 (`spare_g02_flop_0` and `spare_g15_flop_0`,
+  output `u_config_crossing.held_configuration[160]`). A `pclk` shift
+  path needs about 0.5 ns of data delay at the fast corner, and
+  inserting them into chain 7 leaves at least one link that only a
+  second chain of spare gates could delay. The core copy
+  (`cfg_tpc_alternate`) is on a `clk` chain. `make scan-shift
+  ECO=tpc_alternate` lists the two.
+- The held bit's leaf buffer hangs on one of the held gate's leaves
+  (`clkbuf_own_leaf_1125` in the base), not on a branch net or the gate's
+  output as the plan first had it: every branch of the held gate drives
+  eight leaves, and a leaf on the gate's output clocked the gate's other
+  registers 0.06 ns late (run 037). The held bit is thus one buffer deeper
+  than its neighbours; its paths meet timing (run 038).
 - The metal-only ECO trial's sign-off (run 036) ended SIGNOFF FAIL on
   the `record` check alone (no row for the trial's design name in
   `runs/signoff.csv`; the trial is not released and was run without
