@@ -27,7 +27,10 @@ spare cells, and signed the change off with its own configuration and
 (a script that took only `base` and `strip` as names), and both clones
 were moved to 1d94ec1, which fixes that script and changes no input of
 any stage, before the base's run was repeated from the digest
-(`runs/038-release-1.4.rst` keeps every exit status). The verdicts:
+(`runs/038-release-1.4.rst` keeps every exit status). The tag stands on
+the commit after 1d94ec1 that adds run 038's records, which differs from
+it only in records and documents, as do the commits after it. The
+verdicts:
 
     SIGNOFF PASS ul_track_pc-base_tpc_alternate: 31 passed; not applicable: rebuilt, levels, record
     SIGNOFF PASS ul_track_pc-strip_tpc_alternate: 31 passed; not applicable: rebuilt, levels, record
@@ -354,7 +357,10 @@ each revision side by side) the base reached its GDS in 1 hour 56
 minutes (detailed routing 29 minutes, the ECO's three rounds 41 minutes)
 and the strip in 2 hours 36 minutes (it starts after the base's
 placement; its ECO took 49 minutes); the sign-offs took 39 minutes
-(base) and 39 minutes (strip), of which drc took 37 and 36. Each stage
+(base) and 39 minutes (strip), of which drc took 37 and 36. In run 038
+the base reached its release 1.3 GDS in 1 hour 35 minutes, the metal
+change took 8 minutes to its GDS in each revision, and the change's
+sign-off about 35 minutes. Each stage
 reruns when the content of its inputs changes. Build results go to
 `build/`, which may be a link to a cache folder. `ECO=tpc_alternate`
 points the checks, views, digests, clock report and pictures at the
