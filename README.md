@@ -224,7 +224,9 @@ Open:
   output `u_config_crossing.held_configuration[160]`). A `pclk` shift
   path needs about 0.5 ns of data delay at the fast corner, and
   inserting them into chain 7 leaves at least one link that only a
-  second chain of spare gates could delay. The core copy
+  second chain of spare gates could delay. This follows from the hold
+  budget and run 037's path delays; a layout with them on the chain was
+  not tried. The core copy
   (`cfg_tpc_alternate`) is on a `clk` chain. `make scan-shift
   ECO=tpc_alternate` lists the two.
 - The held bit's leaf buffer hangs on one of the held gate's leaves
