@@ -62,7 +62,8 @@
       "+test=backpressure",
       "+test=sir_peaks",
       "+test=sir_sweep",
-      "+test=paths"
+      "+test=paths",
+      "+test=tpc_alternate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ul_track_pc_model import (ACC_MAX, MASK24, Config, Model, Report, finger_word, outer_words, peak_list, lg, sext,
-                               decode_command, sir_estimate)
+                               decode_command, sir_estimate, tpc_decision)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -224,6 +224,15 @@ class Case:
 
     def apb_write(self, address, data):
         self.streams["apb"].append(record("apb_write", arg=address, data=data))
+
+    def write_guard(self, guard, alternate):
+        value = guard | (alternate << 16)
+        self.apb_write(0x014, value)
+        self.streams["apb"].append(record("apb_read", arg=0x014, data=value | (0xFFFFFFFF << 32)))
+        self.idle("apb", 100)
+        self.model.config.guard = guard
+        self.model.config.alternate = alternate
+        return self.set("apb")
 
     def read_min(self, address, minimum):
         self.streams["apb"].append(record("apb_read_min", arg=address, data=minimum))
@@ -1263,10 +1272,139 @@ def paths_case():
     return case
 
 
+# TPC_ALTERNATE: users without an estimate follow the walked bank
+
+def tpc_alternate_case():
+    case = Case("tpc_alternate", guard=40, alternate=1)
+    rnd = random.Random(19)
+    steady, weak, single, zero_signal, intermittent = 10, 11, 12, 13, 14
+    tracked = (steady, weak, single, zero_signal, intermittent)
+    silent = (0, 9, 15, 64, 100, 127)
+    for user in tracked:
+        case.mem_write(MEM_FINGER, user * 8, finger_word(delay_steps=100 + 40 * user))
+    setup_done = case.set("apb")
+    for stream in ("report", "search", "event"):
+        case.wait(stream, setup_done)
+
+    def side_values():
+        return {name: rnd.randint(-300, 300) for name in ("ei0", "eq0", "li0", "lq0", "ei1", "eq1", "li1", "lq1")}
+
+    def pilots(user, slot):
+        if user in (steady, intermittent):
+            return [{"pi0": 800 + rnd.randint(-20, 20), "pq0": -300 + rnd.randint(-20, 20),
+                     "pi1": 600 + rnd.randint(-20, 20), "pq1": 500 + rnd.randint(-20, 20)} for _ in range(4)]
+        if user == weak:
+            return [{name: rnd.randint(-700, 700) for name in ("pi0", "pq0", "pi1", "pq1")} for _ in range(4)]
+        if user == single:
+            return [{"pi0": 500, "pq0": 200, "pi1": -400, "pq1": 300}]
+        level = 300 + 50 * (slot % 3)
+        return [{"pi0": sign * level, "pq0": -sign * level, "pi1": sign * level, "pq1": sign * level}
+                for sign in (1, -1)]
+
+    # Start each slot's reports after the walk, because a fold on the port delays the first command.
+    def slot_reports(slot):
+        case.wait("report", case.walk_flag())
+        parity = case.model.parity
+        users = [user for user in tracked if user != intermittent or slot % 2 == 1]
+        plans = {user: pilots(user, slot) for user in users}
+        for symbol in range(4):
+            for user in users:
+                if symbol < len(plans[user]):
+                    values = dict(plans[user][symbol], **side_values())
+                    case.report(Report(user, 0, parity=parity, last=int(symbol == len(plans[user]) - 1),
+                                       symbol=symbol, **values))
+
+    # walk the closed bank and keep the walk for the checks at the end
+    history = []
+
+    def walk():
+        bank = case.model.closed_bank
+        alternate = case.model.config.alternate
+        words = [case.model.accumulator[bank * 128 + user] for user in range(128)]
+        targets = [case.model.target(user) for user in range(128)]
+        bits = case.walk()
+        for user in range(128):
+            signal = words[user] & ACC_MAX
+            terms = (words[user] >> 56) & 31
+            if signal and terms:
+                assert bits[user] == tpc_decision(words[user], targets[user]), user
+            else:
+                assert bits[user] == (bank if alternate else 1), user
+        history.append((bank, alternate, bits, words))
+
+    def next_strobe(after):
+        case.wait("event", after)
+        case.wait("event", case.walk_flag())
+        case.idle("event", 1100)
+        case.strobe()
+        walk()
+        return case.set("event")
+
+    # first walk of an empty bank 0
+    case.mark("event", 0)
+    case.strobe(frame=True)
+    walk()
+    opened = case.set("event")
+
+    # six slots with the bit at 1, then two at 0, then two at 1 with a new guard
+    for slot in range(1, 11):
+        case.wait("report", opened)
+        slot_reports(slot)
+        reported = case.set("report")
+        if slot in (7, 9):
+            case.wait("apb", case.walk_flag())
+            case.wait("event", case.write_guard(40 if slot == 7 else 60, 0 if slot == 7 else 1))
+        case.mark("event", slot)
+        opened = next_strobe(reported)
+
+    # core reset alone in mid-slot: the bit comes back from the APB side and bank 0 is walked first
+    case.wait("report", opened)
+    slot_reports(11)
+    reported = case.set("report")
+    case.wait("event", reported)
+    case.idle("event", 100)
+    case.streams["event"].append(record("core_reset", arg=8))
+    case.model.reset()
+    after_reset = case.set("event")
+    case.wait("apb", after_reset)
+    case.streams["apb"].append(record("wait_ready"))
+    case.streams["apb"].append(record("apb_read", arg=0x014, data=(60 | 1 << 16) | (0xFFFFFFFF << 32)))
+    for user in tracked:
+        case.mem_write(MEM_FINGER, user * 8, finger_word(delay_steps=100 + 40 * user))
+    rewritten = case.set("apb")
+    for slot in (12, 13):
+        case.wait("report", rewritten if slot == 12 else opened)
+        slot_reports(slot)
+        reported = case.set("report")
+        case.mark("event", slot)
+        if slot == 12:
+            case.wait("event", rewritten)
+        opened = next_strobe(reported)
+    case.wait("event", case.walk_flag())
+    done = case.set("event")
+    case.wait("apb", done)
+    case.read_counter(REG_FRAMES, "frames")
+
+    # check silent users follow the bank, stay up at 0 and restart at bank 0 after the reset
+    for user in silent:
+        assert [bits[user] for _, _, bits, _ in history] == [0, 1, 0, 1, 0, 1, 0, 1, 1, 1, 0, 0, 1], user
+    assert [bank for bank, _, _, _ in history][-2:] == [0, 1]
+
+    # check estimates that differ from the bank both ways, and a zero-signal word with terms
+    assert any(bank == 0 and alternate and bits[weak] == 1 for bank, alternate, bits, _ in history)
+    assert any(bank == 1 and alternate and bits[steady] == 0 and bits[single] == 0
+               for bank, alternate, bits, _ in history)
+    assert all(bits[single] == 0 for _, _, bits, words in history if words[single])
+    assert any(words[zero_signal] >> 56 and not words[zero_signal] & ACC_MAX and (words[zero_signal] >> 28) & ACC_MAX
+               for _, _, _, words in history)
+    assert any(words[intermittent] for _, _, _, words in history)
+    return case
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for builder in (workload, generation_case, outer_loop_case, backpressure_case, sir_peaks_case,
-                    sir_sweep_case, paths_case):
+                    sir_sweep_case, paths_case, tpc_alternate_case):
         builder().write()
 
 

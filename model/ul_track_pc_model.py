@@ -50,6 +50,7 @@ class Config:
         self.birth_threshold = 0x0200
         self.drop_threshold = 0x0040
         self.guard = 0x0100
+        self.alternate = 0
         self.default_target = 0x0200
         self.step_up = 0x2A85
         self.step_down = 0x006E
@@ -68,7 +69,7 @@ class Config:
             (0x008, self.lock_threshold | (self.lock_shift << 16) | (self.lock_loss << 20)),
             (0x00C, self.filter_shift | (self.birth_persistence << 4) | (self.birth_threshold << 16)),
             (0x010, self.drop_threshold),
-            (0x014, self.guard),
+            (0x014, self.guard | (self.alternate << 16)),
             (0x018, self.default_target),
             (0x01C, self.step_up | (self.step_down << 16)),
             (0x020, self.minimum | (self.maximum << 8)),
@@ -366,7 +367,7 @@ class Model:
             address = self.closed_bank * 128 + user
             word = self.accumulator[address]
             target = sext(self.outer[2 * user], 24)
-            result.append(tpc_decision(word, target))
+            result.append(tpc_decision(word, target, self.config.alternate, self.closed_bank))
             self.accumulator[address] = 0
         return result
 
@@ -541,12 +542,12 @@ class Model:
         return commands
 
 
-def tpc_decision(word, target):
+def tpc_decision(word, target, alternate=0, bank=1):
     signal = word & ACC_MAX
     interference = (word >> 28) & ACC_MAX
     terms = (word >> 56) & 31
     if terms == 0 or signal == 0:
-        return 1
+        return bank if alternate else 1
     if interference == 0:
         return 0
     sir = lg(signal) - lg(interference) + lg(terms)
@@ -653,6 +654,26 @@ def selftest():
     for symbol in range(9):
         model.report(Report(1, 1, symbol=symbol, pi0=2000))
     check("pilot sum I wraps", Pilot(model.pilot[0][9]).sum_i, 18000 - 32768)
+
+    # check a user without an estimate alternates with TPC_ALTERNATE
+    for alternate in (0, 1):
+        model = Model(Config(alternate=alternate))
+        model.write_finger(7 * 8, finger_word(delay_steps=100))
+        seen = {"silent": [], "zero signal": [], "no interference": []}
+        for slot in range(4):
+            parity = model.parity
+            model.fold(5, parity, 0, 40, 2)
+            model.report(Report(7, 0, parity=parity, last=1, pi0=900, pq0=-300))
+            model.strobe()
+            bits = model.walk()
+            seen["silent"].append(bits[3])
+            seen["zero signal"].append(bits[5])
+            seen["no interference"].append(bits[7])
+        label = "alternate %d" % alternate
+        check("silent user, " + label, seen["silent"], [0, 1, 0, 1] if alternate else [1, 1, 1, 1])
+        check("zero signal user, " + label, seen["zero signal"], [0, 1, 0, 1] if alternate else [1, 1, 1, 1])
+        check("user without interference, " + label, seen["no interference"], [0, 0, 0, 0])
+    check("GUARD word with TPC_ALTERNATE", Config(guard=40, alternate=1).registers()[4], (0x014, 0x10028))
 
     print("selftest %s" % ("PASS" if failures == 0 else "FAIL, %d failures" % failures))
     return failures == 0

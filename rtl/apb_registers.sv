@@ -16,7 +16,7 @@ module apb_registers (
     output logic         pslverr,
 
     // configuration and its change strobe
-    output logic [159:0] configuration,
+    output logic [160:0] configuration,
     output logic         configuration_written,
 
     // accesses answered by the core
@@ -74,6 +74,7 @@ module apb_registers (
 
     // register words, unused bits held at zero
     logic [31:0] register_word [SELECTS];
+    logic        tpc_alternate;
     logic [2:0]  mem_memory;
     logic [63:0] mem_rdata;
 
@@ -124,7 +125,7 @@ module apb_registers (
                 write_decode[SELECT_DROP] = 1'b1;
             end
             12'h014: begin
-                read_value = register_word[SELECT_GUARD];
+                read_value = {15'd0, tpc_alternate, register_word[SELECT_GUARD][15:0]};
                 write_decode[SELECT_GUARD] = 1'b1;
             end
             12'h018: begin
@@ -263,12 +264,27 @@ module apb_registers (
             end
         end
 
+        // Load TPC_ALTERNATE at every edge of the GUARD gate, without a hold
+        // multiplexer, to keep its hold paths short. The gate opens only for
+        // a write in functional mode, and the bit follows pwdata[16] while
+        // test_mode is high.
+        if (index == SELECT_GUARD) begin : g_tpc_alternate
+            always_ff @(posedge register_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    tpc_alternate <= 1'b0;
+                end else begin
+                    tpc_alternate <= pwdata[16];
+                end
+            end
+        end
+
         assign register_word[index] = word;
     end
 
     assign configuration_written = |write_select[SELECT_DEFAULT_CLAMPS:SELECT_LOOP_GAIN];
 
-    assign configuration = {register_word[SELECT_DEFAULT_CLAMPS][15:0],
+    assign configuration = {tpc_alternate,
+                            register_word[SELECT_DEFAULT_CLAMPS][15:0],
                             register_word[SELECT_DEFAULT_STEPS],
                             register_word[SELECT_DEFAULT_TARGET][15:0],
                             register_word[SELECT_GUARD][15:0],

@@ -29,6 +29,7 @@ module config_crossing (
     output logic [15:0]   cfg_default_step_down,
     output logic [7:0]    cfg_default_minimum,
     output logic [7:0]    cfg_default_maximum,
+    output logic          cfg_tpc_alternate,
     output logic          cfg_loaded,
     input  logic          run,
     input  logic          test_active,
@@ -55,7 +56,7 @@ module config_crossing (
     localparam logic [1:0] KIND_WRITE  = 2'd2;
 
     // APB slave and registers
-    logic [159:0] configuration;
+    logic [160:0] configuration;
     logic         configuration_written;
     logic         access_request;
     logic [1:0]   access_kind;
@@ -179,7 +180,7 @@ module config_crossing (
 
     // hold the configuration for the core
     logic         held_config_clk;
-    logic [159:0] held_configuration;
+    logic [160:0] held_configuration;
 
     clock_gate u_held_config_gate (
         .clk        (pclk),
@@ -260,8 +261,10 @@ module config_crossing (
             cfg_default_step_down <= 16'h006E;
             cfg_default_minimum   <= 8'hE0;
             cfg_default_maximum   <= 8'h60;
+            cfg_tpc_alternate     <= 1'b0;
         end else begin
-            {cfg_default_maximum, cfg_default_minimum, cfg_default_step_down, cfg_default_step_up,
+            {cfg_tpc_alternate,
+             cfg_default_maximum, cfg_default_minimum, cfg_default_step_down, cfg_default_step_up,
              cfg_default_target, cfg_guard, cfg_drop_threshold, cfg_birth_threshold,
              cfg_birth_persistence, cfg_filter_shift, cfg_lock_loss, cfg_lock_shift,
              cfg_lock_threshold, cfg_ki, cfg_kp} <= held_configuration;

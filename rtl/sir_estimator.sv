@@ -8,6 +8,7 @@ module sir_estimator (
     input  logic          sweep_start,
     output logic          sweep_done,
     input  logic [15:0]   cfg_guard,
+    input  logic          cfg_tpc_alternate,
     input  logic          slot_strobe,
     input  logic          frame_strobe,
     input  logic          report_seen,
@@ -446,7 +447,7 @@ module sir_estimator (
             tpc_valid <= walk_stage3;
             if (walk_stage3) begin
                 tpc_user <= walk_user3;
-                tpc_up   <= force_up || (!force_down && below_target);
+                tpc_up   <= force_up ? (!cfg_tpc_alternate || closed_bank) : (!force_down && below_target);
             end
         end
     end

@@ -98,6 +98,7 @@ module ul_track_pc #(
     logic [15:0] cfg_default_step_down;
     logic [7:0]  cfg_default_minimum;
     logic [7:0]  cfg_default_maximum;
+    logic        cfg_tpc_alternate;
     logic        cfg_loaded;
 
     // sequencing
@@ -233,6 +234,7 @@ module ul_track_pc #(
         .cfg_default_step_down(cfg_default_step_down),
         .cfg_default_minimum  (cfg_default_minimum),
         .cfg_default_maximum  (cfg_default_maximum),
+        .cfg_tpc_alternate    (cfg_tpc_alternate),
         .cfg_loaded           (cfg_loaded),
         .run                  (run),
         .test_active          (test_active),
@@ -472,6 +474,7 @@ module ul_track_pc #(
         .sweep_start      (sweep_start),
         .sweep_done       (sweep_done[3]),
         .cfg_guard        (cfg_guard),
+        .cfg_tpc_alternate(cfg_tpc_alternate),
         .slot_strobe      (slot_strobe),
         .frame_strobe     (frame_strobe),
         .report_seen      (report_seen),

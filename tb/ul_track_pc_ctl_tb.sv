@@ -54,6 +54,7 @@ module ul_track_pc_ctl_tb;
     localparam int TPC_START_DELAY = 11;
     localparam int TEST_ENTRY_CYCLES = 8;
     localparam int TEST_SETTLE_CYCLES = 16;
+    localparam int CHANGE_MARGIN_CYCLES = 4;
     localparam real PCLK_HALF_NS = 10.0;
 
     // APB response checks
@@ -227,6 +228,22 @@ module ul_track_pc_ctl_tb;
     int     walk_guard = 256;
     int     walks_done = 0;
     int     walk_crc_count = 0;
+
+    // walked bank, from the slot parity
+    bit     open_parity = 1'b0;
+    bit     strobe_parity = 1'b0;
+    bit     report_edge = 1'b0;
+    bit     walk_bank = 1'b0;
+    bit     bank_known = 1'b1;
+
+    // a TPC_ALTERNATE change on its way to the core
+    bit      change_open = 1'b0;
+    bit      change_old = 1'b0;
+    bit      change_new = 1'b0;
+    bit      change_seen = 1'b0;
+    realtime change_from = 0;
+    realtime change_by = 0;
+    int      change_user = -1;
 
     task automatic fail(input string message);
         errors++;
@@ -475,7 +492,7 @@ module ul_track_pc_ctl_tb;
             LOCK: return 32'h00FF_FFFF;
             FILTER: return 32'hFFFF_00FF;
             DROP: return 32'h0000_FFFF;
-            GUARD: return 32'h0000_FFFF;
+            GUARD: return 32'h0001_FFFF;
             DEFAULT_TARGET: return 32'h0000_FFFF;
             DEFAULT_STEPS: return 32'hFFFF_FFFF;
             DEFAULT_CLAMPS: return 32'h0000_FFFF;
@@ -525,8 +542,19 @@ module ul_track_pc_ctl_tb;
             fail("srch_ready low while the core is running");
         end
 
+        // slot parity, which a core reset clears
+        if (!rst_n) begin
+            open_parity = 1'b0;
+            bank_known = 1'b1;
+        end
+
+        // The parity after a memory test is not specified, so no bank is judged after one.
+        if (phase == PHASE_TEST) bank_known = 1'b0;
+        strobe_parity = open_parity;
+
         // reports
-        if (rake_rep_valid && rep_ready_s && rst_n && phase != PHASE_FREE) begin
+        report_edge = rake_rep_valid && rep_ready_s && rst_n && phase != PHASE_FREE;
+        if (report_edge) begin
             report_accepted(rake_rep_data);
         end
 
@@ -551,6 +579,10 @@ module ul_track_pc_ctl_tb;
             if (walk_active) begin
                 fail($sformatf("slot strobe during a walk, user %0d next", walk_next_user));
             end
+
+            // A report taken at the strobe's own edge counts for the next slot, so its parity stands.
+            walk_bank = strobe_parity;
+            if (!report_edge) open_parity = !strobe_parity;
             walk_active = 1'b1;
             walk_next_user = 0;
             walk_strobe_cycle = cycle;
@@ -571,6 +603,7 @@ module ul_track_pc_ctl_tb;
         logic [63:0] updated;
         address = 8 * int'(report[6:0]) + int'(report[9:7]);
         state = finger_model[address];
+        open_parity = report[10];
         reports_accepted++;
         last_report_accept = cycle;
         if (first_report_after_init < 0) first_report_after_init = cycle;
@@ -614,6 +647,47 @@ module ul_track_pc_ctl_tb;
         end
     endtask
 
+    // Command of a user without folds: the walked bank with TPC_ALTERNATE, else up
+    function automatic bit no_estimate_up(input bit alternate);
+        return alternate ? walk_bank : 1'b1;
+    endfunction
+
+    task automatic check_tpc_up();
+        realtime formed;
+        bit held_up;
+        bit new_up;
+        if (!bank_known && (cfg_core[GUARD][16] || change_open)) return;
+        formed = $realtime - clk_period_ns;
+        held_up = no_estimate_up(change_open ? change_old : cfg_core[GUARD][16]);
+        new_up = no_estimate_up(change_new);
+
+        // old value before the change starts, new value after its deadline
+        if (!change_open || formed < change_from) begin
+            if (tpc_up_s !== held_up) begin
+                fail($sformatf("TPC of user %0d without folds, bank %0d, TPC_ALTERNATE %0d: expected up %0d, saw %b",
+                               tpc_user_s, walk_bank, change_open ? change_old : cfg_core[GUARD][16], held_up,
+                               tpc_up_s));
+            end
+        end else if (change_by > 0 && formed > change_by + CHANGE_MARGIN_CYCLES * clk_period_ns) begin
+            if (tpc_up_s !== new_up) begin
+                fail($sformatf("TPC of user %0d, bank %0d, formed %0.1f ns after the TPC_ALTERNATE deadline: expected up %0d, saw %b",
+                               tpc_user_s, walk_bank, formed - change_by, new_up, tpc_up_s));
+            end
+        end else if (tpc_up_s !== held_up && tpc_up_s !== new_up) begin
+            fail($sformatf("TPC of user %0d without folds, bank %0d, while TPC_ALTERNATE changes: expected up %0d or %0d, saw %b",
+                           tpc_user_s, walk_bank, held_up, new_up, tpc_up_s));
+        end else if (held_up != new_up && tpc_up_s === held_up && change_seen) begin
+            fail($sformatf("TPC of user %0d: TPC_ALTERNATE back at %0d after user %0d had %0d",
+                           tpc_user_s, change_old, change_user, change_new));
+        end
+        if (change_open && held_up != new_up && tpc_up_s === new_up && !change_seen) begin
+            change_seen = 1'b1;
+            change_user = int'(tpc_user_s);
+            $display("[%0d] TPC_ALTERNATE %0d in force from user %0d of the walk of bank %0d, %0.1f ns after the change could start",
+                     cycle, change_new, tpc_user_s, walk_bank, formed - change_from);
+        end
+    endtask
+
     task automatic tpc_received();
         if (!walk_active) begin
             fail($sformatf("TPC for user %0d without a slot strobe", tpc_user_s));
@@ -631,9 +705,7 @@ module ul_track_pc_ctl_tb;
         if (tpc_user_s != walk_next_user[6:0]) begin
             fail($sformatf("TPC user: expected %0d, saw %0d", walk_next_user, tpc_user_s));
         end
-        if (tpc_up_s !== 1'b1) begin
-            fail($sformatf("TPC of user %0d without folds: expected up 1, saw %b", tpc_user_s, tpc_up_s));
-        end
+        check_tpc_up();
         if (walk_next_user == 127) begin
             if (cycle - walk_first_cycle > 400 + 3 * walk_crc_count) begin
                 fail($sformatf("walk: expected the last TPC within 400 cycles of the first, saw %0d",
@@ -644,6 +716,14 @@ module ul_track_pc_ctl_tb;
         end
         walk_next_user++;
     endtask
+
+    // Close a TPC_ALTERNATE change once every later command must show it
+    always @(posedge clk) begin
+        if (change_open && change_by > 0 && $realtime > change_by + (CHANGE_MARGIN_CYCLES + 2) * clk_period_ns) begin
+            cfg_core[GUARD][16] = change_new;
+            change_open = 1'b0;
+        end
+    end
 
     // Wait for clk cycles, at a falling edge
     task automatic cycles(input int count);
@@ -2008,6 +2088,213 @@ module ul_track_pc_ctl_tb;
         check_counters("end of run");
     endtask
 
+    // Open a TPC_ALTERNATE change that the core may take from now on
+    task automatic change_start(input bit value);
+        wait (!change_open);
+        change_old = cfg_core[GUARD][16];
+        change_new = value;
+        change_seen = 1'b0;
+        change_user = -1;
+        change_from = $realtime;
+        change_by = 0;
+        change_open = 1'b1;
+    endtask
+
+    // Set the deadline 100 pclk cycles from now
+    task automatic change_deadline();
+        change_by = $realtime + CONFIG_SETTLE_PCLK * 2.0 * PCLK_HALF_NS;
+    endtask
+
+    // Name the bank of the next walk with a report on a dead finger
+    task automatic name_bank(input bit bank);
+        send_report(make_report(122, 0, bank, 1'b0, 1'b0, tracking_values(100, 100, 100)));
+        cycles(4);
+    endtask
+
+    task automatic walk_of_bank(input bit bank, input string what);
+        name_bank(bank);
+        slot(1'b0);
+        wait_walk(what);
+        if (walk_bank != bank) fail($sformatf("bench: %s walked bank %0d", what, walk_bank));
+    endtask
+
+    // Write TPC_ALTERNATE once the walk of bank 0 has reached user 8
+    task automatic write_in_walk(input bit value);
+        $display("[%0d] alternate: TPC_ALTERNATE %0d written during a walk", cycle, value);
+        name_bank(1'b0);
+        slot(1'b0);
+        wait (walk_next_user >= 8);
+        change_start(value);
+        apb_write(GUARD, {15'h0, value, 16'd40});
+        change_deadline();
+        wait_walk($sformatf("TPC_ALTERNATE %0d written during the walk", value));
+        if (!change_seen) fail($sformatf("TPC_ALTERNATE %0d written during the walk: no command showed it", value));
+        settle_config();
+    endtask
+
+    // alternate: read-back of GUARD bit 16, the write's 100 pclk cycles and writes during a walk
+    task automatic run_alternate();
+        logic [31:0] patterns [5] = '{32'h0001_0028, 32'hFFFF_FFFF, 32'h0001_0000, 32'hFFFE_FFFF, 32'h0000_0028};
+        realtime strobe_at;
+        int guard;
+
+        power_on();
+
+        // read back bit 16 beside the guard
+        $display("[%0d] alternate: GUARD read-back", cycle);
+        apb_expect(GUARD, 32'h0000_0100, "GUARD reset value");
+        foreach (patterns[i]) begin
+            apb_write(GUARD, patterns[i]);
+            apb_expect(GUARD, patterns[i] & 32'h0001_FFFF, "GUARD read-back");
+        end
+        check_config_registers("after the GUARD writes");
+        settle_config();
+
+        // every user without folds asks for more power with the bit at 0
+        $display("[%0d] alternate: both banks with TPC_ALTERNATE 0", cycle);
+        walk_of_bank(1'b0, "bank 0, TPC_ALTERNATE 0");
+        walk_of_bank(1'b1, "bank 1, TPC_ALTERNATE 0");
+
+        // strobe so that the first command is formed as the write's 100 pclk cycles end
+        $display("[%0d] alternate: first command at the end of the write's 100 pclk cycles", cycle);
+        name_bank(1'b0);
+        change_start(1'b1);
+        apb_write(GUARD, 32'h0001_0028);
+        change_deadline();
+        guard = int'(cfg_core[GUARD][15:0]);
+        strobe_at = change_by - (guard + TPC_START_DELAY + 1) * clk_period_ns;
+        if (strobe_at > $realtime) #(strobe_at - $realtime);
+        slot(1'b0);
+        wait_walk("first command at the deadline");
+        settle_config();
+
+        // the bit at 1 follows the bank, with and without a report naming it
+        $display("[%0d] alternate: both banks with TPC_ALTERNATE 1", cycle);
+        walk_of_bank(1'b1, "bank 1, TPC_ALTERNATE 1");
+        walk_of_bank(1'b0, "bank 0, TPC_ALTERNATE 1");
+        for (int k = 0; k < 4; k++) begin
+            slot(1'b0);
+            wait_walk("slot without reports, TPC_ALTERNATE 1");
+            if (walk_bank != 1'(k % 2 == 0)) fail($sformatf("bench: slot %0d without reports walked bank %0d", k, walk_bank));
+        end
+
+        // writes during a walk, each way
+        write_in_walk(1'b0);
+        write_in_walk(1'b1);
+
+        // a write of the guard alone during a walk changes no command
+        $display("[%0d] alternate: GUARD bits 15:0 written during a walk", cycle);
+        name_bank(1'b0);
+        slot(1'b0);
+        wait (walk_next_user >= 8);
+        apb_write(GUARD, 32'h0001_0030);
+        wait_walk("GUARD written during the walk");
+        settle_config();
+        walk_of_bank(1'b0, "bank 0 with GUARD 48");
+
+        // with test_mode high the bit takes pwdata[16], in a core reset so that the core stays defined
+        $display("[%0d] alternate: TPC_ALTERNATE in test mode", cycle);
+        apb_write(GUARD, 32'h0000_0030);
+        settle_config();
+        fork
+            core_reset(200);
+            begin
+                wait (rst_n == 1'b0);
+                @(negedge pclk);
+                pwdata = 32'h0001_0000;
+                test_mode = 1'b1;
+                pclk_cycles(4);
+                test_mode = 1'b0;
+                pclk_cycles(2);
+                pwdata = 32'h0;
+                cfg_apb[GUARD][16] = 1'b1;
+            end
+        join
+        wait_ready("core reset around test_mode");
+        check_config_registers("after test_mode with pwdata[16] high");
+        walk_of_bank(1'b0, "bank 0 after test_mode");
+        check_counters("end of run");
+    endtask
+
+    // alternate_resets: TPC_ALTERNATE over a core reset alone and an APB reset alone
+    task automatic run_alternate_resets();
+        power_on();
+        apb_write(GUARD, 32'h0001_0028);
+        settle_config();
+
+        // core reset alone in mid-walk, with traffic on the other ports
+        $display("[%0d] alternate_resets: core reset alone in mid-walk", cycle);
+        search_traffic = 1'b1;
+        crc_traffic = 1'b1;
+        name_bank(1'b1);
+        slot(1'b0);
+        wait (walk_next_user >= 20);
+        fork
+            core_reset(8);
+            begin
+                wait (rst_n == 1'b0);
+                wait (rst_n == 1'b1);
+                apb_expect(GUARD, 32'h0001_0028, "first access after the core reset");
+            end
+        join
+        wait_ready("core reset with TPC_ALTERNATE 1");
+        crc_traffic = 1'b0;
+
+        // the core takes the bit again from the APB side, and walks bank 0 first
+        $display("[%0d] alternate_resets: walks after the core reset", cycle);
+        slot(1'b0);
+        wait_walk("first walk after the core reset");
+        if (walk_bank != 1'b0) fail("bench: first walk after the core reset not of bank 0");
+        slot(1'b0);
+        wait_walk("second walk after the core reset");
+
+        // hold the APB reset over a whole walk, which keeps the core's bit until after release
+        $display("[%0d] alternate_resets: APB reset alone over a walk", cycle);
+        name_bank(1'b0);
+        fork
+            begin
+                apb_reset(300);
+                change_start(1'b0);
+                change_deadline();
+                apb_expect(GUARD, 32'h0000_0100, "first access after the APB reset");
+            end
+            begin
+                pclk_cycles(4);
+                slot(1'b0);
+                wait_walk("walk inside the APB reset");
+                if (!presetn) $display("[%0d] alternate_resets: walk ended inside the APB reset", cycle);
+                else fail("bench: walk not inside the APB reset");
+            end
+        join
+        settle_config();
+        walk_of_bank(1'b0, "bank 0 after the APB reset");
+
+        // APB reset of minimum length in mid-walk
+        $display("[%0d] alternate_resets: APB reset alone in mid-walk", cycle);
+        apb_write(GUARD, 32'h0001_0028);
+        settle_config();
+        name_bank(1'b0);
+        slot(1'b0);
+        wait (walk_next_user >= 8);
+        apb_reset(4);
+        change_start(1'b0);
+        change_deadline();
+        apb_expect(GUARD, 32'h0000_0100, "first access after the APB reset of minimum length");
+        wait_walk("APB reset in mid-walk");
+        if (!change_seen) fail("APB reset in mid-walk: no command showed TPC_ALTERNATE 0");
+
+        // APB reset with pwdata[16] left high, read back once the reset synchronizer has released
+        $display("[%0d] alternate_resets: APB reset with pwdata[16] high", cycle);
+        apb_write(GUARD, 32'h0001_0028);
+        apb_reset(4);
+        pclk_cycles(4);
+        apb_expect(GUARD, 32'h0000_0100, "GUARD after an APB reset with pwdata[16] high");
+        settle_config();
+        walk_of_bank(1'b0, "bank 0 after the last APB reset");
+        search_traffic = 1'b0;
+        check_counters("end of run");
+    endtask
+
     // Run selection
     initial begin
         longint limit;
@@ -2027,6 +2314,8 @@ module ul_track_pc_ctl_tb;
             "apb_sweep": run_apb_sweep();
             "read_sweep": run_read_sweep();
             "memtest": run_memtest();
+            "alternate": run_alternate();
+            "alternate_resets": run_alternate_resets();
             default: fail($sformatf("unknown run '%s'", test_name));
         endcase
         finish_run();
