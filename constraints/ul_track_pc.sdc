@@ -3,6 +3,9 @@
 # The mode comes from sdc_mode (func.sdc, shift.sdc) or from SIGNOFF_MODE.
 # Without either, as in the layout flow, scan_en and test_mode stay free so
 # that shift and capture paths are repaired along with the functional ones.
+# That merged mode times each path at its tightest sign-off requirement:
+# functional paths at the functional periods, and the scan data pins and
+# scan_en at the shift period.
 if {[info exists sdc_mode]} {
   set timing_mode $sdc_mode
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -11,9 +14,10 @@ if {[info exists sdc_mode]} {
   set timing_mode flow
 }
 
+set shift_period 40.0
 if {$timing_mode eq "shift"} {
-  set clk_period 40.0
-  set pclk_period 40.0
+  set clk_period $shift_period
+  set pclk_period $shift_period
 } else {
   set clk_period 9.645
   set pclk_period 20.0
@@ -92,28 +96,60 @@ set_output_delay {*}$apb_clock -max 9.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
 # scan, a quarter of the clock period at each end
+# The scan inputs feed only scan data pins, which shift alone uses, so the
+# merged mode gives them the shift mode's budget. The scan outputs are
+# driven by functional registers and keep the functional budget.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set scan_budget [expr {0.25 * $clk_period}]
 set apb_scan_budget [expr {0.25 * $pclk_period}]
-set_input_delay {*}$core_clock -max $scan_budget $core_scan_in
+set shift_budget [expr {0.25 * $shift_period}]
+set scan_in_budget $scan_budget
+set apb_scan_in_budget $apb_scan_budget
+if {$timing_mode eq "flow"} {
+  set scan_in_budget $shift_budget
+  set apb_scan_in_budget $shift_budget
+}
+set_input_delay {*}$core_clock -max $scan_in_budget $core_scan_in
 set_input_delay {*}$core_clock -min 0.0 $core_scan_in
 set_output_delay {*}$core_clock -max $scan_budget $core_scan_out
 set_output_delay {*}$core_clock -min 0.0 $core_scan_out
-set_input_delay {*}$apb_clock -max $apb_scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_clock -max $apb_scan_in_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_clock -max $apb_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 
-# The scan and test enables count from clk alone. Their paths to pclk flops
-# are then crossings and keep the crossing bound below.
+# scan enable
+# scan_en counts from clk, and its paths to pclk flops are crossings. The
+# functional mode holds it at 0, and it toggles only in shift, so the
+# merged mode bounds it by the shift period and keeps its hold check.
 if {$timing_mode ne "func"} {
-  set test_inputs [get_ports {scan_en}]
-  if {$timing_mode eq "flow"} {
-    set test_inputs [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_clock -max $shift_budget [get_ports scan_en]
+  set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+}
+if {$timing_mode eq "flow"} {
+  set_max_delay $shift_period -from [get_ports scan_en]
+}
+
+# scan data pins
+# Only shift moves data through a scan flop's SCD pin, so the merged mode
+# bounds those paths by the shift period and keeps their hold checks. The
+# pins exist once the flops are swapped for their scan twins, after which
+# the flow reads this file again.
+if {$timing_mode eq "flow"} {
+  set scan_data_pins [get_pins -quiet */SCD]
+  if {[llength $scan_data_pins]} {
+    set_max_delay $shift_period -to $scan_data_pins
   }
-  set_input_delay {*}$core_clock -max $scan_budget $test_inputs
-  set_input_delay {*}$core_clock -min 0.0 $test_inputs
+}
+
+# test mode in the merged mode
+# test_mode is 0 in the functional mode and 1 in shift, and it changes only
+# with the block idle, so no sign-off mode times a path from it. The merged
+# mode leaves it untimed as well, and the flow repairs its net only for
+# slew, capacitance and fanout.
+if {$timing_mode eq "flow"} {
+  set_false_path -from [get_ports test_mode]
 }
 
 # clock crossings

@@ -48,7 +48,7 @@ set setup_report [sta::redirect_string_end]
 
 # Drop the listed pins of spare cells, whose inputs and clock pins are tied
 # low, and a heading whose every pin was a spare's
-set spare_pin {^\s+spare_g[0-9][0-9]+_(inv_[01]|nand2_[01]|nor2_[01]|aoi21|oai21|mux2|xor2|buf4|flop_[01]|tie_[0-3])/}
+set spare_pin {^\s+spare_g[0-9][0-9]+_(inv_[01]|nand2_[01]|nor2_0|delay|aoi21|oai21|mux2|xor2|buf4|flop_[01]|tie_[0-3])/}
 set kept {}
 set spare_lines 0
 proc keep_section {heading items spares} {
@@ -60,6 +60,18 @@ proc keep_section {heading items spares} {
 set heading ""
 set items {}
 set spares 0
+# Set aside, too, endpoints that only test_mode reaches (the clock gates'
+# test enables), since the SDC leaves test_mode untimed in the merged mode
+# and each sign-off mode holds it constant
+set test_mode_lines 0
+proc only_test_mode {line} {
+  set name [string trim $line]
+  if {[llength [get_pins -quiet $name]] != 1} {
+    return 0
+  }
+  set starts [get_fanin -to [get_pins $name] -startpoints_only -flat]
+  return [expr {[llength $starts] == 1 && [get_full_name [lindex $starts 0]] eq "test_mode"}]
+}
 foreach line [split $setup_report "\n"] {
   if {[string trim $line] eq ""} {
     continue
@@ -67,6 +79,9 @@ foreach line [split $setup_report "\n"] {
   if {[regexp $spare_pin $line]} {
     incr spares
     incr spare_lines
+  } elseif {[string is space [string index $line 0]] && [only_test_mode $line]} {
+    incr spares
+    incr test_mode_lines
   } elseif {[string is space [string index $line 0]]} {
     lappend items $line
   } else {
@@ -81,6 +96,7 @@ if {[llength $kept]} {
   puts [join $kept "\n"]
 }
 puts "check: $spare_lines lines of check_setup that name a spare cell's pin set aside"
+puts "check: $test_mode_lines unconstrained endpoints that only test_mode reaches set aside"
 if {[llength $kept]} {
   lappend failures "check_setup reports problems"
 }

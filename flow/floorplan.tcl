@@ -17,3 +17,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Scan flops: $scan_flops, plain flops left: $plain_flops"
+
+# Read the constraints again, so that the scan data pins that the swap has
+# just made get the merged mode's shift-period bound before the stages that
+# follow write them out
+read_sdc $::env(BLOCK_SDC_FILE)

@@ -17,7 +17,7 @@ set spare_slots {
   {nand2_0 sg13g2_nand2_1 3 tie_3}
   {nand2_1 sg13g2_nand2_1 3 tie_3}
   {nor2_0 sg13g2_nor2_1 3 tie_3}
-  {nor2_1 sg13g2_nor2_1 3 tie_3}
+  {delay sg13g2_dlygate4sd3_1 3 tie_3}
   {oai21 sg13g2_o21ai_1 3 tie_2}
   {tie_2 sg13g2_tielo 3 {}}
   {tie_3 sg13g2_tielo 3 {}}

@@ -9,7 +9,7 @@ SLOTS = {
     "nand2_0": "sg13g2_nand2_1",
     "nand2_1": "sg13g2_nand2_1",
     "nor2_0": "sg13g2_nor2_1",
-    "nor2_1": "sg13g2_nor2_1",
+    "delay": "sg13g2_dlygate4sd3_1",
     "aoi21": "sg13g2_a21oi_1",
     "oai21": "sg13g2_o21ai_1",
     "mux2": "sg13g2_mux2_1",
