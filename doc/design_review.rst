@@ -355,3 +355,98 @@ configuration named the patched copy's files, and rtl, equiv, bench,
 gate simulation, coverage and mutants passed on them. E4: crossings, rtl
 and equiv paired the spares by their output nets, and the spare check's
 fault (a used spare left out of the table) failed it in both revisions.
+
+Release 2.0
+-----------
+
+Release 2.0 is an all-layer build of both revisions. It moves the
+``TPC_ALTERNATE`` change into the RTL, fixes two faults of release 1.3's
+RTL that release 1.4 carries, specifies the slot parity after a memory
+test, sets the layout flow's test-signal timing as the sign-off modes have
+it, and puts a delay cell into each spare group, while the outline, the
+macros, the power grid and every pin of each revision stay as in release
+1.4. The plan's section on the release was read against the requirements,
+the RTL, the interface, the constraints, release 1.4's patch and the spare
+script. The fold port can carry a first command at ``GUARD`` + 11 with a
+small fold buffer or an early read, blocking the held word's load during
+``presetn`` closes the reset hazard, the constraint change leaves no
+sign-off path untimed, and utilization, skew and insertion keep their
+margins. Rows F1 to F5 are the faults that were found, and the plan now
+carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Release 1.4 loads ``GUARD`` bit 16 without a hold multiplexer, so the
+       bit follows ``pwdata[16]`` while ``test_mode`` is high, and release
+       1.4's bench checks that (``GUARD`` written 0x30, ``test_mode`` high
+       with ``pwdata`` 0x0001_0000 for 4 ``pclk`` cycles, read back
+       0x0001_0030). Giving the bit the word's hold multiplexer fails that
+       check, against the rule that release 1.4's bench passes on the new
+       RTL.
+     - high
+     - Bit 16 gets the word's hold multiplexer. The interface's Alternating
+       TPC and test-mode text says that the bit keeps its value in test
+       mode, and the bench's test-mode check is the one check of release
+       1.4's bench that changes, listed with its reason.
+     - the changed test-mode check, and the list of bench differences
+       against release 1.4 in the bench record
+   * - F2
+     - ``presetn`` falls 5 ns after a configuration request rises. The APB
+       side's acknowledge synchronizer is held in reset, so it never sees
+       that request's acknowledge, and after the release the reset values
+       must be sent, so the held word must change. An assertion held until
+       the acknowledge is seen fires on every correct design, and one
+       disabled while ``presetn`` is low passes release 1.4's RTL.
+     - medium
+     - The assertion's window ends when the APB side sees the acknowledge
+       or when ``presetn`` is released, whichever comes first, and it stays
+       armed while ``presetn`` is low.
+     - the assertion, seen to fire on release 1.4's RTL in the run that
+       asserts ``presetn`` in each cycle around a request, and to pass on
+       release 2.0's
+   * - F3
+     - A group is 261.3 um2, and its 32 tied inputs fill four tie cells at
+       the fanout limit of 8. A ``dlygate4sd3_1`` (16.33 um2) added to the
+       group needs a fifth tie cell, 23.59 um2 a group. With 105 groups the
+       spares reach 3.08% of the base's cell area with one delay cell and
+       3.25% with two.
+     - medium
+     - A delay cell replaces one of the two NOR2 gates of each group. The
+       group keeps four tie cells (31 tied inputs), and the spares come to
+       about 2.93%.
+     - the spare check (1% to 3%, every register within 150 um of a
+       complete group) on both revisions
+   * - F4
+     - At the full report rate the accumulator port runs a fold's read, a
+       free cycle and that fold's write. With the walk first ready at
+       S + ``GUARD`` + 7, a fold's write there and the next fold's read in
+       the cycle after delay the walk's read to S + ``GUARD`` + 9, and the
+       first command leaves at ``GUARD`` + 13. A test built on the one-cycle
+       case misses this.
+     - medium
+     - The fault's case gives ``GUARD`` + 12 or + 13. The failing test puts a
+       fold's read in the walk's first port cycle in one run and a fold's
+       write there in another.
+     - both runs, failing on release 1.4's RTL and passing on release 2.0's
+   * - F5
+     - Release 1.4's final databases come from release 1.3's layout and the
+       metal change, which release 2.0's tree can no longer build, and
+       nothing committed holds every pin's coordinates (run 038's comparison
+       holds counts, the integration notes hold ranges). The pin check
+       against release 1.4 cannot run, so it fails.
+     - medium
+     - A list of each revision's release 1.4 final database (every pin's
+       name, layer and shapes, with the outline, the macros and the power
+       grid), written by a committed script and marked as generated, is
+       committed, and release 2.0's layouts are compared with it.
+     - the comparison of each release 2.0 revision with its committed
+       release 1.4 list, seen to fail once on a pin moved by one database
+       unit

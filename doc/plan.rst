@@ -972,7 +972,10 @@ Spare cells
 
 From release 1.3 the block carries spare cells for a late functional fix
 in metal only (see Late changes below). They come in groups of 17 cells,
-and the mix covers a fix of a few gates and a register or two:
+and the mix covers a fix of a few gates and a register or two. From
+release 2.0 one of the two NOR2 gates is a delay cell, so that a new
+``pclk`` path can meet the 0.6 ns hold uncertainty with one or two cells
+(release 1.4 needed a chain of ten logic gates for one such path):
 
 .. list-table:: Spare group
    :header-rows: 1
@@ -986,9 +989,12 @@ and the mix covers a fix of a few gates and a register or two:
    * - ``nand2_0``, ``nand2_1``
      - ``sg13g2_nand2_1``
      - 2 x 7.26
-   * - ``nor2_0``, ``nor2_1``
+   * - ``nor2_0``
      - ``sg13g2_nor2_1``
-     - 2 x 7.26
+     - 7.26
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 16.33
    * - ``aoi21``, ``oai21``
      - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
      - 2 x 9.07
@@ -1005,8 +1011,11 @@ and the mix covers a fix of a few gates and a register or two:
      - ``sg13g2_tielo``
      - 4 x 7.26
 
-A group takes 261.3 um2. Its 32 inputs are tied low by four tie cells,
-because a tie cell may drive no more than the Liberty fanout limit of 8.
+A group takes 270.4 um2 (261.3 um2 up to release 1.4). Its 31 inputs are
+tied low by four tie cells, because a tie cell may drive no more than the
+Liberty fanout limit of 8. A second delay cell, or a fifth tie cell that a
+delay cell beside both NOR2 gates would need, would take the spares over
+3% of the base's cell area.
 A register may lie at most 150 um (Manhattan) from the farthest cell of a
 complete group, so that a new gate's wires stay shorter than the block's
 usual nets. The diamond of 150 um around one group covers 0.045 mm2 of
@@ -1014,8 +1023,9 @@ the 2.27 mm2 of standard-cell area (base), but the registers fill an
 irregular band between the SRAMs, and a greedy cover of run 030's placed
 registers at 137 um, the radius that leaves 13 um for legalisation,
 needed 102 groups (base) and 95 (strip). The flow places 105 groups
-(``SPARE_GROUPS``) in both revisions, 1,785 cells and 27,434 um2, 2.83% of
-run 031's base cell area, within the 1% to 3% that the release allows.
+(``SPARE_GROUPS``) in both revisions, 1,785 cells and 28,389 um2 from
+release 2.0, 2.93% of release 1.4's base cell area (2.83% with the release
+1.3 group), within the 1% to 3% that the release allows.
 Legalisation still moved some registers by up to 40 um from their global
 placement, so after detailed placement the registers left beyond 140 um
 of every group are pulled towards the nearest one (7 in run 031's base).
@@ -1163,6 +1173,23 @@ The SDC (``constraints/ul_track_pc.sdc``) is arranged by clock and interface.
 common file with both pins free, so that repair sees shift and capture paths
 too. Port budgets count from the mean clock arrival at the registers.
 
+The flow's merged mode times each path at the tightest requirement that a
+sign-off mode gives it, and no tighter. Functional paths keep the
+functional periods. ``scan_en``, the scan inputs and every path into a scan
+flop's ``SCD`` pin are bounded by the 40 ns shift period, since only shift
+uses them (``set_max_delay``, hold kept). ``test_mode`` is 0 in the
+functional mode and 1 in shift, so no sign-off mode times a path from it,
+and the merged mode leaves it untimed (``set_false_path -from``). Its net is
+still repaired for slew, capacitance and fanout. Up to release 1.4 the
+merged mode timed both pins from ``clk`` at a quarter of the functional
+period, and the ECO repaired -0.41 and -0.61 ns (run 035) on test paths into
+copies of clock gates that no sign-off mode times. The flow reads the file
+again after the scan swap, because the ``SCD`` pins exist only from then.
+The sign-off modes' constraints are unchanged by this (their written SDC is
+the same line for line). The clock gates' test enables, which only
+``test_mode`` reaches, are the only endpoints that the merged mode leaves
+unconstrained, and the placement check sets exactly those aside.
+
 .. list-table:: Budgets that this specification sets
    :header-rows: 1
 
@@ -1184,6 +1211,12 @@ too. Port budgets count from the mean clock arrival at the registers.
    * - ``scan_in``, ``scan_out``
      - func
      - a quarter of the period of the chain's clock (2.41 ns on ``clk``, 5 ns on ``pclk``)
+   * - ``scan_en``, ``scan_in``, paths into ``SCD``
+     - flow's merged mode
+     - 10 ns input budget on ``clk``, ``set_max_delay`` of 40 ns, hold kept
+   * - ``test_mode``
+     - flow's merged mode
+     - untimed (``set_false_path -from``), constant in both sign-off modes
    * - crossings between ``clk`` and ``pclk``
      - all
      - ``set_max_delay -ignore_clock_latency`` of the faster period, hold removed

@@ -7,7 +7,7 @@
 # (SPARE_AREA_LIMIT= leaves it unjudged), and SPARE_SAME_AS names a
 # database that must hold the same spares.
 SPARE_ODB ?= $(firstword $(wildcard $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_RESULTS)/3_place.odb))
-SPARE_AREA_LIMIT ?= $(if $(filter strip,$(VARIANT)),970250,967400)
+SPARE_AREA_LIMIT ?= $(if $(filter strip,$(VARIANT)),957950,951350)
 SPARE_SAME_AS ?=
 SPARE_CHECK = python3 scripts/spare_check.py $(if $(SPARE_AREA_LIMIT),--area-limit $(SPARE_AREA_LIMIT))
 
