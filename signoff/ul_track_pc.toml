@@ -3,7 +3,7 @@
 include = ["signoff/ul_track_pc.limits.toml", "signoff/ul_track_pc.common.toml"]
 name = "ul_track_pc-$variant"
 
-# Design and control bench of the released RTL. A late change names its
+# Design and control bench of the RTL in place. A late change names its
 # patched copy's instead, and an included file cannot be overridden, so
 # they stand in each configuration.
 design = "design.json"
@@ -14,7 +14,7 @@ design = "design.json"
 [[extra_bench]]
 top = "ul_track_pc_ctl_tb"
 files = ["tb/ul_track_pc_ctl_tb.sv"]
-plusargs = ["+test=registers", "+test=resets", "+test=core_sweep", "+test=apb_sweep", "+test=read_sweep", "+test=memtest"]
+plusargs = ["+test=registers", "+test=resets", "+test=core_sweep", "+test=apb_sweep", "+test=read_sweep", "+test=memtest", "+test=alternate", "+test=alternate_resets"]
 
 [vars]
 variant = "base"
@@ -49,3 +49,21 @@ command = "make check-digest"
 says = "LAYOUT DIGEST FAIL: base instances differ from the record"
 needs = ["build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.odb", "build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.gds",
          "build/digest/layout-digest.txt", "build/digest/base/instances.tsv", "build/digest/base/wires.tsv", "build/digest/base/gds.tsv"]
+
+# Targets of release 2.0: the setup margin, hold met, and the clock
+# network and total power at most release 1.4's plus 3%
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.065
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 7.06
+
+[[goal]]
+figure = "power_mw"
+max = 33.74
