@@ -263,13 +263,20 @@ TPC commands
 After every slot strobe the block emits 128 TPC commands, one for each user in
 ascending order, each as a one-cycle pulse of ``tpc_valid``. ``tpc_up`` is 1
 to ask the user for more power. Counting from the cycle in which
-``slot_strobe`` is high at the pin, the first command leaves ``GUARD`` + 11
-cycles later, and the last one at most 400 cycles after the first while no
-CRC result arrives during the walk. Each CRC result during the walk can delay
-the rest by about two cycles. A slot strobe during a walk is ignored, except
-that ``FRAME_COUNT`` still counts a frame strobe. A memory test that starts
-during a walk ends it, and the remaining users get no TPC command in that
-slot.
+``slot_strobe`` is high at the pin, the first command leaves exactly
+``GUARD`` + 11 cycles later, and the last one at most 400 cycles after the
+first. Finger reports and their folds do not change these times.
+
+The walk reads each user's SIR target from the outer-loop memory, where CRC
+results and indirect writes take their turn first (see Outer loop). Each CRC
+result that arrives during the walk, or in the 64 cycles before it starts, can
+therefore delay every command after it by up to three cycles, the first one
+included, and an indirect write to the outer-loop memory can delay them by one
+cycle. These delays add to the times above.
+
+A slot strobe during a walk is ignored, except that ``FRAME_COUNT`` still
+counts a frame strobe. A memory test that starts during a walk ends it, and
+the remaining users get no TPC command in that slot.
 
 Finger tracking
 ---------------
@@ -461,6 +468,14 @@ down in a walk of bank 0. The closed bank changes at every slot in normal
 operation, so the user's commands alternate and its power holds on average.
 Users with an estimate get the same command with the bit at either value, and
 with the bit at 0 the block behaves exactly as release 1.3.
+
+A memory test and the sweep after it keep the current parity as the last
+report and strobe before the test left it, because neither reports nor strobes
+are taken while they run. The sweep opens both banks. The first report
+accepted after the sweep sets the parity as usual. If a slot strobe comes
+first, it closes the bank that the parity named before the test. That bank
+holds no fold, so the parity then only selects the command of users without an
+estimate while ``TPC_ALTERNATE`` is 1.
 
 Outer loop
 ----------
@@ -774,8 +789,8 @@ A reset of one domain alone acts on the bit as follows:
        configuration again after ``presetn`` rises. The core then holds 0, at
        the latest 100 ``pclk`` cycles after the release. If ``presetn`` is
        asserted while the core is still taking a configuration that was sent
-       just before, the core can take either the bit of that configuration or
-       0, and holds it until the load after the release.
+       just before, the core takes that configuration whole or keeps the one
+       that it held, and holds it until the load after the release.
    * - ``rst_n``
      - The core's copy is cleared with the rest of its configuration, and the
        bit in ``GUARD`` keeps its value. The core takes the bit again with the
@@ -783,12 +798,8 @@ A reset of one domain alone acts on the bit as follows:
        command is formed in between, so every walk after a core reset uses
        the value in ``GUARD``.
 
-The bit has no hold multiplexer and loads at every edge of the ``GUARD``
-word's gated clock. Outside reset in functional mode, that clock runs only
-for a write to ``GUARD``. While ``test_mode`` is high the clock gates pass ``pclk``, so the
-bit takes ``pwdata[16]`` at every rising edge of ``pclk``, and the other bits
-of ``GUARD`` keep their values. After ``test_mode`` falls, write ``GUARD``
-again or apply ``presetn`` before you rely on the bit.
+The bit keeps its value while ``test_mode`` is high, like the other bits of
+``GUARD``. In release 1.4 it followed ``pwdata[16]`` in test mode.
 
 Indirect memory access
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -858,8 +869,9 @@ own domain. In test mode the synchronizers are bypassed from the pins.
        bank, the core's copy of the configuration and its side of both
        crossings. The ports go not-ready, ``rake_cmd_valid`` and
        ``tpc_valid`` fall, and commands and TPC commands in flight are lost.
-       After release the APB side sends the whole configuration again, the
-       sweep runs, and the ports come ready. An APB access to the core that
+       After release the APB side sends the whole configuration again, with
+       every write completed before or during the reset. The core holds it
+       before the sweep runs, and the ports then come ready. An APB access to the core that
        was waiting completes after the sweep, so a waiting indirect write is
        made on the swept memory. A core reset never makes the APB side issue
        an access twice. An access that the core finished before the reset
@@ -870,15 +882,24 @@ own domain. In test mode the synchronizers are bypassed from the pins.
      - Returns the APB registers to their reset values and ends any APB
        transfer. The core keeps running on the configuration that it holds
        until the APB side, after release, sends the reset values, which the
-       core then uses. Words in the memories are not touched. An indirect
-       access that the core has already issued to a memory completes, and one
-       not yet issued is dropped.
+       core holds at the latest 100 ``pclk`` cycles after ``presetn`` rises.
+       A configuration write that completed before ``presetn`` fell and has
+       not yet reached the core is taken whole or not at all, so the core
+       holds either that configuration or the one before it until the reset
+       values arrive, never a mix of the two. Words in the memories are not
+       touched. An indirect access that the core has already issued to a
+       memory completes, and one not yet issued is dropped.
 
 Both clocks must run while either reset is asserted. Both resets together
-act as a power-on reset. The bits that a crossing holds
-stable while the other side captures them have no reset and load only while
-the request and the acknowledge are both low, so that a reset on one side
-cannot change them under the other side's capture.
+act as a power-on reset. The words that a crossing holds stable while the
+other side captures them have no reset, and each changes only while the other
+side cannot be capturing it, whatever either reset does and in whichever
+cycle. The configuration and an indirect access load only while their request
+and acknowledge are both low, and the configuration also not while
+``presetn`` is asserted. A request that ``presetn`` withdraws can still be
+seen by the core for three ``clk`` cycles, which the minimum length of
+``presetn`` outlasts. The answer to an access loads only in the cycle that
+raises its acknowledge.
 
 Memory test
 -----------
@@ -915,8 +936,7 @@ its clock, from ``scan_in[n]`` to ``scan_out[n]``.
 
 ``test_mode`` is a static pin for scan test. While it is high every clock gate
 passes the clock, so core registers are not held and functional operation is
-undefined. The APB registers keep their values, except ``TPC_ALTERNATE``,
-which follows ``pwdata[16]`` (see Alternating TPC). After ``test_mode`` falls,
+undefined. The APB registers keep their values. After ``test_mode`` falls,
 apply ``rst_n``, or complete a memory test so that the initialization sweep
 runs, before the block is used. The sweep then uses the configuration held in
 the APB registers.
