@@ -64,6 +64,7 @@ module apb_registers (
         case (select)
             SELECT_LOCK:           field_mask = 32'h00FF_FFFF;
             SELECT_FILTER:         field_mask = 32'hFFFF_00FF;
+            SELECT_GUARD:          field_mask = 32'h0001_FFFF;
             SELECT_DEFAULT_STEPS:  field_mask = 32'hFFFF_FFFF;
             SELECT_MEM_ADDR:       field_mask = 32'h0003_FF07;
             SELECT_MEM_WDATA_LO:   field_mask = 32'hFFFF_FFFF;
@@ -74,7 +75,6 @@ module apb_registers (
 
     // register words, unused bits held at zero
     logic [31:0] register_word [SELECTS];
-    logic        tpc_alternate;
     logic [2:0]  mem_memory;
     logic [63:0] mem_rdata;
 
@@ -125,7 +125,7 @@ module apb_registers (
                 write_decode[SELECT_DROP] = 1'b1;
             end
             12'h014: begin
-                read_value = {15'd0, tpc_alternate, register_word[SELECT_GUARD][15:0]};
+                read_value = register_word[SELECT_GUARD];
                 write_decode[SELECT_GUARD] = 1'b1;
             end
             12'h018: begin
@@ -264,26 +264,12 @@ module apb_registers (
             end
         end
 
-        // Load TPC_ALTERNATE at every edge of the GUARD gate, without a hold
-        // multiplexer, to keep its hold paths short. The gate opens only for
-        // a write in functional mode, and the bit follows pwdata[16] while
-        // test_mode is high.
-        if (index == SELECT_GUARD) begin : g_tpc_alternate
-            always_ff @(posedge register_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    tpc_alternate <= 1'b0;
-                end else begin
-                    tpc_alternate <= pwdata[16];
-                end
-            end
-        end
-
         assign register_word[index] = word;
     end
 
     assign configuration_written = |write_select[SELECT_DEFAULT_CLAMPS:SELECT_LOOP_GAIN];
 
-    assign configuration = {tpc_alternate,
+    assign configuration = {register_word[SELECT_GUARD][16],
                             register_word[SELECT_DEFAULT_CLAMPS][15:0],
                             register_word[SELECT_DEFAULT_STEPS],
                             register_word[SELECT_DEFAULT_TARGET][15:0],

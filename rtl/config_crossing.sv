@@ -182,9 +182,11 @@ module config_crossing (
     logic         held_config_clk;
     logic [160:0] held_configuration;
 
+    // Keep the word while the APB reset is asserted. The reset withdraws the
+    // request at once, and the core can still capture for three clk cycles.
     clock_gate u_held_config_gate (
         .clk        (pclk),
-        .enable     (config_load),
+        .enable     (config_load & apb_rst_n),
         .test_enable(test_mode),
         .gated_clk  (held_config_clk)
     );

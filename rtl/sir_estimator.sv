@@ -240,11 +240,48 @@ module sir_estimator (
     logic        debug_read;
     logic [255:0] walked;
 
+    // time the first command
+    // Read user 0's word in the first free port cycle of the walk, ahead of
+    // its target, and hold it after the logarithms until it is in step with a
+    // read in the cycle after the target. A fold can then take any port cycle
+    // without delaying the first command.
+    logic       first_unread;
+    logic       first_unsent;
+    logic [1:0] first_wait;
+    logic       first_release;
+
+    assign first_release = first_unsent && first_wait == 2'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_unread <= 1'b0;
+            first_unsent <= 1'b0;
+            first_wait   <= 2'd0;
+        end else if (sweep_start || !run) begin
+            first_unread <= 1'b0;
+            first_unsent <= 1'b0;
+        end else if (walk_start) begin
+            first_unread <= 1'b1;
+            first_unsent <= 1'b1;
+            first_wait   <= 2'd2;
+        end else begin
+            if (walk_read) begin
+                first_unread <= 1'b0;
+            end
+            if (first_release) begin
+                first_unsent <= 1'b0;
+            end
+            if (fetch_count != 8'd0 && first_wait != 2'd0) begin
+                first_wait <= first_wait - 2'd1;
+            end
+        end
+    end
+
     assign fold_address = {fold_bank_q, fold_user_q};
     assign walk_address = {closed_bank, read_count[6:0]};
 
     // Hold the walk off a word that a fold has read and not yet written.
-    assign walk_ready  = walk_busy && run && read_count < fetch_count
+    assign walk_ready  = walk_busy && run && (first_unread || read_count < fetch_count)
                          && !(fold_stage1 && address_stage1 == walk_address);
     assign debug_ready = dbg_valid && !debug_busy && run;
 
@@ -425,7 +462,7 @@ module sir_estimator (
         end else if (sweep_start) begin
             walk_stage3 <= 1'b0;
         end else begin
-            walk_stage3 <= walk_stage2;
+            walk_stage3 <= (walk_stage2 && !first_unsent) || first_release;
         end
     end
 
@@ -502,5 +539,13 @@ module sir_estimator (
     endproperty
 
     assert property (fold_spacing);
+
+    // Check that user 0's word has left the read stages when it is released.
+    property first_word_held;
+        @(posedge clk) disable iff (!rst_n)
+        first_release |-> !first_unread && !walk_stage1;
+    endproperty
+
+    assert property (first_word_held);
 
 endmodule
