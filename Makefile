@@ -26,8 +26,10 @@ hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 # setting never reruns an earlier stage
 settings_to = $(shell sed -n '1,/^\# $(1)/p' flow/config.mk | sha256sum | cut -c1-16)
 
+# Synthesis reads the design file's list of sources alone, so its bench
+# settings never rerun the layout
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_INPUTS = design.json $(RTL_FILES) flow/synth_memories.tcl
+SYNTH_INPUTS = $(RTL_FILES) flow/synth_memories.tcl
 FLOORPLAN_INPUTS = constraints/ul_track_pc.sdc flow/die_size.py flow/layout_plan.tcl flow/pins.tcl \
 	flow/floorplan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl \
 	flow/fastroute.tcl flow/layer_rc.tcl $(if $(filter strip,$(VARIANT)),flow/north_pins.tsv)
@@ -35,7 +37,7 @@ PLACE_INPUTS = flow/global_place.tcl flow/sram_registers.tcl flow/spares.tcl flo
 CTS_INPUTS = flow/clock_tree.tcl flow/clock_tree_own.tcl flow/clock_tree_builder.tcl flow/clock_balance.tcl flow/scan_leaf_order.tcl flow/scan_order.tcl constraints/ul_track_pc.sdc
 ROUTE_INPUTS = flow/route_layers.tcl flow/route_repair.tcl flow/route_gate.tcl flow/fastroute.tcl scripts/route_gate.py
 
-SYNTH_HASH := $(shell echo $(call hash,$(SYNTH_INPUTS)) $(call settings_to,Floorplan) | sha256sum | cut -c1-16)
+SYNTH_HASH := $(shell echo $(RTL_FILES) $(call hash,$(SYNTH_INPUTS)) $(call settings_to,Floorplan) | sha256sum | cut -c1-16)
 FLOORPLAN_HASH := $(shell echo $(SYNTH_HASH) $(STDCELL_AREA_UM2) $(call hash,$(FLOORPLAN_INPUTS)) $(call settings_to,Placement) | sha256sum | cut -c1-16)
 # The strip revision stitches its scan chains in the base revision's order,
 # so its placement follows the base's
