@@ -63,7 +63,9 @@
       "+test=sir_peaks",
       "+test=sir_sweep",
       "+test=paths",
-      "+test=tpc_alternate"
+      "+test=tpc_alternate",
+      "+test=walk_fold_read",
+      "+test=walk_fold_write"
     ]
   },
   "spec": "doc/interface.rst",

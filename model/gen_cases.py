@@ -1401,10 +1401,125 @@ def tpc_alternate_case():
     return case
 
 
+# Folds for the open bank on the slot accumulators' port as the walk starts
+
+def walk_fold_case(name, guard, seed, by_write):
+    """Back-to-back last-pilot reports across each strobe, with the guard set so
+    that a fold takes the accumulator port in the walk's first port cycle.
+
+    Each strobe is sampled at the edge that accepts a report, and every later
+    report is accepted a multiple of three cycles after it. A fold reads its
+    word 15 cycles after its report is accepted, as the guard rule of the
+    interface's Slot accumulators section implies (a report accepted at the
+    edge that ends cycle GUARD - 13 is still added before the walk starts in
+    cycle GUARD + 2), and writes it two cycles later. Release 1.4's walk is
+    first ready for the port in cycle GUARD + 7.
+    """
+    case = Case(name, guard=guard)
+    rake = Rake(seed)
+    fingers = [(user, finger) for user in range(40, 48) for finger in (0, 1)]
+    for user, finger in fingers + [(0, 0), (0, 1), (1, 0)]:
+        case.mem_write(MEM_FINGER, user * 8 + finger, finger_word(delay_steps=120 + 50 * finger + 7 * user))
+    setup_done = case.set("apb")
+    for stream in ("report", "search", "event"):
+        case.wait(stream, setup_done)
+
+    def values(user, finger):
+        return rake.values(user * 8 + finger, strength=500 + 40 * (user % 4), noise=60)
+
+    # Place the report whose fold reads (or writes) in cycle GUARD + 7, the
+    # last one that the closed bank must still take, and the fold after the
+    # aimed write. User 0 is the walk's first word in either bank.
+    fold_read = 15
+    aimed = guard + 7 - fold_read - (2 if by_write else 0)
+    assert aimed % 3 == 0, "GUARD %d does not put a fold %s in cycle GUARD + 7" % (guard, "write" if by_write else "read")
+    aimed //= 3
+    last_late = (guard - 13) // 3
+    placed = {last_late: (0, 0), aimed: (0, 1)}
+    if by_write:
+        placed[aimed + 1] = (1, 0)
+    after = aimed + 4
+    users = [0, 1] + sorted({user for user, _ in fingers})
+
+    # Offer the fingers in one order throughout, so that no finger comes back
+    # within 15 cycles and no report waits, which would move every fold after it.
+    order = fingers + fingers
+    order += [placed.get(index) or fingers[(index - len([k for k in placed if k < index])) % len(fingers)]
+              for index in range(after)]
+    for position, pair in enumerate(order):
+        assert pair not in order[max(position - 4, 0):position], (position, pair)
+
+    ready = None
+    spaced = None
+    for slot in range(4):
+        closing = case.model.parity
+        opening = 1 - closing
+        if ready is not None:
+            case.wait("report", ready)
+            case.wait("report", spaced)
+        started = case.set("report")
+
+        # two pilots of every finger for the bank that the strobe closes
+        for symbol in (0, 1):
+            for user, finger in fingers:
+                case.report(Report(user, finger, parity=closing, last=symbol, symbol=symbol, **values(user, finger)))
+
+        # strobe at the edge that accepts the first report of the next slot
+        case.wait("event", started)
+        case.mark("event", slot)
+        user, finger = order[2 * len(fingers)]
+        case.strobe_at_accept(Report(user, finger, parity=opening, last=1, symbol=6, **values(user, finger)), 0)
+
+        # one-pilot folds every three cycles, the one at GUARD - 13 for the closed bank
+        for index in range(1, after):
+            if index == last_late + 1:
+                case.walk()
+            user, finger = order[2 * len(fingers) + index]
+            parity = closing if index == last_late else opening
+            case.report(Report(user, finger, parity=parity, last=1, symbol=7, **values(user, finger)))
+        reported = case.set("report")
+        walk_flag = case.walk_flag()
+
+        # every fold counted once, in both banks
+        case.wait("apb", walk_flag)
+        case.wait("apb", reported)
+        case.idle("apb", 10)
+        for user in users:
+            case.mem_read(MEM_ACCUMULATOR, opening * 128 + user)
+            case.mem_read(MEM_ACCUMULATOR, closing * 128 + user)
+        ready = case.set("apb")
+        case.wait("event", walk_flag)
+        case.idle("event", guard + 1100)
+        spaced = case.set("event")
+
+    # walk the last bank that took folds, then read the counters
+    case.wait("event", ready)
+    case.mark("event", 4)
+    case.strobe()
+    case.walk()
+    done = case.set("event")
+    case.wait("apb", done)
+    case.wait("apb", case.walk_flag())
+    case.read_counter(REG_LATE, "late")
+    assert case.model.counters["late"] == 0
+    return case
+
+
+# GUARD 41 puts a fold's read in cycle GUARD + 7, GUARD 40 a fold's write
+# there with the next fold's read in the cycle after, which costs release
+# 1.4 one and two cycles of its first command.
+def walk_fold_read_case():
+    return walk_fold_case("walk_fold_read", 41, 23, by_write=False)
+
+
+def walk_fold_write_case():
+    return walk_fold_case("walk_fold_write", 40, 29, by_write=True)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for builder in (workload, generation_case, outer_loop_case, backpressure_case, sir_peaks_case,
-                    sir_sweep_case, paths_case, tpc_alternate_case):
+                    sir_sweep_case, paths_case, tpc_alternate_case, walk_fold_read_case, walk_fold_write_case):
         builder().write()
 
 

@@ -228,6 +228,7 @@ module ul_track_pc_ctl_tb;
     int     walk_guard = 256;
     int     walks_done = 0;
     int     walk_crc_count = 0;
+    longint crc_cycles [$];
 
     // walked bank, from the slot parity
     bit     open_parity = 1'b0;
@@ -542,14 +543,14 @@ module ul_track_pc_ctl_tb;
             fail("srch_ready low while the core is running");
         end
 
-        // slot parity, which a core reset clears
+        // slot parity, which a core reset clears and a memory test keeps
         if (!rst_n) begin
             open_parity = 1'b0;
             bank_known = 1'b1;
         end
 
-        // The parity after a memory test is not specified, so no bank is judged after one.
-        if (phase == PHASE_TEST) bank_known = 1'b0;
+        // Test mode leaves the parity undefined until a report sets it.
+        if (test_mode) bank_known = 1'b0;
         strobe_parity = open_parity;
 
         // reports
@@ -570,10 +571,13 @@ module ul_track_pc_ctl_tb;
             command_received(cmd_data_s);
         end
 
-        // CRC results and strobes count only while running
+        // CRC results and strobes count only while running. A result may delay
+        // the walk's commands from 64 cycles before the walk starts.
         if (crc_valid && rst_n && phase == PHASE_RUN) begin
             apply_crc(int'(crc_user), crc_ok);
-            if (walk_active) walk_crc_count++;
+            crc_cycles.push_back(cycle);
+            if (crc_cycles.size() > 64) void'(crc_cycles.pop_front());
+            if (walk_active && cycle >= walk_strobe_cycle + walk_guard + 2 - 64) walk_crc_count++;
         end
         if (slot_strobe && rst_n && phase == PHASE_RUN) begin
             if (walk_active) begin
@@ -588,6 +592,9 @@ module ul_track_pc_ctl_tb;
             walk_strobe_cycle = cycle;
             walk_guard = int'(cfg_core[GUARD][15:0]);
             walk_crc_count = 0;
+            foreach (crc_cycles[k]) begin
+                if (crc_cycles[k] >= cycle + walk_guard + 2 - 64) walk_crc_count++;
+            end
             if (frame_strobe) frame_expected++;
         end
 
@@ -604,6 +611,7 @@ module ul_track_pc_ctl_tb;
         address = 8 * int'(report[6:0]) + int'(report[9:7]);
         state = finger_model[address];
         open_parity = report[10];
+        bank_known = 1'b1;
         reports_accepted++;
         last_report_accept = cycle;
         if (first_report_after_init < 0) first_report_after_init = cycle;
@@ -695,7 +703,7 @@ module ul_track_pc_ctl_tb;
         end
         if (walk_next_user == 0) begin
             walk_first_cycle = cycle;
-            // each CRC result since the strobe may delay the walk by a few cycles
+            // each CRC result counted for the walk may delay it by up to three cycles
             if (cycle - walk_strobe_cycle < walk_guard + TPC_START_DELAY
                 || cycle - walk_strobe_cycle > walk_guard + TPC_START_DELAY + 3 * walk_crc_count) begin
                 fail($sformatf("first TPC: expected %0d cycles after the strobe (GUARD %0d, %0d CRC results), saw %0d",
@@ -1113,7 +1121,7 @@ module ul_track_pc_ctl_tb;
         start = cycle;
         while (walk_active) begin
             @(negedge clk);
-            if (cycle - start > walk_guard + TPC_START_SLACK + 420) begin
+            if (cycle - start > walk_guard + TPC_START_SLACK + 420 + 3 * walk_crc_count) begin
                 fail($sformatf("%s: walk incomplete, %0d of 128 TPC commands", what, walk_next_user));
                 walk_active = 1'b0;
             end
@@ -2064,6 +2072,29 @@ module ul_track_pc_ctl_tb;
         search_traffic = 1'b0;
         for (int user = 30; user < 38; user++) memory_expect(OUTER_MEMORY, 2 * user, "CRC traffic after the memory test");
 
+        // the parity that the last report before a memory test set names the first walk after it
+        $display("[%0d] memtest: slot parity over a memory test", cycle);
+        apb_write(GUARD, 32'h0001_0040);
+        settle_config();
+        for (int bank = 0; bank < 2; bank++) begin
+            name_bank(1'(bank));
+            enter_test($sformatf("parity %0d", bank));
+            cycles(TEST_SETTLE_CYCLES);
+            leave_test($sformatf("parity %0d", bank));
+            slot(1'b0);
+            wait_walk($sformatf("first walk after a memory test, parity %0d", bank));
+            if (walk_bank != 1'(bank)) fail($sformatf("bench: walk after the memory test of bank %0d", walk_bank));
+            slot(1'b0);
+            wait_walk($sformatf("second walk after a memory test, parity %0d", bank));
+        end
+
+        // a report after the memory test sets the parity as usual
+        name_bank(1'b0);
+        enter_test("parity set after the test");
+        cycles(TEST_SETTLE_CYCLES);
+        leave_test("parity set after the test");
+        walk_of_bank(1'b1, "walk named by a report after the memory test");
+
         // test_mode high keeps the test port off
         $display("[%0d] memtest: test_mode high", cycle);
         @(negedge clk);
@@ -2192,7 +2223,7 @@ module ul_track_pc_ctl_tb;
         settle_config();
         walk_of_bank(1'b0, "bank 0 with GUARD 48");
 
-        // with test_mode high the bit takes pwdata[16], in a core reset so that the core stays defined
+        // with test_mode high the bit keeps its value, in a core reset so that the core stays defined
         $display("[%0d] alternate: TPC_ALTERNATE in test mode", cycle);
         apb_write(GUARD, 32'h0000_0030);
         settle_config();
@@ -2207,7 +2238,6 @@ module ul_track_pc_ctl_tb;
                 test_mode = 1'b0;
                 pclk_cycles(2);
                 pwdata = 32'h0;
-                cfg_apb[GUARD][16] = 1'b1;
             end
         join
         wait_ready("core reset around test_mode");
@@ -2295,6 +2325,91 @@ module ul_track_pc_ctl_tb;
         check_counters("end of run");
     endtask
 
+    // walk_crc: walks slowed by CRC results at the decoder's burst bound
+    task automatic run_walk_crc();
+        longint strobe_at;
+        power_on();
+        apb_write(GUARD, 32'd40);
+        settle_config();
+
+        for (int round = 0; round < 2; round++) begin
+            $display("[%0d] walk_crc: walk of bank %0d with CRC bursts", cycle, round);
+            name_bank(1'(round));
+            slot(1'b0);
+            strobe_at = cycle;
+
+            // four bursts of 16 results, 48 cycles apart, from user 4 of the walk on
+            fork
+                wait_walk($sformatf("walk of bank %0d with CRC bursts", round));
+                begin
+                    wait (walk_next_user >= 4);
+                    for (int burst = 0; burst < 4; burst++) begin
+                        for (int i = 0; i < 16; i++) begin
+                            @(negedge clk);
+                            #1;
+                            crc_valid = 1'b1;
+                            crc_user = 7'(30 + $urandom_range(0, 15));
+                            crc_ok = 1'($urandom);
+                        end
+                        @(negedge clk);
+                        #1;
+                        crc_valid = 1'b0;
+                        cycles(31);
+                    end
+                end
+            join
+            if (walk_bank != 1'(round)) fail($sformatf("bench: round %0d walked bank %0d", round, walk_bank));
+            $display("[%0d] walk_crc: walk ended %0d cycles after its strobe with %0d CRC results", cycle,
+                     cycle - strobe_at, walk_crc_count);
+            cycles(100);
+        end
+
+        // no result dropped, every result applied
+        apb_expect(CRC_OVERFLOWS, 32'h0, "CRC bursts during walks");
+        for (int user = 30; user < 46; user++) memory_expect(OUTER_MEMORY, 2 * user, "CRC bursts during walks");
+        check_counters("end of run");
+    endtask
+
+    // request_resets: APB reset in each clk cycle around a configuration request
+    task automatic run_request_resets();
+        logic [31:0] unused;
+        bit error;
+        int waits;
+        bit aborted;
+
+        power_on();
+
+        // The request rises about 7 clk cycles after the write is offered and
+        // the APB side sees its acknowledge about 6 cycles later.
+        for (int point = 2; point < 22; point++) begin
+            // write GUARD and TPC_ALTERNATE, APB reset point clk cycles after the write is offered
+            @(negedge pclk);
+            fork
+                apb_access(1'b1, GUARD, 32'h0001_0028, unused, error, waits, aborted);
+                begin
+                    #(clk_period_ns * point + 0.9);
+                    presetn = 1'b0;
+                    #(2.0 * PCLK_HALF_NS * 4);
+                    presetn = 1'b1;
+                    apb_release_time = $realtime;
+                end
+            join
+            config_reset_values(cfg_apb);
+            mem_addr_shadow = '0;
+            mem_wdata_lo_shadow = '0;
+            mem_wdata_hi_shadow = '0;
+            if (aborted) $display("[%0d] request_resets: point %0d, write aborted", cycle, point);
+            else $display("[%0d] request_resets: point %0d, write completed", cycle, point);
+
+            // the core ends up on the reset values that the APB side sends after release
+            apb_expect(GUARD, 32'h0000_0100, $sformatf("point %0d", point));
+            settle_config();
+            walk_of_bank(1'b0, $sformatf("point %0d, reset GUARD and TPC_ALTERNATE", point));
+            $display("[%0d] point %0d done", cycle, point);
+        end
+        check_counters("end of run");
+    endtask
+
     // Run selection
     initial begin
         longint limit;
@@ -2316,9 +2431,96 @@ module ul_track_pc_ctl_tb;
             "memtest": run_memtest();
             "alternate": run_alternate();
             "alternate_resets": run_alternate_resets();
+            "request_resets": run_request_resets();
+            "walk_crc": run_walk_crc();
             default: fail($sformatf("unknown run '%s'", test_name));
         endcase
         finish_run();
     end
 
 endmodule
+
+// Held configuration under capture
+
+// The check is bound to config_crossing instead of reaching through dut, so
+// that the bench still builds around a flattened design, where it then has
+// nothing to bind to and stays silent.
+module held_configuration_check #(
+    parameter int WIDTH = 161
+) (
+    input logic             pclk,
+    input logic             presetn,
+    input logic             test_mode,
+    input logic             config_request,
+    input logic             config_ack_apb,
+    input logic [WIDTH-1:0] held_configuration
+);
+
+    // The window opens when a request rises and closes when the APB side
+    // sees its acknowledge or presetn is released. It stays open while
+    // presetn is low, because the core may still be capturing the word.
+    bit             window = 1'b0;
+    bit             reset_in_window = 1'b0;
+    realtime        opened = 0;
+    realtime        reset_at = 0;
+    logic [WIDTH-1:0] kept;
+
+    // open on a request
+    always @(posedge config_request) begin
+        #1;
+        if (!test_mode) begin
+            window = 1'b1;
+            reset_in_window = 1'b0;
+            opened = $realtime;
+            kept = held_configuration;
+        end
+    end
+
+    // close on the acknowledge seen, the end of presetn or test mode
+    always @(posedge config_ack_apb) window = 1'b0;
+
+    always @(negedge presetn) begin
+        if (window) begin
+            $display("held configuration: presetn asserted %0.1f ns after a request, before the APB side saw its acknowledge",
+                     $realtime - opened);
+            reset_in_window = 1'b1;
+            reset_at = $realtime;
+        end else begin
+            $display("held configuration: presetn asserted with no request open");
+        end
+    end
+
+    always @(posedge presetn) begin
+        if (window && reset_in_window) begin
+            $display("held configuration: presetn from %0.1f ns after the request to %0.1f ns, word kept",
+                     reset_at - opened, $realtime - opened);
+        end
+        window = 1'b0;
+    end
+
+    always @(posedge test_mode) window = 1'b0;
+
+    // check every change of the word
+    always @(held_configuration) begin
+        if (window && !test_mode) begin
+            assert (held_configuration === kept)
+            else ul_track_pc_ctl_tb.fail($sformatf("held configuration changed %0.1f ns after its request%s",
+                                                   $realtime - opened,
+                                                   reset_in_window ? $sformatf(", with presetn low since %0.1f ns",
+                                                                               reset_at - opened) : ""));
+            window = 1'b0;
+        end
+    end
+
+endmodule
+
+bind config_crossing held_configuration_check #(
+    .WIDTH($bits(held_configuration))
+) u_held_configuration_check (
+    .pclk              (pclk),
+    .presetn           (ul_track_pc_ctl_tb.presetn),
+    .test_mode         (test_mode),
+    .config_request    (config_request),
+    .config_ack_apb    (config_ack_apb),
+    .held_configuration(held_configuration)
+);

@@ -246,7 +246,7 @@ module ul_track_pc_tb;
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
-        prefix = {"build/eco/tpc_alternate/tests/cases/", test_name};
+        prefix = {"tests/cases/", test_name};
         foreach (flags[i]) flags[i] = 1'b0;
         foreach (alternative_finger[i]) alternative_finger[i] = 1'b0;
         foreach (operations_seen[i]) operations_seen[i] = 0;
