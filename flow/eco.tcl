@@ -303,8 +303,69 @@ if {$::eco_macro_odb > 0} {
 }
 ::eco_report "after $macro_buffers SRAM pin buffers (estimates for changed nets)"
 
-# Repair setup; a stop is reported and what it changed up to then stays
-if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -verbose} message]} {
+# Take out chains of rebuffer cells on failing paths. Earlier setup repair
+# strings single-load buffers in series, each worth about 0.1 ns: in run
+# 040's first build the route stage left five on the sum_square paths of
+# the pilot statistics, the ECO's repair added ten more, and each round read
+# +0.07 to +0.13 ns on its estimates and -0.45 to -1.04 ns after the reroute.
+proc ::eco_rebuffer_chains {min_length slack_limit} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "rebuffer*" $name] || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    if {[string match "rebuffer*" [$load getName]] && [string match "sg13g2_buf_*" [[$load getMaster] getName]]} {
+      dict set next $name [$load getName]
+      dict set has_previous [$load getName] 1
+    }
+  }
+  set chain_cells {}
+  dict for {head unused} $next {
+    if {[dict exists $has_previous $head]} {
+      continue
+    }
+    set chain [list $head]
+    set cell $head
+    while {[dict exists $next $cell]} {
+      set cell [dict get $next $cell]
+      lappend chain $cell
+    }
+    set slack [get_property [get_pins [lindex $chain end]/X] slack_max]
+    if {[llength $chain] >= $min_length && $slack < $slack_limit} {
+      puts [format "ECO: rebuffer chain of %d cells from %s, setup slack %.3f ns" [llength $chain] $head $slack]
+      lappend chain_cells {*}$chain
+    }
+  }
+  return $chain_cells
+}
+set chain_cells [::eco_rebuffer_chains 3 $::env(ECO_SETUP_MARGIN)]
+# an empty list would take out every buffer
+if {[llength $chain_cells] > 0} {
+  remove_buffers {*}$chain_cells
+}
+::eco_report "after taking out [llength $chain_cells] rebuffer chain cells (estimates for changed nets)"
+
+# Repair setup without new buffers, whose nets the repair judges on
+# placement estimates (see the chains above); a stop is reported and what
+# it changed up to then stays
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap -skip_buffering -verbose} message]} {
   puts "ECO: setup repair stopped: $message"
 }
 ::eco_report "after setup repair (estimates for changed nets)"
