@@ -116,7 +116,11 @@ $(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/cts.$(CTS_HASH)
 # router's filled database, and writes 5_route.odb for the final stage. Each
 # further round (ECO_ROUNDS in flow/config.mk) starts from the last round's
 # result, since the reroute moves slack by some tens of picoseconds from the
-# estimates that repair works on.
+# estimates that repair works on. A later round that OpenROAD itself stops
+# with a crash leaves the round before it standing: in run 040 the strip's
+# third round crashed in setup repair (UnbufferMove, getPinGridPositions)
+# on a database that its second round had left at +0.118 ns setup and
+# +0.046 ns hold.
 ECO_ROUNDS := $(shell sed -n 's/^export ECO_ROUNDS *= *//p' flow/config.mk)
 $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	@echo "eco: inputs changed, repairing the routed database in $(ECO_ROUNDS) rounds"
@@ -124,7 +128,12 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	start=5_3_fillcell.odb; for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl ECO_START=$$start > $(LOGS)/5_4_eco_extract_$$round.log 2>&1 || exit 1; \
 	  grep "^ECO before: " $(LOGS)/5_4_eco_extract_$$round.log || exit 1; \
-	  $(ORFS) run RUN_SCRIPT=flow/eco.tcl ECO_START=$$start ECO_ROUND=$$round > $(LOGS)/5_4_eco_$$round.log 2>&1 || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=flow/eco.tcl ECO_START=$$start ECO_ROUND=$$round > $(LOGS)/5_4_eco_$$round.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && [ $$round -gt 1 ] && grep -q "^Signal 11 received" $(LOGS)/5_4_eco_$$round.log; then \
+	    echo "eco: round $$round stopped on a crash of OpenROAD (signal 11), so round $$((round - 1))'s database stands"; \
+	    cp $(RESULTS)/$$start $(RESULTS)/5_route.odb; break; \
+	  fi; \
+	  test $$status -eq 0 || exit 1; \
 	  grep "^ECO" $(LOGS)/5_4_eco_$$round.log | grep -v "^ECO: hold"; \
 	  grep -q "^ECO after: \|^ECO: nothing to repair\|^ECO: repair not run\|^ECO: detailed routing failed\|^ECO: detailed routing after antenna repair failed" $(LOGS)/5_4_eco_$$round.log || exit 1; \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_eco_round$$round.odb; start=5_eco_round$$round.odb; \
