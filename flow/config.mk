@@ -204,6 +204,10 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # 0.05 the strip's third round of run 031 ended at +0.057 ns on its
 # estimates and +0.002 ns on its extraction (sign-off -0.003 ns)
 export ECO_SETUP_MARGIN = 0.12
+# A driver on a path below the setup margin whose output slew passes this
+# (slow, ns) gets a buffer of this cell at its own output
+export ECO_SLOW_DRIVER_NS     = 0.35
+export ECO_SLOW_DRIVER_BUFFER = sg13g2_buf_4
 export ECO_HOLD_MARGIN  = 0.05
 # Setup slack that hold repair leaves on the estimates: in run 020 the
 # extraction of a rerouted APB read path read 0.6 ns below the placement

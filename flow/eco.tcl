@@ -362,6 +362,44 @@ if {[llength $chain_cells] > 0} {
 }
 ::eco_report "after taking out [llength $chain_cells] rebuffer chain cells (estimates for changed nets)"
 
+# Buffer each slow driver of a path below the setup margin at the driver
+# itself. The kit has sg13g2_o21ai and sg13g2_xor2 in one size only, so
+# sizing can't help such a gate on a long wire, and a buffer placed where
+# the repair's estimates put it strayed from the driver. On a copy of run
+# 040's base, three buffers so placed took setup from -0.404 to +0.128 ns
+# on the extraction after the reroute.
+set slow_nets [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                -slack_max $::env(ECO_SETUP_MARGIN)] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $::env(ECO_SLOW_DRIVER_NS)} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    if {[llength $net] == 1} {
+      dict set slow_nets [get_full_name $net] [list $net [get_full_name $pin] [get_property $pin slew_max]]
+    }
+  }
+}
+set slow_buffers 0
+dict for {name item} $slow_nets {
+  lassign $item net pin_name slew
+  set driver [sta::sta_to_db_inst [[get_pins $pin_name] instance]]
+  lassign [$driver getLocation] x y
+  set units [$block getDbUnitsPerMicron]
+  set buffer_name eco$::env(ECO_ROUND)_slow_$slow_buffers
+  if {[catch {insert_buffer -net $net -buffer_cell $::env(ECO_SLOW_DRIVER_BUFFER) \
+                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                -buffer_name $buffer_name -net_name eco$::env(ECO_ROUND)_slow_net_$slow_buffers} message]} {
+    puts "ECO: no buffer after $pin_name ($message)"
+    continue
+  }
+  puts [format "ECO: %s after %s, whose slew was %.3f ns" $buffer_name $pin_name $slew]
+  incr slow_buffers
+}
+::eco_report "after $slow_buffers slow-driver buffers (estimates for changed nets)"
+
 # Repair setup without new buffers, whose nets the repair judges on
 # placement estimates (see the chains above); a stop is reported and what
 # it changed up to then stays
