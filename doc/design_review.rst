@@ -450,3 +450,19 @@ carries each fix.
      - the comparison of each release 2.0 revision with its committed
        release 1.4 list, seen to fail once on a pin moved by one database
        unit
+
+Run 039 ran the bench's part. F1: the control run ``alternate`` expects
+the kept value after test mode, the one check of release 1.4's bench that
+changed, and release 1.4's bench on release 2.0's RTL differs only there
+and in the walk after it. F2: the bound check fired on release 1.4's RTL
+in ``request_resets`` (six of the twenty ``presetn`` points), ``apb_sweep``
+and ``alternate_resets``, and passed on release 2.0's. Both of the review's
+counter-cases were run as scratch variants of the check: held until the
+acknowledge it fired on release 2.0's RTL, and switched off during
+``presetn`` it passed release 1.4's. F4: ``walk_fold_read`` and
+``walk_fold_write`` gave the first command at ``GUARD`` + 12 and + 13 on
+release 1.4's RTL and at ``GUARD`` + 11 on release 2.0's, with every fold
+counted against the model. F5: ``make kept-layout-fault`` failed the check
+on ``rake_rep_valid`` moved by one database unit in a copy of release 1.4's
+base database, and nothing else. Run 040 ran the layout's part (F3 and the
+kept layout of release 2.0); its record gives the figures.

@@ -370,6 +370,18 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - base 58,226, strip 58,654 placed (unchanged; 27 spares used each)
      - base 0.969, strip 0.976 (unchanged)
      - 038-release-1.4.rst
+   * - 040
+     - release 2.0: two clean checkouts (471c048 and b6a23b2, moved to a66b94e before the ECO and the first to 0391a9c before the strip's final stage), both revisions to GDS, sign-off with --record; base SIGNOFF FAIL on setup, strip SIGNOFF PASS (own checks FAIL on the spare check's area); a third ECO approach tried on a copy of the base
+     - base -0.404, strip +0.118 (func, routed, sign-off); base trial +0.128 (ECO's extraction)
+     - base -0.63 (sign-off, 4 endpoints)
+     - base +0.050, strip +0.046 (fast, sign-off)
+     - 0 at global route in both
+     - 0 router violations; drc, lvs and antenna PASS in both
+     - base 58,765, strip 59,340 placed
+     - base 0.980, strip 0.989
+     - 040-release-2.0.rst
 
 The RTL is frozen from commit 4f2bfbc; runs 013 to 038 use it. Runs 037
-and 038 add release 1.4's patch on a copy of it.
+and 038 add release 1.4's patch on a copy of it. Run 040 uses release
+2.0's RTL, frozen at commit 0d41acd. Run 039 (``039-release-2.0-bench.rst``)
+ran the benches only and has no row here.

@@ -3,19 +3,19 @@ ul_track_pc-base,bench_command_latency_cycles,14
 ul_track_pc-base,bench_cycles,30132
 ul_track_pc-base,bench_report_interval_cycles,3
 ul_track_pc-base,bench_search_stall_cycles,0
-ul_track_pc-base,cell_area_um2,969367
+ul_track_pc-base,cell_area_um2,979687
 ul_track_pc-base,core_area_um2,3.36154e+06
 ul_track_pc-base,die_area_um2,3.44588e+06
-ul_track_pc-base,excepted_endpoints,9508
+ul_track_pc-base,excepted_endpoints,9542
 ul_track_pc-base,exceptions,11
-ul_track_pc-base,hold_slack_ns,0.051062
+ul_track_pc-base,hold_slack_ns,0.050292
 ul_track_pc-base,max_delays_ns,69.645
 ul_track_pc-base,period_ns,9.645
-ul_track_pc-base,power_mw,32.7564
-ul_track_pc-base,setup_slack_ns,0.234248
-ul_track_pc-base,synth_cells,89014
-ul_track_pc-base,timed_endpoints,42959
-ul_track_pc-base,wire_length_um,4.3835e+06
+ul_track_pc-base,power_mw,32.8966
+ul_track_pc-base,setup_slack_ns,-0.403917
+ul_track_pc-base,synth_cells,89520
+ul_track_pc-base,timed_endpoints,43025
+ul_track_pc-base,wire_length_um,4.42295e+06
 ul_track_pc-base_tpc_alternate,bench_command_latency_cycles,14
 ul_track_pc-base_tpc_alternate,bench_cycles,30132
 ul_track_pc-base_tpc_alternate,bench_report_interval_cycles,3
@@ -37,19 +37,19 @@ ul_track_pc-strip,bench_command_latency_cycles,14
 ul_track_pc-strip,bench_cycles,30132
 ul_track_pc-strip,bench_report_interval_cycles,3
 ul_track_pc-strip,bench_search_stall_cycles,0
-ul_track_pc-strip,cell_area_um2,975899
+ul_track_pc-strip,cell_area_um2,989231
 ul_track_pc-strip,core_area_um2,3.07114e+06
 ul_track_pc-strip,die_area_um2,3.15872e+06
-ul_track_pc-strip,excepted_endpoints,9534
+ul_track_pc-strip,excepted_endpoints,9560
 ul_track_pc-strip,exceptions,11
-ul_track_pc-strip,hold_slack_ns,0.05055
+ul_track_pc-strip,hold_slack_ns,0.046401
 ul_track_pc-strip,max_delays_ns,69.645
 ul_track_pc-strip,period_ns,9.645
-ul_track_pc-strip,power_mw,33.2447
-ul_track_pc-strip,setup_slack_ns,0.127064
-ul_track_pc-strip,synth_cells,89014
-ul_track_pc-strip,timed_endpoints,42993
-ul_track_pc-strip,wire_length_um,4.844e+06
+ul_track_pc-strip,power_mw,33.9661
+ul_track_pc-strip,setup_slack_ns,0.118438
+ul_track_pc-strip,synth_cells,89520
+ul_track_pc-strip,timed_endpoints,43055
+ul_track_pc-strip,wire_length_um,4.88412e+06
 ul_track_pc-strip_tpc_alternate,bench_command_latency_cycles,14
 ul_track_pc-strip_tpc_alternate,bench_cycles,30132
 ul_track_pc-strip_tpc_alternate,bench_report_interval_cycles,3

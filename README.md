@@ -12,6 +12,68 @@ twelfth of the outline to the searcher.
 
 ![Floorplan view of the routed base revision with the TPC_ALTERNATE change, run 038: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/038-base-floorplan.png)
 
+**Release 1.4 remains the release. Release 2.0, the next all-layer
+stepping of both revisions, is built but not signed off:** run 040 (two
+clean checkouts, built at commit a66b94e and signed off at 0391a9c, which
+differ only in the ECO recipe's handling of a crash) gave these verdicts:
+
+    SIGNOFF FAIL ul_track_pc-base (not signed off): 28 passed; failed: slack, goals
+    SIGNOFF PASS ul_track_pc-strip: 30 passed; not applicable: rebuilt, levels, faults, record
+    OWN CHECKS PASS (base)
+    OWN CHECKS FAIL (strip: spare_cells, the cell area without spares; the other six PASS)
+
+The base revision misses setup at the slow corner (-0.404 ns, 4 endpoints against the target of
++0.065 ns) on the pilot statistics' sum-of-squares paths
+(`u_finger_tracker.phase` into `u_pilot_stats.sum_square_reg`), which
+release 1.4's layout met at +0.234 ns. Its detailed route ended at
+-0.200 ns, and two ECO approaches left -1.042 ns (repair with buffers,
+which strung chains of single-load buffers that read as met on the
+repair's estimates) and -0.404 ns (those chains taken out and repair
+without buffers, commit a66b94e). A third approach, tried on a copy of
+the base's final ECO database, buffers each slow driver of such a path at
+the driver (three `sg13g2_buf_4` cells) and read +0.128 ns on the ECO's
+extraction after the reroute (and +0.129 ns at sign-off, whose slack check passed in both modes at every corner on that copy). Commit 51e179e puts it
+into each ECO round; a full build with it has not been run. No tag `v2.0`
+is set, and the figures of release 2.0 below come from run 040's
+databases.
+
+Release 2.0 against release 1.4, on sign-off's reports and extraction
+(slow corner unless named; run 038 and run 040):
+
+| figure | base 1.4 (run 038) | base 2.0 (run 040) | strip 1.4 (run 038) | strip 2.0 (run 040) | release 2.0 target |
+|---|---|---|---|---|---|
+| setup WNS (func, slow) | +0.234 ns | -0.404 ns (trial copy +0.129 ns) | +0.124 ns | +0.118 ns | +0.065 / +0.062 ns |
+| hold WNS (fast, both modes) | +0.043 ns | +0.050 ns | +0.051 ns | +0.046 ns | met |
+| register skew (slow) | 0.297 ns | 0.251 ns | 0.306 ns | 0.645 ns | 0.4 ns |
+| register insertion (slow) | 2.148 ns | 1.937 ns | 2.159 ns | 2.408 ns | 2.60 ns |
+| rake less searcher | +44 ps | +48 ps | +31 ps | -41 ps | 193 ps |
+| clock network power | 6.85 mW | 6.43 mW | 6.89 mW | 7.09 mW | 7.06 / 7.10 mW |
+| total power (typical, workload) | 32.76 mW | 32.90 mW | 33.25 mW | 33.97 mW | 33.74 / 34.25 mW |
+| cell area without spares | 941,933 um2 | 951,301 um2 | 948,465 um2 | 960,845 um2 | 951,350 / 957,950 um2 |
+| spares (share, registers within 150 um) | 2.83%, 6,554 of 6,783 | 2.90%, 6,790 of 6,790 | 2.81%, 6,482 of 6,783 | 2.87%, 6,790 of 6,790 | 1% to 3%, all |
+| utilization (routed) | 42.79% | 43.24% | 49.41% | 50.09% | 45% / 54% |
+| static IR drop (VDD) | 0.055% | 0.058% | 0.066% | 0.074% | 2.5% |
+| flops on scan chains | 6,783 of 6,786 | 6,790 of 6,790 | 6,783 of 6,786 | 6,790 of 6,790 | all |
+| placed cells | 58,226 | 58,765 | 58,654 | 59,340 | |
+| `scan_en` net: cells, area | 1,228, 9,065 um2 | 1,218, 9,001 um2 | 1,198, 8,829 um2 | 1,213, 9,007 um2 | |
+| `test_mode` net: cells, area | 109, 1,802 um2 | 117, 1,905 um2 | 126, 2,152 um2 | 132, 2,241 um2 | |
+
+Release 2.0's own targets:
+
+| target | release 2.0 (run 039, run 040) |
+|---|---|
+| 1. specification first | met: `doc/interface.rst` (commit 31f7198, before the RTL) gives bit 16's test-mode behaviour, the first command at `GUARD` + 11 whatever the reports do, the held word under either reset and the slot parity after a memory test; `doc/plan.rst` gives the merged mode's constraints and the spare group with a delay cell; `doc/design_review.rst` rows F1 to F5 with their runs |
+| 2. RTL | met: each RTL commit names its row or Open item; the walk fault shown by `walk_fold_read` (`GUARD` + 12) and `walk_fold_write` (`GUARD` + 13) on release 1.4's RTL; the reset fault by the bound check in `request_resets`, which fires on release 1.4's RTL and passes on release 2.0's; RTL frozen at 0d41acd |
+| 3. bench | met: release 1.4's bench plus the new runs, every changed line listed with its reason in run 039's record; release 1.4's bench passes on release 2.0's RTL but for the test-mode check of bit 16 and the walk after it (F1); coverage 99.7% lines and 99.4% branches (99.5% and 99.0% by the design's own bench); mutants 29 of 30 and 20 of 20 caught (the known `fold_loaded` survivor, proven equal at the ports); interval 3, latency 14, no searcher stall |
+| 4. constraints | met: the merged mode times `scan_en`, the scan inputs and the scan data pins at 40 ns and leaves `test_mode` untimed (commit 4c8f2a7); the sign-off modes' written SDC is unchanged line for line; CI's placement check passes with the 83 clock-gate test enables that only `test_mode` reaches set aside; cells on the test nets in the table above |
+| 5. layout kept | met: generated lists of release 1.4's final databases (`kept/`, `scripts/kept_layout.py`); `make kept-layout-check` PASS in both revisions (outline, 498 pins with 682 shapes in the base, 6 macros, power grid); the check failed on a pin moved by one database unit (`make kept-layout-fault`); the strip's pin comparison with the base PASS (463 kept pins unmoved, 33 north pins in order at their offsets) |
+| 6. scan | met: 6,790 of 6,790 flops on the chains of their clocks in both revisions, the change's three included (`make scan-shift` PASS, chains of 879 to 884 flops on `clk` and 607 on `pclk`) |
+| 7. spares | met in both: a delay cell in place of one NOR2 in each of the 105 groups, 2.90% (base) and 2.87% (strip) of the cell area, every register within 150 um of a complete group (worst 139.9 um); the strip's spare check fails on the area target of row 8 |
+| 8. timing, power, area | missed: base setup -0.404 ns (target +0.065 ns); strip register skew 0.645 ns (0.4 ns), clock network 7.09 mW is within 7.10 mW, strip cell area without spares 960,845 um2 (957,950 um2); every other figure of the table above within its target |
+| 9. sign-off | not met: base SIGNOFF FAIL (slack and the setup goal), strip SIGNOFF PASS with `--record`; the release bars were not run; every own check but the strip's spare area passed; layout digest in `runs/040-layout-digest.txt`, a second clean build not yet at its final databases |
+| 10. rebuild | `make signoff` (and `VARIANT=strip`) builds and signs off release 2.0 from a clean checkout; run 040's builds were two clean checkouts, moved to later commits before the stages that those commits change (run 040's record); release 1.4 builds from 1d94ec1 |
+| 11. hand-off | not done for release 2.0, which is not released: run 040 wrote the strip's views (`make check-views` 8 of 11 items: the three timing views have no check on `test_mode`, which the views take from the merged mode that now leaves it untimed; the check or the views must learn that the pin is static) and the pin comparisons; the integration notes stay release 1.4's |
+
 **Release 1.4 is commit 1d94ec1 with the records of run 038 (tag
 `v1.4`): the TPC_ALTERNATE change, made in metal only on release 1.3's
 layout of each revision, SIGNOFF PASS in both revisions**, with every
@@ -189,52 +251,52 @@ Release 1.4's own targets, each met in both revisions by run 038:
 
 ## Closed and open
 
-Closed (run 038, release 1.4): both changed revisions' sign-off, SIGNOFF
-PASS with the lock compared and under the release bars, and all their
-own checks (clock insertion on sign-off's extraction, utilization, scan
-shift, reset simulation, spare cells with the edit table, and for the
-strip the pin comparison with the changed base); the release 1.3 layout
-of each revision rebuilt to run 035's digest; the change made from
-spares only, with the base layers and pins of release 1.3 kept; setup and
-hold in both modes at every corner, every electrical item, the clock
-tree's sign-off checks, `rtl` and `equiv` against the patched RTL,
-routing on Metal2 to Metal5, DRC, LVS, antenna and IR drop in both; the
-register skew budget; a second application of each change in another
-folder to the recorded digests; the hand-off views (`make views
-ECO=tpc_alternate`, then `make check-views`: 11 of 11 items in each); and
-every target of release 1.4 but the scan of two flops (below). Release
-1.3's own closed items (run 035) stand for its layout, which the release
-run rebuilt. Earlier runs closed the two surviving mutants (one killed by
-a directed control-bench run, one proven to change no port: `make
-proof-fold-loaded`). The route gate takes the overflow from the router's
-own table and fails on a missing or unreadable one (`make
-route-gate-fault`). The integration notes (`doc/integration.rst`) give
-run 038's clock, IR and power figures, the change's register and spares,
-and the tables of pins, straps, macros and scan chains generated from its
-final databases.
+Release 1.4 (run 038) stands as the release, and every item that run 038
+closed stays closed for it: both changed revisions' sign-off with the lock
+compared and under the release bars, all their own checks, the release
+1.3 layouts rebuilt to run 035's digests, and the hand-off views. The
+integration notes (`doc/integration.rst`) give release 1.4's figures.
 
-`signoff/pending` holds no open item. The items below are open outside
-the sign-off command's checks.
+Closed by release 2.0's work (runs 039 and 040), as far as run 040 could
+take it:
+- The walk fault (first command at `GUARD` + 12 or + 13 with a fold on
+  the port), the held configuration under a `presetn` near a request, the
+  slot parity after a memory test (now specified) and the control bench's
+  walk time-out with CRC results (run 039, RTL commit 0d41acd).
+- The flow's merged mode no longer times `scan_en` and `test_mode` from
+  `clk` at a quarter of the functional period (commit 4c8f2a7).
+- The two `pclk` flops of the change that release 1.4 left out of scan,
+  and the held bit's leaf on a held leaf: in release 2.0 all three
+  registers of the change are ordinary flops on the chains of their
+  clocks and on the tree (run 040, `make scan-shift`: 6,790 of 6,790 flops).
 
-Open:
-- Two flops of release 1.4 are left out of scan in each revision: GUARD
-  bit 16 (`spare_g77_flop_0` in the base, `spare_g02_flop_0` in the
-  strip, output `u_config_crossing.configuration[160]`) and held
-  configuration bit 160 (`spare_g02_flop_0` and `spare_g15_flop_0`,
-  output `u_config_crossing.held_configuration[160]`). A `pclk` shift
-  path needs about 0.5 ns of data delay at the fast corner, and
-  inserting them into chain 7 leaves at least one link that only a
-  second chain of spare gates could delay. This follows from the hold
-  budget and run 037's path delays; a layout with them on the chain was
-  not tried. The core copy
-  (`cfg_tpc_alternate`) is on a `clk` chain. `make scan-shift
-  ECO=tpc_alternate` lists the two.
-- The held bit's leaf buffer hangs on one of the held gate's leaves
-  (`clkbuf_own_leaf_1125` in the base), not on a branch net or the gate's
-  output as the plan first had it: every branch of the held gate drives
-  eight leaves, and a leaf on the gate's output clocked the gate's other
-  registers 0.06 ns late (run 037). The held bit is thus one buffer deeper
-  than its neighbours; its paths meet timing (run 038).
+`signoff/pending` holds no open item, so the base revision of release 2.0
+fails sign-off outright. Open:
+- Release 2.0 is not signed off: the base misses setup by 0.404 ns at
+  the slow corner (4 endpoints, `u_pilot_stats.sum_square_reg`), see the
+  top of this file. The slow-driver buffering of commit 51e179e met it on
+  a copy (+0.129 ns at sign-off on run 040's base after a fourth ECO round) and waits for a full build of both revisions.
+  The strip signs off, but misses two of release 2.0's other
+  targets: its register skew is 0.645 ns against the plan's 0.4 ns (cause
+  not yet looked into) and its cell area without spares 960,845 um2
+  against 957,950 um2 (0.3% over).
+- The second clean build of run 040 repeated the first's placement and
+  clock-tree databases byte for byte and its first ECO round's figure,
+  but had not reached its final databases when this README was written,
+  so the layout digest (`runs/040-layout-digest.txt`) is not yet
+  repeated.
+- The strip's third ECO round of run 040 crashed in OpenROAD's setup
+  repair (signal 11 in `GlobalRouter::getPinGridPositions` under
+  `UnbufferMove`); the ECO recipe keeps the last good round (commit
+  0391a9c), and run 040 wrote that stage's stamp by hand after the crash
+  (its record says so).
+- The F2 check is bound into `config_crossing` by the control bench and
+  is inactive in sign-off's mutant runs, which build the bench around a
+  flattened design (run 039). `request_resets` checks the configuration
+  that the core ends up with, not the one it holds while `presetn` is low.
+- The integration notes, views and pin tables are release 1.4's, since
+  release 2.0 is not released; run 040's views were written for the
+  strip only (`make check-views` 8 of 11 items: the three timing views have no check on `test_mode`, which the views take from the merged mode that now leaves it untimed; the check or the views must learn that the pin is static).
 - The metal-only ECO trial's sign-off (run 036) ended SIGNOFF FAIL on
   the `record` check alone (no row for the trial's design name in
   `runs/signoff.csv`; the trial is not released and was run without
@@ -245,41 +307,25 @@ Open:
   uncertainty, and the core chains needed 20 at the tree) and 0.14% of
   wire at global route. The step stays in the flow behind
   `SCAN_LEAF_ORDER = 0`.
-- Found while the release 1.4 benches were written, and left as they
-  are: with reports arriving during the walk, a fold for the open bank
-  can take the accumulator port as the walk starts, and the first command
-  then leaves `GUARD` + 12 cycles after the strobe, where the interface
-  document gives `GUARD` + 11 and allows a later command only for CRC
-  results (release 1.3's RTL; the new case sends its reports after each
-  walk). A `presetn` within about three `clk` cycles of a configuration
-  request can change the held configuration while the core captures it,
-  which the interface document's Resets section rules out. The slot
-  parity after a memory test is not specified. The control bench's walk
-  time-out does not allow for walks slowed by CRC results.
-- The sign-off command's mutant draw lands in none of release 1.4's new
-  logic. Faults put into that logic by hand in a scratch copy (the bank
-  inverted, the rule applied to users with an estimate or without
-  interference, the core reading the APB bit directly, a hold multiplexer
-  on the bit, a lost APB reset) each failed a bench run; a reset value of
-  1 on the core copy, or its reset removed, did not, since the core loads
-  the bit before the sweep and no command is formed in between.
+- The sign-off command's mutant draw in run 040 landed two control
+  mutants in the new first-command logic (both caught) and none in the
+  `TPC_ALTERNATE` logic, which hand-made faults covered in release 1.4.
 - Metal density is not checked (no metal fill in the flow) and the SRAMs
   are black boxes to drc and lvs.
-- The flow's SDC times `scan_en` and `test_mode` at a quarter of the
-  period, where sign-off holds them in the functional mode. In run 035
-  the ECO's first round read -0.409 ns (base) and -0.614 ns (strip) on
-  such paths into the clock-gate copies' enables, and its second round
-  repaired them; run 028's record traced these nets to the electrical
-  repair. The SDC was left as it is.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4f2bfbc (files in `rtl/` and `design.json`).
-From here an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit. The clock-tree runs closed setup in the
-functional mode with this RTL (run 013), so no RTL change was called for by
-them; a trial of duplicated select registers was not taken, as it gained
-nothing at the clock tree.
+The RTL is frozen again at commit 0d41acd, release 2.0's RTL (the files
+in `rtl/`). Its changes against release 1.4's patched RTL each name their
+reason: `GUARD` bit 16 with the word's hold multiplexer (review row F1),
+the held configuration kept while `presetn` is asserted (F2 and the Open
+item on `presetn` near a configuration request), and the walk's first
+read ahead of its target (F4 and the Open item on the first command at
+`GUARD` + 12). The interface document changed first (commit 31f7198).
+From here an RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit. Releases 1.1 to 1.4 kept the RTL
+frozen at commit 4f2bfbc, release 1.4 with its change as a patch on a
+copy.
 
 ## Build and test
 
@@ -340,33 +386,35 @@ signoff` writes the digest before the sign-off run, whose faults
     make signoff
     make signoff VARIANT=strip
 
-make release 1.4 of a revision from a clean checkout. Each rebuilds the
-revision's release 1.3 layout to GDS (synthesis, floorplan, placement,
-clock tree, route, ECO, final, GDS), checks its layout digest against
-run 035's record (`runs/035-layout-digest.txt`), applies the
-TPC_ALTERNATE change (`make eco-synth`, `make eco-edits-check`, `make
-metal-eco-stage`), writes the change's layout digest, runs `signoff run`
-on the change's configuration (`signoff/ul_track_pc_tpc_alternate.toml`
-or `signoff/ul_track_pc_strip_tpc_alternate.toml`) with `--record`, and
-then the own checks on the changed layout (`make own-checks
-ECO=tpc_alternate`). `make signoff-released` (and `VARIANT=strip`) is
-release 1.3's sign-off of the unchanged layout, with
-`signoff/ul_track_pc.toml` or `signoff/ul_track_pc_strip.toml`, which
-compares the strip with the base's final database. The strip revision
-takes the base's netlist and scan order, so it builds the base's
-placement first. In run 035 (clean checkout of 0e4be47, 7 threads for
-each revision side by side) the base reached its GDS in 1 hour 56
-minutes (detailed routing 29 minutes, the ECO's three rounds 41 minutes)
-and the strip in 2 hours 36 minutes (it starts after the base's
-placement; its ECO took 49 minutes); the sign-offs took 39 minutes
-(base) and 39 minutes (strip), of which drc took 37 and 36. In run 038
-the base reached its release 1.3 GDS in 1 hour 35 minutes, the metal
-change took 8 minutes to its GDS in each revision, and the change's
-sign-off about 35 minutes. Each stage
-reruns when the content of its inputs changes. Build results go to
-`build/`, which may be a link to a cache folder. `ECO=tpc_alternate`
-points the checks, views, digests, clock report and pictures at the
-changed layout of the revision. The release bars are then
+make release 2.0 of a revision from a clean checkout. Each builds the
+revision's layout to GDS (synthesis, floorplan, placement, clock tree,
+route, ECO, final, GDS), writes its layout digest, runs `signoff run` on
+the revision's configuration (`signoff/ul_track_pc.toml` or
+`signoff/ul_track_pc_strip.toml`) with `--record`, and then the own
+checks (`make own-checks`): clock insertion, utilization, scan shift,
+reset simulation, the kept layout against release 1.4's list, the spare
+cells and, for the strip, the pin comparison with the base. The strip
+revision takes the base's netlist and scan order, so it builds the base's
+placement first, and its sign-off reads the base's final database. Each
+stage reruns when the content of its inputs changes. Build results go to
+`build/`, which may be a link to a cache folder.
+
+Release 1.4 builds from its own commit: check out 1d94ec1 (or tag `v1.4`)
+and run `make signoff` and `make signoff VARIANT=strip` there, which
+rebuild release 1.3's layout, check its digest against run 035's record,
+apply the TPC_ALTERNATE patch and edit tables and sign the change off
+(run 038). In this tree the change is part of the RTL, so `make eco-copy`
+no longer applies release 1.4's patch, and the metal-ECO targets serve a
+later change. `ECO=NAME` points the checks, views, digests, clock report
+and pictures at such a change's layout. `make kept-layout-check` compares
+a revision's final database with the committed list of release 1.4's
+(`kept/release_1.4_VARIANT.txt`, outline, pins with every shape, macros
+and power grid), and `make kept-layout-fault` shows it failing on a pin
+moved by one database unit. `make release-1.4-copy` writes release 1.4's
+patched sources to `build/release_1.4`, and `make bench-on-release-1.4`
+and `make release-1.4-bench` run either bench on the other release's RTL
+(run 039). `scripts/test_nets.py LABEL=ODB ...` counts the buffers and
+delay cells on the `scan_en` and `test_mode` nets. The release bars are then
 applied by `signoff run` with `--release` on the same configuration in a
 run of its own. `make clock-report` reads a final database with sign-off's extraction of
 each corner when sign-off has judged that very file, and otherwise with
