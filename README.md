@@ -270,8 +270,9 @@ take it:
   registers of the change are ordinary flops on the chains of their
   clocks and on the tree (run 040, `make scan-shift`: 6,790 of 6,790 flops).
 
-`signoff/pending` holds no open item, so the base revision of release 2.0
-fails sign-off outright. Open:
+`signoff/pending` lists release 2.0's misses: the base's setup (the
+`slack` check and the setup goal) and the strip's cell area without
+spares. Open:
 - Release 2.0 is not signed off: the base misses setup by 0.404 ns at
   the slow corner (4 endpoints, `u_pilot_stats.sum_square_reg`), see the
   top of this file. The slow-driver buffering of commit 51e179e met it on
