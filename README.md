@@ -339,7 +339,9 @@ flow through placement (`make place`), the floorplan check and the early
 sign-off on the placed database. In a fresh clone with an empty HOME,
 `.ci/run` passed in 9 minutes 52 seconds on 8 cores of this machine
 (commit bbfe66f), and `make ci` in 22 minutes on one core (commit
-f7f2aad); CI passed it in 623 s for commit fcdc082. `make place VARIANT=strip` builds the strip
+f7f2aad); CI passed it in 623 s for commit fcdc082. For release 2.0's
+bench and constraints, `.ci/run` in a fresh clone of b6a23b2 with an
+empty HOME and build folder passed in 1,373 s on one core. `make place VARIANT=strip` builds the strip
 revision from the base netlist.
 
     make views
