@@ -64,14 +64,14 @@ Release 2.0's own targets:
 |---|---|
 | 1. specification first | met: `doc/interface.rst` (commit 31f7198, before the RTL) gives bit 16's test-mode behaviour, the first command at `GUARD` + 11 whatever the reports do, the held word under either reset and the slot parity after a memory test; `doc/plan.rst` gives the merged mode's constraints and the spare group with a delay cell; `doc/design_review.rst` rows F1 to F5 with their runs |
 | 2. RTL | met: each RTL commit names its row or Open item; the walk fault shown by `walk_fold_read` (`GUARD` + 12) and `walk_fold_write` (`GUARD` + 13) on release 1.4's RTL; the reset fault by the bound check in `request_resets`, which fires on release 1.4's RTL and passes on release 2.0's; RTL frozen at 0d41acd |
-| 3. bench | met: release 1.4's bench plus the new runs, every changed line listed with its reason in run 039's record; release 1.4's bench passes on release 2.0's RTL but for the test-mode check of bit 16 and the walk after it (F1); coverage 99.7% lines and 99.4% branches (99.5% and 99.0% by the design's own bench); mutants 29 of 30 and 20 of 20 caught (the known `fold_loaded` survivor, proven equal at the ports); interval 3, latency 14, no searcher stall |
+| 3. bench | met: release 1.4's bench plus the new runs, every changed line listed with its reason in run 039's record; release 1.4's bench passes on release 2.0's RTL but for the test-mode check of bit 16 and the walk after it (F1); coverage 99.7% lines and 99.4% branches (99.5% and 99.0% by the design's own bench); mutants 29 of 30 and 20 of 20 caught (the known `fold_loaded` survivor; `rtl/pilot_stats.sv` is unchanged since `make proof-fold-loaded` proved it equal at the ports); interval 3, latency 14, no searcher stall |
 | 4. constraints | met: the merged mode times `scan_en`, the scan inputs and the scan data pins at 40 ns and leaves `test_mode` untimed (commit 4c8f2a7); the sign-off modes' written SDC is unchanged line for line; CI's placement check passes with the 83 clock-gate test enables that only `test_mode` reaches set aside; cells on the test nets in the table above |
 | 5. layout kept | met: generated lists of release 1.4's final databases (`kept/`, `scripts/kept_layout.py`); `make kept-layout-check` PASS in both revisions (outline, 498 pins with 682 shapes in the base, 6 macros, power grid); the check failed on a pin moved by one database unit (`make kept-layout-fault`); the strip's pin comparison with the base PASS (463 kept pins unmoved, 33 north pins in order at their offsets) |
 | 6. scan | met: 6,790 of 6,790 flops on the chains of their clocks in both revisions, the change's three included (`make scan-shift` PASS, chains of 879 to 884 flops on `clk` and 607 on `pclk`) |
 | 7. spares | met in both: a delay cell in place of one NOR2 in each of the 105 groups, 2.90% (base) and 2.87% (strip) of the cell area, every register within 150 um of a complete group (worst 139.9 um); the strip's spare check fails on the area target of row 8 |
 | 8. timing, power, area | missed: base setup -0.404 ns (target +0.065 ns); strip register skew 0.645 ns (0.4 ns), clock network 7.09 mW is within 7.10 mW, strip cell area without spares 960,845 um2 (957,950 um2); every other figure of the table above within its target |
 | 9. sign-off | not met: base SIGNOFF FAIL (slack and the setup goal), strip SIGNOFF PASS with `--record`; the release bars were not run; every own check but the strip's spare area passed; layout digest in `runs/040-layout-digest.txt`, a second clean build not yet at its final databases |
-| 10. rebuild | `make signoff` (and `VARIANT=strip`) builds and signs off release 2.0 from a clean checkout; run 040's builds were two clean checkouts, moved to later commits before the stages that those commits change (run 040's record); release 1.4 builds from 1d94ec1 |
+| 10. rebuild | partly: `make signoff` (and `VARIANT=strip`) is release 2.0's chain from a clean checkout, and run 040 ran it (the base fails at sign-off); run 040's builds were two clean checkouts, moved to later commits before the stages that those commits change (run 040's record); release 1.4 builds from 1d94ec1 |
 | 11. hand-off | not done for release 2.0, which is not released: run 040 wrote the strip's views (`make check-views` 8 of 11 items: the three timing views have no check on `test_mode`, which the views take from the merged mode that now leaves it untimed; the check or the views must learn that the pin is static) and the pin comparisons; the integration notes stay release 1.4's |
 
 **Release 1.4 is commit 1d94ec1 with the records of run 038 (tag
