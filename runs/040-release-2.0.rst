@@ -204,8 +204,9 @@ Second build
 ------------
 
 The second build's placement and clock-tree databases were the first
-build's byte for byte, its route stamps took the same names, and its base
-ended the first ECO round at the first build's figure (-0.436 ns). It had
+build's byte for byte, its route stamps took the same names, and its
+ECO rounds ended at the first build's figures (base -0.436 and -0.404 ns
+after its first two rounds, strip +0.083 ns after its first). It had
 not reached its final databases when this record was written, so the
 layout digest of ``runs/040-layout-digest.txt`` is not yet repeated. The
 second build runs the ECO recipe of a66b94e, so its strip will stop where

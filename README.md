@@ -282,8 +282,10 @@ spares. Open:
   not yet looked into) and its cell area without spares 960,845 um2
   against 957,950 um2 (0.3% over).
 - The second clean build of run 040 repeated the first's placement and
-  clock-tree databases byte for byte and its first ECO round's figure,
-  but had not reached its final databases when this README was written,
+  clock-tree databases byte for byte and its ECO rounds' figures (base
+  -0.436 and -0.404 ns after its first two rounds, strip +0.083 ns after
+  its first), but had not reached its final databases when this README
+  was written,
   so the layout digest (`runs/040-layout-digest.txt`) is not yet
   repeated.
 - The strip's third ECO round of run 040 crashed in OpenROAD's setup
@@ -341,7 +343,9 @@ sign-off on the placed database. In a fresh clone with an empty HOME,
 (commit bbfe66f), and `make ci` in 22 minutes on one core (commit
 f7f2aad); CI passed it in 623 s for commit fcdc082. For release 2.0's
 bench and constraints, `.ci/run` in a fresh clone of b6a23b2 with an
-empty HOME and build folder passed in 1,373 s on one core. `make place VARIANT=strip` builds the strip
+empty HOME and build folder passed in 1,373 s on one core, and in a
+fresh clone of d978b05 (run 040's records and the ECO changes) in
+1,112 s on six cores. `make place VARIANT=strip` builds the strip
 revision from the base netlist.
 
     make views
