@@ -6,6 +6,9 @@ uplink tracking and power-control block. It is the reference for the
 testbench and for the Python model in ``model/``. The block runs on two
 asynchronous clocks, ``clk`` at 103.68 MHz and ``pclk`` at 50 MHz. Every
 port other than the APB, ``pclk`` and ``presetn`` is synchronous to ``clk``.
+``pclk`` may stop between APB transfers once every configuration write has
+taken effect in the core. It must run while either reset is asserted, and
+after a core reset or a memory test until the initialization sweep has started.
 
 Ports
 -----
@@ -276,7 +279,10 @@ cycle. These delays add to the times above.
 
 A slot strobe during a walk is ignored, except that ``FRAME_COUNT`` still
 counts a frame strobe. A memory test that starts during a walk ends it, and
-the remaining users get no TPC command in that slot.
+the remaining users get no TPC command in that slot. Commands already formed
+still leave, the last in the fifth cycle after the edge that samples
+``mbist_en`` high at the latest. A memory test that starts between a taken
+strobe and its walk cancels that walk.
 
 Finger tracking
 ---------------
@@ -517,6 +523,7 @@ A CRC result for user ``u`` applies:
    target' = max(target', minimum << 12)
    target' = min(target', maximum << 12)
 
+The sum is exact, without wrapping at 24 bits.
 A CRC update writes bits 47:24 of word 0 as zero. When the minimum is above
 the maximum, the target becomes ``maximum << 12``. Results apply in arrival
 order. Two results for one user in consecutive
@@ -643,6 +650,8 @@ six memories: zero in all but the outer-loop memory, whose words take
 ``DEFAULT_TARGET << 8`` and the default steps and clamps. The sweep takes
 1,024 cycles. ``rake_rep_ready`` and ``srch_ready`` stay low, and no CRC
 result or strobe is taken, until it ends. ``STATUS.ready`` then reads 1.
+The first CRC result or strobe taken is one at the pins two cycles before
+``srch_ready`` first reads high.
 
 Registers
 ---------
@@ -655,10 +664,13 @@ reset or initializing. An access to an undefined address, or a write to a
 read-only register, completes with ``pslverr`` high, no wait state, and changes
 nothing. An address with ``paddr[1:0]`` not zero is undefined. A read of
 ``MEM_CMD`` returns zero with no error and no wait state. A transfer whose
-setup phase falls in the two ``pclk`` cycles after ``presetn`` rises completes
-with one wait state. A configuration write takes effect in the core within
+setup phase is sampled at the first ``pclk`` edge after ``presetn`` rises
+completes with two wait states, and one sampled at the second edge with one.
+A configuration write takes effect in the core within
 100 ``pclk`` cycles, and one that completes before the core has loaded after a
-reset is used by the initialization sweep.
+reset is used by the initialization sweep. Each stage of the tracker uses the
+configuration that the core holds when it acts, so a report in the tracker
+while a change arrives can use fields of both.
 
 .. list-table::
    :header-rows: 1
@@ -674,7 +686,7 @@ reset is used by the initialization sweep.
    * - 0x004
      - ``LOOP_GAIN``
      - RW
-     - 7:0 KP (0x20), 15:8 KI (0x04)
+     - 7:0 KP, unsigned (0x20), 15:8 KI, unsigned (0x04)
    * - 0x008
      - ``LOCK``
      - RW
@@ -750,11 +762,11 @@ reset is used by the initialization sweep.
    * - 0x090
      - ``MEM_RDATA_LO``
      - RO
-     - 31:0 read data bits 31:0, from the last indirect read
+     - 31:0 read data bits 31:0, from the last indirect read (0)
    * - 0x094
      - ``MEM_RDATA_HI``
      - RO
-     - 31:0 read data bits 63:32
+     - 31:0 read data bits 63:32 (0)
 
 The counters saturate at 0xFFFF and clear on a core reset. Reads of unused
 bits return zero.
@@ -908,6 +920,9 @@ While ``mbist_en`` is high the memory test owns the six SRAMs through their
 test ports. It is entered and left in this order:
 
 1. The functional ports go not-ready and the core stops issuing accesses.
+   Commands of reports accepted before the test may still leave, in order,
+   during the test and the sweep. Path-manager decisions not yet made are
+   dropped.
 2. No enable of either port is high at the two edges before and the two
    edges after the first edge at which the macros sample the new test enable.
 3. In test, a cycle with ``mbist_write`` high writes ``mbist_wdata`` at
@@ -936,7 +951,9 @@ its clock, from ``scan_in[n]`` to ``scan_out[n]``.
 
 ``test_mode`` is a static pin for scan test. While it is high every clock gate
 passes the clock, so core registers are not held and functional operation is
-undefined. The APB registers keep their values. After ``test_mode`` falls,
+undefined. The APB registers keep their values unless an APB write or a scan
+shift changes them. After ``test_mode`` falls,
 apply ``rst_n``, or complete a memory test so that the initialization sweep
 runs, before the block is used. The sweep then uses the configuration held in
-the APB registers.
+the APB registers. After a scan shift, apply ``presetn`` and write the
+configuration again before you apply ``rst_n``.

@@ -332,9 +332,11 @@ register. The APB input delay of 9 ns leaves 11 ns of the 20 ns period for the
 decode. A write to a register is made at the end of the access phase. Every
 register has its own ``clock_gate``, enabled by its write select.
 
-If the setup phase falls in the two ``pclk`` cycles after ``presetn`` rises,
-the reset synchronizer still holds the slave in reset. The transfer then
-starts in its access phase and completes with one wait state.
+The reset synchronizer holds the slave in reset through the second ``pclk``
+edge after ``presetn`` rises, so a transfer that meets it starts in its access
+phase. A transfer whose setup phase is sampled at the first ``pclk`` edge
+after ``presetn`` rises completes with two wait states, and one sampled at the
+second edge with one.
 
 Configuration handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
