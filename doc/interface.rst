@@ -249,7 +249,7 @@ Decoder results and strobes
 ---------------------------
 
 A CRC result is a one-cycle pulse of ``crc_valid`` with the user and
-``crc_ok`` (1 for a pass). The decoder sends at most 16 results in any 48
+``crc_ok`` (1 for a pass). The decoder sends at most 16 results in any 80
 consecutive cycles. Results queue in a 16-entry FIFO in front of the outer
 loop, which applies them in arrival order. A result that arrives while the
 FIFO is full is dropped and counted in ``CRC_OVERFLOWS``. Within the stated
@@ -268,14 +268,16 @@ ascending order, each as a one-cycle pulse of ``tpc_valid``. ``tpc_up`` is 1
 to ask the user for more power. Counting from the cycle in which
 ``slot_strobe`` is high at the pin, the first command leaves exactly
 ``GUARD`` + 11 cycles later, and the last one at most 400 cycles after the
-first. Finger reports and their folds do not change these times.
+first, when no CRC result and no indirect access of the outer-loop memory
+comes in the 64 cycles before the walk or during it. Finger reports and their
+folds do not change these times.
 
-The walk reads each user's SIR target from the outer-loop memory, where CRC
-results and indirect writes take their turn first (see Outer loop). Each CRC
-result that arrives during the walk, or in the 64 cycles before it starts, can
-therefore delay every command after it by up to three cycles, the first one
-included, and an indirect write to the outer-loop memory can delay them by one
-cycle. These delays add to the times above.
+The walk reads each user's SIR target from the outer-loop memory, which it
+shares with CRC results and indirect accesses (see Outer loop). Under any
+traffic of both, within the decoder's bound or beyond it, the first command
+leaves no earlier than ``GUARD`` + 11 cycles after the strobe and the last
+one at most ``GUARD`` + 680 cycles after it, so every walk ends before the
+next strobe can come.
 
 A slot strobe during a walk is ignored, except that ``FRAME_COUNT`` still
 counts a frame strobe. A memory test that starts during a walk ends it, and

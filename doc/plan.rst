@@ -488,9 +488,16 @@ report the sweep done.
 ``bist_en`` is the registered test enable gated with ``test_mode``, and
 ``func_enable`` is the registered enable gated with ``scan_en``. Both gates
 are combinational because these pins are static in test. A change of
-``test_mode`` while the test enable is high, or an assertion of ``rst_n``
-during memory test, changes ``bist_en`` without the window. The memories
-are swept afterwards in both cases.
+``test_mode`` while the test enable is high changes ``bist_en`` without the
+window, and the memories are swept afterwards.
+
+An assertion of ``rst_n`` during memory test clears the strobe registers at
+once, so no enable of either port is high from the next edge on. The test
+enable has no asynchronous reset and holds while a two-flop synchronizer
+samples ``rst_n``. If edge ``r`` is the first at which the first flop samples
+it low, the test enable falls at edge ``r + 2`` and the macros first see it
+at ``r + 3``. No enable is high at edges ``r + 1`` to ``r + 5``, all inside
+the reset's 8 cycles, so the window holds whatever ``rst_n`` does.
 
 After a core reset, or when a memory test ends, ``memory_test`` waits for
 ``cfg_loaded`` and pulses ``sweep_start``. It first looks at ``sweep_done``
@@ -789,13 +796,24 @@ ahead of the TPC output. A user's accumulator read waits until its target has
 arrived. The read is followed by the read register, the three logarithms,
 the compare and the output register, so ``tpc_valid`` comes four cycles after
 the read. Both the target fetch and the accumulator port give one user every
-three cycles, so with the port free the last command leaves 381 cycles after
+three cycles, so with the ports free the last command leaves 381 cycles after
 the first. Folds take the accumulator port first, and when a fold's
 read-modify-write meets a walk read at the full fold rate the walk slips by a
 cycle. The main bench saw 383 cycles with folds back to back, and the budget
-that the interface states is 400. CRC
-updates take the outer-loop port first and delay the target reads, by about
-two cycles for each result that arrives during the walk.
+that the interface states is 400.
+
+CRC updates and indirect accesses take free cycles of the outer-loop port
+before the walk, but phase 3 of each port round belongs to the walk (see
+Outer-loop port). A target read then waits at most four cycles, and the
+request for the next user, three cycles after the read, finds the next
+phase 3 at most five cycles after the read. Under any CRC and indirect
+traffic a target therefore arrives at least every five cycles, the first
+one at most four cycles late. The accumulator port gives one user every
+three cycles, so it keeps up, and the last command leaves at most
+``GUARD`` + 11 + 4 + 127 x 5 + 2 = ``GUARD`` + 652 cycles after the strobe,
+two cycles being the fold slips. The interface states ``GUARD`` + 680. The
+next strobe can come at ``GUARD`` + 1,024 at the earliest, so every walk
+ends before it.
 
 A slot strobe that comes while a walk runs is ignored, apart from
 ``frame_seen``. When ``run`` falls the walk ends, and the users that it has
@@ -804,9 +822,35 @@ not reached get no command in that slot.
 Outer-loop port
 ~~~~~~~~~~~~~~~
 
-The outer-loop port runs a fixed round of three cycles. An update starts only
-in phase 0, so the reads and the write of one update never meet those of the
-next.
+An update needs three accesses of the outer-loop memory: word 1 (steps and
+clamps) read, word 0 (target) read and word 0 written. The memory is one
+single-port 256 x 48 array with two words per user, so these three accesses
+are the least that one result can take, and a result every third cycle would
+leave the port no cycle for the walk's 128 target reads or for indirect
+accesses. The port therefore runs a fixed round of five cycles.
+
+.. list-table:: Port round, highest priority first
+   :header-rows: 1
+
+   * - phase
+     - access
+   * - 0
+     - word 1 read of an update that starts, else as in a free phase
+   * - 1
+     - word 0 read of the update started in phase 0, else as in a free phase
+   * - 2
+     - word 0 write of the update started one round earlier, else as in a
+       free phase
+   * - 3
+     - walk target read, indirect write, indirect read
+   * - 4
+     - indirect write or read, walk target read
+
+A free phase serves an indirect write, an indirect read and a walk target
+read in that order. The sweep takes every cycle while it runs. One update
+starts per round, 16 in 80 cycles, which sets the decoder's bound in the
+interface. The walk owns phase 3 and an indirect access phase 4, so neither
+waits for results whatever their rate.
 
 .. list-table:: CRC update, started in cycle ``x``
    :header-rows: 1
@@ -823,46 +867,46 @@ next.
      - target plus step up or minus step down
    * - ``x + 4``
      - clamp to minimum and maximum
-   * - ``x + 5`` (phase 2)
+   * - ``x + 7`` (phase 2)
      - word 0 written
 
-The next update can start in cycle ``x + 3`` and read word 0 in cycle
-``x + 4``, one cycle before this write. If it has the same user, it takes the
-clamped target from the write register in its cycle ``x + 6`` instead of the
-word that it read. An update that starts in cycle ``x + 6`` or later reads the
-written word. This is how two results for one user in consecutive cycles both
-count.
-
-The port serves, in this order of priority, the sweep, the three accesses of
-each update, an indirect write, the walk's target reads and indirect reads.
-Phase 0 and phase 1 cycles without an update and phase 2 cycles without a
-write are free for the last three.
+The next update starts in cycle ``x + 5`` and reads word 0 in cycle
+``x + 6``, one cycle before this write. If it has the same user, it takes the
+clamped target from the write register in its cycle ``x + 8`` instead of the
+word that it read. An update that starts in cycle ``x + 10`` or later reads
+the written word. This is how two results for one user in consecutive rounds
+both count.
 
 An indirect write is ordered by a count. When ``dbg_valid`` first reaches the
 unit with ``dbg_write``, the count is loaded with the number of results that
 the FIFO holds after that cycle, and every update that starts counts it down.
-At zero no further update starts. The write is made once the updates in
-flight have written, and updates then go on. The write therefore lands behind
+At zero no further update starts until the write is made. The write takes the
+next cycle that no update uses (phase 3 only if the walk does not ask), so it
+comes after the reads of every update ahead of it and no later than phase 4,
+before the next update could start. An update ahead of it that has not yet
+written the same word has its write and its forward cancelled, because the
+indirect write comes later in CRC order. The write therefore lands behind
 every result that was at the pins before the cycle in which ``dbg_valid``
-reached the unit, and ahead of every later one. An indirect read is answered
-in any free cycle, so it may see a target before or after an update in
-flight.
+reached the unit, and ahead of every later one, and no update loses its round
+to it. An indirect read is answered in a free phase or phase 4, so it may see
+a target before or after an update in flight.
 
 CRC FIFO depth
 ~~~~~~~~~~~~~~
 
-The decoder sends at most 16 results in any 48 cycles, and the outer loop
-starts one update every three cycles, 16 in 48 cycles. A result spends one
-cycle in the pin register and waits at most two more for phase 0. The worst
-case is 16 results back to back into an empty FIFO. In their 16 cycles the
-loop starts at least four updates, so 12 entries are held. Over any longer
-interval the decoder adds at most 16 results for each further 48 cycles and
-the loop removes 16, so the depth does not grow past 12. An indirect write
-holds the updates for two rounds while the pipeline drains and the write is
-made, which costs two more entries, so at most 14 are held. A steady stream
-of one result a cycle, which is outside the bound, first finds the FIFO full
-at its 24th result. Every result that finds it full is dropped and pulses
-``crc_overflow``.
+The decoder sends at most 16 results in any 80 cycles, and the outer loop
+starts one update every five cycles while the FIFO holds a result, 16 in 80
+cycles. A result enters the FIFO one cycle after the pin and waits at most
+five cycles for the next phase 0. The worst case is 16 results back to back
+into an empty FIFO. In their 16 cycles the loop starts at least three
+updates, so 13 entries are held. The next result can come 80 cycles after the
+first, when the loop has started all 16. Over any longer interval the decoder
+adds at most 16 results for each further 80 cycles and the loop removes 16,
+so the depth does not grow past 13. Indirect writes and the walk take no
+update's round, so 16 entries leave three spare. A stream beyond the bound
+fills the FIFO, and every result that finds it full is dropped and pulses
+``crc_overflow``, while the walk and indirect accesses still get their
+phases.
 
 Initialization
 ~~~~~~~~~~~~~~

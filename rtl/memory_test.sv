@@ -158,6 +158,7 @@ module memory_test (
 
     // register the state and its outputs
     logic test_enable;
+    logic test_enable_request;
     logic serving;
     logic functional;
 
@@ -169,7 +170,6 @@ module memory_test (
             run         <= 1'b0;
             test_active <= 1'b0;
             functional  <= 1'b1;
-            test_enable <= 1'b0;
             serving     <= 1'b0;
         end else begin
             state       <= state_next;
@@ -180,9 +180,27 @@ module memory_test (
                          | (state_next == TEST) | (state_next == LEAVE_BEFORE) | (state_next == LEAVE_AFTER);
             functional  <= (state_next == WAIT_CONFIG) | (state_next == SWEEP) | (state_next == RUN)
                          | (state_next == DRAIN);
-            test_enable <= (state_next == ENTER_AFTER) | (state_next == TEST) | (state_next == LEAVE_BEFORE);
             serving     <= state_next == TEST;
         end
+    end
+
+    // A core reset cuts the test accesses at once, but the macros must not see
+    // the test enable change next to the access that they have just taken. The
+    // enable is held while rst_n is low and falls once two flops have sampled
+    // the reset, which leaves the window inside the reset's eight cycles.
+    logic reset_sampled_n;
+
+    assign test_enable_request = (state_next == ENTER_AFTER) | (state_next == TEST) | (state_next == LEAVE_BEFORE);
+
+    synchronizer u_reset_sample (
+        .clk  (clk),
+        .rst_n(1'b1),
+        .d    (rst_n),
+        .q    (reset_sampled_n)
+    );
+
+    always_ff @(posedge clk) begin
+        test_enable <= reset_sampled_n & (test_enable_request | (test_enable & ~rst_n));
     end
 
     // scan_en and test_mode are static test pins and gate the enables directly

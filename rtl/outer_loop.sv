@@ -109,44 +109,63 @@ module outer_loop (
     end
 
     // Count the port phase. An update reads in phases 0 and 1 and writes in
-    // phase 2 of the next round, so updates three cycles apart never collide.
-    logic [1:0] phase;
+    // phase 2 of the next round. Phase 3 is kept for the walk and phase 4 for
+    // indirect accesses, so neither waits behind results at the decoder's
+    // bound.
+    logic [2:0] phase;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase <= 2'd0;
-        end else if (phase == 2'd2) begin
-            phase <= 2'd0;
+            phase <= 3'd0;
+        end else if (phase == 3'd4) begin
+            phase <= 3'd0;
         end else begin
-            phase <= phase + 2'd1;
+            phase <= phase + 3'd1;
         end
     end
 
     // advance the update stages
-    logic [5:1] stage_valid;
-    logic [6:0] stage_user [5:1];
-    logic       stage_ok [5:1];
-    logic       stage_forward [5:1];
+    logic [7:1] stage_valid;
+    logic [6:0] stage_user [7:1];
+    logic       stage_ok [3:1];
+    logic       stage_forward [3:1];
+    logic [7:3] stage_cancel;
+    logic [6:2] write_hit;
     logic [6:0] head_user;
     logic       head_ok;
     logic       write_pending;
     logic [4:0] write_ahead;
     logic       write_hold;
-    logic       pipeline_empty;
+    logic       write_issue;
 
-    assign head_user      = fifo_entry[fifo_read_pointer][6:0];
-    assign head_ok        = fifo_entry[fifo_read_pointer][7];
-    assign write_hold     = write_pending && write_ahead == 5'd0;
-    assign pipeline_empty = stage_valid == 5'd0;
-    assign pop            = phase == 2'd0 && run && !sweep_start && fifo_count != 5'd0 && !write_hold;
+    assign head_user  = fifo_entry[fifo_read_pointer][6:0];
+    assign head_ok    = fifo_entry[fifo_read_pointer][7];
+    assign write_hold = write_pending && write_ahead == 5'd0;
+    assign pop        = phase == 3'd0 && run && !sweep_start && fifo_count != 5'd0 && !write_hold;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_valid <= 5'd0;
+            stage_valid <= 7'd0;
         end else if (sweep_start) begin
-            stage_valid <= 5'd0;
+            stage_valid <= 7'd0;
         end else begin
-            stage_valid <= {stage_valid[4:1], pop};
+            stage_valid <= {stage_valid[6:1], pop};
+        end
+    end
+
+    // An indirect write to word 0 of a user whose update is still in flight
+    // comes after that update in CRC order, so the update's write and its
+    // forward are cancelled.
+    always_comb begin
+        for (int stage = 2; stage <= 6; stage++) begin
+            write_hit[stage] = write_issue && stage_valid[stage] && dbg_addr[7:0] == {stage_user[stage], 1'b0};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        stage_cancel[3] <= write_hit[2];
+        for (int stage = 4; stage <= 7; stage++) begin
+            stage_cancel[stage] <= stage_cancel[stage - 1] || write_hit[stage - 1];
         end
     end
 
@@ -155,9 +174,11 @@ module outer_loop (
     always_ff @(posedge clk) begin
         stage_user[1]    <= head_user;
         stage_ok[1]      <= head_ok;
-        stage_forward[1] <= stage_valid[3] && stage_user[3] == head_user;
-        for (int stage = 2; stage <= 5; stage++) begin
-            stage_user[stage]    <= stage_user[stage - 1];
+        stage_forward[1] <= stage_valid[5] && !stage_cancel[5] && stage_user[5] == head_user;
+        for (int stage = 2; stage <= 7; stage++) begin
+            stage_user[stage] <= stage_user[stage - 1];
+        end
+        for (int stage = 2; stage <= 3; stage++) begin
             stage_ok[stage]      <= stage_ok[stage - 1];
             stage_forward[stage] <= stage_forward[stage - 1];
         end
@@ -166,7 +187,6 @@ module outer_loop (
     // track software accesses
     logic debug_busy;
     logic debug_capture;
-    logic write_issue;
     logic target_busy;
     logic target_read;
     logic debug_read;
@@ -178,15 +198,21 @@ module outer_loop (
     logic debug_stage1;
     logic debug_stage2;
     logic write_stage1;
+    logic port_free;
+    logic walk_request;
+    logic debug_read_request;
+    logic walk_turn;
 
     assign debug_capture = dbg_valid && !debug_busy && run;
 
     // arbitrate the port
-    assign write_issue = !sweep_active && write_hold && pipeline_empty && run;
-    assign target_read = !sweep_active && !stage_valid[5] && !pop && !stage_valid[1] && !write_issue
-                         && target_req && !target_busy && run;
-    assign debug_read  = !sweep_active && !stage_valid[5] && !pop && !stage_valid[1] && !write_issue
-                         && !(target_req && !target_busy && run) && debug_capture && !dbg_write;
+    assign port_free          = !sweep_active && !pop && !stage_valid[1] && !stage_valid[7] && run;
+    assign walk_request       = target_req && !target_busy;
+    assign debug_read_request = debug_capture && !dbg_write;
+    assign walk_turn          = phase == 3'd3;
+    assign write_issue        = port_free && write_hold && !(walk_turn && walk_request);
+    assign target_read        = port_free && walk_request && !write_issue && !(debug_read_request && !walk_turn);
+    assign debug_read         = port_free && debug_read_request && !write_issue && !target_read;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -287,17 +313,20 @@ module outer_loop (
     assign default_word1 = {cfg_default_maximum, cfg_default_minimum, cfg_default_step_down, cfg_default_step_up};
 
     // drive the outer-loop port
+    logic update_write;
+
     assign ol_bm  = {48{1'b1}};
-    assign ol_men = sweep_active || stage_valid[5] || pop || stage_valid[1] || write_issue || target_read || debug_read;
-    assign ol_wen = sweep_active || stage_valid[5] || write_issue;
+    assign update_write = stage_valid[7] && !stage_cancel[7];
+    assign ol_men = sweep_active || update_write || pop || stage_valid[1] || write_issue || target_read || debug_read;
+    assign ol_wen = sweep_active || update_write || write_issue;
     assign ol_ren = pop || stage_valid[1] || target_read || debug_read;
 
     always_comb begin
         if (sweep_active) begin
             ol_addr = sweep_address;
             ol_din  = sweep_address[0] ? default_word1 : default_word0;
-        end else if (stage_valid[5]) begin
-            ol_addr = {stage_user[5], 1'b0};
+        end else if (stage_valid[7]) begin
+            ol_addr = {stage_user[7], 1'b0};
             ol_din  = {24'd0, write_target};
         end else if (pop) begin
             ol_addr = {head_user, 1'b1};
