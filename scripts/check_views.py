@@ -419,6 +419,18 @@ def hold_cut_ports(path):
     return cut
 
 
+def case_ports(path):
+    """Ports that the SDC holds at a constant."""
+    with open(path) as stream:
+        text = re.sub(r"\\\n\s*", " ", stream.read())
+    held = set()
+    for line in text.splitlines():
+        if line.split()[:1] == ["set_case_analysis"]:
+            for names in re.findall(r"get_ports \{?([^}\]]+)\}?\]", line):
+                held.update(names.split())
+    return held
+
+
 def check():
     parser = argparse.ArgumentParser(description="Check the hand-off views against each other and the database.")
     parser.add_argument("--views", required=True, help="views folder")
@@ -567,6 +579,18 @@ def check():
             hold_cut = set()
     print(f"check_views: inputs whose hold every mode cuts: {' '.join(sorted(hold_cut)) or 'none'}")
 
+    # Collect the inputs that every mode holds at a constant. They change
+    # only with the block idle, so the views carry no check on them.
+    static_inputs = None
+    for mode in MODES:
+        try:
+            held = case_ports(path(f"{DESIGN}_{mode}.sdc"))
+            static_inputs = held if static_inputs is None else static_inputs & held
+        except OSError as error:
+            print(f"check_views: {error}")
+            static_inputs = set()
+    print(f"check_views: inputs that every mode holds constant: {' '.join(sorted(static_inputs)) or 'none'}")
+
     # Check each timing view: every port, its direction and its arcs to a clock
     latest_output = {}
     capacitances = {}
@@ -600,7 +624,7 @@ def check():
                     continue
                 kinds = {kind for reference, kind, _ in arcs if reference in CLOCKS}
                 if ports[port] == "input":
-                    if port in unread_inputs:
+                    if port in unread_inputs or port in static_inputs:
                         untimed.append(port)
                         continue
                     if not kinds & SETUP_CHECKS:
@@ -629,7 +653,8 @@ def check():
             note = (f"{timed_inputs} inputs and {timed_outputs} outputs timed; untimed: "
                     f"{' '.join(CLOCKS)} (clocks), {' '.join(sorted(supplies))} (supplies), "
                     f"{len([p for p in untimed if p in constant_outputs])} constant outputs, "
-                    f"{len([p for p in untimed if p in unread_inputs])} unread inputs")
+                    f"{len([p for p in untimed if p in unread_inputs])} unread inputs, "
+                    f"{len([p for p in untimed if p in static_inputs])} static inputs")
         except (OSError, ViewError, KeyError, ValueError, IndexError) as error:
             problems.append(f"{type(error).__name__}: {error}" if not isinstance(error, ViewError) else str(error))
         report(name, problems, note)
