@@ -205,9 +205,10 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run signoff/ul_track_pc.toml --only $(FUNCTION_CHECKS) --out build/signoff/function
 
-# continuous integration: function, the flow through placement, the early
-# sign-off on the placed database and the floorplan check
-ci: function place check-floorplan early
+# continuous integration: function, the outer loop's unit testbench and its
+# fault, the flow through placement, the early sign-off on the placed
+# database and the floorplan check
+ci: function outer-loop-unit outer-loop-unit-fault place check-floorplan early
 
 # pin comparison of the two revisions, on the placed or a later database
 PIN_STAGE ?= 3_place

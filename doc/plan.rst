@@ -850,7 +850,9 @@ A free phase serves an indirect write, an indirect read and a walk target
 read in that order. The sweep takes every cycle while it runs. One update
 starts per round, 16 in 80 cycles, which sets the decoder's bound in the
 interface. The walk owns phase 3 and an indirect access phase 4, so neither
-waits for results whatever their rate.
+a walk read nor an indirect read waits for results whatever their rate. An
+indirect write waits only for the updates of the results ahead of it, at
+most 16 rounds.
 
 .. list-table:: CRC update, started in cycle ``x``
    :header-rows: 1
