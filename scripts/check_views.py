@@ -568,27 +568,20 @@ def check():
         problems.append(str(error))
     report(f"{DESIGN}_pins.tsv", problems)
 
-    # Collect the inputs whose hold every mode cuts
-    hold_cut = None
+    # Collect the inputs whose hold every mode cuts, and those that every
+    # mode holds at a constant. The latter change only with the block idle,
+    # so the views carry no check on them.
+    hold_cut = static_inputs = None
     for mode in MODES:
         try:
-            cut = hold_cut_ports(path(f"{DESIGN}_{mode}.sdc"))
-            hold_cut = cut if hold_cut is None else hold_cut & cut
+            constraints = path(f"{DESIGN}_{mode}.sdc")
+            cut, held = hold_cut_ports(constraints), case_ports(constraints)
         except OSError as error:
             print(f"check_views: {error}")
-            hold_cut = set()
+            cut = held = set()
+        hold_cut = cut if hold_cut is None else hold_cut & cut
+        static_inputs = held if static_inputs is None else static_inputs & held
     print(f"check_views: inputs whose hold every mode cuts: {' '.join(sorted(hold_cut)) or 'none'}")
-
-    # Collect the inputs that every mode holds at a constant. They change
-    # only with the block idle, so the views carry no check on them.
-    static_inputs = None
-    for mode in MODES:
-        try:
-            held = case_ports(path(f"{DESIGN}_{mode}.sdc"))
-            static_inputs = held if static_inputs is None else static_inputs & held
-        except OSError as error:
-            print(f"check_views: {error}")
-            static_inputs = set()
     print(f"check_views: inputs that every mode holds constant: {' '.join(sorted(static_inputs)) or 'none'}")
 
     # Check each timing view: every port, its direction and its arcs to a clock
