@@ -50,8 +50,15 @@ module ul_track_pc_ctl_tb;
     localparam int READY_TIMEOUT_CYCLES = 4000;
     localparam int APB_TIMEOUT_PCLK = 2000;
     localparam int CONFIG_SETTLE_PCLK = 100;
-    localparam int TPC_START_SLACK = 64;
     localparam int TPC_START_DELAY = 11;
+    localparam int WALK_START_DELAY = 2;
+    localparam int WALK_SPAN = 400;
+    localparam int WALK_QUIET_BEFORE = 64;
+    localparam int WALK_LAST_BOUND = 680;
+    localparam int STROBE_SPACING = 1024;
+    localparam int INDIRECT_BOUND_PCLK = 60;
+    localparam int DECODER_RESULTS = 16;
+    localparam int DECODER_WINDOW = 80;
     localparam int TEST_ENTRY_CYCLES = 8;
     localparam int TEST_SETTLE_CYCLES = 16;
     localparam int CHANGE_MARGIN_CYCLES = 4;
@@ -227,8 +234,21 @@ module ul_track_pc_ctl_tb;
     longint walk_first_cycle = 0;
     int     walk_guard = 256;
     int     walks_done = 0;
-    int     walk_crc_count = 0;
-    longint crc_cycles [$];
+    bit     walk_disturbed = 1'b0;
+    int     walk_last = 0;
+    int     strobes_ignored = 0;
+    int     walk_history [$];
+
+    // CRC and indirect traffic near the walk
+    longint last_traffic_cycle = -1000000;
+    longint recent_crc [$];
+    int     crc_ok_sent [128];
+    int     crc_fail_sent [128];
+
+    // results that the core takes while logging, for order checks
+    bit     crc_logging = 1'b0;
+    longint crc_log_cycle [$];
+    bit     crc_log_ok [$];
 
     // walked bank, from the slot parity
     bit     open_parity = 1'b0;
@@ -302,14 +322,14 @@ module ul_track_pc_ctl_tb;
         end
     end
 
-    // watchdog
+    // watchdog, which a long run may raise
+    longint watchdog_cycles = 120000;
+
     initial begin
-        longint limit_cycles;
-        limit_cycles = 120000;
-        if ($value$plusargs("watchdog=%d", limit_cycles)) begin
+        if ($value$plusargs("watchdog=%d", watchdog_cycles)) begin
         end
-        wait (cycle >= limit_cycles);
-        fail($sformatf("watchdog expired after %0d cycles", limit_cycles));
+        wait (cycle >= watchdog_cycles);
+        fail($sformatf("watchdog expired after %0d cycles", watchdog_cycles));
         finish_run();
     end
 
@@ -434,17 +454,14 @@ module ul_track_pc_ctl_tb;
     endfunction
 
     // Apply one CRC result to the outer-loop model
-    task automatic apply_crc(input int user, input bit ok);
-        logic [47:0] steps;
-        logic signed [23:0] target_old;
+    function automatic logic [23:0] stepped_target(input logic [23:0] target_old, input bit ok,
+                                                   input logic [47:0] steps);
         logic signed [7:0] minimum;
         logic signed [7:0] maximum;
         longint target;
-        steps = outer_model[2 * user + 1];
-        target_old = outer_model[2 * user][23:0];
         minimum = steps[39:32];
         maximum = steps[47:40];
-        target = longint'(target_old);
+        target = longint'(signed'(target_old));
         if (ok) begin
             target = target - longint'(steps[31:16]);
         end else begin
@@ -452,8 +469,26 @@ module ul_track_pc_ctl_tb;
         end
         if (target < longint'(minimum) * 4096) target = longint'(minimum) * 4096;
         if (target > longint'(maximum) * 4096) target = longint'(maximum) * 4096;
-        outer_model[2 * user][23:0] = target[23:0];
+        return target[23:0];
+    endfunction
+
+    task automatic apply_crc(input int user, input bit ok);
+        outer_model[2 * user][23:0] = stepped_target(outer_model[2 * user][23:0], ok, outer_model[2 * user + 1]);
         crc_applied++;
+        if (ok) crc_ok_sent[user]++;
+        else crc_fail_sent[user]++;
+        if (crc_logging) begin
+            crc_log_cycle.push_back(cycle);
+            crc_log_ok.push_back(ok);
+        end
+    endtask
+
+    // Mark CRC or indirect traffic that may hold up a walk
+    task automatic note_traffic();
+        last_traffic_cycle = cycle;
+        if (walk_active && cycle >= walk_strobe_cycle + walk_guard + WALK_START_DELAY - WALK_QUIET_BEFORE) begin
+            walk_disturbed = 1'b1;
+        end
     endtask
 
     // Memories after the initialization sweep
@@ -571,29 +606,34 @@ module ul_track_pc_ctl_tb;
             command_received(cmd_data_s);
         end
 
-        // CRC results and strobes count only while running. A result may delay
-        // the walk's commands from 64 cycles before the walk starts.
+        // decoder results at the pins, for the generator's burst bound
+        if (crc_valid) begin
+            recent_crc.push_back(cycle);
+            if (recent_crc.size() > DECODER_RESULTS) void'(recent_crc.pop_front());
+        end
+
+        // CRC results and strobes count only while running. Results and
+        // indirect accesses from 64 cycles before the walk starts may delay it.
         if (crc_valid && rst_n && phase == PHASE_RUN) begin
             apply_crc(int'(crc_user), crc_ok);
-            crc_cycles.push_back(cycle);
-            if (crc_cycles.size() > 64) void'(crc_cycles.pop_front());
-            if (walk_active && cycle >= walk_strobe_cycle + walk_guard + 2 - 64) walk_crc_count++;
+            note_traffic();
         end
+        if (psel && pwrite && paddr == MEM_CMD) note_traffic();
         if (slot_strobe && rst_n && phase == PHASE_RUN) begin
             if (walk_active) begin
-                fail($sformatf("slot strobe during a walk, user %0d next", walk_next_user));
-            end
-
-            // A report taken at the strobe's own edge counts for the next slot, so its parity stands.
-            walk_bank = strobe_parity;
-            if (!report_edge) open_parity = !strobe_parity;
-            walk_active = 1'b1;
-            walk_next_user = 0;
-            walk_strobe_cycle = cycle;
-            walk_guard = int'(cfg_core[GUARD][15:0]);
-            walk_crc_count = 0;
-            foreach (crc_cycles[k]) begin
-                if (crc_cycles[k] >= cycle + walk_guard + 2 - 64) walk_crc_count++;
+                // The block ignores a strobe during a walk, so the walk goes on.
+                fail($sformatf("slot strobe %0d cycles after the one before came during its walk, user %0d next, and is ignored",
+                               cycle - walk_strobe_cycle, walk_next_user));
+                strobes_ignored++;
+            end else begin
+                // A report taken at the strobe's own edge counts for the next slot, so its parity stands.
+                walk_bank = strobe_parity;
+                if (!report_edge) open_parity = !strobe_parity;
+                walk_active = 1'b1;
+                walk_next_user = 0;
+                walk_strobe_cycle = cycle;
+                walk_guard = int'(cfg_core[GUARD][15:0]);
+                walk_disturbed = (last_traffic_cycle >= cycle + walk_guard + WALK_START_DELAY - WALK_QUIET_BEFORE);
             end
             if (frame_strobe) frame_expected++;
         end
@@ -701,13 +741,15 @@ module ul_track_pc_ctl_tb;
             fail($sformatf("TPC for user %0d without a slot strobe", tpc_user_s));
             return;
         end
+        // exact start only without CRC or indirect traffic near the walk
         if (walk_next_user == 0) begin
             walk_first_cycle = cycle;
-            // each CRC result counted for the walk may delay it by up to three cycles
-            if (cycle - walk_strobe_cycle < walk_guard + TPC_START_DELAY
-                || cycle - walk_strobe_cycle > walk_guard + TPC_START_DELAY + 3 * walk_crc_count) begin
-                fail($sformatf("first TPC: expected %0d cycles after the strobe (GUARD %0d, %0d CRC results), saw %0d",
-                               walk_guard + TPC_START_DELAY, walk_guard, walk_crc_count, cycle - walk_strobe_cycle));
+            if (cycle - walk_strobe_cycle < walk_guard + TPC_START_DELAY) begin
+                fail($sformatf("first TPC: expected at least GUARD + %0d = %0d cycles after the strobe, saw %0d",
+                               TPC_START_DELAY, walk_guard + TPC_START_DELAY, cycle - walk_strobe_cycle));
+            end else if (!walk_disturbed && cycle - walk_strobe_cycle != walk_guard + TPC_START_DELAY) begin
+                fail($sformatf("first TPC without CRC or indirect traffic: expected GUARD + %0d = %0d cycles after the strobe, saw %0d",
+                               TPC_START_DELAY, walk_guard + TPC_START_DELAY, cycle - walk_strobe_cycle));
             end
         end
         if (tpc_user_s != walk_next_user[6:0]) begin
@@ -715,9 +757,15 @@ module ul_track_pc_ctl_tb;
         end
         check_tpc_up();
         if (walk_next_user == 127) begin
-            if (cycle - walk_first_cycle > 400 + 3 * walk_crc_count) begin
-                fail($sformatf("walk: expected the last TPC within 400 cycles of the first, saw %0d",
-                               cycle - walk_first_cycle));
+            walk_last = int'(cycle - walk_strobe_cycle) - walk_guard;
+            walk_history.push_back(walk_last);
+            if (walk_last > WALK_LAST_BOUND) begin
+                fail($sformatf("walk: expected the last TPC at most GUARD + %0d cycles after the strobe, saw GUARD + %0d",
+                               WALK_LAST_BOUND, walk_last));
+            end
+            if (!walk_disturbed && cycle - walk_first_cycle > WALK_SPAN) begin
+                fail($sformatf("walk without CRC or indirect traffic: expected the last TPC within %0d cycles of the first, saw %0d",
+                               WALK_SPAN, cycle - walk_first_cycle));
             end
             walk_active = 1'b0;
             walks_done++;
@@ -807,12 +855,73 @@ module ul_track_pc_ctl_tb;
         end
     end
 
-    // Generate CRC results within the burst bound
+    // CRC result patterns against an origin cycle
+    localparam int PATTERN_NONE = 0;
+    localparam int PATTERN_THIRD = 1;
+    localparam int PATTERN_FIFTH = 2;
+    localparam int PATTERN_BURST = 3;
+
+    int     crc_pattern = PATTERN_NONE;
+    longint crc_pattern_origin = 0;
+    longint crc_pattern_from = 0;
+    longint crc_pattern_to = 0;
+    int     crc_pattern_limit = 0;
+    int     crc_pattern_sent = 0;
+    int     crc_pattern_user = 64;
+    int     crc_pattern_users = 64;
+
+    function automatic string pattern_name(input int pattern);
+        case (pattern)
+            PATTERN_THIRD: return "one result every third cycle";
+            PATTERN_FIFTH: return "one result every fifth cycle";
+            PATTERN_BURST: return "16 results back to back every 80 cycles";
+            default: return "no results";
+        endcase
+    endfunction
+
+    function automatic bit pattern_hit(input longint edge_cycle);
+        longint offset;
+        if (crc_pattern == PATTERN_NONE || edge_cycle < crc_pattern_from || edge_cycle > crc_pattern_to) return 1'b0;
+        if (crc_pattern_limit > 0 && crc_pattern_sent >= crc_pattern_limit) return 1'b0;
+        offset = edge_cycle - crc_pattern_origin;
+        case (crc_pattern)
+            PATTERN_THIRD: return (offset % 3 + 3) % 3 == 0;
+            PATTERN_FIFTH: return (offset % 5 + 5) % 5 == 0;
+            default: return (offset % DECODER_WINDOW + DECODER_WINDOW) % DECODER_WINDOW < DECODER_RESULTS;
+        endcase
+    endfunction
+
+    // Start a pattern whose results fall on edges from and to, aligned to origin
+    task automatic start_pattern(input int pattern, input longint origin, input longint from, input longint to,
+                                 input int limit);
+        crc_pattern_origin = origin;
+        crc_pattern_from = from;
+        crc_pattern_to = to;
+        crc_pattern_limit = limit;
+        crc_pattern_sent = 0;
+        crc_pattern = pattern;
+    endtask
+
+    task automatic wait_pattern();
+        while (crc_pattern != PATTERN_NONE && cycle <= crc_pattern_to
+               && !(crc_pattern_limit > 0 && crc_pattern_sent >= crc_pattern_limit)) begin
+            @(negedge clk);
+        end
+        crc_pattern = PATTERN_NONE;
+    endtask
+
+    // Generate CRC results, at random within the burst bound or in a pattern
     initial begin
         forever begin
             @(negedge clk);
             crc_valid = 1'b0;
-            if (crc_traffic && phase == PHASE_RUN && cycle - run_since > 8 && $urandom_range(0, 3) == 0) begin
+            if (pattern_hit(cycle + 1)) begin
+                crc_valid = 1'b1;
+                crc_user = 7'(crc_pattern_user + $urandom_range(0, crc_pattern_users - 1));
+                crc_ok = 1'($urandom);
+                crc_pattern_sent++;
+            end else if (crc_traffic && phase == PHASE_RUN && cycle - run_since > 8 && $urandom_range(0, 3) == 0
+                         && (recent_crc.size() < DECODER_RESULTS || cycle + 1 - recent_crc[0] >= DECODER_WINDOW)) begin
                 crc_valid = 1'b1;
                 crc_user = 7'(30 + $urandom_range(0, 7));
                 crc_ok = 1'($urandom);
@@ -1117,12 +1226,11 @@ module ul_track_pc_ctl_tb;
     endtask
 
     task automatic wait_walk(input string what);
-        longint start;
-        start = cycle;
         while (walk_active) begin
             @(negedge clk);
-            if (cycle - start > walk_guard + TPC_START_SLACK + 420 + 3 * walk_crc_count) begin
-                fail($sformatf("%s: walk incomplete, %0d of 128 TPC commands", what, walk_next_user));
+            if (cycle - walk_strobe_cycle > walk_guard + WALK_LAST_BOUND) begin
+                fail($sformatf("%s: walk incomplete, %0d of 128 TPC commands GUARD + %0d cycles after its strobe",
+                               what, walk_next_user, WALK_LAST_BOUND));
                 walk_active = 1'b0;
             end
         end
@@ -2325,49 +2433,516 @@ module ul_track_pc_ctl_tb;
         check_counters("end of run");
     endtask
 
-    // walk_crc: walks slowed by CRC results at the decoder's burst bound
+    // Pulse a slot strobe that the edge ending cycle at samples
+    task automatic strobe_at(input longint at);
+        if (cycle >= at - 1) fail($sformatf("bench: strobe for cycle %0d asked at cycle %0d", at, cycle));
+        while (cycle < at - 1) @(negedge clk);
+        slot_strobe = 1'b1;
+        @(negedge clk);
+        slot_strobe = 1'b0;
+    endtask
+
+    // MEM_CMD transfer that must complete within the bound, in pclk cycles from its setup phase
+    int indirect_longest = 0;
+
+    task automatic timed_command(input int command, input string what);
+        logic [31:0] unused;
+        bit error;
+        int waits;
+        bit aborted;
+        int length;
+        apb_access(1'b1, MEM_CMD, 32'(command), unused, error, waits, aborted);
+        length = waits + 2;
+        if (length > indirect_longest) indirect_longest = length;
+        if (aborted || error) begin
+            fail($sformatf("%s: MEM_CMD %0d ended with pslverr %b, aborted %b", what, command, error, aborted));
+        end
+        if (length > INDIRECT_BOUND_PCLK) begin
+            fail($sformatf("%s: MEM_CMD %0d took %0d pclk cycles to pready, expected at most %0d",
+                           what, command, length, INDIRECT_BOUND_PCLK));
+        end
+    endtask
+
+    task automatic timed_write(input int address, input logic [47:0] data, input string what);
+        apb_write(MEM_ADDR, {14'h0, address[9:0], 5'h0, 3'(OUTER_MEMORY)});
+        apb_write(MEM_WDATA_LO, data[31:0]);
+        apb_write(MEM_WDATA_HI, {16'h0, data[47:32]});
+        timed_command(2, $sformatf("%s, write of outer-loop word %0d", what, address));
+        outer_model[address] = data;
+    endtask
+
+    task automatic timed_read(input int address, input string what);
+        logic [31:0] low;
+        logic [31:0] high;
+        apb_write(MEM_ADDR, {14'h0, address[9:0], 5'h0, 3'(OUTER_MEMORY)});
+        timed_command(1, $sformatf("%s, read of outer-loop word %0d", what, address));
+        apb_read(MEM_RDATA_LO, low);
+        apb_read(MEM_RDATA_HI, high);
+        if ({high, low} !== {16'h0, outer_model[address]}) begin
+            fail($sformatf("%s: outer-loop word %0d expected %012h, read %016h", what, address, outer_model[address],
+                           {high, low}));
+        end
+    endtask
+
+    task automatic read_overflows(output int count);
+        logic [31:0] data;
+        apb_read(CRC_OVERFLOWS, data);
+        count = int'(data);
+    endtask
+
+    // Read the targets of users 64 to 127, compare them with the model and take them into it
+    task automatic check_targets(input string what, input bit compare);
+        logic [63:0] word;
+        int mismatches;
+        mismatches = 0;
+        for (int user = 64; user < 128; user++) begin
+            memory_read(OUTER_MEMORY, 2 * user, word);
+            if (compare && word !== {16'h0, outer_model[2 * user]}) begin
+                mismatches++;
+                if (mismatches <= 4) begin
+                    fail($sformatf("%s: target of user %0d expected %06h, saw %06h", what, user,
+                                   outer_model[2 * user][23:0], word[23:0]));
+                end
+            end
+            outer_model[2 * user] = word[47:0];
+        end
+        if (mismatches > 4) fail($sformatf("%s: %0d targets of users 64 to 127 differ from the model", what, mismatches));
+    endtask
+
+    // Outer-loop words of users 0 to 63 in random order
+    task automatic shuffle_words(output int words [128]);
+        foreach (words[i]) words[i] = i;
+        for (int i = 127; i > 0; i--) begin
+            int j;
+            int kept;
+            j = $urandom_range(0, i);
+            kept = words[i];
+            words[i] = words[j];
+            words[j] = kept;
+        end
+    endtask
+
+    // Indirect writes, each after the one before, while a pattern of results runs
+    task automatic writes_under_results(input int pattern, input int count, input int least_cycles, input int results,
+                                        input string what, output int written_words [128]);
+        longint origin;
+        logic [47:0] data;
+        shuffle_words(written_words);
+        origin = cycle + 2;
+        start_pattern(pattern, origin, origin, (results > 0) ? origin + 3 * results : origin + 1000000, results);
+        cycles(4);
+        for (int k = 0; k < count; k++) begin
+            data = {$urandom, $urandom};
+            timed_write(written_words[k], data, $sformatf("%s, write %0d", what, k + 1));
+        end
+        if (results > 0) begin
+            wait_pattern();
+        end else begin
+            while (cycle < origin + least_cycles) @(negedge clk);
+            crc_pattern = PATTERN_NONE;
+        end
+        $display("[%0d] %s: %0d results in %0d cycles, %0d writes done", cycle, what, crc_pattern_sent,
+                 cycle - origin, count);
+        cycles(200);
+    endtask
+
+    // Write the target of user 100 while every result goes to that user, and
+    // find the result after which the write landed
+    task automatic write_in_order(input int pattern, input int trial);
+        longint origin;
+        longint command_start;
+        longint command_end;
+        logic [47:0] data;
+        logic [63:0] word;
+        logic [23:0] value;
+        int first;
+        int last;
+        string places;
+        string what;
+
+        what = $sformatf("crc_writes, %s, write %0d to a stepped target", pattern_name(pattern), trial + 1);
+        data = {24'h0, 24'(int'($urandom_range(0, 400000)) - 100000)};
+        crc_log_cycle.delete();
+        crc_log_ok.delete();
+        crc_logging = 1'b1;
+        crc_pattern_user = 100;
+        crc_pattern_users = 1;
+        origin = cycle + 2;
+        start_pattern(pattern, origin, origin, origin + 600, 0);
+        while (cycle < origin + 100 + 13 * trial) @(negedge clk);
+
+        apb_write(MEM_ADDR, {14'h0, 10'd200, 5'h0, 3'(OUTER_MEMORY)});
+        apb_write(MEM_WDATA_LO, data[31:0]);
+        apb_write(MEM_WDATA_HI, {16'h0, data[47:32]});
+        command_start = cycle;
+        timed_command(2, what);
+        command_end = cycle;
+        wait_pattern();
+        cycles(100);
+        crc_logging = 1'b0;
+        crc_pattern_user = 64;
+        crc_pattern_users = 64;
+        memory_read(OUTER_MEMORY, 200, word);
+
+        // the write lands before some result taken between the MEM_CMD setup phase and pready
+        first = 0;
+        while (first < crc_log_cycle.size() && crc_log_cycle[first] < command_start) first++;
+        last = first;
+        while (last < crc_log_cycle.size() && crc_log_cycle[last] <= command_end) last++;
+        places = "";
+        for (int split = first; split <= last; split++) begin
+            value = data[23:0];
+            for (int k = split; k < crc_log_cycle.size(); k++) value = stepped_target(value, crc_log_ok[k], outer_model[201]);
+            if (word === {16'h0, data[47:24], value}) places = {places, $sformatf(" %0d", split - first)};
+        end
+        if (places == "") begin
+            fail($sformatf("%s: target %06h after the write of %06h fits no place of the write among the %0d results taken during MEM_CMD",
+                           what, word[23:0], data[23:0], last - first));
+        end else begin
+            $display("[%0d] %s: landed after%s of the %0d results taken during MEM_CMD, %0d results in all", cycle,
+                     what, places, last - first, crc_log_cycle.size());
+        end
+        outer_model[200] = word[47:0];
+    endtask
+
+    // crc_writes: indirect writes of outer-loop state under CRC results
+    task automatic run_crc_writes();
+        int counts [7] = '{1, 4, 8, 12, 16, 24, 40};
+        int patterns [2] = '{PATTERN_FIFTH, PATTERN_BURST};
+        int words [128];
+        int overflows_before;
+        int overflows_after;
+        int ok_before [128];
+        int fail_before [128];
+        logic [63:0] word;
+
+        watchdog_cycles = 600000;
+        power_on();
+
+        // at the decoder's bound nothing is dropped and every write lands
+        foreach (patterns[p]) begin
+            foreach (counts[n]) begin
+                string what;
+                what = $sformatf("crc_writes, %s, %0d writes", pattern_name(patterns[p]), counts[n]);
+                $display("[%0d] %s", cycle, what);
+                indirect_longest = 0;
+                read_overflows(overflows_before);
+                writes_under_results(patterns[p], counts[n], 1200, 0, what, words);
+                read_overflows(overflows_after);
+                $display("[%0d] %s: CRC_OVERFLOWS rose by %0d, longest MEM_CMD %0d pclk cycles", cycle, what,
+                         overflows_after - overflows_before, indirect_longest);
+                if (overflows_after != overflows_before) begin
+                    fail($sformatf("%s: CRC_OVERFLOWS expected to rise by 0, rose by %0d", what,
+                                   overflows_after - overflows_before));
+                end
+                for (int k = 0; k < counts[n]; k++) memory_expect(OUTER_MEMORY, words[k], what);
+            end
+            check_targets($sformatf("crc_writes, %s", pattern_name(patterns[p])), 1'b1);
+        end
+
+        // Writes to a user that every result steps. Steps of 1 up and 256 down
+        // without clamping give each place of the write its own final target.
+        memory_write(OUTER_MEMORY, 201, 64'h0000_7F80_0100_0001);
+        foreach (patterns[p]) begin
+            for (int trial = 0; trial < 6; trial++) write_in_order(patterns[p], trial);
+        end
+
+        // count the applied results of each user from the same steps
+        $display("[%0d] crc_writes: steps of 1 up and 256 down for users 64 to 127", cycle);
+        for (int user = 64; user < 128; user++) begin
+            memory_write(OUTER_MEMORY, 2 * user, 64'h0);
+            memory_write(OUTER_MEMORY, 2 * user + 1, 64'h0000_7F80_0100_0001);
+        end
+
+        // beyond the bound every dropped result is counted
+        foreach (counts[n]) begin
+            string what;
+            int dropped;
+            int sent;
+            what = $sformatf("crc_writes, one result every third cycle, %0d writes", counts[n]);
+            $display("[%0d] %s", cycle, what);
+            indirect_longest = 0;
+            for (int user = 64; user < 128; user++) begin
+                ok_before[user] = crc_ok_sent[user];
+                fail_before[user] = crc_fail_sent[user];
+            end
+            read_overflows(overflows_before);
+            writes_under_results(PATTERN_THIRD, counts[n], 0, 400, what, words);
+            read_overflows(overflows_after);
+            for (int k = 0; k < counts[n]; k++) memory_expect(OUTER_MEMORY, words[k], what);
+
+            // split each user's change of target into applied failures and passes
+            dropped = 0;
+            sent = 0;
+            for (int user = 64; user < 128; user++) begin
+                int ups;
+                int downs;
+                int ups_sent;
+                int downs_sent;
+                longint delta;
+                logic signed [23:0] old_target;
+                logic signed [23:0] new_target;
+                memory_read(OUTER_MEMORY, 2 * user, word);
+                old_target = outer_model[2 * user][23:0] - 24'(crc_fail_sent[user] - fail_before[user])
+                             + 24'(256 * (crc_ok_sent[user] - ok_before[user]));
+                new_target = word[23:0];
+                delta = longint'(new_target) - longint'(old_target);
+                ups = int'(((delta % 256) + 256) % 256);
+                downs = int'((longint'(ups) - delta) / 256);
+                ups_sent = crc_fail_sent[user] - fail_before[user];
+                downs_sent = crc_ok_sent[user] - ok_before[user];
+                if (ups > ups_sent || downs < 0 || downs > downs_sent) begin
+                    fail($sformatf("%s: target of user %0d moved by %0d, more than its %0d failures and %0d passes explain",
+                                   what, user, delta, ups_sent, downs_sent));
+                end
+                dropped += (ups_sent - ups) + (downs_sent - downs);
+                sent += ups_sent + downs_sent;
+                outer_model[2 * user] = word[47:0];
+            end
+            $display("[%0d] %s: %0d results, %0d dropped, CRC_OVERFLOWS rose by %0d, longest MEM_CMD %0d pclk cycles",
+                     cycle, what, sent, dropped, overflows_after - overflows_before, indirect_longest);
+            if (overflows_after - overflows_before != dropped) begin
+                fail($sformatf("%s: %0d results dropped, CRC_OVERFLOWS rose by %0d", what, dropped, overflows_after - overflows_before));
+            end
+        end
+        check_counters("end of run");
+    endtask
+
+    // Two walks under a pattern of results that runs from before the first walk past the second
+    task automatic walk_case(input int pattern, input int offset, input bit indirect, output int longest);
+        longint first_strobe;
+        longint second_strobe;
+        longint pattern_end;
+        int guard;
+        int walks_before;
+        string what;
+        string traffic;
+        string times;
+
+        traffic = indirect ? ", indirect traffic" : "";
+        what = $sformatf("walk_crc, %s, offset %0d%s", pattern_name(pattern), offset, traffic);
+        guard = int'(cfg_core[GUARD][15:0]);
+        first_strobe = cycle + 200;
+        if (first_strobe < walk_strobe_cycle + guard + STROBE_SPACING + 1) first_strobe = walk_strobe_cycle + guard + STROBE_SPACING + 1;
+        second_strobe = first_strobe + guard + STROBE_SPACING + 1;
+        pattern_end = second_strobe + guard + WALK_LAST_BOUND;
+        walks_before = walks_done;
+        walk_history.delete();
+        start_pattern(pattern, first_strobe + offset, first_strobe + guard - 88 - DECODER_WINDOW, pattern_end, 0);
+
+        // strobes at the least legal spacing, with reads and writes of users 0 to 63 beside them
+        fork
+            begin
+                strobe_at(first_strobe);
+                strobe_at(second_strobe);
+                while (walks_done < walks_before + 2 && cycle <= pattern_end) @(negedge clk);
+            end
+            if (indirect) begin
+                int address;
+                while (cycle < pattern_end - 200) begin
+                    address = $urandom_range(0, 127);
+                    timed_write(address, {$urandom, $urandom}, what);
+                    timed_read(address ^ 1, what);
+                end
+            end
+        join
+        wait_pattern();
+
+        // let a starved walk finish, so that the next case starts clean
+        while (walk_active && cycle < pattern_end + guard + WALK_LAST_BOUND) @(negedge clk);
+        if (walk_active) begin
+            fail($sformatf("%s: walk incomplete, %0d of 128 TPC commands at the end of the case", what, walk_next_user));
+            walk_active = 1'b0;
+        end
+        if (walks_done - walks_before != 2) begin
+            fail($sformatf("%s: %0d walks of 2, the strobe at GUARD + %0d after the first was not taken",
+                           what, walks_done - walks_before, STROBE_SPACING + 1));
+        end
+        longest = 0;
+        foreach (walk_history[k]) if (walk_history[k] > longest) longest = walk_history[k];
+        times = "";
+        foreach (walk_history[k]) times = {times, $sformatf(", GUARD + %0d", walk_history[k])};
+        $display("[%0d] %s: %0d results, %0d walks, last TPC at%s", cycle, what, crc_pattern_sent, walk_history.size(),
+                 (times == "") ? " none" : times.substr(1, times.len() - 1));
+        cycles(200);
+    endtask
+
+    // walk_crc: walks under CRC results from before the walk to the next legal strobe
     task automatic run_walk_crc();
-        longint strobe_at;
+        int longest;
+        int bound_longest;
+        int beyond_longest;
+        int overflows_before;
+        int overflows_after;
+
+        watchdog_cycles = 300000;
+        power_on();
+        apb_write(GUARD, 32'h0000_0100);
+        settle_config();
+
+        // beyond the bound, one result every third cycle at its three phases
+        beyond_longest = 0;
+        read_overflows(overflows_before);
+        for (int offset = 0; offset < 3; offset++) begin
+            walk_case(PATTERN_THIRD, offset, 1'b0, longest);
+            if (longest > beyond_longest) beyond_longest = longest;
+        end
+        read_overflows(overflows_after);
+        $display("[%0d] walk_crc: one result every third cycle, last TPC at most GUARD + %0d after its strobe, CRC_OVERFLOWS rose by %0d",
+                 cycle, beyond_longest, overflows_after - overflows_before);
+        check_targets("walk_crc beyond the bound", 1'b0);
+
+        // at the decoder's bound, every phase against the strobe
+        bound_longest = 0;
+        indirect_longest = 0;
+        read_overflows(overflows_before);
+        for (int offset = 0; offset < 5; offset++) begin
+            walk_case(PATTERN_FIFTH, offset, 1'b0, longest);
+            if (longest > bound_longest) bound_longest = longest;
+        end
+        for (int offset = 0; offset < DECODER_WINDOW; offset += 8) begin
+            walk_case(PATTERN_BURST, offset, 1'b0, longest);
+            if (longest > bound_longest) bound_longest = longest;
+        end
+        walk_case(PATTERN_FIFTH, 0, 1'b1, longest);
+        if (longest > bound_longest) bound_longest = longest;
+        walk_case(PATTERN_BURST, 40, 1'b1, longest);
+        if (longest > bound_longest) bound_longest = longest;
+        read_overflows(overflows_after);
+        $display("[%0d] walk_crc: at the decoder's bound, last TPC at most GUARD + %0d after its strobe, CRC_OVERFLOWS rose by %0d, longest MEM_CMD %0d pclk cycles",
+                 cycle, bound_longest, overflows_after - overflows_before, indirect_longest);
+        if (overflows_after != overflows_before) begin
+            fail($sformatf("walk_crc at the decoder's bound: CRC_OVERFLOWS expected to rise by 0, rose by %0d",
+                           overflows_after - overflows_before));
+        end
+        check_targets("walk_crc at the decoder's bound", 1'b1);
+        $display("[%0d] walk_crc: longest last TPC over all cases GUARD + %0d, bound GUARD + %0d, %0d strobes ignored", cycle,
+                 (beyond_longest > bound_longest) ? beyond_longest : bound_longest, WALK_LAST_BOUND, strobes_ignored);
+        check_counters("end of run");
+    endtask
+
+    // crc_read: indirect reads of outer-loop state under CRC results
+    task automatic run_crc_read();
+        int patterns [3] = '{PATTERN_THIRD, PATTERN_FIFTH, PATTERN_BURST};
+        int addresses [4] = '{34, 35, 81, 80};
+        longint origin;
+        int overflows_before;
+        int overflows_after;
+        int reads;
+
+        watchdog_cycles = 200000;
+        power_on();
+        memory_write(OUTER_MEMORY, 34, 64'h0000_0000_00F1_2300);
+        memory_write(OUTER_MEMORY, 35, 64'h0000_7A86_0055_1234);
+        memory_write(OUTER_MEMORY, 80, 64'h0000_0000_0003_4500);
+        memory_write(OUTER_MEMORY, 81, 64'h0000_6F91_0123_0777);
+
+        foreach (patterns[p]) begin
+            string what;
+            what = $sformatf("crc_read, %s", pattern_name(patterns[p]));
+            $display("[%0d] %s for 3000 cycles", cycle, what);
+            read_overflows(overflows_before);
+            indirect_longest = 0;
+            reads = 0;
+            origin = cycle + 2;
+            start_pattern(patterns[p], origin, origin, origin + 2999, 0);
+
+            // reads from about 100 cycles in until the results end
+            while (cycle < origin + 100) @(negedge clk);
+            while (cycle < origin + 2800) begin
+                timed_read(addresses[reads % 4], what);
+                reads++;
+            end
+            wait_pattern();
+            cycles(100);
+            read_overflows(overflows_after);
+            $display("[%0d] %s: %0d results, %0d reads, longest MEM_CMD %0d pclk cycles, CRC_OVERFLOWS rose by %0d",
+                     cycle, what, crc_pattern_sent, reads, indirect_longest, overflows_after - overflows_before);
+            if (patterns[p] != PATTERN_THIRD && overflows_after != overflows_before) begin
+                fail($sformatf("%s: CRC_OVERFLOWS expected to rise by 0, rose by %0d", what, overflows_after - overflows_before));
+            end
+        end
+        check_counters("end of run");
+    endtask
+
+    // Test access at edge X, then a core reset that falls after edge X + 1 + shift
+    task automatic access_then_reset(input int memory, input bit read, input bit enable_low, input int shift);
+        int address;
+        logic [63:0] data;
+        longint access_edge;
+        string what;
+        string strobe;
+        string enable;
+
+        address = (memory >= ACCUMULATOR_MEMORY) ? 200 : 700;
+        data = test_pattern(memory, address, 0);
+        strobe = read ? "mbist_read" : "mbist_write";
+        enable = enable_low ? "low from X + 1" : "high";
+        what = $sformatf("memtest_reset, memory %0d, %s at edge X, mbist_en %s, rst_n falling between X + %0d and X + %0d",
+                         memory, strobe, enable, 1 + shift, 2 + shift);
+        enter_test(what);
+        cycles(TEST_SETTLE_CYCLES + 24);
+
+        // strobe sampled at edge X
+        @(negedge clk);
+        mbist_sel = memory[2:0];
+        mbist_addr = address[9:0];
+        mbist_wdata = data;
+        mbist_write = !read;
+        mbist_read = read;
+        access_edge = cycle + 1;
+        fork
+            begin
+                @(negedge clk);
+                mbist_write = 1'b0;
+                mbist_read = 1'b0;
+                if (enable_low) mbist_en = 1'b0;
+            end
+            begin
+                repeat (1 + shift) @(negedge clk);
+                core_reset(8);
+            end
+            begin
+                wait (rst_n == 1'b0);
+                cycles(4);
+                mbist_en = 1'b0;
+            end
+        join
+        $display("[%0d] %s: access at edge %0d, reset released", cycle, what, access_edge);
+
+        // the block initializes and runs
+        wait_ready(what);
+        apb_expect(STATUS, 32'h1, what);
+        memory_expect(memory, address, {what, ", swept word"});
+        name_bank(1'b0);
+        slot(1'b0);
+        wait_walk(what);
+        check_counters(what);
+    endtask
+
+    // memtest_reset: core reset in memory test right around a test access
+    task automatic run_memtest_reset();
+        int memories [4] = '{FINGER_MEMORY, CANDIDATE_MEMORY, ACCUMULATOR_MEMORY, OUTER_MEMORY};
+        int shifts [3] = '{-1, 1, 0};
+        int points;
+
+        watchdog_cycles = 300000;
         power_on();
         apb_write(GUARD, 32'd40);
         settle_config();
-
-        for (int round = 0; round < 2; round++) begin
-            $display("[%0d] walk_crc: walk of bank %0d with CRC bursts", cycle, round);
-            name_bank(1'(round));
-            slot(1'b0);
-            strobe_at = cycle;
-
-            // four bursts of 16 results, 48 cycles apart, from user 4 of the walk on
-            fork
-                wait_walk($sformatf("walk of bank %0d with CRC bursts", round));
-                begin
-                    wait (walk_next_user >= 4);
-                    for (int burst = 0; burst < 4; burst++) begin
-                        for (int i = 0; i < 16; i++) begin
-                            @(negedge clk);
-                            #1;
-                            crc_valid = 1'b1;
-                            crc_user = 7'(30 + $urandom_range(0, 15));
-                            crc_ok = 1'($urandom);
-                        end
-                        @(negedge clk);
-                        #1;
-                        crc_valid = 1'b0;
-                        cycles(31);
+        points = 0;
+        foreach (shifts[s]) begin
+            foreach (memories[m]) begin
+                for (int read = 0; read < 2; read++) begin
+                    for (int enable_low = 0; enable_low < 2; enable_low++) begin
+                        access_then_reset(memories[m], 1'(read), 1'(enable_low), shifts[s]);
+                        points++;
+                        $display("[%0d] memtest_reset: point %0d of 48 done", cycle, points);
                     end
                 end
-            join
-            if (walk_bank != 1'(round)) fail($sformatf("bench: round %0d walked bank %0d", round, walk_bank));
-            $display("[%0d] walk_crc: walk ended %0d cycles after its strobe with %0d CRC results", cycle,
-                     cycle - strobe_at, walk_crc_count);
-            cycles(100);
+            end
         end
-
-        // no result dropped, every result applied
-        apb_expect(CRC_OVERFLOWS, 32'h0, "CRC bursts during walks");
-        for (int user = 30; user < 46; user++) memory_expect(OUTER_MEMORY, 2 * user, "CRC bursts during walks");
-        check_counters("end of run");
+        check_config_registers("end of run");
     endtask
 
     // request_resets: APB reset in each clk cycle around a configuration request
@@ -2433,6 +3008,9 @@ module ul_track_pc_ctl_tb;
             "alternate_resets": run_alternate_resets();
             "request_resets": run_request_resets();
             "walk_crc": run_walk_crc();
+            "crc_writes": run_crc_writes();
+            "crc_read": run_crc_read();
+            "memtest_reset": run_memtest_reset();
             default: fail($sformatf("unknown run '%s'", test_name));
         endcase
         finish_run();
