@@ -483,7 +483,7 @@ module ul_track_pc_ctl_tb;
         end
     endtask
 
-    // Mark CRC or indirect traffic that may hold up a walk
+    // Mark traffic of the outer-loop memory that may hold up a walk
     task automatic note_traffic();
         last_traffic_cycle = cycle;
         if (walk_active && cycle >= walk_strobe_cycle + walk_guard + WALK_START_DELAY - WALK_QUIET_BEFORE) begin
@@ -612,13 +612,13 @@ module ul_track_pc_ctl_tb;
             if (recent_crc.size() > DECODER_RESULTS) void'(recent_crc.pop_front());
         end
 
-        // CRC results and strobes count only while running. Results and
-        // indirect accesses from 64 cycles before the walk starts may delay it.
+        // CRC results and strobes count only while running. Results and indirect
+        // accesses of outer-loop state from 64 cycles before the walk starts may delay it.
         if (crc_valid && rst_n && phase == PHASE_RUN) begin
             apply_crc(int'(crc_user), crc_ok);
             note_traffic();
         end
-        if (psel && pwrite && paddr == MEM_CMD) note_traffic();
+        if (psel && pwrite && paddr == MEM_CMD && mem_addr_shadow[2:0] == 3'(OUTER_MEMORY)) note_traffic();
         if (slot_strobe && rst_n && phase == PHASE_RUN) begin
             if (walk_active) begin
                 // The block ignores a strobe during a walk, so the walk goes on.
