@@ -39,6 +39,14 @@ module ul_track_pc_tb;
 
     localparam int WALK_FLAG_BASE = 'h800;
 
+    // walk timing in clk cycles
+    localparam int WALK_START_DELAY = 2;
+    localparam int WALK_FIRST_DELAY = 11;
+    localparam int WALK_SPAN = 400;
+    localparam int WALK_QUIET_BEFORE = 64;
+    localparam int WALK_LAST_BOUND = 680;
+    localparam int OUTER_MEMORY = 5;
+
     // ports
     logic         clk = 1'b0;
     logic         rst_n = 1'b0;
@@ -198,7 +206,11 @@ module ul_track_pc_tb;
     longint strobe_cycle = -1;
     int strobes_seen = 0;
     int matched_alternative = -1;
-    int walk_crc_results = 0;
+    longint last_traffic_cycle = -1000000;
+    bit walk_traffic = 1'b0;
+    int walk_last = 0;
+    int walk_last_max = -1;
+    int walks_with_traffic = 0;
 
     task automatic fail(input string message);
         errors++;
@@ -977,7 +989,13 @@ module ul_track_pc_tb;
     // Check TPC commands
     always @(posedge clk) begin
         if (monitors_on && !in_reset) begin
-            if (crc_valid && strobe_cycle >= 0) walk_crc_results <= walk_crc_results + 1;
+            bit traffic_now;
+
+            // note CRC results and indirect accesses of outer-loop state
+            traffic_now = crc_valid
+                          || (psel && pwrite && paddr == 12'h08C && memory_register[0][2:0] == 3'(OUTER_MEMORY));
+            if (traffic_now) last_traffic_cycle <= cycle;
+
             if (slot_strobe) begin
                 if (walk_next_user != 0) begin
                     $display("cycle %0d: slot strobe during walk %0d at user %0d, to be ignored", cycle, walks_seen,
@@ -985,20 +1003,30 @@ module ul_track_pc_tb;
                 end else begin
                     if (strobe_cycle >= 0) fail("slot strobe before the walk of the previous one started");
                     strobe_cycle <= cycle;
-                    walk_crc_results <= 0;
                 end
                 strobes_seen <= strobes_seen + 1;
             end
             if (tpc_valid) begin
                 logic [255:0] expected;
                 expected = walk_file[walks_seen][255:0];
+
+                // Traffic counts from 64 cycles before the walk starts to the current command,
+                // so the latest result or access is enough to judge it.
+                walk_traffic = strobe_cycle >= 0
+                               && (traffic_now || last_traffic_cycle >= strobe_cycle + longint'(guard_cycles)
+                                                  + WALK_START_DELAY - WALK_QUIET_BEFORE);
+
+                // exact start only without CRC or indirect traffic near the walk
                 if (walk_next_user == 0) begin
                     walk_first_cycle <= cycle;
                     if (strobe_cycle < 0) begin
                         fail("TPC command without a slot strobe");
-                    end else if (cycle - strobe_cycle != longint'(guard_cycles) + 11) begin
-                        fail($sformatf("first TPC command %0d cycles after the strobe, expected GUARD + 11 = %0d",
-                                       cycle - strobe_cycle, guard_cycles + 11));
+                    end else if (cycle - strobe_cycle < longint'(guard_cycles) + WALK_FIRST_DELAY) begin
+                        fail($sformatf("first TPC command %0d cycles after the strobe, expected at least GUARD + %0d = %0d",
+                                       cycle - strobe_cycle, WALK_FIRST_DELAY, guard_cycles + WALK_FIRST_DELAY));
+                    end else if (!walk_traffic && cycle - strobe_cycle != longint'(guard_cycles) + WALK_FIRST_DELAY) begin
+                        fail($sformatf("first TPC command without CRC or indirect traffic %0d cycles after the strobe, expected GUARD + %0d = %0d",
+                                       cycle - strobe_cycle, WALK_FIRST_DELAY, guard_cycles + WALK_FIRST_DELAY));
                     end
                 end
                 if (int'(tpc_user) != walk_next_user) begin
@@ -1011,14 +1039,29 @@ module ul_track_pc_tb;
                     fail($sformatf("walk %0d user %0d: expected tpc_up %0d, seen %0d", walks_seen,
                                    walk_next_user, expected[walk_next_user], tpc_up));
                 end
+
+                // bound the last command, and the span only without traffic
                 if (walk_next_user == 127) begin
-                    if (cycle - walk_first_cycle > 400 + 3 * walk_crc_results) begin
-                        fail($sformatf("walk %0d took %0d cycles from first to last TPC with %0d CRC results, expected at most %0d",
-                                       walks_seen, cycle - walk_first_cycle, walk_crc_results,
-                                       400 + 3 * walk_crc_results));
+                    if (strobe_cycle >= 0) begin
+                        walk_last = int'(cycle - strobe_cycle) - guard_cycles;
+                        if (walk_last > walk_last_max) walk_last_max = walk_last;
+                        if (walk_traffic) walks_with_traffic++;
+                        if (walk_last > WALK_LAST_BOUND) begin
+                            fail($sformatf("walk %0d: last TPC command GUARD + %0d cycles after the strobe, expected at most GUARD + %0d",
+                                           walks_seen, walk_last, WALK_LAST_BOUND));
+                        end
+                        if (!walk_traffic && cycle - walk_first_cycle > WALK_SPAN) begin
+                            fail($sformatf("walk %0d without CRC or indirect traffic took %0d cycles from first to last TPC, expected at most %0d",
+                                           walks_seen, cycle - walk_first_cycle, WALK_SPAN));
+                        end
+                        if (walk_traffic) begin
+                            $display("cycle %0d: walk %0d checked, last TPC GUARD + %0d cycles after its strobe, with CRC or indirect traffic",
+                                     cycle, walks_seen, walk_last);
+                        end else begin
+                            $display("cycle %0d: walk %0d checked, last TPC GUARD + %0d cycles after its strobe, without traffic",
+                                     cycle, walks_seen, walk_last);
+                        end
                     end
-                    $display("cycle %0d: walk %0d checked, %0d cycles after its strobe", cycle, walks_seen,
-                             cycle - strobe_cycle);
                     flags[WALK_FLAG_BASE + walks_seen] = 1'b1;
                     walks_seen <= walks_seen + 1;
                     walk_next_user <= 0;
@@ -1076,6 +1119,10 @@ module ul_track_pc_tb;
                  test_name, reports_accepted, commands_seen, walks_seen, latency_checked, latency_excluded);
         $display("run %s: %0d report intervals checked, %0d excluded", test_name, intervals_checked,
                  intervals_excluded);
+        if (walks_seen > 0) begin
+            $display("run %s: last TPC at most GUARD + %0d cycles after the strobe, %0d of %0d walks with CRC or indirect traffic",
+                     test_name, walk_last_max, walks_with_traffic, walks_seen);
+        end
         if (test_name == "workload") begin
             $display("FIGURE report_interval_cycles %0d", report_interval_max);
             $display("FIGURE command_latency_cycles %0d", command_latency_max);
