@@ -318,13 +318,16 @@ spares. Open:
 
 ## RTL freeze
 
-The RTL is frozen again at commit 0d41acd, release 2.0's RTL (the files
-in `rtl/`). Its changes against release 1.4's patched RTL each name their
-reason: `GUARD` bit 16 with the word's hold multiplexer (review row F1),
-the held configuration kept while `presetn` is asserted (F2 and the Open
-item on `presetn` near a configuration request), and the walk's first
-read ahead of its target (F4 and the Open item on the first command at
-`GUARD` + 12). The interface document changed first (commit 31f7198).
+The RTL is frozen again at commit b5ec754. Against release 2.0's first
+freeze (0d41acd) it changes two units, each for a fault that a test shows
+on 0d41acd (run 041): the outer-loop port, which served exactly one CRC
+result every three cycles and left the walk's target reads and indirect
+accesses no cycle at that rate, and the memory test's SRAM test enable,
+which a core reset moved next to a test access. The interface and the
+plan changed in the same commit. 0d41acd's changes against release 1.4's
+patched RTL each name their reason: `GUARD` bit 16 with the word's hold
+multiplexer (review row F1), the held configuration kept while `presetn`
+is asserted (F2), and the walk's first read ahead of its target (F4).
 From here an RTL change needs a reason from a report, a review finding or
 a failing test, named in its commit. Releases 1.1 to 1.4 kept the RTL
 frozen at commit 4f2bfbc, release 1.4 with its change as a patch on a
