@@ -46,7 +46,10 @@ PLACE_HASH := $(shell echo $(FLOORPLAN_HASH) $(call hash,$(PLACE_INPUTS)) $(call
 CTS_HASH := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) $(call settings_to,Global routing) | sha256sum | cut -c1-16)
 ROUTE_HASH := $(shell echo $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(call settings_to,ECO) | sha256sum | cut -c1-16)
 ECO_HASH := $(shell echo $(ROUTE_HASH) $(call hash,flow/eco.tcl flow/eco_extract.tcl flow/eco_common.tcl constraints/ul_track_pc.sdc) $(call settings_to,Final) | sha256sum | cut -c1-16)
-FINAL_HASH := $(shell echo $(ECO_HASH) $(call hash,flow/config.mk) | sha256sum | cut -c1-16)
+# The strip revision adds the clock-skew ECO after the ECO rounds (see the
+# stage below), so its final database follows that stage too
+SKEW_HASH := $(shell echo $(ECO_HASH) $(call hash,flow/eco_skew.tcl) $(ECO_SKEW_SETTINGS) | sha256sum | cut -c1-16)
+FINAL_HASH := $(shell echo $(ECO_HASH) $(call hash,flow/config.mk) $(if $(filter strip,$(VARIANT)),$(SKEW_HASH)) | sha256sum | cut -c1-16)
 
 .PHONY: synth floorplan place cts route eco final gds check-floorplan clock-report clock-power early north-pins place-hash clean-flow
 
@@ -140,7 +143,27 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 	done
 	touch $@
 
-$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/eco.$(ECO_HASH)
+# Clock-skew ECO (flow/eco_skew.tcl), in the strip revision only: its ECO
+# rounds of run 042 left the pilot statistics' sum-of-squares paths at
+# -0.148 ns on their extraction, with the capturing leaves clocked 0.17 ns
+# before the launching register. The stage starts from the last round's
+# database, which it keeps as 5_eco_rounds_done.odb (a name that the ECO
+# stage removes when it runs again). The base revision met setup without
+# it and was signed off before the stage existed.
+ECO_SKEW_SETTINGS = ECO_SKEW_SETUP_MARGIN=0.10 ECO_SKEW_HOLD_MARGIN=0.10 \
+	ECO_SKEW_CELL=sg13g2_dlygate4sd1_1 ECO_SKEW_DELAY_NS=0.35
+$(STAMPS)/skew.$(SKEW_HASH): $(STAMPS)/eco.$(ECO_HASH)
+	@echo "skew: inputs changed, clock-skew ECO on the last ECO round's database"
+	rm -f $(STAMPS)/skew.*
+	test -f $(RESULTS)/5_eco_rounds_done.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_eco_rounds_done.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl ECO_START=5_eco_rounds_done.odb > $(LOGS)/5_5_skew_extract.log 2>&1
+	grep "^ECO before: " $(LOGS)/5_5_skew_extract.log
+	$(ORFS) run RUN_SCRIPT=flow/eco_skew.tcl ECO_START=5_eco_rounds_done.odb $(ECO_SKEW_SETTINGS) > $(LOGS)/5_5_skew.log 2>&1 \
+		|| { tail -20 $(LOGS)/5_5_skew.log; exit 1; }
+	grep "^ECO" $(LOGS)/5_5_skew.log
+	touch $@
+
+$(STAMPS)/final.$(FINAL_HASH): $(if $(filter strip,$(VARIANT)),$(STAMPS)/skew.$(SKEW_HASH),$(STAMPS)/eco.$(ECO_HASH))
 	@echo "final: inputs changed, writing the final database and reports"
 	rm -f $(STAMPS)/final.*
 	$(ORFS) do-finish
