@@ -5,9 +5,11 @@
 # register's clock: when that register is clocked earlier than the one that
 # launches the path, a delay cell at the input of its leaf buffer moves every
 # register of the leaf later. A leaf gets the cell only when each of its
-# registers keeps the setup margin on the paths that it launches and the
-# hold margin on the paths that it captures, both with the cell's delay
-# taken off. Cells and nets that this stage adds are named eco_skew_*.
+# registers keeps the setup margin on the paths that it launches with the
+# cell's delay taken off. A register input that would then fall below the
+# hold margin gets the same delay cell in front of it, when its own setup
+# slack takes the delay (the scan inputs, whose shift paths are short).
+# Cells and nets that this stage adds are named eco_skew_*.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set unconstrained 5_eco_unconstrained.sdc
@@ -66,6 +68,7 @@ proc ::skew_worst {pins kind} {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set inserted 0
+set hold_cells 0
 foreach leaf [dict keys $leaves] {
   set leaf_net [get_nets -of_objects [get_pins $leaf/X]]
   set outputs {}
@@ -82,23 +85,47 @@ foreach leaf [dict keys $leaves] {
     }
   }
   set launch [::skew_worst $outputs slack_max]
-  set capture_hold [::skew_worst $inputs slack_min]
-  set fails [expr {$launch - $delay_ns < $setup_margin || $capture_hold - $delay_ns < $hold_margin}]
-  puts [format "ECO SKEW: leaf %s, %d registers: launched setup %.3f ns, captured hold %.3f ns, %s" \
-    $leaf [llength [get_pins -of_objects $leaf_net -filter "direction == input"]] $launch $capture_hold \
-    [expr {$fails ? "no delay cell" : "delay cell $delay_cell"}]]
-  if {$fails} {
+
+  # An input whose hold would fall below the margin gets a delay cell of its
+  # own, when its setup slack takes it (a scan input, say)
+  set short {}
+  set blocked {}
+  foreach pin $inputs {
+    set hold [get_property $pin slack_min]
+    if {$hold - $delay_ns >= $hold_margin} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup - $delay_ns < $setup_margin || $hold < $hold_margin} {
+      lappend blocked [format "%s (hold %.3f ns, setup %.3f ns)" [get_full_name $pin] $hold $setup]
+    } else {
+      lappend short $pin
+      puts [format "ECO SKEW: %s hold %.3f ns, setup %.3f ns, gets a delay cell" [get_full_name $pin] $hold $setup]
+    }
+  }
+  puts [format "ECO SKEW: leaf %s, %d registers: launched setup %.3f ns, %d inputs short of hold, %d of them blocked" \
+    $leaf [llength [get_pins -of_objects $leaf_net -filter "direction == input"]] $launch [llength [concat $short $blocked]] \
+    [llength $blocked]]
+  if {$launch - $delay_ns < $setup_margin || [llength $blocked] > 0} {
+    puts "ECO SKEW: leaf $leaf left alone [join $blocked {, }]"
     continue
   }
   set name eco_skew_$inserted
   insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $leaf/A] -buffer_name $name -net_name ${name}_net
+  puts "ECO SKEW: $name ($delay_cell) before $leaf"
   incr inserted
+  foreach pin $short {
+    set name eco_skew_hold_$hold_cells
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+    puts "ECO SKEW: $name ($delay_cell) before [get_full_name $pin]"
+    incr hold_cells
+  }
 }
 if {$inserted == 0} {
   puts "ECO SKEW: nothing inserted, 5_route.odb is the start database"
   exit 0
 }
-::eco_report "after $inserted delay cells (estimates for changed nets)"
+::eco_report "after $inserted clock and $hold_cells hold delay cells (estimates for changed nets)"
 
 # Legalize the new cells with every other cell locked
 remove_fillers
@@ -143,7 +170,7 @@ if {[file exists $::env(REPORTS_DIR)/5_eco_skew_drc.rpt]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/5_route.odb
-puts "ECO SKEW: $inserted delay cells, $violations routing violations, 5_route.odb written"
+puts "ECO SKEW: $inserted clock delay cells, $hold_cells hold delay cells, $violations routing violations, 5_route.odb written"
 if {$violations > 0} {
   error "ECO SKEW: detailed routing left $violations violations"
 }
