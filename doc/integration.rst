@@ -658,36 +658,36 @@ a clock. The strip revision takes the base revision's chain order unchanged.
      - flops, strip
    * - 0
      - clk
-     - 883
-     - 883
+     - 887
+     - 887
    * - 1
      - clk
-     - 883
-     - 883
+     - 887
+     - 887
    * - 2
      - clk
-     - 883
-     - 883
+     - 887
+     - 887
    * - 3
      - clk
-     - 883
-     - 883
+     - 887
+     - 887
    * - 4
      - clk
-     - 883
-     - 883
+     - 887
+     - 887
    * - 5
      - clk
-     - 883
-     - 883
+     - 887
+     - 887
    * - 6
      - clk
-     - 881
-     - 881
+     - 885
+     - 885
    * - 7
      - pclk
-     - 605
-     - 605
+     - 607
+     - 607
 
 For shift, hold ``test_mode`` high, raise ``scan_en`` and run both clocks at
 25 MHz (40 ns). Each chain shifts one bit at each rising edge of its own
