@@ -12,34 +12,41 @@ placed directly above it. Every west, south and east pin has the same
 coordinates in both revisions, so you can change from one to the other without
 touching the rest of the chip's floorplan.
 
-Release 1.4 (commit 1d94ec1, tag ``v1.4``) is release 1.3's layout of each
-revision with one change made in metal only, the ``TPC_ALTERNATE`` bit (see
-Release 1.4 below). Run 038, a clean checkout with an empty build folder and
-HOME, gave SIGNOFF PASS for both changed revisions, under the release bars
-too, and every one of the project's own checks passed in both. The changed
-base has setup +0.234 ns and hold +0.043 ns, the changed strip +0.124 ns and
-+0.051 ns. The tables of pins, straps, macros and scan chains are generated
-from run 038's final databases. The other figures in these notes are run
-035's (release 1.3) unless another run is named, and the section on release
-1.4 gives run 038's where the change could move them.
+These notes describe release 2.0. Both revisions were rebuilt in every layer
+from new RTL, frozen at commit b5ec754, in run 042, a clean checkout with an
+empty build folder and HOME. The checkout was moved to commit 72faa50, which
+holds the strip's clock-skew ECO stage, before that stage ran. The RTL and the
+flow stages of the base revision are the same at both commits. The outline,
+macros, power grid and every pin of each revision are those of release 1.4.
+``make kept-layout-check`` found release 1.4's outline, 498 pins with 682
+shapes, six macros and power grid unchanged in both revisions, and the pin
+comparison between the two revisions passed. Run 042 gave SIGNOFF PASS for
+each revision, 30 checks passed in each, and again under the release bars,
+31 passed in each. Every one of the project's own checks passed in both
+revisions. The base has setup +0.137 ns and hold +0.051 ns, the strip
++0.089 ns and +0.051 ns. All figures in these notes are run 042's, on
+sign-off's reports and extraction of the final databases, unless another
+run is named.
 
-Both revisions are signed off in release 1.3 (tag ``v1.3``): run 035, a
-clean checkout of commit 0e4be47 with an empty build folder and HOME, gave
-SIGNOFF PASS for the base and the strip revision, under the release bars
-too, and every one of the project's own checks passed in both. The base
-has setup +0.234 ns and hold +0.051 ns, the strip +0.127 ns and +0.051 ns. Release 1.3 adds spare cells for a metal-only late fix
-(see Spare cells) and pads in its own clock tree to release 1.2 (commit
-f3fb21a, tag ``v1.2``, run 028), with the same RTL, pins and outlines;
-release 1.1 (commit 342a321, tag ``v1.1``, run 025) had the tree
-builder's clock tree.
+Changes from release 1.4
+------------------------
 
-Release 1.4
------------
+Nothing that you connect has moved, and the register addresses and fields are
+those of release 1.4. The main changes that you see at the ports are these:
 
-Release 1.4 changes one register bit and nothing that you connect: pins,
-outlines, supplies and the timing views' ports are those of release 1.3.
+- ``TPC_ALTERNATE`` (bit 16 of ``GUARD``) is now part of the RTL, where
+  release 1.4 added it in metal on spare cells. In test mode the bit keeps
+  its value (release 1.4: it followed ``pwdata[16]``).
+- The decoder must send at most 16 CRC results in any 80 cycles (release
+  1.4: 16 in any 48). Results beyond that bound can be dropped, and each
+  one dropped is counted in ``CRC_OVERFLOWS``.
+- Under any traffic of CRC results and indirect accesses, the last TPC
+  command of a slot leaves at most ``GUARD`` + 680 cycles after the slot
+  strobe, so every walk ends before the next strobe can come.
+- The SRAMs' test enable holds through a core reset (see `Scan and memory
+  test`_).
 
-.. list-table:: Register changed in release 1.4
+.. list-table:: Register bit added in release 1.4, in the RTL from release 2.0
    :header-rows: 1
 
    * - address
@@ -49,91 +56,82 @@ outlines, supplies and the timing views' ports are those of release 1.3.
    * - 0x014
      - ``GUARD``
      - RW
-     - 15:0 GUARD (0x0100), 16 TPC_ALTERNATE (0), from release 1.4
+     - 15:0 GUARD (0x0100), 16 TPC_ALTERNATE (0)
 
-With ``TPC_ALTERNATE`` at 0 the block behaves as release 1.3 does (the
-interface document gives the command rule, writes during a walk, resets of
-either domain and test mode). The bit takes three registers from the spare
-groups, with 24 spare gates, 27 spares in each revision:
+The interface specification gives both bounds (Interface of ul_track_pc,
+sections Decoder results and strobes, and TPC commands).
 
-.. list-table:: Spares used by release 1.4 (run 038)
-   :header-rows: 1
+Inside the block, each spare group has a delay cell
+(``sg13g2_dlygate4sd3_1``) in place of one of its two NOR2 gates, and the
+strip revision has 2 clock delay cells and 16 delay cells at scan inputs
+from its clock-skew ECO stage (see `Clocks`_). The netlist is new, so the
+scan chains, the timing views and the parasitics are new too, and your test
+program must be generated again for the new chains (see `Scan and memory
+test`_).
 
-   * - function
-     - base
-     - strip
-   * - ``GUARD`` bit 16 (``u_config_crossing.configuration[160]``)
-     - ``spare_g77``: flop, buf4, XOR, mux
-     - ``spare_g02``: flop, buf4, XOR, mux
-   * - held configuration bit 160
-     - ``spare_g02``: flop, buf4, ten logic gates
-     - ``spare_g15``: flop, buf4, ten logic gates
-   * - core copy ``cfg_tpc_alternate``
-     - ``spare_g54``: flop, buf4, XOR
-     - ``spare_g57``: flop, buf4, XOR
-   * - command rule ahead of ``tpc_up``
-     - ``spare_g67``: NAND, NOR, inverter, AOI, XOR
-     - ``spare_g12``: NAND, NOR, inverter, AOI, XOR
-   * - read-back of bit 16
-     - ``spare_g06``: AOI, inverter, XOR
-     - ``spare_g25``: AOI, inverter, XOR
-
-Each revision keeps 100 of its 105 spare groups complete and unused, and
-6,554 (base) and 6,482 (strip) of the 6,783 registers of release 1.3 still
-have one within 150 um (worst 215.7 and 236.3 um). The core copy joins
-scan chain 6, which now holds 881 flops. The two new ``pclk`` flops are on
-no chain, so chain 7 is unchanged, and your test program leaves them out.
-
-Run 038's figures of the changed layouts, on sign-off's extraction:
-
-.. list-table:: Release 1.4 against release 1.3 (runs 038 and 035)
+.. list-table:: Release 2.0 (run 042) against release 1.4 (run 038)
    :header-rows: 1
 
    * - figure
-     - base 1.3
      - base 1.4
-     - strip 1.3
+     - base 2.0
      - strip 1.4
-   * - register insertion of ``clk``, slow
-     - 2.148 ns
-     - 2.148 ns
-     - 2.159 ns
-     - 2.159 ns
-   * - register skew, slow
-     - 0.297 ns
-     - 0.297 ns
-     - 0.306 ns
-     - 0.306 ns
-   * - rake less searcher mean arrival
-     - +44 ps
-     - +44 ps
-     - +31 ps
-     - +31 ps
-   * - clock network power
-     - 6.85 mW
-     - 6.85 mW
-     - 6.89 mW
-     - 6.89 mW
-   * - total power (typical, workload)
-     - 32.76 mW
-     - 32.76 mW
-     - 33.24 mW
-     - 33.25 mW
-   * - static IR drop, VDD / VSS
-     - 0.055% / 0.054%
-     - 0.055% / 0.054%
-     - 0.066% / 0.056%
-     - 0.066% / 0.056%
+     - strip 2.0
+   * - setup WNS, slow
+     - +0.234 ns
+     - +0.137 ns
+     - +0.124 ns
+     - +0.089 ns
    * - hold WNS, fast
-     - +0.051 ns
      - +0.043 ns
      - +0.051 ns
      - +0.051 ns
-
-The hand-off views of release 1.4 are written with ``make views
-ECO=tpc_alternate`` to ``build/views/base_tpc_alternate`` and
-``build/views/strip_tpc_alternate`` (run 038, ``make check-views``: 11 of
-11 items in each).
+     - +0.051 ns
+   * - register insertion of ``clk``, slow
+     - 2.148 ns
+     - 1.961 ns
+     - 2.159 ns
+     - 2.208 ns
+   * - register skew, slow
+     - 0.297 ns
+     - 0.307 ns
+     - 0.306 ns
+     - 0.528 ns
+   * - rake less searcher mean arrival, slow
+     - +44 ps
+     - +13 ps
+     - +31 ps
+     - +126 ps
+   * - clock network power
+     - 6.85 mW
+     - 6.57 mW
+     - 6.89 mW
+     - 6.64 mW
+   * - total power (typical, workload)
+     - 32.76 mW
+     - 32.67 mW
+     - 33.25 mW
+     - 33.24 mW
+   * - static IR drop, VDD / VSS
+     - 0.055% / 0.054%
+     - 0.063% / 0.051%
+     - 0.066% / 0.056%
+     - 0.063% / 0.069%
+   * - spare groups complete and unused
+     - 100 of 105
+     - 105 of 105
+     - 100 of 105
+     - 105 of 105
+   * - registers within 150 um of such a group
+     - 6,554 of 6,783
+     - 6,814 of 6,814
+     - 6,482 of 6,783
+     - 6,814 of 6,814
+   * - scan chain lengths, ``clk`` / ``pclk``
+     - 881 to 883 / 605
+     - 885 to 887 / 607
+     - 881 to 883 / 605
+     - 885 to 887 / 607
 
 Outline and revisions
 ---------------------
@@ -149,7 +147,10 @@ them from the configured standard-cell area and utilization target:
    0.00 0.00 2348.16 1345.19 10.08 11.34 2338.08 1333.85 1467.48
 
 The first four numbers are the die, the next four the core, and the last is
-the base die height, from which the strip line is derived.
+the base die height, from which the strip line is derived. The rows of 3.78 um
+fill the core from its south edge, so the core in the databases (the table
+below) ends at the top of the last whole row, 0.84 um (base) and 3.29 um
+(strip) below the core that the script gives.
 
 .. list-table:: Outlines
    :header-rows: 1
@@ -162,13 +163,13 @@ the base die height, from which the strip line is derived.
    * - ``base``
      - 2,348.16 x 1,467.48
      - 1.60
-     - (10.08, 11.34) to (2,338.08, 1,456.14)
-     - signed off: SIGNOFF PASS in run 035 (release 1.3) and run 038 (release 1.4)
+     - (10.08, 11.34) to (2,338.08, 1,455.30)
+     - signed off: SIGNOFF PASS in run 042 (release 2.0)
    * - ``strip``
      - 2,348.16 x 1,345.19
      - 1.75
-     - (10.08, 11.34) to (2,338.08, 1,333.85)
-     - signed off: SIGNOFF PASS in run 035 (release 1.3) and run 038 (release 1.4)
+     - (10.08, 11.34) to (2,338.08, 1,330.56)
+     - signed off: SIGNOFF PASS in run 042 (release 2.0)
 
 The strip revision keeps the west, south and east edges and moves the north
 edge down by 122.29 um, which is one twelfth of the base height. The searcher
@@ -179,14 +180,14 @@ revisions. Only the standard cells are placed again in the strip revision.
 
 The macro table below and the pin, supply and scan-chain tables further on are
 generated by ``make integration-tables`` (``scripts/integration_tables.py``)
-from the final databases of both revisions (``6_final.odb``, run 035), and
+from the final databases of both revisions (``6_final.odb``, run 042), and
 ``make integration-tables INTEGRATION_DOC=doc/integration.rst`` puts them
 in these notes in place of the tables marked "(generated)". The target
 writes the tables to ``build/views/integration_tables_6_final.rst`` and
 fails if a scan chain cannot be traced, if the two revisions have
 different ports, if they place a macro differently, or if a table has no
-place in the notes. Run 035's tables are the same as run 028's and run
-025's, which were the same as those generated from run 016's placements.
+place in the notes. Run 042's pin, supply and macro tables are the same as
+release 1.4's, and only the scan chains changed.
 
 .. list-table:: Macros (generated)
    :header-rows: 1
@@ -327,13 +328,19 @@ searcher's south edge therefore meets the same pin row in both revisions,
 
 ``make compare-pins`` compares the pins of the two revisions' databases to
 one database unit (1 nm), and ``make signoff VARIANT=strip`` runs it on the
-final databases among the strip revision's own checks. In run 035 (release
-1.3) it passed on the final databases: 196 west, 247 south and 20 east pins
-unmoved in layer and coordinates, 33 north pins in the same order at the
-same x offsets on the strip's north edge at y = 1,345.19 um, and the 31
-TopMetal1 straps of each supply at the same layer, x and width.
-``make pin-comparison`` writes the same comparison to a file. The pin order of each revision is also handed
-off as a file (see `Hand-off views`_).
+final databases among the strip revision's own checks. In run 042 it passed
+on the final databases: 196 west, 247 south and 20 east pins unmoved in layer
+and coordinates, 33 north pins in the same order at the same x offsets on the
+strip's north edge at y = 1,345.19 um, and the 31 TopMetal1 straps of each
+supply at the same layer, x and width. ``make pin-comparison`` writes the same
+comparison to a file. The pin order of each revision is also handed off as a
+file (see `Hand-off views`_).
+
+``make kept-layout-check`` compares a revision's final database with a list
+generated from release 1.4's final database of the same revision: the die and
+core, every pin shape, the six macros and the power grid's wires and vias. It
+passed in both revisions of run 042, so a chip floorplan made for release 1.4
+takes release 2.0 as it is.
 
 Port budgets
 ------------
@@ -442,9 +449,8 @@ so you must not time paths between ``clk`` and ``pclk`` at the chip level.
      - 0.6
      - 0.6
 
-Cells and nets carry a 5% derate, early and late. None of the endpoints that
-miss setup or hold in the latest sign-off is a port (see `What was not
-checked`_).
+Cells and nets carry a 5% derate, early and late. In run 042 every endpoint
+of both revisions meets setup and hold in both modes at every corner.
 
 Clocks
 ------
@@ -459,30 +465,46 @@ taken from the tree about 0.35 ns ahead of the registers' mean arrival, and
 never more than 0.5 ns, which gives the SRAM read paths more time.
 
 ``make clock-report`` measures these figures on the newest database of a
-revision. Run 035's figures (release 1.3), on sign-off's extraction of
-the final databases:
+revision. Run 042's figures, on sign-off's extraction of the final
+databases:
 
-.. list-table:: Clock tree of ``clk`` (run 035, on sign-off's extraction)
+.. list-table:: Clock tree of ``clk`` (run 042, on sign-off's extraction)
    :header-rows: 1
 
    * - figure
      - base
      - strip
    * - register insertion, slow corner
-     - 2.148 ns
-     - 2.159 ns
+     - 1.961 ns
+     - 2.208 ns
    * - register insertion, fast corner
-     - 0.955 ns
-     - 1.004 ns
+     - 0.856 ns
+     - 0.934 ns
+   * - registers' mean arrival, slow and fast
+     - 1.735 and 0.750 ns
+     - 1.805 and 0.769 ns
    * - rake-port registers' mean arrival less the searcher-port registers', slow
-     - +44 ps
-     - +31 ps
+     - +13 ps
+     - +126 ps
    * - SRAM clocks ahead of the registers' mean arrival, slow
-     - 0.362 ns
-     - 0.367 ns
+     - 0.376 ns
+     - 0.370 ns
    * - register skew (arrival spread), slow and fast
-     - 0.297 and 0.134 ns
-     - 0.306 and 0.210 ns
+     - 0.307 and 0.174 ns
+     - 0.528 and 0.262 ns
+
+The strip revision has a clock-skew ECO stage after its routing ECO. It puts
+a delay cell (``sg13g2_dlygate4sd1_1``) in front of two leaf buffers of the
+pilot statistics, so that the 16 registers behind them are clocked later and
+the sum-of-squares paths into them (from ``u_finger_tracker.phase`` into
+``u_pilot_stats.sum_square_reg``) meet setup, and it gives each of those
+registers' scan inputs the same cell, so that their short shift paths keep
+their hold. Those registers are the latest of the tree
+(``u_pilot_stats.sum_square_reg[55]`` 0.298 ns after the mean at slow), and
+the strip's register skew of 0.528 ns at slow is above the budget of 0.4 ns
+(Design plan of ul_track_pc, section Skew budget). Every hold check of the
+strip is met in both modes at every corner (+0.051 ns at fast). The base
+revision has no such stage.
 
 The timing views are written with the propagated clock, so their arcs from
 ``clk`` include this insertion. When you build the chip's clock tree, balance
@@ -490,9 +512,9 @@ the launching and capturing registers of the rake and the searcher to the
 block's mean register arrival, not to its ``clk`` pin. The APB budgets
 count from the mean arrival at the ``pclk`` registers in the same way. The
 project's clock report does not measure the ``pclk`` tree; sign-off's
-clocks check of run 035 gives the mean arrival at the 290 ``pclk`` port
-registers as 1.306 ns (base) and 1.351 ns (strip) at slow, 0.571 and 0.593
-ns at fast, with those registers within 0.108 ns (base) and 0.134 ns
+clocks check of run 042 gives the mean arrival at the 290 ``pclk`` port
+registers as 1.373 ns (base) and 1.343 ns (strip) at slow, 0.598 and 0.594
+ns at fast, with those registers within 0.119 ns (base) and 0.081 ns
 (strip) of their mean at slow, against 0.6 ns.
 
 Resets
@@ -604,33 +626,33 @@ revisions below y = 1,345.19 um.
 The specification limits the block's static IR drop to 2.5% of the supply per
 rail (30 mV at 1.2 V) at the sustained workload. This limit is the block
 level's share of the chip's budget, because the drops of the two levels add.
-In the sign-off of run 035 (release 1.3) the base revision measured
-0.055% on ``VDD`` (0.66 mV) and 0.054% on ``VSS`` (0.64 mV) at 32.76 mW,
-and the strip revision 0.066% (0.79 mV) and 0.056% (0.67 mV) at 33.24 mW
-(typical corner, the bench's sustained workload, activity from a run
-without cell delays, so glitch power is left out). That is at most about
-4% of the block's share.
+In the sign-off of run 042 the base revision measured 0.063% on ``VDD``
+(0.757 mV) and 0.051% on ``VSS`` (0.609 mV) at 32.67 mW, and the strip
+revision 0.063% (0.754 mV) and 0.069% (0.831 mV) at 33.24 mW (typical
+corner, the bench's sustained workload, activity from a run without cell
+delays, so glitch power is left out). That is less than 3% of the block's
+share.
 
-.. list-table:: Power by group, run 035 (``scripts/power_groups.py`` on sign-off's per-instance table)
+.. list-table:: Power by group, run 042 (``scripts/power_groups.py`` on sign-off's per-instance table)
    :header-rows: 1
 
    * - group
      - base (mW)
      - strip (mW)
    * - clock network (tree buffers and clock gates)
-     - 6.85
-     - 6.89
+     - 6.57
+     - 6.64
    * - flops
-     - 9.91
-     - 9.99
+     - 10.01
+     - 10.08
    * - SRAMs
      - 9.12
      - 9.13
    * - the rest
-     - 6.87
-     - 7.23
+     - 6.96
+     - 7.38
    * - total
-     - 32.76
+     - 32.67
      - 33.24
 
 The drop assumes ideal supplies at all 93 pin shapes of each
@@ -696,11 +718,14 @@ clock gate passes its clock and the reset synchronizers follow their pins.
 The SRAMs are not on the chains, and their functional enables are held low
 while ``scan_en`` is high. Functional operation is undefined while
 ``test_mode`` is high. After it falls, apply ``rst_n`` or complete a memory
-test, so that the SRAMs are initialized again, before you use the block.
+test, so that the SRAMs are initialized again, before you use the block. After
+a scan shift, apply ``presetn`` and write the configuration again before you
+apply ``rst_n``, because a shift changes the APB registers.
 
 ``make scan-shift`` traces every chain in the final netlist and shifts a
-marker and 128 random bits through each in a gate-level simulation. It passed
-in both revisions' sign-offs of run 035.
+marker and 128 random bits through each in a gate-level simulation. In run
+042 it found all 6,814 flops of each revision on the chains and passed in
+both revisions.
 
 The memory-test pins give the chip's test controller direct access to each SRAM
 through the macros' BIST ports. They are registered at the pins on ``clk``, and
@@ -710,7 +735,11 @@ read strobes (``mbist_write``, ``mbist_read``) are served from the 22nd ``clk``
 edge after the first edge that samples ``mbist_en`` high, and read data appears
 on ``mbist_rdata`` at the third rising edge after the edge that samples
 ``mbist_read``. When ``mbist_en`` falls, the SRAMs are initialized again and
-the ports come ready. The full sequence is defined in the interface
+the ports come ready. From release 2.0 a core reset during a memory test cuts
+the strobes at once, while the SRAMs' test enable holds until a synchronizer
+has sampled ``rst_n`` and then falls inside the reset's eight cycles. The
+macros' window of quiet edges around a change of their test enable therefore
+holds under a core reset too. The full sequence is defined in the interface
 specification (Interface of ul_track_pc, section Memory test).
 
 .. list-table:: Memory selection
@@ -763,12 +792,15 @@ and 7.
 Spare cells
 -----------
 
-From release 1.3 on (release 1.2 has none), both revisions carry the
-same 105 spare groups, 1,785 cells and 27,434 um2 (2.83% of the base's
-cell area, 2.81% of the strip's, run 035), for a fix in metal only. The groups sit in the standard-cell rows so
-that every register has a complete group within 150 um (Manhattan, to the
-group's farthest cell). Each group fills four rows of 18.72 um: the two
-flip-flops in the lower rows and the gates and tie cells above them.
+Both revisions carry the same 105 spare groups, 1,785 cells and 28,386 um2
+(2.91% of the base's cell area, 2.89% of the strip's), for a fix in metal
+only. All of them are unused in release 2.0. The groups sit in the
+standard-cell rows so that every register has a complete group within
+150 um (Manhattan, to the group's farthest cell). Each group fills four rows
+of 19.2 um: the two flip-flops in the lower rows and the gates and tie cells
+above them. From release 2.0 a delay cell takes the place of one of the two
+NOR2 gates, so that a new ``pclk`` path can meet the 0.6 ns hold uncertainty
+with one or two cells.
 
 .. list-table:: One spare group
    :header-rows: 1
@@ -782,9 +814,12 @@ flip-flops in the lower rows and the gates and tie cells above them.
    * - ``spare_gNN_nand2_0``, ``_nand2_1``
      - ``sg13g2_nand2_1``
      - 2
-   * - ``spare_gNN_nor2_0``, ``_nor2_1``
+   * - ``spare_gNN_nor2_0``
      - ``sg13g2_nor2_1``
-     - 2
+     - 1
+   * - ``spare_gNN_delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
    * - ``spare_gNN_aoi21``
      - ``sg13g2_a21oi_1``
      - 1
@@ -812,12 +847,12 @@ flip-flops' clock, data, scan and reset pins are tied too, so they are in
 no scan chain and on no clock tree, and static timing lists their clock
 pins as unclocked. All spares are placed FIRM, and all but the flip-flops
 carry dont_touch with their tie nets. ``make spare-check`` measures the
-distances and the area on a database: in run 035 the farthest register
-lay 140.0 um (base) and 139.9 um (strip) from the farthest cell of its
-nearest complete group. A metal-only change made on these spares by the
-project's ECO stage (``make metal-eco``) was tried on a copy of run 035's
-base and judged by sign-off with the base layers, logic and pins frozen
-against it (run 036).
+distances and the area on a database: in run 042 all 6,814 registers of
+each revision had a complete group within 150 um, and the farthest lay
+139.6 um (base) and 139.4 um (strip) from the farthest cell of its nearest
+complete group. ``make metal-eco`` reconnects free spares of a released
+final database in metal only from a table of edits, as release 1.4's
+change was made.
 
 Hand-off views
 --------------
@@ -827,7 +862,7 @@ stages of that revision that are out of date, up to the GDS, and writes the
 views of its final database to ``build/views/base`` or ``build/views/strip``.
 ``make write-views`` writes them from the final database as it stands,
 without rebuilding. Each step runs in an OpenROAD session of its own on a
-copy of the final database. Release 1.3's views come from run 035's
+copy of the final database. Release 2.0's views come from run 042's
 signed-off final databases of both revisions.
 
 .. list-table::
@@ -846,8 +881,9 @@ signed-off final databases of both revisions.
    * - ``ul_track_pc_slow.lib``, ``ul_track_pc_typ.lib``,
        ``ul_track_pc_fast.lib``
      - timing views, one corner a session, written from the block's
-       constraints in the layout flow's mode (``scan_en`` and ``test_mode``
-       free) without their driving cells
+       constraints in the layout flow's merged mode without their driving
+       cells. That mode times ``scan_en`` and the scan inputs at the 40 ns
+       shift period and leaves ``test_mode`` untimed
    * - ``ul_track_pc.v``, ``ul_track_pc_pg.v``
      - final netlist, without and with supply pins
    * - ``ul_track_pc_slow.spef``, ``ul_track_pc_typ.spef``,
@@ -864,19 +900,22 @@ Because the abstract obstructs every layer up to TopMetal1, the chip can
 route over the block only on TopMetal2. ``make check-views`` compares the
 abstract's pins, sides, layers and shapes with the database, and requires
 every port of the netlist in each timing view with a check against, or an arc
-from, ``clk`` or ``pclk``. ``make check-views-fault`` shows that check failing
-on a damaged copy. Both revisions' views were written from run 035's
-final databases (``make views`` in its checkout of 0e4be47, release 1.3),
-and ``make check-views`` passed on each (11 of 11 items).
+from, ``clk`` or ``pclk``. It leaves out the eight constant outputs
+(``rake_cmd_data[31:24]``), the three unread inputs
+(``rake_rep_data[14:12]``) and ``test_mode``, which every sign-off mode holds
+constant. ``make check-views-fault`` shows that check failing on a damaged
+copy. Both revisions' views were written from run 042's final databases
+(``make write-views`` in its checkout), and ``make check-views`` passed on
+each (11 of 11 items).
 
 What was not checked
 --------------------
 
-Both revisions are signed off (run 035), and the register skew that
-release 1.2 left over the plan's 0.4 ns budget is met (0.297 ns base,
-0.306 ns strip at slow). Both revisions' DRC, LVS, antenna, routing,
-clocks and IR checks passed in run 035. Metal density and the inside of the SRAMs were not checked at
-all.
+Both revisions are signed off (run 042), and their DRC, LVS, antenna,
+routing, clocks and IR checks passed. Metal density, the inside of the SRAMs
+and current density in the supply straps were not checked at all. The strip's register skew of 0.528 ns at slow is above the plan's
+budget of 0.4 ns (see `Clocks`_). No check of sign-off or of the project
+judges that figure, and the hold checks that the budget stands for are met.
 
 Metal density
 ~~~~~~~~~~~~~
@@ -940,6 +979,27 @@ spacing from the block's shapes to the SRAMs' metal, but not the inside of the
 macros. LVS compares the pins of each SRAM instance and finds that each macro's
 layout equals the kit's GDS, but it does not extract the macros at transistor
 level. The latest recorded results are drc, lvs and antenna PASS in both
-revisions' sign-offs of run 035 (release 1.3). If your chip-level LVS
+revisions' sign-offs of run 042 (release 2.0). If your chip-level LVS
 extracts the SRAMs, use the kit's netlist of each macro and the SRAM
 integration rules of the kit's KLayout LVS deck.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 1d94ec1 (tag ``v1.4``) and remains buildable from that
+commit. It is release 1.3's layout of each revision with ``TPC_ALTERNATE``
+added in metal only on 27 spare cells in five groups (run 038). Its outlines,
+pins, macros and power grid are those of release 2.0, so the pin, supply and
+macro tables above apply to it too. Its figures are in the table of `Changes
+from release 1.4`_. If you integrate release 1.4, these points differ:
+
+- The decoder must send at most 16 CRC results in any 48 cycles.
+- ``TPC_ALTERNATE`` follows ``pwdata[16]`` while ``test_mode`` is high, so
+  write ``GUARD`` again or apply ``presetn`` after test mode.
+- Its scan chains hold 883 flops (chains 0 to 5), 881 (chain 6) and 605
+  (chain 7). The two ``pclk`` flops of its change are on no chain, so your
+  test program leaves them out.
+- Its views are written in its own checkout with ``make views
+  ECO=tpc_alternate`` to ``build/views/base_tpc_alternate`` and
+  ``build/views/strip_tpc_alternate`` (run 038, ``make check-views``: 11 of
+  11 items in each).
