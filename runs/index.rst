@@ -380,8 +380,19 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - base 58,765, strip 59,340 placed
      - base 0.980, strip 0.989
      - 040-release-2.0.rst
+   * - 042
+     - release 2.0 with the outer-loop port mended (RTL b5ec754): one clean checkout, moved to later commits before sign-off; both revisions to GDS, the strip with the clock-skew ECO stage (72faa50); sign-off with --record and under the release bars; SIGNOFF PASS and own checks PASS in both
+     - base +0.137, strip +0.089 (func, routed, sign-off)
+     - 0.0 in both
+     - base +0.051, strip +0.051 (fast, sign-off)
+     - 0 at global route in both
+     - 0 router violations; drc, lvs and antenna PASS in both
+     - base 58,869, strip 59,235 placed
+     - base 0.976, strip 0.982
+     - 042-release-2.0-rebuild.rst
 
 The RTL is frozen from commit 4f2bfbc; runs 013 to 038 use it. Runs 037
 and 038 add release 1.4's patch on a copy of it. Run 040 uses release
-2.0's RTL, frozen at commit 0d41acd. Run 039 (``039-release-2.0-bench.rst``)
-ran the benches only and has no row here.
+2.0's RTL, frozen at commit 0d41acd, and run 042 its RTL frozen again at
+b5ec754. Runs 039 (``039-release-2.0-bench.rst``) and 041
+(``041-outer-loop-port.rst``) ran the benches only and have no row here.

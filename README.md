@@ -10,69 +10,63 @@ built in IHP SG13G2 with OpenROAD-flow-scripts at 103.68 MHz, with six SRAMs,
 in two revisions from one netlist: `base`, and `strip`, which gives the north
 twelfth of the outline to the searcher.
 
-![Floorplan view of the routed base revision with the TPC_ALTERNATE change, run 038: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/038-base-floorplan.png)
+![Floorplan view of the routed base revision of release 2.0, run 042: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/042-base-floorplan.png)
 
-**Release 1.4 remains the release. Release 2.0, the next all-layer
-stepping of both revisions, is built but not signed off:** run 040 (two
-clean checkouts, built at commit a66b94e and signed off at 0391a9c, which
-differ only in the ECO recipe's handling of a crash) gave these verdicts:
+**Release 2.0 is commit 309df0b with the records of run 042 (tag `v2.0`
+on the commit that adds them): both revisions SIGNOFF PASS, with
+`--record` and under the release bars, and every own check passing in
+both.** Release 2.0 is the next all-layer stepping of both revisions. Its
+RTL (frozen at b5ec754) holds the `TPC_ALTERNATE` change that release 1.4
+made in metal, the fixes of design review rows F1, F2 and F4, and the
+two mends of run 041: the outer-loop port, whose five-cycle round gives
+the walk and indirect accesses their own cycles (the decoder's bound is
+now 16 CRC results in any 80 cycles, and the last TPC command leaves at
+most `GUARD` + 680 cycles after the strobe under any traffic), and the
+SRAM test enable, which a core reset no longer moves next to a test
+access. The layout flow times `scan_en` at the shift period and leaves
+`test_mode` untimed (commit 4c8f2a7), each spare group has a delay cell,
+each ECO round buffers slow drivers of failing paths (commit 51e179e),
+and the strip revision adds a clock-skew ECO stage (commit 72faa50).
 
-    SIGNOFF FAIL ul_track_pc-base (not signed off): 28 passed; failed: slack, goals
+Run 042 cloned b5ec754 into a new folder with an empty build folder and
+HOME and ran `make signoff` for each revision at 7 threads; the clone was
+moved to later commits before sign-off, which changed no input of a base
+stage, and the strip's skew stage was added after its ECO rounds had
+ended at -0.148 ns (`runs/042-release-2.0-rebuild.rst` gives the times
+and commits). The verdicts:
+
+    SIGNOFF PASS ul_track_pc-base: 30 passed; not applicable: frozen, rebuilt, levels, record
     SIGNOFF PASS ul_track_pc-strip: 30 passed; not applicable: rebuilt, levels, faults, record
-    OWN CHECKS PASS (base)
-    OWN CHECKS FAIL (strip: spare_cells, the cell area without spares; the other six PASS)
+    SIGNOFF PASS ul_track_pc-base: 31 passed; not applicable: frozen, rebuilt, levels      (--release)
+    SIGNOFF PASS ul_track_pc-strip: 31 passed; not applicable: rebuilt, levels, faults    (--release)
+    OWN CHECKS PASS (base and strip)
 
-The base revision misses setup at the slow corner (-0.404 ns, 4 endpoints against the target of
-+0.065 ns) on the pilot statistics' sum-of-squares paths
-(`u_finger_tracker.phase` into `u_pilot_stats.sum_square_reg`), which
-release 1.4's layout met at +0.234 ns. Its detailed route ended at
--0.200 ns, and two ECO approaches left -1.042 ns (repair with buffers,
-which strung chains of single-load buffers that read as met on the
-repair's estimates) and -0.404 ns (those chains taken out and repair
-without buffers, commit a66b94e). A third approach, tried on a copy of
-the base's final ECO database, buffers each slow driver of such a path at
-the driver (three `sg13g2_buf_4` cells) and read +0.128 ns on the ECO's
-extraction after the reroute (and +0.129 ns at sign-off, whose slack check passed in both modes at every corner on that copy). Commit 51e179e puts it
-into each ECO round; a full build with it has not been run. No tag `v2.0`
-is set, and the figures of release 2.0 below come from run 040's
-databases.
+The outline, the macros, the power grid and every pin of each revision
+are release 1.4's (`make kept-layout-check`, and the strip's pin
+comparison with the base). Release 2.0 against release 1.4, on
+sign-off's reports and extraction (slow corner unless named):
 
-Release 2.0 against release 1.4, on sign-off's reports and extraction
-(slow corner unless named; run 038 and run 040):
-
-| figure | base 1.4 (run 038) | base 2.0 (run 040) | strip 1.4 (run 038) | strip 2.0 (run 040) | release 2.0 target |
+| figure | base 1.4 (run 038) | base 2.0 (run 042) | strip 1.4 (run 038) | strip 2.0 (run 042) | release 2.0 target |
 |---|---|---|---|---|---|
-| setup WNS (func, slow) | +0.234 ns | -0.404 ns (trial copy +0.129 ns) | +0.124 ns | +0.118 ns | +0.065 / +0.062 ns |
-| hold WNS (fast, both modes) | +0.043 ns | +0.050 ns | +0.051 ns | +0.046 ns | met |
-| register skew (slow) | 0.297 ns | 0.251 ns | 0.306 ns | 0.645 ns | 0.4 ns |
-| register insertion (slow) | 2.148 ns | 1.937 ns | 2.159 ns | 2.408 ns | 2.60 ns |
-| rake less searcher | +44 ps | +48 ps | +31 ps | -41 ps | 193 ps |
-| clock network power | 6.85 mW | 6.43 mW | 6.89 mW | 7.09 mW | 7.06 / 7.10 mW |
-| total power (typical, workload) | 32.76 mW | 32.90 mW | 33.25 mW | 33.97 mW | 33.74 / 34.25 mW |
-| cell area without spares | 941,933 um2 | 951,301 um2 | 948,465 um2 | 960,845 um2 | 951,350 / 957,950 um2 |
-| spares (share, registers within 150 um) | 2.83%, 6,554 of 6,783 | 2.90%, 6,790 of 6,790 | 2.81%, 6,482 of 6,783 | 2.87%, 6,790 of 6,790 | 1% to 3%, all |
-| utilization (routed) | 42.79% | 43.24% | 49.41% | 50.09% | 45% / 54% |
-| static IR drop (VDD) | 0.055% | 0.058% | 0.066% | 0.074% | 2.5% |
-| flops on scan chains | 6,783 of 6,786 | 6,790 of 6,790 | 6,783 of 6,786 | 6,790 of 6,790 | all |
-| placed cells | 58,226 | 58,765 | 58,654 | 59,340 | |
-| `scan_en` net: cells, area | 1,228, 9,065 um2 | 1,218, 9,001 um2 | 1,198, 8,829 um2 | 1,213, 9,007 um2 | |
-| `test_mode` net: cells, area | 109, 1,802 um2 | 117, 1,905 um2 | 126, 2,152 um2 | 132, 2,241 um2 | |
+| setup WNS (func, slow) | +0.234 ns | +0.137 ns | +0.124 ns | +0.089 ns | +0.065 / +0.062 ns |
+| hold WNS (fast, both modes) | +0.043 ns | +0.051 ns | +0.051 ns | +0.051 ns | met |
+| register skew (slow) | 0.297 ns | 0.307 ns | 0.306 ns | 0.528 ns | 0.4 ns |
+| register insertion (slow) | 2.148 ns | 1.961 ns | 2.159 ns | 2.208 ns | 2.60 ns |
+| rake less searcher | +44 ps | +13 ps | +31 ps | +126 ps | 193 ps |
+| clock network power | 6.85 mW | 6.57 mW | 6.89 mW | 6.64 mW | 7.06 / 7.10 mW |
+| total power (typical, workload) | 32.76 mW | 32.67 mW | 33.25 mW | 33.24 mW | 33.74 / 34.25 mW |
+| cell area without spares | 941,933 um2 | 947,897 um2 | 948,465 um2 | 954,077 um2 | 951,350 / 957,950 um2 |
+| spares (share, registers within 150 um) | 2.83%, 6,554 of 6,783 | 2.91%, 6,814 of 6,814 | 2.81%, 6,482 of 6,783 | 2.89%, 6,814 of 6,814 | 1% to 3%, all |
+| utilization (routed) | 42.79% | 43.09% | 49.41% | 49.74% | 45% / 54% |
+| static IR drop (VDD) | 0.055% | 0.063% | 0.066% | 0.069% | 2.5% |
+| flops on scan chains | 6,783 of 6,786 | 6,814 of 6,814 | 6,783 of 6,786 | 6,814 of 6,814 | all |
+| placed cells | 58,226 | 58,869 | 58,654 | 59,235 | |
 
-Release 2.0's own targets:
-
-| target | release 2.0 (run 039, run 040) |
-|---|---|
-| 1. specification first | met: `doc/interface.rst` (commit 31f7198, before the RTL) gives bit 16's test-mode behaviour, the first command at `GUARD` + 11 whatever the reports do, the held word under either reset and the slot parity after a memory test; `doc/plan.rst` gives the merged mode's constraints and the spare group with a delay cell; `doc/design_review.rst` rows F1 to F5 with their runs |
-| 2. RTL | met: each RTL commit names its row or Open item; the walk fault shown by `walk_fold_read` (`GUARD` + 12) and `walk_fold_write` (`GUARD` + 13) on release 1.4's RTL; the reset fault by the bound check in `request_resets`, which fires on release 1.4's RTL and passes on release 2.0's; RTL frozen at 0d41acd |
-| 3. bench | met: release 1.4's bench plus the new runs, every changed line listed with its reason in run 039's record; release 1.4's bench passes on release 2.0's RTL but for the test-mode check of bit 16 and the walk after it (F1); coverage 99.7% lines and 99.4% branches (99.5% and 99.0% by the design's own bench); mutants 29 of 30 and 20 of 20 caught (the known `fold_loaded` survivor; `rtl/pilot_stats.sv` is unchanged since `make proof-fold-loaded` proved it equal at the ports); interval 3, latency 14, no searcher stall |
-| 4. constraints | met: the merged mode times `scan_en`, the scan inputs and the scan data pins at 40 ns and leaves `test_mode` untimed (commit 4c8f2a7); the sign-off modes' written SDC is unchanged line for line; CI's placement check passes with the 83 clock-gate test enables that only `test_mode` reaches set aside; cells on the test nets in the table above |
-| 5. layout kept | met: generated lists of release 1.4's final databases (`kept/`, `scripts/kept_layout.py`); `make kept-layout-check` PASS in both revisions (outline, 498 pins with 682 shapes in the base, 6 macros, power grid); the check failed on a pin moved by one database unit (`make kept-layout-fault`); the strip's pin comparison with the base PASS (463 kept pins unmoved, 33 north pins in order at their offsets) |
-| 6. scan | met: 6,790 of 6,790 flops on the chains of their clocks in both revisions, the change's three included (`make scan-shift` PASS, chains of 879 to 884 flops on `clk` and 607 on `pclk`) |
-| 7. spares | met in both: a delay cell in place of one NOR2 in each of the 105 groups, 2.90% (base) and 2.87% (strip) of the cell area, every register within 150 um of a complete group (worst 139.9 um); the strip's spare check fails on the area target of row 8 |
-| 8. timing, power, area | missed: base setup -0.404 ns (target +0.065 ns); strip register skew 0.645 ns (0.4 ns), clock network 7.09 mW is within 7.10 mW, strip cell area without spares 960,845 um2 (957,950 um2); every other figure of the table above within its target |
-| 9. sign-off | not met: base SIGNOFF FAIL (slack and the setup goal), strip SIGNOFF PASS with `--record`; the release bars were not run; every own check but the strip's spare area passed; layout digest in `runs/040-layout-digest.txt`, a second clean build not yet at its final databases |
-| 10. rebuild | partly: `make signoff` (and `VARIANT=strip`) is release 2.0's chain from a clean checkout, and run 040 ran it (the base fails at sign-off); run 040's builds were two clean checkouts, moved to later commits before the stages that those commits change (run 040's record); release 1.4 builds from 1d94ec1 |
-| 11. hand-off | not done for release 2.0, which is not released: run 040 wrote the strip's views (`make check-views` 8 of 11 items: the three timing views have no check on `test_mode`, which the views take from the merged mode that now leaves it untimed; the check or the views must learn that the pin is static) and the pin comparisons; the integration notes stay release 1.4's |
+Every figure of the table meets its target but the strip's register
+skew, 0.528 ns against the plan's 0.4 ns (0.645 ns in run 040): sign-off
+does not bound it, its clocks check passes and the rake and searcher
+registers lie within 126 ps, but its cause has not been found (see
+Closed and open).
 
 **Release 1.4 is commit 1d94ec1 with the records of run 038 (tag
 `v1.4`): the TPC_ALTERNATE change, made in metal only on release 1.3's
@@ -211,108 +205,116 @@ plus 1%), spares 1% to 3% of the cell area with every register within
 
 ## Targets and results
 
-Every figure comes from run 038 (clean checkout, commit 1d94ec1, release
-1.4: release 1.3's layout with the TPC_ALTERNATE change); "routed"
+Every figure comes from run 042 (clean checkout, release 2.0); "routed"
 figures use the final database and sign-off's extraction.
 
-| target | requirement | base (run 038) | strip (run 038) |
+| target | requirement | base (run 042) | strip (run 042) |
 |---|---|---|---|
-| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.234 ns; met | setup +0.124 ns; met |
-| hold, both modes | no violation at any corner | +0.043 ns at fast; met | +0.051 ns at fast; met |
-| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.110 ns against 0.5 (clk, slow); rake less searcher +44 ps (`make clock-report`) | clocks check PASS; rake less searcher +31 ps |
-| clock slew | 150 ps at typical | 101.7 ps worst of 6,786 register pins; met | 83.3 ps worst; met |
-| insertion delay | at most 2.7 ns | 2.148 ns at slow on sign-off's extraction; met | 2.159 ns at slow on sign-off's extraction; met |
+| core clock | 103.68 MHz (9.645 ns) at slow, 1.08 V, 125 C | setup +0.137 ns; met | setup +0.089 ns; met |
+| hold, both modes | no violation at any corner | +0.051 ns at fast; met | +0.051 ns at fast; met |
+| port budgets, clock balance | rake and searcher registers within 2% (193 ps) | clocks check PASS; port skew 0.174 ns against 0.5 (clk, slow); rake less searcher +13 ps (`make clock-report`) | clocks check PASS; port skew 0.298 ns; rake less searcher +126 ps |
+| clock slew | 150 ps at typical | 82.7 ps worst (sign-off's clocks check); met | 87.6 ps worst; met |
+| insertion delay | at most 2.7 ns | 1.961 ns at slow on sign-off's extraction; met | 2.208 ns at slow on sign-off's extraction; met |
 | report interval, latency, stalls | 3 cycles, at most 15, none | 3, 14, 0 cycles (bench) | same netlist |
 | outline | 1.6:1; strip the base less its north twelfth | 2,348.16 x 1,467.48 um (3,445,878 um2, goal at most 3,446,000) | 2,348.16 x 1,345.19 um |
-| utilization | 45% base, at most 54% strip | 42.79% routed (`make utilization` PASS) | 49.41% routed (`make utilization` PASS) |
-| kept pins | no west, south or east pin moves; north order and offsets kept | every pin shape of release 1.3 kept (`frozen`) | the same against the strip's release 1.3 database; pin comparison with the changed base PASS (463 kept pins unmoved, 33 north pins in order at their offsets) (`runs/038-pin-comparison.txt`) |
-| static IR drop | at most 2.5% per rail | 0.055% VDD, 0.054% VSS at 32.76 mW | 0.066% VDD, 0.056% VSS at 33.25 mW |
-| electrical | Liberty limits, port buffers | every item met; no clock net over the fanout limit of 8 | every item met |
+| utilization | 45% base, at most 54% strip | 43.09% routed (`make utilization` PASS) | 49.74% routed (`make utilization` PASS) |
+| kept pins | no west, south or east pin moves; north order and offsets kept | every pin of release 1.4 kept, with every shape (`make kept-layout-check` PASS) | the same against the strip's release 1.4 list; pin comparison with the base PASS (463 kept pins unmoved, 33 north pins in order at their offsets) (`runs/042-pin-comparison.txt`) |
+| static IR drop | at most 2.5% per rail | 0.063% at 32.67 mW | 0.069% at 33.24 mW |
+| electrical | Liberty limits, port buffers | every item met | every item met |
 | signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routing check PASS | routing check PASS |
 | DRC, LVS, antenna | clean | PASS (SRAMs as black boxes) | PASS (SRAMs as black boxes) |
-| cells | about 31,000 placed (estimate); the limits' 62,000, which sign-off takes as planned and bounds at 93,000 | size check PASS: 53,630 synthesised cells of the patched RTL; 58,226 placed, unchanged from release 1.3 (`doc/plan.rst`, section Size) | 58,654 placed, unchanged |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | 99.5% lines, 99.0% branches by the design's own bench; 96.7% and 95.0% of mutants caught (patched RTL) | same RTL |
-| register skew (the plan's budget) | 0.4 ns at slow | 0.297 ns at slow, 0.134 ns at fast; met | 0.306 ns at slow, 0.210 ns at fast; met |
-| spare cells | release 1.3: a complete group within 150 um of every register, 1% to 3% of the cell area | 27 used as the edit table says; 6,554 of 6,783 registers still within 150 um of a complete group (worst 215.7 um); 2.83% | 27 used; 6,482 of 6,783 (worst 236.3 um); 2.81% |
+| cells | about 31,000 placed (estimate); the limits' 62,000, which sign-off takes as planned and bounds at 93,000 | size check PASS; 58,869 placed (`doc/plan.rst`, section Size) | 59,235 placed |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | 99.7% lines, 99.4% branches (99.5% and 99.0% by the design's own bench); 96.7% and 100% of mutants caught | same RTL |
+| register skew (the plan's budget) | 0.4 ns at slow | 0.307 ns at slow, 0.174 ns at fast; met | 0.528 ns at slow, 0.262 ns at fast; missed (see Closed and open) |
+| spare cells | a complete group within 150 um of every register, 1% to 3% of the cell area | 105 groups, each with a delay cell; 6,814 of 6,814 registers within 150 um (worst 139.6 um); 2.91% | 6,814 of 6,814 (worst 139.4 um); 2.89% |
 
-Release 1.4's own targets, each met in both revisions by run 038:
+Release 2.0's own targets (runs 039, 041 and 042; release 1.4's are in
+run 038's record):
 
-| target | result |
+| target | release 2.0 |
 |---|---|
-| 1. specification first | `doc/interface.rst`: bit 16 of `GUARD` in the register table, the TPC rule, release 1.4 named, a write during a walk, a reset of either domain alone and test mode; `doc/design_review.rst` rows E1 to E4 with their runs |
-| 2. patch on a copy | `eco/tpc_alternate/10_rtl.patch` and `20_bench.patch`, applied by `make eco-copy`; rtl/, tb/, tests/cases/ and the layout scripts unchanged (lock PASS); release 1.3's cases pass unchanged with the bit at 0; the new case and control runs cover alternation over seven slots, users with an estimate, read-back of bit 16 beside 15:0, a write within 100 `pclk` cycles, a write during a walk and each reset alone; coverage 99.5% and 99.0% |
-| 3. metal only | each revision's change starts from its rebuilt release 1.3 database (`LAYOUT DIGEST PASS` against run 035); spares only (0 cells added, removed, moved or resized); `make metal-eco` 0 routing and 0 antenna violations in both |
-| 4. sign-off | each revision's own configuration; SIGNOFF PASS with `--record` and under `--release`; rtl and equiv pair the three new registers; the configuration with release 1.3's RTL fails rtl (run 037) |
-| 5. timing | setup +0.234 / +0.124 ns; hold +0.043 / +0.051 ns; skew 0.297 / 0.306 ns; insertion 2.148 / 2.159 ns; rake less searcher +44 / +31 ps; each new `pclk` path's hold in run 038's record (worst +0.122 ns); no clock net over the fanout limit |
-| 6. scan | the core copy joins a `clk` chain (scan shift PASS, chain table counts it); the two new `pclk` flops are left out of scan, see Open |
-| 7. spare check | reads the used spares from the edit table, checks the rest and counts the registers still covered; the `spare_left_out` fault fails it on a used spare missing from the table |
-| 8. rebuild | `make signoff` rebuilds release 1.3, checks its digest, applies the patch and the table, signs off and runs the own checks; digests in `runs/038-layout-digest.txt`; a second application in another folder gave the same digests |
-| 9. hand-off | views with `make check-views` (11 of 11 items in each), the pin comparison of the two changed revisions, and the integration notes' register, clock, power, IR and spare figures |
+| 1. specification first | met: `doc/interface.rst` (commit 31f7198, before the RTL) gives bit 16's test-mode behaviour, the held word under either reset and the slot parity after a memory test; b5ec754 gives the decoder's bound of 16 results in 80 cycles and the fixed walk bound with the RTL that needs them; `doc/plan.rst` gives the merged mode's constraints, the spare group with a delay cell and the outer-loop port's round; `doc/design_review.rst` rows F1 to F5 with their runs |
+| 2. RTL | met: each RTL commit names its row, Open item or failing test; the walk fault shown by `walk_fold_read` and `walk_fold_write` on release 1.4's RTL, the reset fault by `request_resets` (run 039); the outer-loop port by `walk_crc` and `crc_read`, the test enable by `memtest_reset`, each failing on 0d41acd and passing on b5ec754 (run 041); RTL frozen at b5ec754 |
+| 3. bench | met: release 1.4's bench plus the new runs (run 039's record lists every changed line); the walk checks have a fixed bound, `GUARD` + 680, in both benches, in place of the terms that grew with the CRC results; coverage 99.7% lines and 99.4% branches; mutants 29 of 30 and 20 of 20 caught (the known `fold_loaded` survivor, proved equal at the ports by `make proof-fold-loaded`); interval 3, latency 14, no searcher stall; the outer loop's unit testbench against a model (`make outer-loop-unit`, run 041) |
+| 4. constraints | met: the merged mode times `scan_en`, the scan inputs and the scan data pins at 40 ns and leaves `test_mode` untimed (commit 4c8f2a7); the sign-off modes' written SDC is unchanged; CI's placement check passes with the clock-gate test enables that only `test_mode` reaches set aside; the test nets' cells are counted in run 040's record (not counted again in run 042) |
+| 5. layout kept | met: `make kept-layout-check` PASS in both revisions against the generated lists of release 1.4 (`kept/`); the check fails on a pin moved by one database unit (`make kept-layout-fault`); the strip's pin comparison with the base PASS |
+| 6. scan | met: 6,814 of 6,814 flops on the chains of their clocks in both revisions (`make scan-shift` PASS, chains of 885 to 887 flops on `clk` and 607 on `pclk`) |
+| 7. spares | met: a delay cell in each of the 105 groups, 2.91% (base) and 2.89% (strip) of the cell area, every register within 150 um of a complete group (worst 139.6 um), `make spare-check` PASS in both |
+| 8. timing, power, area | met but for the strip's register skew (0.528 ns against 0.4 ns); every other figure of the release table above within its target |
+| 9. sign-off | met but for the repeat: SIGNOFF PASS in both revisions with `--record` and under the release bars, every own check PASS, layout digest in `runs/042-layout-digest.txt`; no second clean build has repeated run 042's digest |
+| 10. rebuild | met: `make signoff` and `make signoff VARIANT=strip` from a clean checkout build and sign off release 2.0 (run 042 built from one clean clone, moved to later commits that changed no input of a built stage); release 1.4 builds from 1d94ec1 |
+| 11. hand-off | met: views of both revisions written from run 042's final databases, `make check-views` 11 of 11 items in each (`test_mode`, which every sign-off mode holds constant, now counts as a static input); the pin comparison; the integration notes give release 2.0's figures |
 
 ## Closed and open
 
-Release 1.4 (run 038) stands as the release, and every item that run 038
-closed stays closed for it: both changed revisions' sign-off with the lock
-compared and under the release bars, all their own checks, the release
-1.3 layouts rebuilt to run 035's digests, and the hand-off views. The
-integration notes (`doc/integration.rst`) give release 1.4's figures.
-
-Closed by release 2.0's work (runs 039 and 040), as far as run 040 could
-take it:
+Closed by release 2.0 (runs 039 to 042):
 - The walk fault (first command at `GUARD` + 12 or + 13 with a fold on
-  the port), the held configuration under a `presetn` near a request, the
-  slot parity after a memory test (now specified) and the control bench's
-  walk time-out with CRC results (run 039, RTL commit 0d41acd).
+  the port), the held configuration under a `presetn` near a request and
+  the slot parity after a memory test (run 039, RTL 0d41acd).
+- The outer-loop port: CRC results were lost at the decoder's stated rate
+  with indirect writes, and walks and indirect reads waited as long as
+  results came. The port's five-cycle round gives the walk and indirect
+  accesses their own cycles, and the decoder's bound is the update rate,
+  16 results in any 80 cycles (run 041, RTL b5ec754). A stream at one
+  result every third cycle, beyond the bound, drops results (each counted
+  in `CRC_OVERFLOWS`), which no schedule of three port cycles a result on
+  the one 256 x 48 memory can avoid (`doc/plan.rst`, Outer-loop port).
+- The walk's bound: the last TPC command leaves at most `GUARD` + 680
+  cycles after the strobe under any CRC and indirect traffic (the plan
+  derives `GUARD` + 652; the control bench measured at most `GUARD` + 649),
+  so every walk ends before the next legal strobe. Both benches check it
+  with no term that grows with the results, and `walk_crc` sends results
+  at the decoder's bound from before the walk to the next legal strobe.
+- The memory test's SRAM test enable under a core reset right after a
+  test access (`memtest_reset`, run 041).
+- The metal-ECO configuration (`signoff/ul_track_pc_eco.toml`) runs the
+  same control-bench runs as the revisions' configurations.
 - The flow's merged mode no longer times `scan_en` and `test_mode` from
-  `clk` at a quarter of the functional period (commit 4c8f2a7).
-- The two `pclk` flops of the change that release 1.4 left out of scan,
-  and the held bit's leaf on a held leaf: in release 2.0 all three
-  registers of the change are ordinary flops on the chains of their
-  clocks and on the tree (run 040, `make scan-shift`: 6,790 of 6,790 flops).
+  `clk` at a quarter of the functional period (commit 4c8f2a7), and the
+  views' check counts `test_mode` as a static input (11 of 11 items).
+- The base's setup at sign-off (-0.404 ns in run 040; +0.137 ns in run
+  042 with the slow-driver buffering of commit 51e179e in each ECO round)
+  and the strip's cell area without spares (960,845 um2 in run 040;
+  954,077 um2 in run 042).
+- The two `pclk` flops of the change that release 1.4 left out of scan:
+  all three registers of the change are on the chains of their clocks.
 
-`signoff/pending` lists release 2.0's misses: the base's setup (the
-`slack` check and the setup goal) and the strip's cell area without
-spares. Open:
-- Release 2.0 is not signed off: the base misses setup by 0.404 ns at
-  the slow corner (4 endpoints, `u_pilot_stats.sum_square_reg`), see the
-  top of this file. The slow-driver buffering of commit 51e179e met it on
-  a copy (+0.129 ns at sign-off on run 040's base after a fourth ECO round) and waits for a full build of both revisions.
-  The strip signs off, but misses two of release 2.0's other
-  targets: its register skew is 0.645 ns against the plan's 0.4 ns (cause
-  not yet looked into) and its cell area without spares 960,845 um2
-  against 957,950 um2 (0.3% over).
-- The second clean build of run 040 repeated the first's placement and
-  clock-tree databases byte for byte and its ECO rounds' figures (base
-  -0.436 and -0.404 ns after its first two rounds, strip +0.083 ns after
-  its first), but had not reached its final databases when this README
-  was written,
-  so the layout digest (`runs/040-layout-digest.txt`) is not yet
-  repeated.
-- The strip's third ECO round of run 040 crashed in OpenROAD's setup
-  repair (signal 11 in `GlobalRouter::getPinGridPositions` under
-  `UnbufferMove`); the ECO recipe keeps the last good round (commit
-  0391a9c), and run 040 wrote that stage's stamp by hand after the crash
-  (its record says so).
+`signoff/pending` lists nothing. Open:
+- The strip's register skew is 0.528 ns at slow against the plan's 0.4 ns
+  (0.645 ns in run 040; the base's is 0.307 ns). Sign-off's clocks check
+  passes and the rake and searcher registers lie within 126 ps of each
+  other, and the cause has not been looked into. Whether the two leaves
+  that the strip's clock-skew stage delays (`flow/eco_skew.tcl`) bear on
+  the spread was not examined.
+- No second clean build has repeated run 042's layout digest
+  (`runs/042-layout-digest.txt`). Run 040's two clean builds gave the
+  same placement and clock-tree databases byte for byte.
+- The clock-skew ECO stage runs in the strip revision only. The base met
+  setup without it and was signed off before the stage existed; its
+  stage hashes leave the base's databases unchanged.
+- An indirect write of outer-loop state waits for the updates of the
+  results queued ahead of it (up to 85 cycles after `dbg_valid` in the
+  unit testbench); the interface gives no latency for it beyond
+  `pready` being held.
+- The comment above the APB slave's transfer start in
+  `rtl/apb_registers.sv` still says that a setup phase in the two cycles
+  after `presetn` takes one wait state; the interface and the plan give
+  the behaviour (two wait states at the first edge, one at the second).
+  The RTL is frozen, so the comment was left.
 - The F2 check is bound into `config_crossing` by the control bench and
   is inactive in sign-off's mutant runs, which build the bench around a
   flattened design (run 039). `request_resets` checks the configuration
   that the core ends up with, not the one it holds while `presetn` is low.
-- The integration notes, views and pin tables are release 1.4's, since
-  release 2.0 is not released; run 040's views were written for the
-  strip only (`make check-views` 8 of 11 items: the three timing views have no check on `test_mode`, which the views take from the merged mode that now leaves it untimed; the check or the views must learn that the pin is static).
+- The main bench's walks have no CRC or indirect traffic near them, so
+  its check of the fixed walk bound under traffic is exercised only by
+  the control bench.
 - The metal-only ECO trial's sign-off (run 036) ended SIGNOFF FAIL on
   the `record` check alone (no row for the trial's design name in
   `runs/signoff.csv`; the trial is not released and was run without
   `--record`).
 - Scan chains stay in placement's order by location. Ordering them by the
-  tree's leaves was tried (run 024) and not taken: it saved no hold cell
-  (the APB chain's hold cells come from the specification's 0.6 ns APB
-  uncertainty, and the core chains needed 20 at the tree) and 0.14% of
-  wire at global route. The step stays in the flow behind
-  `SCAN_LEAF_ORDER = 0`.
-- The sign-off command's mutant draw in run 040 landed two control
-  mutants in the new first-command logic (both caught) and none in the
-  `TPC_ALTERNATE` logic, which hand-made faults covered in release 1.4.
+  tree's leaves was tried (run 024) and not taken. The step stays in the
+  flow behind `SCAN_LEAF_ORDER = 0`.
 - Metal density is not checked (no metal fill in the flow) and the SRAMs
   are black boxes to drc and lvs.
 
@@ -340,16 +342,20 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench,coverage,mutants`, the
-flow through placement (`make place`), the floorplan check and the early
-sign-off on the placed database. In a fresh clone with an empty HOME,
+outer loop's unit testbench and its write-order faults (`make
+outer-loop-unit outer-loop-unit-fault`), the flow through placement
+(`make place`), the floorplan check and the early sign-off on the placed
+database. In a fresh clone with an empty HOME,
 `.ci/run` passed in 9 minutes 52 seconds on 8 cores of this machine
 (commit bbfe66f), and `make ci` in 22 minutes on one core (commit
 f7f2aad); CI passed it in 623 s for commit fcdc082. For release 2.0's
 bench and constraints, `.ci/run` in a fresh clone of b6a23b2 with an
 empty HOME and build folder passed in 1,373 s on one core, and in a
 fresh clone of d978b05 (run 040's records and the ECO changes) in
-1,112 s on six cores. `make place VARIANT=strip` builds the strip
-revision from the base netlist.
+1,112 s on six cores. For release 2.0 with the outer-loop port
+mended, `.ci/run` in a fresh clone of 18b6376 passed in 936 s on five
+cores. `make place VARIANT=strip` builds the strip revision from the base
+netlist.
 
     make views
 
@@ -370,9 +376,10 @@ database as it stands):
 `make check-views` compares the abstract's pins, sides, layers and shapes
 with the database's, and requires every port of the netlist in each timing
 view with a check against, or an arc from, `clk` or `pclk`. The clocks, the
-supplies, the constant outputs and the unread inputs of the netlist are
-exempt, and an input may lack a hold check only where every mode's SDC cuts
-its hold (the two resets). `make check-views-fault` shows it failing on a
+supplies, the constant outputs, the unread inputs of the netlist and the
+inputs that every mode's SDC holds constant (`test_mode`) are exempt, and
+an input may lack a hold check only where every mode's SDC cuts its hold
+(the two resets). `make check-views-fault` shows it failing on a
 damaged copy. `make pin-comparison` compares the pins of the two revisions'
 final databases and writes `build/views/pin_comparison_6_final.txt`, and
 `make compare-pins-fault` shows it failing on a west pin moved by one
@@ -398,15 +405,19 @@ signoff` writes the digest before the sign-off run, whose faults
 
 make release 2.0 of a revision from a clean checkout. Each builds the
 revision's layout to GDS (synthesis, floorplan, placement, clock tree,
-route, ECO, final, GDS), writes its layout digest, runs `signoff run` on
+route, ECO, in the strip the clock-skew ECO, final, GDS), writes its
+layout digest, runs `signoff run` on
 the revision's configuration (`signoff/ul_track_pc.toml` or
 `signoff/ul_track_pc_strip.toml`) with `--record`, and then the own
 checks (`make own-checks`): clock insertion, utilization, scan shift,
 reset simulation, the kept layout against release 1.4's list, the spare
 cells and, for the strip, the pin comparison with the base. The strip
 revision takes the base's netlist and scan order, so it builds the base's
-placement first, and its sign-off reads the base's final database. Each
-stage reruns when the content of its inputs changes. Build results go to
+placement first, and its sign-off reads the base's final database, which
+it builds if it is missing: run the strip's `make signoff` after the
+base's has passed its GDS stage, or in another clone, so that two makes
+never build the base's stages at once. Each stage reruns when the content
+of its inputs changes. Build results go to
 `build/`, which may be a link to a cache folder.
 
 Release 1.4 builds from its own commit: check out 1d94ec1 (or tag `v1.4`)
