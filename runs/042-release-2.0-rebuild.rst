@@ -167,8 +167,15 @@ Not run, or left open
 ---------------------
 
 - No second clean build repeated this run's digest.
-- The strip's register skew, 0.528 ns against the plan's 0.4 ns, was not
-  looked into.
+- The strip's register skew, 0.528 ns against the plan's 0.4 ns, comes
+  from the skew stage. The clock arrivals of the strip's final database,
+  read with sign-off's slow extraction (OpenSTA, ``arrival_max_rise`` at
+  every register clock pin), put the 16 registers of the two delayed
+  leaves last, at 2.196 to 2.208 ns (1.761 ns before the stage), the next
+  latest at 2.059 ns (``u_sir_estimator.read_data``) and the earliest
+  ``clk`` register at 1.680 ns. Each delay cell added about 0.45 ns, where
+  the stage assumed 0.35 ns. A delay of 0.24 to 0.32 ns would have met the
+  setup goal and the skew budget; no such run was made.
 - The test nets' census (run 040's record) was not taken again.
 - The strip's first ECO round was started twice (the first start was
   stopped, see above); the second start's rounds are the ones reported.

@@ -63,10 +63,11 @@ sign-off's reports and extraction (slow corner unless named):
 | placed cells | 58,226 | 58,869 | 58,654 | 59,235 | |
 
 Every figure of the table meets its target but the strip's register
-skew, 0.528 ns against the plan's 0.4 ns (0.645 ns in run 040): sign-off
-does not bound it, its clocks check passes and the rake and searcher
-registers lie within 126 ps, but its cause has not been found (see
-Closed and open).
+skew, 0.528 ns against the plan's 0.4 ns (0.645 ns in run 040). Sign-off
+does not bound it and its clocks check passes. The strip's clock-skew ECO
+causes it: its two delay cells moved the 16 registers of two leaves from
+1.76 ns to 2.21 ns, where the next latest register is at 2.06 ns and the
+earliest at 1.68 ns (see Closed and open).
 
 **Release 1.4 is commit 1d94ec1 with the records of run 038 (tag
 `v1.4`): the TPC_ALTERNATE change, made in metal only on release 1.3's
@@ -240,7 +241,7 @@ run 038's record):
 | 5. layout kept | met: `make kept-layout-check` PASS in both revisions against the generated lists of release 1.4 (`kept/`); the check fails on a pin moved by one database unit (`make kept-layout-fault`); the strip's pin comparison with the base PASS |
 | 6. scan | met: 6,814 of 6,814 flops on the chains of their clocks in both revisions (`make scan-shift` PASS, chains of 885 to 887 flops on `clk` and 607 on `pclk`) |
 | 7. spares | met: a delay cell in each of the 105 groups, 2.91% (base) and 2.89% (strip) of the cell area, every register within 150 um of a complete group (worst 139.6 um), `make spare-check` PASS in both |
-| 8. timing, power, area | met but for the strip's register skew (0.528 ns against 0.4 ns); every other figure of the release table above within its target |
+| 8. timing, power, area | met but for the strip's register skew (0.528 ns against 0.4 ns), which the strip's clock-skew ECO causes; every other figure of the release table above within its target |
 | 9. sign-off | met but for the repeat: SIGNOFF PASS in both revisions with `--record` and under the release bars, every own check PASS, layout digest in `runs/042-layout-digest.txt`; no second clean build has repeated run 042's digest |
 | 10. rebuild | met: `make signoff` and `make signoff VARIANT=strip` from a clean checkout build and sign off release 2.0 (run 042 built from one clean clone, moved to later commits that changed no input of a built stage); release 1.4 builds from 1d94ec1 |
 | 11. hand-off | met: views of both revisions written from run 042's final databases, `make check-views` 11 of 11 items in each (`test_mode`, which every sign-off mode holds constant, now counts as a static input); the pin comparison; the integration notes give release 2.0's figures |
@@ -281,11 +282,15 @@ Closed by release 2.0 (runs 039 to 042):
 
 `signoff/pending` lists nothing. Open:
 - The strip's register skew is 0.528 ns at slow against the plan's 0.4 ns
-  (0.645 ns in run 040; the base's is 0.307 ns). Sign-off's clocks check
-  passes and the rake and searcher registers lie within 126 ps of each
-  other, and the cause has not been looked into. Whether the two leaves
-  that the strip's clock-skew stage delays (`flow/eco_skew.tcl`) bear on
-  the spread was not examined.
+  (0.645 ns in run 040; the base's is 0.307 ns). The clock-skew stage
+  (`flow/eco_skew.tcl`) takes time from the plan's skew budget: each of its
+  two `sg13g2_dlygate4sd1_1` cells delays its leaf by about 0.45 ns (the
+  stage assumed 0.35 ns), which makes those 16 registers the latest in the
+  tree at 2.21 ns. The next latest is at 2.06 ns and the earliest at
+  1.68 ns on sign-off's extraction, so a delay of 0.24 to 0.32 ns would
+  have met both the setup goal and the skew budget. That was not tried.
+  Sign-off's clocks check passes and the rake and searcher registers lie
+  within 126 ps of each other.
 - No second clean build has repeated run 042's layout digest
   (`runs/042-layout-digest.txt`). Run 040's two clean builds gave the
   same placement and clock-tree databases byte for byte.
