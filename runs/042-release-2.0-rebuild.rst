@@ -169,13 +169,22 @@ Not run, or left open
 - No second clean build repeated this run's digest.
 - The strip's register skew, 0.528 ns against the plan's 0.4 ns, comes
   from the skew stage. The clock arrivals of the strip's final database,
-  read with sign-off's slow extraction (OpenSTA, ``arrival_max_rise`` at
-  every register clock pin), put the 16 registers of the two delayed
-  leaves last, at 2.196 to 2.208 ns (1.761 ns before the stage), the next
-  latest at 2.059 ns (``u_sir_estimator.read_data``) and the earliest
-  ``clk`` register at 1.680 ns. Each delay cell added about 0.45 ns, where
-  the stage assumed 0.35 ns. A delay of 0.24 to 0.32 ns would have met the
-  setup goal and the skew budget; no such run was made.
+  read with sign-off's slow extraction and the block's derates (OpenSTA,
+  ``arrival_max_rise`` at every register clock pin), put the 16 registers
+  of the two delayed leaves last, at 2.196 to 2.208 ns, the next latest at
+  2.059 ns (``u_sir_estimator.read_data``) and the earliest ``clk``
+  register at 1.680 ns (``make clock-report``). Before the stage the leaf
+  of ``sum_square_reg[55]`` was at 1.945 ns on the ECO's extraction. Its
+  path needs at least 0.24 ns of delay for the setup goal, which alone
+  puts the leaf at 2.18 ns, 0.50 ns after the earliest register: the
+  repair and the plan's budget cannot both hold on this leaf.
+- A trial of the stage that measures each candidate clock cell's delay
+  (``sg13g2_buf_1``, ``sg13g2_buf_2``, ``sg13g2_dlygate4sd1_1``: 0.134,
+  0.076 and 0.208 ns on the ECO's estimates) and takes one only between
+  the delay needed and the room left in a 0.37 ns budget ran on a copy of
+  this run's strip and stopped: no cell fits (needed 0.238 ns, room
+  0.079 ns against the earliest clock-pin arrival, which in that trial
+  still counted the clock gates). It was not committed.
 - The test nets' census (run 040's record) was not taken again.
 - The strip's first ECO round was started twice (the first start was
   stopped, see above); the second start's rounds are the ones reported.

@@ -66,8 +66,8 @@ Every figure of the table meets its target but the strip's register
 skew, 0.528 ns against the plan's 0.4 ns (0.645 ns in run 040). Sign-off
 does not bound it and its clocks check passes. The strip's clock-skew ECO
 causes it: its two delay cells moved the 16 registers of two leaves from
-1.76 ns to 2.21 ns, where the next latest register is at 2.06 ns and the
-earliest at 1.68 ns (see Closed and open).
+about 1.95 ns to 2.21 ns, where the next latest register is at 2.06 ns and
+the earliest at 1.68 ns (see Closed and open).
 
 **Release 1.4 is commit 1d94ec1 with the records of run 038 (tag
 `v1.4`): the TPC_ALTERNATE change, made in metal only on release 1.3's
@@ -283,14 +283,17 @@ Closed by release 2.0 (runs 039 to 042):
 `signoff/pending` lists nothing. Open:
 - The strip's register skew is 0.528 ns at slow against the plan's 0.4 ns
   (0.645 ns in run 040; the base's is 0.307 ns). The clock-skew stage
-  (`flow/eco_skew.tcl`) takes time from the plan's skew budget: each of its
-  two `sg13g2_dlygate4sd1_1` cells delays its leaf by about 0.45 ns (the
-  stage assumed 0.35 ns), which makes those 16 registers the latest in the
-  tree at 2.21 ns. The next latest is at 2.06 ns and the earliest at
-  1.68 ns on sign-off's extraction, so a delay of 0.24 to 0.32 ns would
-  have met both the setup goal and the skew budget. That was not tried.
-  Sign-off's clocks check passes and the rake and searcher registers lie
-  within 126 ps of each other.
+  (`flow/eco_skew.tcl`) takes it from the plan's skew budget: its two
+  `sg13g2_dlygate4sd1_1` cells delay their leaves from about 1.95 ns to
+  2.21 ns, which makes those 16 registers the latest in the tree. The next
+  latest is at 2.06 ns and the earliest at 1.68 ns (late arrivals on
+  sign-off's extraction). The setup path needs at least 0.24 ns of that
+  delay to reach its goal, which alone puts the leaf 0.50 ns after the
+  earliest register, so this repair and the 0.4 ns budget cannot both
+  hold. A version of the stage that chose the cell by measured delay
+  within the budget found no cell that fits (a trial on a copy of run
+  042's strip, not committed). Sign-off's clocks check passes and the
+  rake and searcher registers lie within 126 ps of each other.
 - No second clean build has repeated run 042's layout digest
   (`runs/042-layout-digest.txt`). Run 040's two clean builds gave the
   same placement and clock-tree databases byte for byte.
