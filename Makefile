@@ -48,6 +48,8 @@ ROUTE_HASH := $(shell echo $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(call setti
 ECO_HASH := $(shell echo $(ROUTE_HASH) $(call hash,flow/eco.tcl flow/eco_extract.tcl flow/eco_common.tcl constraints/ul_track_pc.sdc) $(call settings_to,Final) | sha256sum | cut -c1-16)
 # The strip revision adds the clock-skew ECO after the ECO rounds (see the
 # stage below), so its final database follows that stage too
+ECO_SKEW_SETTINGS = ECO_SKEW_SETUP_MARGIN=0.10 ECO_SKEW_HOLD_MARGIN=0.10 \
+	ECO_SKEW_CELL=sg13g2_dlygate4sd1_1 ECO_SKEW_DELAY_NS=0.35
 SKEW_HASH := $(shell echo $(ECO_HASH) $(call hash,flow/eco_skew.tcl) $(ECO_SKEW_SETTINGS) | sha256sum | cut -c1-16)
 FINAL_HASH := $(shell echo $(ECO_HASH) $(call hash,flow/config.mk) $(if $(filter strip,$(VARIANT)),$(SKEW_HASH)) | sha256sum | cut -c1-16)
 
@@ -150,8 +152,6 @@ $(STAMPS)/eco.$(ECO_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 # database, which it keeps as 5_eco_rounds_done.odb (a name that the ECO
 # stage removes when it runs again). The base revision met setup without
 # it and was signed off before the stage existed.
-ECO_SKEW_SETTINGS = ECO_SKEW_SETUP_MARGIN=0.10 ECO_SKEW_HOLD_MARGIN=0.10 \
-	ECO_SKEW_CELL=sg13g2_dlygate4sd1_1 ECO_SKEW_DELAY_NS=0.35
 $(STAMPS)/skew.$(SKEW_HASH): $(STAMPS)/eco.$(ECO_HASH)
 	@echo "skew: inputs changed, clock-skew ECO on the last ECO round's database"
 	rm -f $(STAMPS)/skew.*
