@@ -500,9 +500,9 @@ KLayout with its Python module, Python 3 and the IHP SG13G2 kit.
 | `doc/` | the specification (`plan.rst`, `interface.rst`) and the design review table |
 | `rtl/` | the RTL, one module per file |
 | `model/` | the Python reference model and the case generator |
-| `tb/`, `tests/cases/` | the main and control benches and their generated case files |
+| `tb/`, `tests/cases/` | the main and control benches, the outer loop's unit testbench, and the generated case files |
 | `constraints/` | the SDC by clock and interface, with the `func` and `shift` modes |
-| `flow/` | the ORFS configuration and the floorplan, pin, power-grid, scan and repair scripts |
+| `flow/` | the ORFS configuration and the floorplan, pin, power-grid, scan, repair and ECO scripts (the strip's clock-skew ECO in `eco_skew.tcl`) |
 | `scripts/` | the project's own checks, the layout picture and the report scripts |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
