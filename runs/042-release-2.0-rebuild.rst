@@ -166,7 +166,18 @@ flops on ``clk`` and 607 on ``pclk``).
 Not run, or left open
 ---------------------
 
-- No second clean build repeated this run's digest.
+- No second clean build repeated this run's layout digest to the GDS. A
+  second clean clone of e217c70 (/work/rel42b, empty build folder and
+  HOME, 7 threads) built both revisions to the clock tree: the base's
+  ``3_place.odb`` and ``4_cts.odb`` and the strip's ``3_place.odb`` have
+  the same SHA-1 as this run's, and so has the strip's ``4_cts.odb``
+  (17:08 to 17:48).
+- At commit 63418e5, which puts the skew stage's settings into its hash,
+  this run's strip ran the skew stage, the final stage and the GDS again
+  from its ECO rounds' database, and ``scripts/layout_digest.py --check``
+  against ``runs/042-layout-digest.txt`` gave ``LAYOUT DIGEST PASS: strip
+  matches ... (146349 instances, 58336 nets with their wires, 379 GDS
+  structures)``: the stage repeats byte for byte at 7 threads.
 - The strip's register skew, 0.528 ns against the plan's 0.4 ns, comes
   from the skew stage. The clock arrivals of the strip's final database,
   read with sign-off's slow extraction and the block's derates (OpenSTA,
