@@ -363,8 +363,8 @@ bench and constraints, `.ci/run` in a fresh clone of b6a23b2 with an
 empty HOME and build folder passed in 1,373 s on one core, and in a
 fresh clone of d978b05 (run 040's records and the ECO changes) in
 1,112 s on six cores. For release 2.0 with the outer-loop port
-mended, `.ci/run` in a fresh clone of 18b6376 passed in 936 s on five
-cores. `make place VARIANT=strip` builds the strip revision from the base
+mended, `.ci/run` in fresh clones passed for 18b6376 in 936 s on five
+cores and for 562d815 (run 042's records) in 627 s on eight. `make place VARIANT=strip` builds the strip revision from the base
 netlist.
 
     make views
