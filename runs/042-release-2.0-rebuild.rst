@@ -196,6 +196,21 @@ Not run, or left open
   this run's strip and stopped: no cell fits (needed 0.238 ns, room
   0.079 ns against the earliest clock-pin arrival, which in that trial
   still counted the clock gates). It was not committed.
-- The test nets' census (run 040's record) was not taken again.
+- The test nets' census (``scripts/test_nets.py``, as in run 040's record)
+  on run 042's databases, every cell a buffer and none a delay cell:
+
+  .. code-block:: text
+
+     database                     port       cells buffers inverters delay  area um2 leakage nW  loads
+     2.0 base routed              scan_en     1214    1214         0     0    8946.8     138.74   6823
+     2.0 base routed              test_mode    129     129         0     0    2249.9      60.59    215
+     2.0 base final               scan_en     1214    1214         0     0    8950.4     138.88   6826
+     2.0 base final               test_mode    129     129         0     0    2249.9      60.59    215
+     2.0 strip final              scan_en     1222    1222         0     0    9033.9     140.70   6817
+     2.0 strip final              test_mode    128     128         0     0    2142.8      56.91    226
+
+  Release 1.4's base had 1,228 and 109 cells on these nets (run 040's
+  record). The ECO added no cell to either net in the base (its 3 more
+  ``scan_en`` loads are the ECO's resized or new scan flops' pins).
 - The strip's first ECO round was started twice (the first start was
   stopped, see above); the second start's rounds are the ones reported.

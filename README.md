@@ -237,7 +237,7 @@ run 038's record):
 | 1. specification first | met: `doc/interface.rst` (commit 31f7198, before the RTL) gives bit 16's test-mode behaviour, the held word under either reset and the slot parity after a memory test; b5ec754 gives the decoder's bound of 16 results in 80 cycles and the fixed walk bound with the RTL that needs them; `doc/plan.rst` gives the merged mode's constraints, the spare group with a delay cell and the outer-loop port's round; `doc/design_review.rst` rows F1 to F5 with their runs |
 | 2. RTL | met: each RTL commit names its row, Open item or failing test; the walk fault shown by `walk_fold_read` and `walk_fold_write` on release 1.4's RTL, the reset fault by `request_resets` (run 039); the outer-loop port by `walk_crc` and `crc_read`, the test enable by `memtest_reset`, each failing on 0d41acd and passing on b5ec754 (run 041); RTL frozen at b5ec754 |
 | 3. bench | met: release 1.4's bench plus the new runs (run 039's record lists every changed line); the walk checks have a fixed bound, `GUARD` + 680, in both benches, in place of the terms that grew with the CRC results; coverage 99.7% lines and 99.4% branches; mutants 29 of 30 and 20 of 20 caught (the known `fold_loaded` survivor, proved equal at the ports by `make proof-fold-loaded`); interval 3, latency 14, no searcher stall; the outer loop's unit testbench against a model (`make outer-loop-unit`, run 041) |
-| 4. constraints | met: the merged mode times `scan_en`, the scan inputs and the scan data pins at 40 ns and leaves `test_mode` untimed (commit 4c8f2a7); the sign-off modes' written SDC is unchanged; CI's placement check passes with the clock-gate test enables that only `test_mode` reaches set aside; the test nets' cells are counted in run 040's record (not counted again in run 042) |
+| 4. constraints | met: the merged mode times `scan_en`, the scan inputs and the scan data pins at 40 ns and leaves `test_mode` untimed (commit 4c8f2a7); the sign-off modes' written SDC is unchanged; CI's placement check passes with the clock-gate test enables that only `test_mode` reaches set aside; the test nets hold 1,214 and 129 buffers in the base and 1,222 and 128 in the strip, no delay cell (release 1.4's base: 1,228 and 109; run 042's record) |
 | 5. layout kept | met: `make kept-layout-check` PASS in both revisions against the generated lists of release 1.4 (`kept/`); the check fails on a pin moved by one database unit (`make kept-layout-fault`); the strip's pin comparison with the base PASS |
 | 6. scan | met: 6,814 of 6,814 flops on the chains of their clocks in both revisions (`make scan-shift` PASS, chains of 885 to 887 flops on `clk` and 607 on `pclk`) |
 | 7. spares | met: a delay cell in each of the 105 groups, 2.91% (base) and 2.89% (strip) of the cell area, every register within 150 um of a complete group (worst 139.6 um), `make spare-check` PASS in both |
