@@ -210,7 +210,7 @@ Not run, or left open
      2.0 strip final              test_mode    128     128         0     0    2142.8      56.91    226
 
   Release 1.4's base had 1,228 and 109 cells on these nets (run 040's
-  record). The ECO added no cell to either net in the base (its 3 more
-  ``scan_en`` loads are the ECO's resized or new scan flops' pins).
+  record). The ECO added no cell to either net in the base; the three
+  more ``scan_en`` loads of the base's final database were not traced.
 - The strip's first ECO round was started twice (the first start was
   stopped, see above); the second start's rounds are the ones reported.
