@@ -144,7 +144,8 @@ Figures
    cell area without spares (um2)         951,301              947,897              960,845               954,077
    placed cells                            58,765               58,869               59,340                59,235
    utilization, routed (%)                 43.24                43.09                50.09                 49.74
-   IR drop, VDD (%)                         0.058                0.063                0.074                 0.069
+   IR drop, VDD (%)                         0.058                0.063                0.074                 0.063
+   IR drop, VSS (%)                             -                0.051                    -                 0.069
    flops on the scan chains                6,790                6,814                6,790                 6,814
 
 The flops come from ``make scan-shift``, the skew, insertion and rake

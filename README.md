@@ -58,7 +58,7 @@ sign-off's reports and extraction (slow corner unless named):
 | cell area without spares | 941,933 um2 | 947,897 um2 | 948,465 um2 | 954,077 um2 | 951,350 / 957,950 um2 |
 | spares (share, registers within 150 um) | 2.83%, 6,554 of 6,783 | 2.91%, 6,814 of 6,814 | 2.81%, 6,482 of 6,783 | 2.89%, 6,814 of 6,814 | 1% to 3%, all |
 | utilization (routed) | 42.79% | 43.09% | 49.41% | 49.74% | 45% / 54% |
-| static IR drop (VDD) | 0.055% | 0.063% | 0.066% | 0.069% | 2.5% |
+| static IR drop (VDD) | 0.055% | 0.063% | 0.066% | 0.063% | 2.5% |
 | flops on scan chains | 6,783 of 6,786 | 6,814 of 6,814 | 6,783 of 6,786 | 6,814 of 6,814 | all |
 | placed cells | 58,226 | 58,869 | 58,654 | 59,235 | |
 
@@ -220,7 +220,7 @@ figures use the final database and sign-off's extraction.
 | outline | 1.6:1; strip the base less its north twelfth | 2,348.16 x 1,467.48 um (3,445,878 um2, goal at most 3,446,000) | 2,348.16 x 1,345.19 um |
 | utilization | 45% base, at most 54% strip | 43.09% routed (`make utilization` PASS) | 49.74% routed (`make utilization` PASS) |
 | kept pins | no west, south or east pin moves; north order and offsets kept | every pin of release 1.4 kept, with every shape (`make kept-layout-check` PASS) | the same against the strip's release 1.4 list; pin comparison with the base PASS (463 kept pins unmoved, 33 north pins in order at their offsets) (`runs/042-pin-comparison.txt`) |
-| static IR drop | at most 2.5% per rail | 0.063% at 32.67 mW | 0.069% at 33.24 mW |
+| static IR drop | at most 2.5% per rail | 0.063% VDD, 0.051% VSS at 32.67 mW (0.757 and 0.609 mV of 1.2 V) | 0.063% VDD, 0.069% VSS at 33.24 mW |
 | electrical | Liberty limits, port buffers | every item met | every item met |
 | signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routing check PASS | routing check PASS |
 | DRC, LVS, antenna | clean | PASS (SRAMs as black boxes) | PASS (SRAMs as black boxes) |
