@@ -167,9 +167,12 @@ flops on ``clk`` and 607 on ``pclk``).
 Not run, or left open
 ---------------------
 
-- No second clean build repeated this run's layout digest to the GDS. A
-  second clean clone of e217c70 (/work/rel42b, empty build folder and
-  HOME, 7 threads) built both revisions to the clock tree: the base's
+- A second clean clone of e217c70 (/work/rel42b, empty build folder and
+  HOME, 7 threads) built both revisions to the clock tree and then the
+  base to its GDS (17:52 to 19:07). The base's final database and GDS
+  against ``runs/042-layout-digest.txt``: ``LAYOUT DIGEST PASS: base matches runs/042-layout-digest.txt (164723 instances, 57987 nets with their wires, 379 GDS structures)``. Its routed database had
+  the same SHA-1 as this run's, and its ECO rounds read the same figures.
+  Before that, the base's
   ``3_place.odb`` and ``4_cts.odb`` and the strip's ``3_place.odb`` have
   the same SHA-1 as this run's, and so has the strip's ``4_cts.odb``
   (17:08 to 17:48).

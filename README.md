@@ -242,7 +242,7 @@ run 038's record):
 | 6. scan | met: 6,814 of 6,814 flops on the chains of their clocks in both revisions (`make scan-shift` PASS, chains of 885 to 887 flops on `clk` and 607 on `pclk`) |
 | 7. spares | met: a delay cell in each of the 105 groups, 2.91% (base) and 2.89% (strip) of the cell area, every register within 150 um of a complete group (worst 139.6 um), `make spare-check` PASS in both |
 | 8. timing, power, area | met but for the strip's register skew (0.528 ns against 0.4 ns), which the strip's clock-skew ECO causes; every other figure of the release table above within its target |
-| 9. sign-off | met but for a full repeat: SIGNOFF PASS in both revisions with `--record` and under the release bars, every own check PASS, layout digest in `runs/042-layout-digest.txt`; a second clean build repeated placement and the clock tree byte for byte but was not taken to the GDS |
+| 9. sign-off | met but for the strip's full repeat: SIGNOFF PASS in both revisions with `--record` and under the release bars, every own check PASS, layout digest in `runs/042-layout-digest.txt`; a second clean build repeated the base's digest to the GDS and the strip's placement and clock tree byte for byte |
 | 10. rebuild | met: `make signoff` and `make signoff VARIANT=strip` from a clean checkout build and sign off release 2.0 (run 042 built from one clean clone, moved to later commits that changed no input of a built stage); release 1.4 builds from 1d94ec1 |
 | 11. hand-off | met: views of both revisions written from run 042's final databases, `make check-views` 11 of 11 items in each (`test_mode`, which every sign-off mode holds constant, now counts as a static input); the pin comparison; the integration notes give release 2.0's figures |
 
@@ -294,11 +294,11 @@ Closed by release 2.0 (runs 039 to 042):
   within the budget found no cell that fits (a trial on a copy of run
   042's strip, not committed). Sign-off's clocks check passes and the
   rake and searcher registers lie within 126 ps of each other.
-- No second clean build has repeated run 042's layout digest
-  (`runs/042-layout-digest.txt`) to the GDS. A second clean clone built
-  the same placement and clock-tree databases byte for byte (run 042's
-  record), and run 042's strip repeated its skew stage, final stage and
-  GDS to the recorded digest.
+- The strip's layout digest is repeated in part: a second clean clone
+  built the strip's placement and clock tree byte for byte and the base to
+  its GDS at run 042's digest (`LAYOUT DIGEST PASS`), and run 042's strip
+  repeated its skew stage, final stage and GDS to the recorded digest, but
+  no second clean build took the strip past its clock tree.
 - The clock-skew ECO stage runs in the strip revision only. The base met
   setup without it and was signed off before the stage existed; its
   stage hashes leave the base's databases unchanged.
