@@ -47,8 +47,9 @@ carries, and the bench run or flow run that covers it.
        and a burst at one result a cycle overruns the port.
      - high
      - 16-entry CRC FIFO sized from the decoder's stated burst, overflow
-       counted, same-user forwarding of the clamped target, CRC ahead of the
-       walk, APB writes in CRC order.
+       counted, same-user forwarding of the clamped target, phase 3 of each
+       port round kept for the walk (a walk read and a CRC result for one
+       user meet in either order), APB writes in CRC order.
      - bench run ``outer_loop``
    * - R5
      - ``rake_cmd_ready`` low for 400 cycles blocks births, and the next

@@ -530,7 +530,8 @@ A CRC update writes bits 47:24 of word 0 as zero. When the minimum is above
 the maximum, the target becomes ``maximum << 12``. Results apply in arrival
 order. Two results for one user in consecutive
 cycles both count. The slot walk reads the target as it stands when the walk
-reaches the user. Results take the memory ahead of the walk.
+reaches the user. A walk read and a CRC result for one user meet in either
+order.
 
 Path management
 ---------------
