@@ -35,7 +35,7 @@ FLOORPLAN_INPUTS = constraints/ul_track_pc.sdc flow/die_size.py flow/layout_plan
 	flow/fastroute.tcl flow/layer_rc.tcl $(if $(filter strip,$(VARIANT)),flow/north_pins.tsv)
 PLACE_INPUTS = flow/global_place.tcl flow/sram_registers.tcl flow/spares.tcl flow/spare_sites.py flow/detail_place.tcl flow/spare_reach.tcl flow/scan_chains.tcl flow/scan_order.tcl flow/repair.tcl flow/connect.tcl flow/check_place.tcl constraints/ul_track_pc.sdc
 CTS_INPUTS = flow/clock_tree.tcl flow/clock_tree_own.tcl flow/clock_tree_builder.tcl flow/clock_balance.tcl flow/scan_leaf_order.tcl flow/scan_order.tcl constraints/ul_track_pc.sdc
-ROUTE_INPUTS = flow/route_layers.tcl flow/route_repair.tcl flow/route_gate.tcl flow/fastroute.tcl scripts/route_gate.py
+ROUTE_INPUTS = flow/route_prepare.tcl flow/macro_diodes.tcl flow/route_layers.tcl flow/route_repair.tcl flow/route_gate.tcl flow/fastroute.tcl scripts/route_gate.py
 
 SYNTH_HASH := $(shell echo $(RTL_FILES) $(call hash,$(SYNTH_INPUTS)) $(call settings_to,Floorplan) | sha256sum | cut -c1-16)
 FLOORPLAN_HASH := $(shell echo $(SYNTH_HASH) $(STDCELL_AREA_UM2) $(call hash,$(FLOORPLAN_INPUTS)) $(call settings_to,Placement) | sha256sum | cut -c1-16)
@@ -45,7 +45,7 @@ BASE_PLACE_HASH := $(if $(filter strip,$(VARIANT)),$(shell $(MAKE) -s --no-print
 PLACE_HASH := $(shell echo $(FLOORPLAN_HASH) $(call hash,$(PLACE_INPUTS)) $(call settings_to,Clock tree) $(BASE_PLACE_HASH) | sha256sum | cut -c1-16)
 CTS_HASH := $(shell echo $(PLACE_HASH) $(call hash,$(CTS_INPUTS)) $(call settings_to,Global routing) | sha256sum | cut -c1-16)
 ROUTE_HASH := $(shell echo $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(call settings_to,ECO) | sha256sum | cut -c1-16)
-ECO_HASH := $(shell echo $(ROUTE_HASH) $(call hash,flow/eco.tcl flow/eco_extract.tcl flow/eco_common.tcl constraints/ul_track_pc.sdc) $(call settings_to,Final) | sha256sum | cut -c1-16)
+ECO_HASH := $(shell echo $(ROUTE_HASH) $(call hash,flow/eco.tcl flow/eco_extract.tcl flow/eco_common.tcl flow/macro_diodes.tcl constraints/ul_track_pc.sdc) $(call settings_to,Final) | sha256sum | cut -c1-16)
 # The strip revision adds the clock-skew ECO after the ECO rounds (see the
 # stage below), so its final database follows that stage too
 ECO_SKEW_SETTINGS = ECO_SKEW_SETUP_MARGIN=0.10 ECO_SKEW_HOLD_MARGIN=0.10 \
@@ -229,9 +229,9 @@ function:
 	signoff run signoff/ul_track_pc.toml --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 # continuous integration: function, the outer loop's unit testbench and its
-# fault, the flow through placement, the early sign-off on the placed
-# database and the floorplan check
-ci: function outer-loop-unit outer-loop-unit-fault place check-floorplan early
+# fault, the GDS antenna check on its probes, the flow through placement,
+# the early sign-off on the placed database and the floorplan check
+ci: function outer-loop-unit outer-loop-unit-fault antenna-gds-fault place check-floorplan early
 
 # pin comparison of the two revisions, on the placed or a later database
 PIN_STAGE ?= 3_place

@@ -167,7 +167,14 @@ export TIE_SHARE_UM           = 40
 export TIE_SHARE_FANOUT       = 8
 
 # Global routing
-export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route_prepare.tcl
+# Each SRAM input gets this diode within the first distance of the point
+# just beyond the macro's halo, where the rows begin, and each gate that an
+# SRAM output drives gets one within the second (flow/macro_diodes.tcl).
+# Legalization moved diodes up to 39 um on run 043's placement.
+export MACRO_DIODE_CELL       = sg13g2_antennanp
+export MACRO_DIODE_REACH_UM   = 60
+export MACRO_DIODE_GATE_REACH_UM = 20
 # The route goes on with congestion, so that the gate can judge what is left
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose
 export ROUTE_GATE_OVERFLOW    = 0

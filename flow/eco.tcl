@@ -520,6 +520,10 @@ proc ::eco_split_fanout {limit cell} {
     set loads {}
     set driver ""
     foreach iterm $iterms {
+      # diodes are no fanout
+      if {[[[$iterm getInst] getMaster] getName] eq $::env(MACRO_DIODE_CELL)} {
+        continue
+      }
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } else {
@@ -599,6 +603,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $orphans unconnected cells removed"
+
+# Protect the SRAM pins whose nets repair changed
+source $::env(FLOW_DIR)/macro_diodes.tcl
+::macro_diodes
 
 # Legalize with every unchanged cell locked, so that only new and resized
 # cells move

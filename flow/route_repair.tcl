@@ -29,6 +29,15 @@ for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS)} {incr round} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
 }
 
+# Protect the SRAM pins whose nets repair changed, and route again
+if {[::macro_diodes] > 0} {
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -congestion_iterations 100 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_diodes.rpt
+}
+
 # Repair antennas on the final global routes
 repair_antennas -iterations 5
 check_placement -verbose

@@ -19,6 +19,7 @@ CHECKS = [
     ("reset_sim", "reset-sim", "RESET SIM", (), ()),
     ("pin_comparison", "compare-pins", "compare_pins:", ("strip",), ("PIN_STAGE=6_final",)),
     ("kept_layout", "kept-layout-check", "KEPT LAYOUT", (), ()),
+    ("antenna_gds", "antenna-gds", "ANTENNA GDS", (), ()),
     ("spare_cells", "spare-check", "SPARE CHECK", ("base",), ()),
     ("spare_cells", "spare-check", "SPARE CHECK", ("strip",),
      ("SPARE_SAME_AS=build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.odb",)),
