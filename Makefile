@@ -229,9 +229,10 @@ function:
 	signoff run signoff/ul_track_pc.toml --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 # continuous integration: function, the outer loop's unit testbench and its
-# fault, the GDS antenna check on its probes, the flow through placement,
-# the early sign-off on the placed database and the floorplan check
-ci: function outer-loop-unit outer-loop-unit-fault antenna-gds-fault place check-floorplan early
+# fault, the control bench's fault deferred_op_reset, the GDS antenna check
+# on its probes, the flow through placement, the early sign-off on the placed
+# database and the floorplan check
+ci: function outer-loop-unit outer-loop-unit-fault deferred-reset-fault antenna-gds-fault place check-floorplan early
 
 # pin comparison of the two revisions, on the placed or a later database
 PIN_STAGE ?= 3_place

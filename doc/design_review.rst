@@ -57,7 +57,7 @@ carries, and the bench run or flow run that covers it.
      - high
      - Births and kills are issued only with a reserved queue entry, else
        deferred to the user's next profile and counted.
-     - bench run ``backpressure``
+     - bench run ``backpressure``, control bench run ``deferred_reset``
    * - R6
      - A functional access lands on the change of the SRAM test enable, which
        the datasheet forbids, and the arrays hold test data afterwards.

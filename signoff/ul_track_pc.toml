@@ -14,7 +14,7 @@ design = "design.json"
 [[extra_bench]]
 top = "ul_track_pc_ctl_tb"
 files = ["tb/ul_track_pc_ctl_tb.sv"]
-plusargs = ["+test=registers", "+test=resets", "+test=core_sweep", "+test=apb_sweep", "+test=read_sweep", "+test=memtest", "+test=alternate", "+test=alternate_resets", "+test=request_resets", "+test=walk_crc", "+test=crc_writes", "+test=crc_read", "+test=memtest_reset"]
+plusargs = ["+test=registers", "+test=resets", "+test=core_sweep", "+test=apb_sweep", "+test=read_sweep", "+test=memtest", "+test=alternate", "+test=alternate_resets", "+test=request_resets", "+test=walk_crc", "+test=crc_writes", "+test=crc_read", "+test=memtest_reset", "+test=deferred_reset"]
 
 [vars]
 variant = "base"
@@ -32,6 +32,14 @@ patch = "tests/faults/routing_above_metal5.patch"
 command = "make check-floorplan"
 says = "routing layers are Metal2 to TopMetal1, not Metal2 to Metal5"
 needs = ["build/flow/results/ihp-sg13g2/ul_track_pc/base/3_place.odb"]
+
+# deferred_op without its reset counts a deferral after a core reset that
+# fell while one was pending
+[[fault]]
+name = "deferred_op_reset"
+patch = "tests/faults/deferred_op_reset.patch"
+command = "make deferred-reset"
+says = "register 050 expected 00000000, saw 00000001"
 
 # Both faults damage the final database in place, and the digest is checked
 # against the record that make signoff writes before the sign-off run

@@ -14,7 +14,7 @@ design = "design.json"
 [[extra_bench]]
 top = "ul_track_pc_ctl_tb"
 files = ["tb/ul_track_pc_ctl_tb.sv"]
-plusargs = ["+test=registers", "+test=resets", "+test=core_sweep", "+test=apb_sweep", "+test=read_sweep", "+test=memtest", "+test=alternate", "+test=alternate_resets", "+test=request_resets", "+test=walk_crc", "+test=crc_writes", "+test=crc_read", "+test=memtest_reset"]
+plusargs = ["+test=registers", "+test=resets", "+test=core_sweep", "+test=apb_sweep", "+test=read_sweep", "+test=memtest", "+test=alternate", "+test=alternate_resets", "+test=request_resets", "+test=walk_crc", "+test=crc_writes", "+test=crc_read", "+test=memtest_reset", "+test=deferred_reset"]
 
 [vars]
 variant = "strip"

@@ -63,6 +63,7 @@ module ul_track_pc_ctl_tb;
     localparam int TEST_SETTLE_CYCLES = 16;
     localparam int CHANGE_MARGIN_CYCLES = 4;
     localparam real PCLK_HALF_NS = 10.0;
+    localparam logic [15:0] PEAK_POWER = 16'h4000;
 
     // APB response checks
     localparam int CHECK_NONE = 0;
@@ -209,6 +210,8 @@ module ul_track_pc_ctl_tb;
     longint      command_accept [$];
     int          commands_seen = 0;
     int          reports_kept = 0;
+    bit          births_open = 1'b0;
+    int          births_seen = 0;
 
     // traffic generators
     bit  report_traffic = 1'b0;
@@ -222,6 +225,9 @@ module ul_track_pc_ctl_tb;
     longint last_report_accept = 0;
     longint first_report_after_init = -1;
     longint first_bin_after_init = -1;
+    int     peak_profiles = 0;
+    int     peak_user = 0;
+    longint peak_profile_end = 0;
 
     // core-register read that spans a reset
     logic [31:0] status_read = '0;
@@ -678,6 +684,13 @@ module ul_track_pc_ctl_tb;
         logic [31:0] expected;
         longint accepted;
         commands_seen++;
+
+        // birth commands of the path manager, counted while the bench expects them
+        if (births_open && command[11:10] == 2'd1) begin
+            births_seen++;
+            return;
+        end
+
         if (command_queue.size() == 0) begin
             fail($sformatf("unexpected command %08h (user %0d finger %0d operation %0d delay %0d)",
                            command, command[6:0], command[9:7], command[11:10], command[23:14]));
@@ -829,7 +842,9 @@ module ul_track_pc_ctl_tb;
         end
     end
 
-    // Generate back-to-back profiles of low power, restarting at bin 0 after every reset or test
+    // Generate back-to-back profiles of low power, restarting at bin 0 after every reset or test.
+    // While peak_profiles is nonzero, that many profiles of users peak_user, peak_user + 1 and on
+    // go first, each with a strong peak every 32 bins.
     initial begin
         int epoch;
         int next_bin;
@@ -837,7 +852,7 @@ module ul_track_pc_ctl_tb;
         next_bin = 0;
         forever begin
             @(negedge clk);
-            if (!search_traffic) begin
+            if (!search_traffic && peak_profiles == 0) begin
                 srch_valid = 1'b0;
                 next_bin = 0;
             end else begin
@@ -846,11 +861,19 @@ module ul_track_pc_ctl_tb;
                     next_bin = 0;
                 end
                 srch_valid = 1'b1;
-                if (next_bin == 0) srch_user = 7'(64 + $urandom_range(0, 3));
+                if (next_bin == 0) srch_user = (peak_profiles > 0) ? 7'(peak_user) : 7'(64 + $urandom_range(0, 3));
                 srch_bin = next_bin[7:0];
                 srch_power = 16'($urandom_range(0, 255));
+                if (peak_profiles > 0 && next_bin % 32 == 16) srch_power = PEAK_POWER;
                 @(posedge clk);
-                if (srch_ready_s && rst_n) next_bin = (next_bin + 1) % 256;
+                if (srch_ready_s && rst_n) begin
+                    if (peak_profiles > 0 && next_bin == 255) begin
+                        peak_profiles--;
+                        peak_user++;
+                        peak_profile_end = cycle;
+                    end
+                    next_bin = (next_bin + 1) % 256;
+                end
             end
         end
     end
@@ -2985,6 +3008,115 @@ module ul_track_pc_ctl_tb;
         check_counters("end of run");
     endtask
 
+    // Path-manager deferrals as the bound monitor sees them
+    bit     deferral_monitor_bound = 1'b0;
+    longint deferral_cycles [$];
+    bit     deferral_at_reset = 1'b0;
+
+    task automatic deferral_seen();
+        deferral_cycles.push_back(cycle);
+    endtask
+
+    task automatic deferral_reset(input bit pending);
+        deferral_at_reset = pending;
+    endtask
+
+    // users and reset window of deferred_reset, in cycles after the last bin
+    localparam int DEFERRAL_FIRST_USER = 10;
+    localparam int DEFERRAL_USERS = 3;
+    localparam int DEFERRAL_RESET_FROM = 64;
+    localparam int DEFERRAL_RESET_TO = 88;
+
+    // Send profiles of fresh users with rake_cmd_ready low, so that their births fill the command queue
+    task automatic births_under_backpressure();
+        @(negedge clk);
+        rake_cmd_ready = 1'b0;
+        deferral_cycles.delete();
+        peak_user = DEFERRAL_FIRST_USER;
+        peak_profiles = DEFERRAL_USERS;
+        wait (peak_profiles == 0);
+    endtask
+
+    // deferred_reset: core reset in each cycle around the deferrals of a profile
+    task automatic run_deferred_reset();
+        logic [31:0] deferred;
+        logic [63:0] word;
+        int births;
+        int hits;
+        string offsets;
+        string what;
+
+        power_on();
+        apb_expect(DEFERRED, 32'h0, "deferred_reset: after power-on");
+
+        // let a single profile give births
+        apb_write(FILTER, 32'h0200_0012);
+        settle_config();
+
+        // defer births under back-pressure, then release the commands
+        $display("[%0d] deferred_reset: %0d profiles with rake_cmd_ready low", cycle, DEFERRAL_USERS);
+        births_under_backpressure();
+        cycles(300);
+        apb_read(DEFERRED, deferred);
+        births_seen = 0;
+        births_open = 1'b1;
+        @(negedge clk);
+        rake_cmd_ready = 1'b1;
+        cycles(100);
+        births_open = 1'b0;
+
+        // count the valid candidates, each of which is born or deferred
+        births = 0;
+        for (int user = DEFERRAL_FIRST_USER; user < DEFERRAL_FIRST_USER + DEFERRAL_USERS; user++) begin
+            for (int c = 0; c < 8; c++) begin
+                memory_read(CANDIDATE_MEMORY, 8 * user + c, word);
+                births += int'(word[28]);
+            end
+        end
+        $display("[%0d] deferred_reset: %0d valid candidates, %0d births sent, DEFERRED %0d",
+                 cycle, births, births_seen, deferred);
+        if (deferred == 0) fail("deferred_reset: no birth deferred under back-pressure");
+        if (births_seen + int'(deferred) != births) begin
+            fail($sformatf("deferred_reset: expected %0d births sent or deferred, saw %0d sent and DEFERRED %0d",
+                           births, births_seen, deferred));
+        end
+        if (deferral_monitor_bound) begin
+            offsets = "";
+            foreach (deferral_cycles[i]) offsets = {offsets, $sformatf(" %0d", deferral_cycles[i] - peak_profile_end)};
+            $display("[%0d] deferred_reset: deferrals%s cycles after the last bin", cycle, offsets);
+        end
+
+        // clear the count with a core reset
+        core_reset(8);
+        wait_ready("deferred_reset: core reset after the count");
+        apb_expect(DEFERRED, 32'h0, "deferred_reset: core reset after the count");
+
+        // core reset in each cycle of the window, DEFERRED zero after it
+        hits = 0;
+        for (int offset = DEFERRAL_RESET_FROM; offset <= DEFERRAL_RESET_TO; offset++) begin
+            births_under_backpressure();
+            repeat (offset) @(posedge clk);
+            deferral_at_reset = 1'b0;
+            core_reset(8);
+            rake_cmd_ready = 1'b1;
+            hits += int'(deferral_at_reset);
+            what = $sformatf("deferred_reset: core reset %0d cycles after the last bin", offset);
+            if (deferral_at_reset) what = {what, ", deferral pending"};
+            wait_ready(what);
+            apb_expect(DEFERRED, 32'h0, what);
+            $display("[%0d] %s, DEFERRED read", cycle, what);
+        end
+
+        // A window in which no reset met a pending deferral tests nothing, so
+        // the run fails on it wherever the monitor is bound.
+        if (deferral_monitor_bound) begin
+            $display("[%0d] deferred_reset: %0d of %0d core resets fell with a deferral pending", cycle, hits,
+                     DEFERRAL_RESET_TO - DEFERRAL_RESET_FROM + 1);
+            if (hits == 0) fail("deferred_reset: no core reset of the window fell with a deferral pending");
+        end
+        check_counters("end of run");
+    endtask
+
     // Run selection
     initial begin
         longint limit;
@@ -3011,6 +3143,7 @@ module ul_track_pc_ctl_tb;
             "crc_writes": run_crc_writes();
             "crc_read": run_crc_read();
             "memtest_reset": run_memtest_reset();
+            "deferred_reset": run_deferred_reset();
             default: fail($sformatf("unknown run '%s'", test_name));
         endcase
         finish_run();
@@ -3101,4 +3234,31 @@ bind config_crossing held_configuration_check #(
     .config_request    (config_request),
     .config_ack_apb    (config_ack_apb),
     .held_configuration(held_configuration)
+);
+
+// Path-manager deferrals
+
+// Bound like the check above, the monitor tells the bench when a deferral
+// is pending, so that deferred_reset can show that its window met one. The
+// run's checks of the design read the DEFERRED register alone.
+module deferral_monitor (
+    input logic clk,
+    input logic rst_n,
+    input logic deferred_op
+);
+
+    initial ul_track_pc_ctl_tb.deferral_monitor_bound = 1'b1;
+
+    always @(posedge clk) begin
+        if (rst_n && deferred_op === 1'b1) ul_track_pc_ctl_tb.deferral_seen();
+    end
+
+    always @(negedge rst_n) ul_track_pc_ctl_tb.deferral_reset(deferred_op === 1'b1);
+
+endmodule
+
+bind path_manager deferral_monitor u_deferral_monitor (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .deferred_op(deferred_op)
 );

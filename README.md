@@ -315,6 +315,9 @@ Closed by release 2.0 (runs 039 to 042):
   is inactive in sign-off's mutant runs, which build the bench around a
   flattened design (run 039). `request_resets` checks the configuration
   that the core ends up with, not the one it holds while `presetn` is low.
+  The monitor that `deferred_reset` binds into `path_manager` is inactive
+  there too. The run still reads `DEFERRED` after every reset, but nothing
+  then shows that a reset of its window fell with a deferral pending.
 - The main bench's walks have no CRC or indirect traffic near them, so
   its check of the fixed walk bound under traffic is exercised only by
   the control bench.
@@ -353,7 +356,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench,coverage,mutants`, the
 outer loop's unit testbench and its write-order faults (`make
-outer-loop-unit outer-loop-unit-fault`), the flow through placement
+outer-loop-unit outer-loop-unit-fault`), the control bench's fault
+`deferred_op_reset` (`make deferred-reset-fault`), the flow through placement
 (`make place`), the floorplan check and the early sign-off on the placed
 database. In a fresh clone with an empty HOME,
 `.ci/run` passed in 9 minutes 52 seconds on 8 cores of this machine
@@ -409,6 +413,15 @@ instances, routed wires and GDS (time stamps zeroed) into
 and names the first instance, net or GDS structure that differs. `make
 signoff` writes the digest before the sign-off run, whose faults
 `spare_removed` and `cell_moved` show both checks failing.
+
+The control bench's run `deferred_reset` asserts the core reset in each
+cycle of a 25-cycle window around the births that a full command queue
+defers, and reads `DEFERRED` after each reset. `make deferred-reset` builds
+the control bench and runs it alone. `make deferred-reset-fault` runs it on a
+copy of the RTL with `tests/faults/deferred_op_reset.patch` applied, in
+which `deferred_op` has no reset, and passes only when every error of that
+run is a nonzero `DEFERRED` read after a reset. The sign-off's fault
+`deferred_op_reset` plants the same patch under `make deferred-reset`.
 
     make signoff
     make signoff VARIANT=strip
