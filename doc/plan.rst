@@ -1200,6 +1200,24 @@ dont_touch. The same register set in the strip revision gives other sites
 but the same names and cells, so its frozen-logic check compares like with
 like.
 
+Antenna diodes at the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's antenna check stops at each SRAM's edge, so it sees neither
+the SRAM's own Metal2 wire, which takes up to 41% of the kit's ratio of
+200, nor the layer on which a net reaches its driver or diode. On the GDS
+a gate is protected only from the metal that joins its diode or driver,
+and on release 2.0's base the outer-loop state SRAM's ``A_BIST_ADDR[0]``
+reached 238 on Metal4. Before global routing, ``flow/macro_diodes.tcl``
+puts an ``sg13g2_antennanp`` beside each SRAM input, just beyond the halo
+where the rows begin, and beside each gate that an SRAM output drives. A
+tied input needs none when its tie cell lies within reach, because the
+tie cell's drain protects it in the same way. The step runs again after
+the route stage's repair and in each ECO round, and adds only what their
+changes left without a diode. ``make antenna-gds`` checks the final GDS
+with the kit's antenna deck, edited at run time so that a diode or driver
+counts only from the metal that joins it.
+
 Power grid
 ----------
 
@@ -1713,8 +1731,13 @@ scripts on the newest database and netlist.
      - four-state Icarus run of the final netlist with the kit's cell and SRAM models: no control output is unknown during or after both resets, and ``srch_ready`` rises after initialization
    * - ``spare-check``
      - every spare group complete and placed, every register within 150 um of one, spare inputs tied and outputs unloaded, dont_touch on all but the flip-flops, the spares at 1% to 3% of the cell area, and the cell area without them under the release's limit; the strip revision holds the base's spare set
+   * - ``antenna-gds``
+     - the kit's antenna rules on the final GDS with the SRAMs' layout, where a diode or driver protects a gate only from the metal that joins it
 
 A check that fails and is listed in ``signoff/pending`` is reported as open.
 ``make scan-shift-fault`` and ``make reset-sim-fault`` run the two
 simulations on broken copies of a netlist (a moved scan input, a scan enable
 tied low, a flop without reset) and pass only when each copy fails.
+``make antenna-gds-fault`` runs the antenna check on two probes, a gate
+under 250 times its area of Metal4 and the same gate with a diode joined
+on Metal1, and passes only when the first fails and the second passes.

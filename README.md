@@ -357,7 +357,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/ul_track_pc.toml --only lock,design,bench,coverage,mutants`, the
 outer loop's unit testbench and its write-order faults (`make
 outer-loop-unit outer-loop-unit-fault`), the control bench's fault
-`deferred_op_reset` (`make deferred-reset-fault`), the flow through placement
+`deferred_op_reset` (`make deferred-reset-fault`), the GDS antenna check
+on its two probes (`make antenna-gds-fault`), the flow through placement
 (`make place`), the floorplan check and the early sign-off on the placed
 database. In a fresh clone with an empty HOME,
 `.ci/run` passed in 9 minutes 52 seconds on 8 cores of this machine
@@ -433,8 +434,13 @@ layout digest, runs `signoff run` on
 the revision's configuration (`signoff/ul_track_pc.toml` or
 `signoff/ul_track_pc_strip.toml`) with `--record`, and then the own
 checks (`make own-checks`): clock insertion, utilization, scan shift,
-reset simulation, the kept layout against release 1.4's list, the spare
-cells and, for the strip, the pin comparison with the base. The strip
+reset simulation, the kept layout against release 1.4's list, the GDS
+antenna check, the spare cells and, for the strip, the pin comparison
+with the base. `make antenna-gds` runs the kit's antenna deck on the final
+GDS, SRAM layouts included, edited at run time so that a diode or driver
+protects a gate only from the metal that joins it (sign-off's antenna
+check reads the routed database, where each SRAM is an abstract); it
+takes about half an hour. The strip
 revision takes the base's netlist and scan order, so it builds the base's
 placement first, and its sign-off reads the base's final database, which
 it builds if it is missing: run the strip's `make signoff` after the
