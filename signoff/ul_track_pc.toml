@@ -42,11 +42,13 @@ command = "make deferred-reset"
 says = "register 050 expected 00000000, saw 00000001"
 
 # Both faults damage the final database in place, and the digest is checked
-# against the record that make signoff writes before the sign-off run
+# against the record that make signoff writes before the sign-off run. The
+# spare check runs here without its cell-area limit, which the own spare
+# check judges, so that the fault is shown on the missing spare alone.
 [[fault]]
 name = "spare_removed"
 build = "openroad -no_splash -exit -threads 1 tests/faults/spare_removed.tcl"
-command = "make spare-check"
+command = "make spare-check SPARE_AREA_LIMIT="
 says = "lacks nand2_1"
 needs = ["build/flow/results/ihp-sg13g2/ul_track_pc/base/6_final.odb"]
 
