@@ -912,8 +912,16 @@ What was not checked
 --------------------
 
 Both revisions are signed off (run 042), and their DRC, LVS, antenna,
-routing, clocks and IR checks passed. Metal density, the inside of the SRAMs
-and current density in the supply straps were not checked at all. The strip's register skew of 0.528 ns at slow is above the plan's
+routing, clocks and IR checks passed. Sign-off's antenna check reads the
+routed database, where each SRAM is an abstract. On the GDS with the SRAM
+layouts, where a diode or driver protects a gate only from the metal that
+joins it, release 2.0's base holds ``A_BIST_ADDR[0]`` of the outer-loop
+state SRAM at 238 against the kit's ratio of 200. Run 043, which is not
+released, puts a diode beside every SRAM input and every gate that an SRAM
+output drives, and leaves no SRAM net over the limit in either revision.
+Your chip-level antenna check should count the SRAMs' own wire. Metal
+density, the inside of the SRAMs and current density in the supply straps
+were not checked at all. The strip's register skew of 0.528 ns at slow is above the plan's
 budget of 0.4 ns (see `Clocks`_). No check of sign-off or of the project
 judges that figure, and the hold checks that the budget stands for are met.
 

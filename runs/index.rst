@@ -390,9 +390,19 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - base 58,869, strip 59,235 placed
      - base 0.976, strip 0.982
      - 042-release-2.0-rebuild.rst
+   * - 043
+     - release 2.0's RTL with a diode beside each SRAM input and each gate that an SRAM output drives (d7aa79d): one clean checkout, moved to later commits that changed no layout stage's input; both revisions to GDS and sign-off with --record; base SIGNOFF FAIL on the faults check alone, which passes at b0e0be8 (--only faults), strip SIGNOFF OPEN on its setup goal; own checks OPEN in both (GDS antenna check, cell area)
+     - base +0.125, strip +0.017 (func, routed, sign-off)
+     - 0.0 in both
+     - base +0.044, strip +0.032 (fast, sign-off)
+     - 0 at global route in both
+     - 0 router violations; drc, lvs and antenna PASS in both; GDS antenna check: 2 nets (base) and 1 net (strip) at 202.0 to 203.6 against 200, no SRAM net
+     - base 60,888, strip 61,332 placed
+     - base 0.987, strip 0.993
+     - 043-sram-antenna-diodes.rst
 
 The RTL is frozen from commit 4f2bfbc; runs 013 to 038 use it. Runs 037
 and 038 add release 1.4's patch on a copy of it. Run 040 uses release
 2.0's RTL, frozen at commit 0d41acd, and run 042 its RTL frozen again at
-b5ec754. Runs 039 (``039-release-2.0-bench.rst``) and 041
+b5ec754, as does run 043. Runs 039 (``039-release-2.0-bench.rst``) and 041
 (``041-outer-loop-port.rst``) ran the benches only and have no row here.

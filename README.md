@@ -12,6 +12,60 @@ twelfth of the outline to the searcher.
 
 ![Floorplan view of the routed base revision of release 2.0, run 042: SRAMs in blue, channel blockages in yellow, standard cells in grey; routing and fill left out](runs/042-base-floorplan.png)
 
+**Run 043 rebuilt both revisions from release 2.0's RTL with an antenna
+diode beside each SRAM input and beside each gate that an SRAM output
+drives (commit d7aa79d), from one clean checkout. It is not a release.**
+Release 2.0's GDS breaks the kit's antenna rule on one SRAM net, where a
+diode or driver counts only from the metal that joins it
+(`u_outer_loop_state.u_macro/A_BIST_ADDR[0]` at 238 on Metal4 against
+200, measured on the GDS of commit 7299185 with the SRAM layouts;
+sign-off's antenna check reads the routed database, where each SRAM is an
+abstract, and passes). In run 043 no SRAM net of either revision is over
+the limit (`make antenna-gds`), and three standard-cell nets are 1% to 2%
+over it. Its open items, each in `signoff/pending` with its figure:
+
+- the GDS antenna check: base 203.3 on `bist_din[53]` and 202.0 on
+  `mbist_wdata[2]`, strip 203.6 on `mbist_wdata[11]`, each from Metal3 up
+  on the inputs of hold delay cells (two of them behind input ports);
+- the cell area without spares: base 958,544 um2 against release 2.0's
+  951,350 um2, strip 964,702 um2 against 957,950 um2, 0.76% and 0.70%
+  over, where the 2,073 and 2,126 SRAM diodes take 11,284 and 11,572 um2;
+- the strip's setup, +0.017 ns at sign-off against release 2.0's goal of
+  +0.062 ns (the slack check passes);
+- the strip's register skew, 0.519 ns against the plan's 0.4 ns, as in
+  release 2.0.
+
+The verdicts of run 043 (`runs/043-sram-antenna-diodes.rst`):
+
+    SIGNOFF FAIL ul_track_pc-base: 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
+    PASS  faults       4 of 4 items passed           (base, signoff run --only faults at b0e0be8)
+    SIGNOFF OPEN ul_track_pc-strip: 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    OWN CHECKS OPEN (base and strip: antenna_gds and spare_cells open, every other own check PASS)
+
+The base's faults check failed on `spare_removed` alone, whose command
+also judged the cell area; commit b0e0be8 leaves the area to the own
+spare check, and the faults check then passed. A second full sign-off of
+the base at b0e0be8 had not ended when these records were written.
+
+Run 043 against release 2.0, on sign-off's reports and extraction (slow
+corner unless named):
+
+| figure | base 2.0 (run 042) | base (run 043) | strip 2.0 (run 042) | strip (run 043) | release 2.0 target |
+|---|---|---|---|---|---|
+| setup WNS (func, slow) | +0.137 ns | +0.125 ns | +0.089 ns | +0.017 ns | +0.065 / +0.062 ns |
+| hold WNS (fast, both modes) | +0.051 ns | +0.044 ns | +0.051 ns | +0.032 ns | met |
+| register skew (slow) | 0.307 ns | 0.308 ns | 0.528 ns | 0.519 ns | 0.4 ns |
+| register insertion (slow) | 1.961 ns | 1.936 ns | 2.208 ns | 2.260 ns | 2.60 ns |
+| rake less searcher | +13 ps | -5 ps | +126 ps | +80 ps | 193 ps |
+| clock network power | 6.57 mW | 6.58 mW | 6.64 mW | 6.65 mW | 7.06 / 7.10 mW |
+| total power (typical, workload) | 32.67 mW | 32.68 mW | 33.24 mW | 33.26 mW | 33.74 / 34.25 mW |
+| cell area without spares | 947,897 um2 | 958,544 um2 | 954,077 um2 | 964,702 um2 | 951,350 / 957,950 um2 |
+| antenna cells (SRAM diodes) | not counted | 2,256 (2,073) | not counted | 2,371 (2,126) | |
+| utilization (routed) | 43.09% | 43.56% | 49.74% | 50.28% | 45% / 54% |
+| static IR drop (VDD) | 0.063% | 0.052% | 0.063% | 0.062% | 2.5% |
+| flops on scan chains | 6,814 of 6,814 | 6,814 of 6,814 | 6,814 of 6,814 | 6,814 of 6,814 | all |
+| placed cells | 58,869 | 60,888 | 59,235 | 61,332 | |
+
 **Release 2.0 is commit 309df0b with the records of run 042 (tag `v2.0`
 on the commit that adds them): both revisions SIGNOFF PASS, with
 `--record` and under the release bars, and every own check passing in
@@ -223,7 +277,7 @@ figures use the final database and sign-off's extraction.
 | static IR drop | at most 2.5% per rail | 0.063% VDD, 0.051% VSS at 32.67 mW (0.757 and 0.609 mV of 1.2 V) | 0.063% VDD, 0.069% VSS at 33.24 mW |
 | electrical | Liberty limits, port buffers | every item met | every item met |
 | signal layers | Metal2 to Metal5, supply pins on TopMetal1 | routing check PASS | routing check PASS |
-| DRC, LVS, antenna | clean | PASS (SRAMs as black boxes) | PASS (SRAMs as black boxes) |
+| DRC, LVS, antenna | clean | PASS (SRAMs as black boxes); on the GDS with the SRAM layouts, `A_BIST_ADDR[0]` of the outer-loop state SRAM at 238 against 200 (measured on the GDS of 7299185, not run here); run 043: no SRAM net over, two other nets at 202.0 and 203.3 | PASS (SRAMs as black boxes); run 043: no SRAM net over, one other net at 203.6 |
 | cells | about 31,000 placed (estimate); the limits' 62,000, which sign-off takes as planned and bounds at 93,000 | size check PASS; 58,869 placed (`doc/plan.rst`, section Size) | 59,235 placed |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | 99.7% lines, 99.4% branches (99.5% and 99.0% by the design's own bench); 96.7% and 100% of mutants caught | same RTL |
 | register skew (the plan's budget) | 0.4 ns at slow | 0.307 ns at slow, 0.174 ns at fast; met | 0.528 ns at slow, 0.262 ns at fast; missed (see Closed and open) |
@@ -280,9 +334,31 @@ Closed by release 2.0 (runs 039 to 042):
 - The two `pclk` flops of the change that release 1.4 left out of scan:
   all three registers of the change are on the chains of their clocks.
 
-`signoff/pending` lists nothing. Open:
+Closed by run 043: the SRAM nets that broke the kit's antenna rule on
+the GDS, where a diode or driver counts only from the metal that joins
+it (238 on `A_BIST_ADDR[0]`); no SRAM net of run 043 is over the limit.
+The fault `deferred_op_reset` (`deferred_op` without its reset in the
+path manager), which passed every test, now fails the control bench's
+run `deferred_reset`.
+
+`signoff/pending` lists run 043's open items: the GDS antenna check in
+both revisions, the cell area without spares in both, and the strip's
+setup goal (figures above). Open:
+- Three standard-cell nets of run 043 are over the kit's ratio of 200 on
+  the GDS, each on the input of a hold delay cell (`sg13g2_dlygate4sd3_1`)
+  from Metal3 up: base `bist_din[53]` 203.3 and `mbist_wdata[2]` 202.0,
+  strip `mbist_wdata[11]` 203.6. The two ports' nets have no driver
+  inside the block, and `bist_din[53]` joins two delay cells 211 um
+  apart. The flow's `check_antennas` passed them, so its repair never saw
+  them. No repair for them was run.
+- The SRAM diodes take the cell area without spares over release 2.0's
+  limits in both revisions (0.76% and 0.70%); without them both are under.
+- The strip's setup at sign-off is +0.017 ns against release 2.0's
+  +0.062 ns. The clock-skew stage took the sum_square paths of the pilot
+  statistics from -0.212 ns after the ECO rounds (run 042: -0.148 ns) to
+  +0.011 ns on its estimates.
 - The strip's register skew is 0.528 ns at slow against the plan's 0.4 ns
-  (0.645 ns in run 040; the base's is 0.307 ns). The clock-skew stage
+  (0.645 ns in run 040, 0.519 ns in run 043; the base's is 0.307 ns). The clock-skew stage
   (`flow/eco_skew.tcl`) takes it from the plan's skew budget: its two
   `sg13g2_dlygate4sd1_1` cells delay their leaves from about 1.95 ns to
   2.21 ns, which makes those 16 registers the latest in the tree. The next
@@ -369,7 +445,9 @@ empty HOME and build folder passed in 1,373 s on one core, and in a
 fresh clone of d978b05 (run 040's records and the ECO changes) in
 1,112 s on six cores. For release 2.0 with the outer-loop port
 mended, `.ci/run` in fresh clones passed for 18b6376 in 936 s on five
-cores and for 562d815 (run 042's records) in 627 s on eight. `make place VARIANT=strip` builds the strip revision from the base
+cores and for 562d815 (run 042's records) in 627 s on eight. With the
+control bench's fault and the GDS antenna probes, `.ci/run` in a fresh
+clone of caf2f00 with an empty HOME passed in 2,174 s on one core. `make place VARIANT=strip` builds the strip revision from the base
 netlist.
 
     make views
