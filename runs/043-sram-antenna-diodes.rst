@@ -108,13 +108,15 @@ Sign-off and own checks
    SIGNOFF OPEN ul_track_pc-strip (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
    OWN CHECKS OPEN (strip): antenna_gds and spare_cells open, the other six PASS
    PASS  faults       4 of 4 items passed, 544 s      (base, --only faults at b0e0be8)
+   SIGNOFF PASS ul_track_pc-base: 30 passed; not applicable: frozen, rebuilt, levels, record   (b0e0be8, --record)
 
 The base's faults check stopped on ``spare_removed`` alone: its command,
 ``make spare-check``, failed on the clean copy too, because the check also
 judges the cell area without spares (958,544 um2 against 951,350 um2).
 Commit b0e0be8 runs that fault's check with the area unjudged, and the
 own spare check keeps the limit. A second full sign-off of the base at
-b0e0be8 started at 06:50 and had not ended when this record was written. The strip's sign-off is open on its
+b0e0be8 with ``--record`` (06:50 to 07:47) passed; the own checks were
+not run again, since no input of theirs changed. The strip's sign-off is open on its
 setup goal alone (``signoff/pending``), at +0.017 ns against +0.062 ns;
 its slack check passes. The worst paths are in
 ``runs/043-report-excerpts-base.txt`` and

@@ -391,7 +391,7 @@ clocks before the clock tree, and for run 005 also in the functional mode
      - base 0.976, strip 0.982
      - 042-release-2.0-rebuild.rst
    * - 043
-     - release 2.0's RTL with a diode beside each SRAM input and each gate that an SRAM output drives (d7aa79d): one clean checkout, moved to later commits that changed no layout stage's input; both revisions to GDS and sign-off with --record; base SIGNOFF FAIL on the faults check alone, which passes at b0e0be8 (--only faults), strip SIGNOFF OPEN on its setup goal; own checks OPEN in both (GDS antenna check, cell area)
+     - release 2.0's RTL with a diode beside each SRAM input and each gate that an SRAM output drives (d7aa79d): one clean checkout, moved to later commits that changed no layout stage's input; both revisions to GDS and sign-off with --record; base SIGNOFF FAIL on the faults check alone, then SIGNOFF PASS at b0e0be8, strip SIGNOFF OPEN on its setup goal; own checks OPEN in both (GDS antenna check, cell area)
      - base +0.125, strip +0.017 (func, routed, sign-off)
      - 0.0 in both
      - base +0.044, strip +0.032 (fast, sign-off)

@@ -39,13 +39,14 @@ The verdicts of run 043 (`runs/043-sram-antenna-diodes.rst`):
 
     SIGNOFF FAIL ul_track_pc-base: 29 passed; failed: faults; not applicable: frozen, rebuilt, levels, record
     PASS  faults       4 of 4 items passed           (base, signoff run --only faults at b0e0be8)
+    SIGNOFF PASS ul_track_pc-base: 30 passed; not applicable: frozen, rebuilt, levels, record   (b0e0be8, --record)
     SIGNOFF OPEN ul_track_pc-strip: 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
     OWN CHECKS OPEN (base and strip: antenna_gds and spare_cells open, every other own check PASS)
 
 The base's faults check failed on `spare_removed` alone, whose command
 also judged the cell area; commit b0e0be8 leaves the area to the own
-spare check, and the faults check then passed. A second full sign-off of
-the base at b0e0be8 had not ended when these records were written.
+spare check, and a second full sign-off of the base at b0e0be8, with
+`--record`, passed (06:50 to 07:47).
 
 Run 043 against release 2.0, on sign-off's reports and extraction (slow
 corner unless named):
@@ -447,7 +448,8 @@ fresh clone of d978b05 (run 040's records and the ECO changes) in
 mended, `.ci/run` in fresh clones passed for 18b6376 in 936 s on five
 cores and for 562d815 (run 042's records) in 627 s on eight. With the
 control bench's fault and the GDS antenna probes, `.ci/run` in a fresh
-clone of caf2f00 with an empty HOME passed in 2,174 s on one core. `make place VARIANT=strip` builds the strip revision from the base
+clone of caf2f00 with an empty HOME passed in 2,174 s on one core, and
+for 69a675c (run 043's records) in 1,461 s on seven. `make place VARIANT=strip` builds the strip revision from the base
 netlist.
 
     make views
